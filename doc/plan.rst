@@ -1,0 +1,588 @@
+Tarazona-MC specification
+=========================
+
+Tarazona-MC is the layered motion compensator of an 8K frame-rate converter.
+It receives source windows and control data from the tile fetcher, builds two
+motion-compensated layers for every output pixel, blends them through an alpha
+matte and hands eight pixels at a time to the display pipeline. The block is a
+top level (``tarazona_mc``) holding ``PARTITIONS`` identical hardened
+partitions (``tmc_partition``) in ASAP7 at 1.0 GHz.
+
+Ports, registers and the outcome of contending requests are given in the
+document Tarazona-MC interface. This document gives the
+function, the timing of the streams, the arithmetic, the clocking and the
+physical plan.
+
+Levels
+------
+
+================  =================  ======  ======================  ==========================================
+Level             Module             Count   Planned cells           Macros
+================  =================  ======  ======================  ==========================================
+partition         ``tmc_partition``  8       26,000                  8 ``fakeram7_256x32``, 1 ``fakeregfile_64x64``
+top               ``tarazona_mc``    1       14,000 of its own       the partitions
+================  =================  ======  ======================  ==========================================
+
+``PARTITIONS`` is 8. Each partition produces one pixel every two cycles, so
+eight give 4.0 Gpix/s at 1.0 GHz, against 3.98 Gpix/s for 7680 x 4320 at
+120 Hz. The size rule that weighs the cell and macro estimates could pick 7
+when a partition synthesizes above about 29,600 cells, but 7 partitions give
+only 3.5 Gpix/s, which no later work can recover. The count stays at 8 unless
+eight partitions are shown not to place or close timing. The cell counts of
+each synthesis are recorded in the run records.
+
+Clocks and modes
+----------------
+
+=========  ===========  ==============================  =========================================
+Clock      Port         Period                          Domain
+=========  ===========  ==============================  =========================================
+core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   datapath, spine, merge, MBIST
+hclk       ``hclk``      3.0 ns (10 ns in scan shift)   AHB-Lite registers
+tck        ``tck``       20 ns in every mode            TAP
+=========  ===========  ==============================  =========================================
+
+hclk and tck are asynchronous to core_clk in every mode but scan shift, in
+which the tester drives core_clk and hclk in phase at 100 MHz and they are
+timed together. Uncertainty is 30 ps for setup and 8 ps for hold on every
+clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+=========  ===================================================  =================================
+Mode       Case analysis                                        Clocks
+=========  ===================================================  =================================
+func       test_mode 0, scan_en 0, MBIST select 0               functional
+shift      test_mode 1, scan_en 1                               core_clk and hclk at 10 ns
+capture    test_mode 1, scan_en 0                               functional, launch and capture at speed
+mbist      test_mode 0, scan_en 0, MBIST select 1               functional
+=========  ===================================================  =================================
+
+MBIST select is the partition's ``mbist_run`` input. At the top it is the
+output of the spine register that drives the partitions' ``mbist_run``.
+
+Resets
+------
+
+Each clock domain has its own reset.
+
+``core_rst_n`` is asynchronous at the top. It is asserted at once and released
+through a two-stage synchronizer on core_clk, which test_mode bypasses. The
+synchronized reset reaches the partitions through the two spine stages, in
+step with the streams, so a partition receives it as a synchronous input and
+registers it at its west edge. If e0 is the first core_clk edge at which the
+top's ``core_rst_n`` pin is high, the first stream beat that is accepted is
+the one sampled at the top's pins at edge e0 + 2. At a partition's pins,
+beats and STARTs are accepted from the first cycle in which the partition's
+``core_rst_n`` is high.
+
+``hresetn`` is released on an hclk edge by the system, as AMBA requires, so
+the AHB logic uses it directly as a synchronous reset and accepts a transfer
+in the first cycle after release. ``trst_n`` resets the TAP asynchronously.
+
+=============  ====================================  =============================================================
+Reset          Minimum length                        Effect of this reset alone
+=============  ====================================  =============================================================
+core_rst_n     4 core_clk cycles, core_clk running   Blocks in flight are dropped and ``pix_valid`` falls. Tile and
+                                                     side masks, sticky errors, block count, core copy of the
+                                                     configuration and MBIST state return to their reset values.
+                                                     The configuration is then sent again from the hclk registers.
+hresetn        2 hclk cycles, hclk running           AHB registers return to their reset values (CTRL 0, OUTMODE 0,
+                                                     no clear pending). These values are then sent to the core,
+                                                     which stops starting blocks until CTRL.enable is written.
+                                                     Sticky errors and the block count are kept.
+trst_n         1 tck cycle                           TAP goes to Test-Logic-Reset with IDCODE selected and the MBIST
+                                                     request low. A running MBIST run completes.
+=============  ====================================  =============================================================
+
+No port accepts a transfer while the logic behind it is in reset. While
+``hresetn`` is low, ``hreadyout`` is high and no transfer is taken. While the
+core logic is in reset, stream beats are ignored and ``pix_valid`` is low.
+
+Stream formats
+--------------
+
+Fill beat
+~~~~~~~~~
+
+A fill beat carries a 4 x 4 tile of the 32 x 32 source window. A window is 64
+beats.
+
+================  ==================================================================
+Bits              Content
+================  ==================================================================
+479:0             16 pixels, pixel k in bits 30k+29:30k, k = 4r + c (row r, column c)
+485:480           tile index t, row-major: tile row t[5:3], tile column t[2:0]
+488               window set (0 or 1)
+498:496           partition
+511:499, 495:489, reserved, ignored
+487:486
+================  ==================================================================
+
+Pixel k of tile t is window pixel (x, y) = (4 t[2:0] + c, 4 t[5:3] + r). A
+pixel is 30 bits: Y in 29:20, Cb in 19:10, Cr in 9:0, each 10 bits unsigned.
+
+Side beat
+~~~~~~~~~
+
+A side beat has a 32-bit header in bits 127:96 and 96 bits of payload.
+
+=========  =============================================================
+Bits       Header field
+=========  =============================================================
+127:124    type: 0 idle, 1 VERTEX, 2 MATTE, 3 FLAGS, 4 START; 5 to 15 idle
+122:120    partition (ignored for START, which goes to every partition)
+116        side buffer (0 or 1)
+112        window set (START only)
+100:96     index
+=========  =============================================================
+
+Other header bits are reserved and ignored. An idle beat does nothing.
+
+=========  ======  ===================================================================
+Type       Index   Payload
+=========  ======  ===================================================================
+VERTEX     0, 1    mesh (0 background, 1 foreground): corner n in bits 24n+23:24n,
+                   x component in the low 12 bits and y in the high 12 bits,
+                   corners V00, V10, V01, V11 for n = 0 to 3
+MATTE      0..31   word w: row j = w[4:1], half h = w[0]; alpha of column 8h + i in
+                   bits 8i+7:8i (i = 0 to 7); bits 71:64 the alpha just outside the
+                   half row, column -1 for h = 0 and column 16 for h = 1
+FLAGS      0       bit 0 the order bit
+START      any     none; the header names the window set and the side buffer
+=========  ======  ===================================================================
+
+Vertex components are 12-bit two's complement in 1/16 pixel. V00 is the
+block's top-left corner, V10 top-right, V01 bottom-left and V11 bottom-right.
+A VERTEX beat with an index above 1, a FLAGS beat with an index other than 0
+and a MATTE beat with an index above 31 are ignored.
+
+Partition
+---------
+
+Blocks and windows
+~~~~~~~~~~~~~~~~~~
+
+A block is 16 x 16 output pixels, with column i and row j from 0 to 15. Its
+window is the 32 x 32 source area centred on it: output pixel (i, j) sits at
+window pixel (i + 8, j + 8), so a vector reaches 8 pixels each way. The
+partition emits one pixel every two cycles in raster order (i fastest), 256
+pixels in 512 cycles. In the first cycle of each pair it gathers and filters
+the background layer, in the second the foreground layer.
+
+A START names the window set and the side buffer that the block reads. The
+partition loads both from the beat, rather than toggling, so a reset or an
+MBIST run never leaves the fetcher and the partition out of step.
+
+Cycle numbers in this section count at the partition, with cycle 0 the cycle
+in which the START beat is in the west input register (one cycle after it is
+at the partition's pins). A beat "arrives" in cycle c when it is in the west
+input register in cycle c.
+
+START acceptance
+~~~~~~~~~~~~~~~~
+
+A START is accepted when the configuration's enable is 1, no MBIST run is
+selected, and no START was accepted in the previous 511 cycles. A START
+while enable is 0 or during MBIST is ignored without an error. A START less
+than 512 cycles after the last accepted START is ignored and raises
+EARLY_START. An accepted START also samples the output mode for its block.
+
+When a START is accepted in cycle S, the partition checks that the named
+window set has received all 64 tiles and the named side buffer all 35 of its
+words (two VERTEX, one FLAGS and 32 MATTE). If either is incomplete it raises
+START_INCOMPLETE and runs the block anyway with whatever the set and buffer
+hold. In cycle S + 1 it clears the received masks of that set and that
+buffer, ready for the data of a later block.
+
+Window banks and the fill writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window is held in eight single-port 256 x 32 SRAMs, four for each set.
+Window pixel (x, y) of a set is in bank 2 (y mod 2) + (x mod 2) of that set,
+at word 16 (y div 2) + (x div 2), bits 29:0; bits 31:30 are written 0. Every
+2 x 2 gather therefore reads one word from each of the four banks of a set.
+
+A block that starts in cycle S reads the four banks of its set at the SRAM
+clock edges S + 5 to S + 516 (both layers, every cycle). A bank can't take a
+write at an edge where it is read, so a set is written only while no block
+reads it, and each read carries its set through the pipeline.
+
+The fill writer writes a tile into the four banks of its set at four pixels a
+cycle, one word to each bank, in four consecutive cycles. If the writer takes
+a beat in cycle c, its writes reach the SRAMs at edges c + 2 to c + 5. It
+takes a beat when it is idle (four cycles after it took the last one) and
+the beat's set is free, which is the case when no accepted START has named
+the set in cycles c - 514 to c. It holds one more beat in a hold register.
+
+For a beat of set s that arrives in cycle c, with S_s the last accepted START
+that named set s:
+
+#. If c <= S_s + 511, the beat is for a set whose block is still running. It
+   is discarded and raises BUSY.
+#. Otherwise, if the hold is empty, the writer is idle and the set is free,
+   the writer takes it in cycle c.
+#. Otherwise, if the hold is empty, the beat waits in the hold. The writer
+   takes it from the hold as soon as it is idle and the set is free. A beat
+   in the hold is always taken before a new arrival.
+#. Otherwise the beat is discarded and raises HOLD_OVERFLOW.
+
+A START that names the set of the beat in the hold discards that beat and
+raises BUSY. A tile's bit in the set's received mask is set when the writer
+takes the beat.
+
+Fill schedule
+~~~~~~~~~~~~~
+
+For the window of block k + 1, where block k starts at S_k and block k + 1 at
+S_{k+1}, the tiles of one partition must arrive in cycles S_k to S_{k+1} - 1,
+at least 4 cycles apart. The writer then takes every beat by S_{k+1} - 1, so
+its writes end by edge S_{k+1} + 4, before block k + 1 reads at S_{k+1} + 5.
+A beat that arrives in S_k, S_k + 1 or S_k + 2, while block k - 1 still
+reads the set, waits in the hold until S_k + 3.
+
+A fully loaded round-robin stream gives each partition one beat every 8
+cycles, so a window spans 8 x 63 + 8 = 512 cycles at the top's pins.
+Partition p's beats reach it at S_k + 8n + p (n = 0 to 63) exactly when the
+stream's first beat for partition 0 arrives in S_k. The schedule then has no
+margin: partition 7's last beat arrives at S_{k+1} - 1, the latest legal
+cycle, and a beat one cycle earlier than S_k raises BUSY.
+
+Side buffers
+~~~~~~~~~~~~
+
+VERTEX, FLAGS and MATTE beats go to the side buffer that their header names.
+Vertices and the order bit are held in flip-flops, the matte in one half of
+the 64 x 64 register file (word address: buffer, then w), and the two edge
+alphas of each matte row in flip-flops beside it. Every pixel carries its
+block's side buffer through the pipeline, so the last pixels of a block use
+their own block's data.
+
+A block that starts at S uses its side buffer until its last pixel is in the
+east output register, at S + 523. A side beat for buffer u that arrives in
+cycle c <= S_u + 523, with S_u the last accepted START that named u, is
+discarded and raises BUSY. The side data of block k + 1 must therefore arrive
+from S_{k-1} + 524 (S_k + 12 at the full rate) to S_{k+1} - 1. A side buffer
+needs 35 beats for each partition, so eight partitions and one START use 281
+of the 512 side slots of a block.
+
+Errors
+~~~~~~
+
+The partition raises each error as a pulse of one core_clk cycle on
+``stat_error``. The top keeps them as sticky bits.
+
+=====  ================  ========================================================================
+Bit    Name              Raised by
+=====  ================  ========================================================================
+0      START_INCOMPLETE  an accepted START whose window set or side buffer is incomplete
+1      HOLD_OVERFLOW     a fill beat that arrives while the hold is full
+2      BUSY              a fill or side beat for a set or buffer still in use, or a held beat
+                         discarded by a START
+3      EARLY_START       a START less than 512 cycles after the last accepted one
+=====  ================  ========================================================================
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM address comes from a register beside the macro, and its read data
+lands in a register beside it, with no logic in either cycle.
+
+=====  =============================================================
+Cycle  Registered result (first pixel)
+=====  =============================================================
+0      START in the west input register
+1      block state loaded, pixel counter at 0
+2, 3   background vector
+4      bank addresses in the bank wrappers
+5      SRAM read
+6      read data in the bank wrappers
+7      gather router
+8, 9   background pixel
+10     foreground pixel
+11, 12 feathered alpha and blend
+13     east output register
+=====  =============================================================
+
+Pixel n of a block is in the east output register in cycle S + 13 + 2n, with
+``pix_valid`` high in that cycle only. The latency, from START in the west
+input register to the first pixel in the east output register, is 13 cycles
+in every partition, against the limit of 18. At the partition's pins the
+first ``pix_valid`` comes 14 cycles after the START beat. Blocks that start
+512 cycles apart give an unbroken stream of one pixel every two cycles.
+
+Mesh interpolation
+~~~~~~~~~~~~~~~~~~
+
+For pixel (i, j) and one layer's vertices V00, V10, V01 and V11 (each
+component in 1/16 pixel), each component of the vector is
+
+.. code-block:: none
+
+   s = (16-i)(16-j) V00 + i(16-j) V10 + (16-i) j V01 + i j V11     (1/4096 pixel, exact)
+   v = floor((s + 128) / 256)                                      (1/16 pixel, half up)
+   v = min(max(v, -128), 127)                                      (-8 to +7 15/16 pixel)
+
+The sum is exact and rounded once. For example V00 = 0, V10 = 4, V01 = 4 and
+V11 = 7 at (1, 1) give s = 127 and v = 0.
+
+Gather address and bilinear filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source position in 1/16 pixel is p = 16 (i + 8) + vx across and
+q = 16 (j + 8) + vy down, from 0 to 495. Its integer part is x0 = p div 16,
+y0 = q div 16 and its fraction fx = p mod 16, fy = q mod 16. The footprint is
+P00 = W(x0, y0), P10 = W(x0 + 1, y0), P01 = W(x0, y0 + 1) and
+P11 = W(x0 + 1, y0 + 1), always inside the window. For each 10-bit channel
+
+.. code-block:: none
+
+   t = (16-fx) P00 + fx P10
+   b = (16-fx) P01 + fx P11
+   out = floor(((16-fy) t + fy b + 128) / 256)
+
+Feather and blend
+~~~~~~~~~~~~~~~~~
+
+a(x) is the matte alpha of column x in the pixel's row, with a(-1) and a(16)
+the row's edge alphas from the MATTE beats. The feathered alpha and its
+weight are
+
+.. code-block:: none
+
+   f = floor((a(i-1) + 2 a(i) + a(i+1) + 2) / 4)
+   A = 256 if f = 255, else f
+
+With the order bit 0 the foreground layer is in front (F) and the background
+behind (B); with the order bit 1 the background is in front. For each
+channel
+
+.. code-block:: none
+
+   out = floor((A F + (256 - A) B + 128) / 256)
+
+Output modes
+~~~~~~~~~~~~
+
+=====  ===============================================================
+Mode   Output pixel
+=====  ===============================================================
+0      the blend
+1      the background layer's filtered pixel
+2      the foreground layer's filtered pixel
+3      the feathered alpha as grey: Y = 4f + (f div 64), Cb = Cr = 512
+=====  ===============================================================
+
+MBIST
+~~~~~
+
+Each partition has one controller that runs March C- on all nine macros in
+parallel while ``mbist_run`` is high. The rising edge of ``mbist_run`` clears
+the results and starts the run. With N words (256 for the banks, 64 for the
+register file) the elements are
+
+.. code-block:: none
+
+   up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
+
+where 0 is the all-zeros word and 1 the all-ones word. Each read is compared
+with the expected word. When every macro has finished, ``mbist_done`` rises,
+``mbist_fail`` is high if any read differed, and ``mbist_fail_macro`` gives
+the first failing macro by index (0 to 7 the banks, bank 4 s + b for set s and
+bank b, and 8 the matte register file). Macros that fail in the same cycle
+report the lowest index. The results hold until the next rising edge of
+``mbist_run``.
+
+While ``mbist_run`` is high the streams and STARTs are ignored, ``pix_valid``
+is low and a running block is dropped. Window and matte contents are lost, so
+the received masks are cleared when the run starts and the fetcher must send
+two windows and their side data again.
+
+Test mode
+~~~~~~~~~
+
+The partition's scan chains are inserted after the floorplan (see Scan). In
+test_mode the read-data register of each window bank captures the bank's
+write-data register instead of the macro output, so the paths into and out of
+the macros are controlled and observed by scan.
+
+Top
+---
+
+Spine and merge
+~~~~~~~~~~~~~~~
+
+The spine registers the fill and side streams at the west pins (stage 1),
+then distributes them through one register stage of two copies at the
+quarter heights of the column (stage 2), each copy serving four partitions.
+In stage 2 it qualifies ``fill_valid`` for partition p by the tag's partition
+field, and ``side_valid`` by the header's partition field, or for every
+partition when the beat is a START. Beats for a partition that does not
+exist are dropped. The core reset, the configuration and ``mbist_run`` go to
+the partitions through the same two stages.
+
+The merge registers each partition's pixel, errors and MBIST results in one
+stage of two copies at the quarter heights, then in the output registers at
+the east pins. Pixel lane p carries partition p, and every lane is valid in
+the same cycles. From a START at the top's pins to the first pixel at the
+top's pins is 18 cycles.
+
+Configuration and status crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB registers accept every write at once with no wait state. CTRL,
+OUTMODE and the accumulated error-clear mask are sent to core_clk as a held
+word with a four-phase request and acknowledge:
+
+#. When a write is pending and the handshake is idle (request low and the
+   synchronized acknowledge low), the hclk side loads the held word from the
+   current registers, moves the clear mask into it, and raises the request.
+#. The core side sees the synchronized request, loads enable and output mode,
+   applies the clear mask, and raises the acknowledge.
+#. The hclk side lowers the request when it sees the acknowledge; the core
+   side then lowers the acknowledge.
+
+The held word changes only while the handshake is idle, so the core never
+samples a changing word. ``hresetn`` lowers the request and resets the
+registers but leaves the held word alone. After release the hclk side sends
+the reset values once the handshake is idle. A core reset sets a
+resend flag in core_clk, which crosses to hclk as a level, and the hclk side
+then sends its registers again. A write that comes while a word is in flight
+waits as pending and the latest values are sent next, so the bus never
+stalls. STATUS.pending shows a write that has not been acknowledged.
+
+Sticky errors are kept in core_clk, 4 bits for each partition, and cross to
+hclk as levels through two-stage synchronizers. A new error and a clear of
+the same bit in one core cycle leave the bit set. The block count is a 16-bit
+count, kept in core_clk, of the START beats that reach the spine's first stage
+while the core copy of CTRL.enable is 1 and no MBIST run is selected. It wraps
+at 65,536 and crosses as a Gray code, so a read never sees a torn value.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+0101), TDO changing on the falling edge of tck and ``tdo_en`` high in
+Shift-IR and Shift-DR.
+
+============  ======  =====  ==========================================================
+Instruction   Code    DR     Function
+============  ======  =====  ==========================================================
+IDCODE        0001    32     identification, 0x17AC0001 (version 1, part 0x7AC0, no
+                             manufacturer code); selected after Test-Logic-Reset
+MBIST_RUN     1000    1      Update-DR loads the MBIST request level from the DR
+MBIST_STATUS  1001    49     Capture-DR loads the MBIST status
+BYPASS        1111    1      bypass; every other code also selects bypass
+============  ======  =====  ==========================================================
+
+The MBIST request crosses to core_clk through a two-stage synchronizer. A
+rising edge of the synchronized request starts a run in every partition
+unless one is running; a rising edge during a run is ignored. To run again the
+request is written 0 and then 1. The test controller raises ``mbist_run``,
+lowers it when every partition reports done, and then sets its done flag. A
+core reset aborts a run. The done flag crosses to tck through a two-stage
+synchronizer, and the results, which are stable while it is high, are
+captured with it.
+
+MBIST_STATUS bit 0 is done. Bits 6p+1 to 6p+6 belong to partition p: done,
+fail, then the 4-bit failing macro index. Bits of partitions that do not exist
+read 0.
+
+Scan
+----
+
+Each partition has four scan chains and the top two, 34 in all, each within
+10% of the longest at its level, stitched in placement order after the first
+global placement. ASAP7's ``SDFHx1`` has only an inverted output, so the
+chains invert at each flop. A lockup latch follows every change of clock
+(hclk to core_clk at the top) and ends every partition chain. The TAP and the
+synchronizers are not on chains. Clock gates take scan_en on their test
+enable.
+
+=========================  ====================================
+Top port                   Chain
+=========================  ====================================
+``scan_in[4p+c]``          partition p, chain c (c = 0 to 3)
+``scan_in[32]``, ``[33]``  top chains 0 and 1
+=========================  ====================================
+
+In shift, core_clk and hclk are timed together. The paths from hclk flops
+into the first stages of core_clk synchronizers, and back, are false paths in
+shift, because a synchronizer's first stage captures nothing that a shift
+observes.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Every input
+is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+==========================  ===========  ====================  =====================
+Interface                   Clock        Input delay (ns)      Output delay (ns)
+==========================  ===========  ====================  =====================
+top fill and side streams   core_clk     0.0 / 0.45            
+top pixels                  core_clk                           0.0 / 0.40
+top AHB-Lite                hclk         0.0 / 1.5             0.0 / 1.5
+top TAP                     tck          0.0 / 8.0             0.0 / 8.0
+top, any port in shift      own          0.0 / 4.0             0.0 / 4.0
+partition, every port       core_clk     0.0 / 0.50            0.0 / 0.50
+==========================  ===========  ====================  =====================
+
+A partition's inputs come from spine registers at the quarter heights, at
+most about 100 um from the partition's west pins, and its outputs go to merge
+registers at the same distance from its east pins. A 0.5 ns budget on each
+side leaves each about 470 ps inside the partition after uncertainty for a
+path from a pin to a register beside it, and the same outside for the top's
+register and wire, so the two levels close independently.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is 2:1 landscape at 52% utilization of standard cells
+(taps and buffers included, fill excluded) and macros, measured on the
+routed partition. At the first estimate, about 4,000 um2 of cells and
+3,043 um2 of macros, that is about 165 x 82 um. The outline is fixed from the
+scan-mapped netlist's area with about 5% for buffering, about 170 x 85 um at
+the estimate, and recorded in the run records.
+
+The nine macros (eight of 8.36 x 42 um and the matte store of 8.36 x 28 um,
+pins on M4 along one long edge) form one row along the south edge. The window
+banks run west to east with each bank's partner in the other set beside it
+and the matte store at the east end beside the compositor. Each pin edge
+faces a channel of about 6 um, and a halo keeps cells off the macro edges.
+The logic band above the row follows the data from west to east: input
+registers, fill writer and side decoder, then sequencer, mesh and address,
+the bank interface registers over each channel, router and filter, then
+compositor and output registers at the east edge. Inputs are on the west
+edge and outputs on the east edge.
+
+Partition routing uses M1 to M6. The supply pins are M6 straps, and M5 straps
+cross the macros' M4 supply pins.
+
+Top
+~~~
+
+The top die is about 220 x 780 um (1:3.5 portrait) at the revised partition
+outline. The partitions stand in one column in R0 with channels of 10 um. The
+west column (about 25 um) holds the spine, with the stream and core_clk pins
+at mid-height. The east column holds the merge, with the pixel pins at
+mid-height. The north strip holds the AHB-Lite registers, the crossings, the
+TAP and test control, with the hclk, AHB and TAP pins. Scan inputs are on
+the west edge and scan outputs on the east edge, each at its partition's
+height. Top signals use M1 to M7, and M8 and M9 carry only supply, fed from a
+50 um bump array over the die.
+
+The SRAM clock pins are driven from their own tree taps, about 50 ps ahead of
+the bank interface registers, to cut hold buffering on the macro inputs,
+since the read path has over 500 ps to spare.
+
+Power
+-----
+
+Macros count 3.0 mW (256 x 32) and 1.5 mW (64 x 64). A partition draws about
+25 mW in macros and a similar amount in logic, so the die runs near
+2.5 W/mm2. The requirement of 3% static drop at 1.25 times the sustained
+workload's power is 2.4% at the workload's own power. It is shared as 1.6%
+for the top (bumps to partition pins) and 0.8% for the partition (its pins to
+the cells), since the two drops add.

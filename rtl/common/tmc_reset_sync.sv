@@ -1,0 +1,25 @@
+module tmc_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  // asserted at once, released after two clock edges
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // test bypass: the tester drives the reset pin directly
+  assign rst_n_sync = test_mode ? rst_n : stage2;
+
+endmodule
