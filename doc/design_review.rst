@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clocks, power and the design's own
+hazards. A second round added cases C1 to C4. Each row gives the failing
+case, its severity, the fix that is now in the specification and the test or
+run that covers it. Bench runs are named by their plusargs (partition bench
+``tmc_partition_tb``, top bench ``tarazona_mc_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both layers gather in alternate cycles, so the four banks of the
+       current set are read at every edge from S + 5 to S + 516. Writing the
+       next window's first rows into the set that the previous block still
+       reads needs a second access to a single-port macro, and pixels 254 and
+       255 read the old set up to S + 4 after the swap.
+     - high
+     - Each read carries its set. A set is written only at edges where no
+       block reads it, the fill writer holds one beat until its set is free,
+       and the specification derives the exact beat window (S_k to
+       S_{k+1} - 1 at the partition).
+     - partition ``test=schedule`` (last beat at the latest legal cycle, a
+       beat one cycle early), ``test=workload``; top ``test=workload``
+   * - R2
+     - hresetn released, then a NONSEQ write two hclk edges later is dropped
+       by a synchronized reset while ``hreadyout`` shows it as accepted. A
+       synchronized TAP reset likewise ignores the first TMS steps.
+     - high
+     - The AHB logic uses hresetn directly as a synchronous reset, the TAP is
+       reset asynchronously by trst_n, and the specification gives the first
+       cycle after core_rst_n's release in which beats are accepted.
+     - top ``test=resets``, ``test=config_resets``; partition
+       ``test=resets``
+   * - R3
+     - A core reset alone returns the core copy of the output mode to 0
+       while the register still reads 1, and the converse after hresetn
+       alone.
+     - high
+     - Configuration crosses as a held word with a four-phase handshake,
+       sent again when either side leaves reset.
+     - top ``test=config_resets``
+   * - R4
+     - With a toggled set, an odd number of STARTs ignored during MBIST or a
+       core reset leaves every later block reading the window still being
+       written.
+     - high
+     - START names the window set and side buffer, which the partition
+       loads. Received masks flag a START whose data is incomplete.
+     - partition ``test=mbist``, ``test=resets``, ``test=errors``
+   * - R5
+     - The outline sized before the scan swap puts the partition at 53.2%
+       before any placement or hold buffer.
+     - high
+     - The outline is computed from the scan-mapped netlist's area with the
+       macro area and about 5% for buffering, and utilization is measured
+       on the routed partition.
+     - floorplan check in CI; utilization of each run in the run records
+   * - R6
+     - A one-cycle error pulse in core_clk is missed by an hclk sampler about
+       two times in three, and a block count synchronized bit by bit can
+       read 0x1FF between 0x0FF and 0x100.
+     - medium
+     - Sticky bits are kept in core_clk and cross as levels, cleared through
+       the configuration word. The block count crosses as a Gray code.
+     - top ``test=errors``
+   * - R7
+     - Replicating the block edge in the feather gives 255 and 0 on the two
+       sides of a matte edge that lies on the block boundary, while the same
+       edge inside the block is softened.
+     - medium
+     - Each MATTE beat carries the alpha just outside its half row, kept in
+       flip-flops beside the matte store.
+     - partition ``test=matte_edge``
+   * - R8
+     - Rounding the mesh sum in two steps gives a different vector from one
+       rounding (V00 = 0, V10 = 4, V01 = 4, V11 = 7 at (1, 1)).
+     - medium
+     - The sum is exact in 1/4096 pixel and rounded once, half up, then
+       clamped.
+     - partition ``test=rounding``
+   * - R9
+     - In shift, core_clk arrives about 100 ps after hclk, so an hclk flop
+       into a core_clk synchronizer's first stage misses hold by about 63 ps.
+     - medium
+     - In shift these paths are false paths with a written reason, because
+       nothing they capture is observed while shifting.
+     - shift mode timing at FF in sign-off
+   * - R10
+     - At 28,000 cells a partition, judging the partition count on cells
+       alone picks 7 partitions and 3.5 Gpix/s.
+     - medium
+     - The count is judged on cells and macros together, and a count below 8
+       would leave the throughput goal as a listed miss (see C4).
+     - cell count of the first synthesis in the run records
+   * - C1
+     - The side buffers swap at S + 1, but pixel 255 of the previous block
+       is blended at S + 11. FLAGS or a MATTE word for the block after next,
+       sent right after START, change the last pixels of the running block.
+     - high
+     - Every pixel carries its side buffer, and a side beat for a buffer in
+       use until S + 523 is discarded and raises BUSY. The side data of a
+       block arrives from S_{k-1} + 524.
+     - partition ``test=side_reuse``
+   * - C2
+     - With core_rst_n held low, a second configuration write waits for an
+       acknowledge that a core in reset never gives, so the AHB bus stalls
+       until the reset is released, possibly through the same bus.
+     - high
+     - Every write is accepted at once and marked pending, and the latest
+       values are sent when the handshake is free. A clear stays pending
+       until acknowledged.
+     - top ``test=config_resets``
+   * - C3
+     - hresetn clears the held word while the core samples it, so the core
+       runs with a word that nobody wrote until the word is sent again.
+     - high
+     - hresetn leaves the held word alone and only lowers the request. The
+       reset values are sent after release, once the handshake is idle.
+     - top ``test=config_resets`` (hresetn in each cycle of a handshake)
+   * - C4
+     - A partition synthesized 15% over the estimate makes the size rule
+       pick 7 partitions, so the locked throughput goal can no longer be
+       met.
+     - medium
+     - PARTITIONS is 8 whatever the cell count. Fewer are used only if eight
+       are shown not to place or close timing.
+     - top ``test=workload`` (``gpix_per_s``)
