@@ -1,0 +1,207 @@
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR ?= /opt/signoff
+BUILD := build
+PARTITION := tmc_partition
+TOP := tarazona_mc
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help place synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) floorplan-$(TOP) \
+  place-$(PARTITION) place-$(TOP) views-partition equivalence-partition check-floorplan \
+  check-floorplan-bad check-flow-bad ci-flow
+
+help:
+	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL place views-partition"
+	@echo "         equivalence-partition check-floorplan check-floorplan-bad check-flow-bad ci-flow"
+	@echo "levels:  $(PARTITION) $(TOP)"
+
+# kit
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+MACROS := fakeram7_256x32 fakeregfile_64x64
+MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+corner_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+THRESHOLDS := R L SL
+LIBS_SLOW := $(call corner_libs,SS,$(THRESHOLDS)) $(MACRO_LIB_FILES)
+LIBS_TYPICAL := $(call corner_libs,TT,$(THRESHOLDS)) $(MACRO_LIB_FILES)
+LIBS_FAST := $(call corner_libs,FF,$(THRESHOLDS)) $(MACRO_LIB_FILES)
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(THRESHOLDS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# synthesis maps to RVT and LVT, and SLVT is left to timing repair
+SYNTH_LIBS := $(call corner_libs,SS,R L) $(MACRO_LIB_FILES)
+
+export PLATFORM_DIR THREADS LEF_FILES LIBS_SLOW LIBS_FAST DONT_USE TAP_CELL FLOW_HOOKS
+export SLOW_LIBRARY_NAMES := *_SS_* *_ss
+export FAST_LIBRARY_NAMES := *_FF_* *_ff
+export MACRO_LIBRARIES := $(MACROS)
+
+# designs
+
+SOURCES_$(PARTITION) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
+SOURCES_$(TOP) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
+BLACKBOXES_$(TOP) := $(PARTITION)
+VIEWS := $(BUILD)/$(PARTITION)/views
+VIEW_LEF := $(VIEWS)/$(PARTITION).lef
+VIEW_LIBS_SLOW := $(VIEWS)/$(PARTITION)_ss.lib
+VIEW_LIBS_TYPICAL := $(VIEWS)/$(PARTITION)_tt.lib
+VIEW_LIBS_FAST := $(VIEWS)/$(PARTITION)_ff.lib
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl
+HOOKS := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# a stage's stamp is named by the hash of what it reads and of the stage
+# before it, so file dates never decide what is run again
+hash = $(shell { cat $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+SETTINGS := $(PLATFORM_DIR) $(DONT_USE) $(TAP_CELL) $(TOOL_VERSIONS)
+
+define level
+H_synth_$(1) := $$(call hash,$$(SOURCES_$(1)) $$(SYNTH_SCRIPT) constraints/$(1)/func.sdc,\
+  $$(SETTINGS) $$(SYNTH_LIBS) $$(BLACKBOXES_$(1)))
+H_floorplan_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/floorplan.tcl flow/$(1)/setup.tcl \
+  flow/$(1)/floorplan.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc,\
+  $$(H_synth_$(1)) $$(H_views_$(1)) $$(LIBS_SLOW) $$(LIBS_FAST))
+H_place_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  flow/$(1)/eco.tcl,$$(H_floorplan_$(1)))
+S_synth_$(1) := $(BUILD)/$(1)/stamps/synth.$$(H_synth_$(1))
+S_floorplan_$(1) := $(BUILD)/$(1)/stamps/floorplan.$$(H_floorplan_$(1))
+S_place_$(1) := $(BUILD)/$(1)/stamps/place.$$(H_place_$(1))
+endef
+
+$(eval $(call level,$(PARTITION)))
+H_views := $(call hash,flow/views.tcl flow/lib.tcl constraints/$(PARTITION)/func.sdc,$(H_place_$(PARTITION)) $(LIBS_TYPICAL))
+H_views_$(TOP) := $(H_views)
+$(eval $(call level,$(TOP)))
+S_views := $(BUILD)/$(PARTITION)/stamps/views.$(H_views)
+H_equivalence := $(call hash,$(EQUIVALENCE),$(H_place_$(PARTITION)) $(LIBS_SLOW))
+S_equivalence := $(BUILD)/$(PARTITION)/stamps/equivalence.$(H_equivalence)
+
+stamp = rm -f $(dir $@)$(1).* && touch $@
+image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/$(2).def \
+  IMAGE_FILE=$(BUILD)/$(1)/images/$(2).png IMAGE_RESOLUTION=$(3) \
+  openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
+
+# synthesis
+
+define synth_rule
+synth-$(1): $$(S_synth_$(1))
+
+$$(S_synth_$(1)):
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$$(SOURCES_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	SYNTH_LIBS="$$(SYNTH_LIBS)" SYNTH_LEFS="$$(LEF_FILES)" SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_RC=$$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(1)/func.sdc \
+	SYNTH_SDC_DIR=$$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v \
+	SYNTH_STAGES=$(BUILD)/$(1)/synth_stages SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	$$(SYNTHESIZE) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/1_synth.log
+	@$$(call stamp,synth)
+endef
+
+$(eval $(call synth_rule,$(PARTITION)))
+$(eval $(call synth_rule,$(TOP)))
+
+# floorplan, then placement with the scan chains and repair
+
+define pnr_rule
+floorplan-$(1): $$(S_floorplan_$(1))
+place-$(1): $$(S_place_$(1))
+
+$$(S_floorplan_$(1)): | $$(S_synth_$(1)) $(2)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/2_floorplan.log | tail -20; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/2_floorplan.log
+	$(3) $$(call image,$(1),2_floorplan,$(4))
+	@$$(call stamp,floorplan)
+
+$$(S_place_$(1)): | $$(S_floorplan_$(1))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/3_place.log | tail -20; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/3_place.log
+	$(3) $$(call image,$(1),3_place,$(4))
+	@$$(call stamp,place)
+endef
+
+TOP_VIEWS := LEF_FILES="$(LEF_FILES) $(VIEW_LEF)" LIBS_SLOW="$(LIBS_SLOW) $(VIEW_LIBS_SLOW)" \
+  LIBS_FAST="$(LIBS_FAST) $(VIEW_LIBS_FAST)"
+
+$(eval $(call pnr_rule,$(PARTITION),,,0.08))
+$(eval $(call pnr_rule,$(TOP),$(S_views),$(TOP_VIEWS),0.25))
+
+place: place-$(PARTITION) place-$(TOP)
+
+# partition abstract and timing views, one corner a session
+
+views-partition: $(S_views)
+
+$(S_views): | $(S_place_$(PARTITION))
+	@mkdir -p $(@D) $(VIEWS)
+	grep -v set_driving_cell constraints/$(PARTITION)/func.sdc > $(VIEWS)/func_views.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(LIBS_SLOW)"; tag=ss;; typical) libs="$(LIBS_TYPICAL)"; tag=tt;; \
+	    fast) libs="$(LIBS_FAST)"; tag=ff;; esac; \
+	  DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) VIEW_LIBS="$$libs" VIEW_TAG=$$tag \
+	  VIEW_SDC=$(VIEWS)/func_views.sdc \
+	  $(PLACE_AND_ROUTE) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$$tag.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$$tag.log; exit 1; }; \
+	  $(LOG_CHECK) $(BUILD)/$(PARTITION)/logs/views_$$tag.log || exit 1; \
+	done
+	@$(call stamp,views)
+
+# equivalence of the placed, stitched partition against its RTL
+
+equivalence-partition: $(S_equivalence)
+
+$(S_equivalence): | $(S_place_$(PARTITION))
+	@mkdir -p $(@D)
+	EQ_TOP=$(PARTITION) EQ_SOURCES="$(SOURCES_$(PARTITION))" EQ_LIBS="$(LIBS_SLOW)" \
+	EQ_NETLIST=$(BUILD)/$(PARTITION)/3_place.v EQ_STAGES=$(BUILD)/$(PARTITION)/synth_stages \
+	EQ_DIR=$(BUILD)/$(PARTITION)/equivalence EQ_CLOCKS=core_clk EQ_SCAN_ENABLE=scan_en EQ_SCAN_OUT=scan_out \
+	$(EQUIVALENCE)
+	@$(call stamp,equivalence)
+
+# floorplan and scan targets of the placed partition, and a bad case that
+# must be refused
+
+check-floorplan: $(S_place_$(PARTITION))
+	python3 checks/floorplan_check.py --def $(BUILD)/$(PARTITION)/3_place.def \
+	  --lef $(LEF_FILES) --setup flow/$(PARTITION)/setup.tcl \
+	  --chains $(BUILD)/$(PARTITION)/scan_chains.txt
+
+check-floorplan-bad:
+	@if python3 checks/floorplan_check.py --def tests/cases/floorplan_bad/bad.def \
+	  --lef $(LEF_FILES) --setup tests/cases/floorplan_bad/setup.tcl \
+	  --chains tests/cases/floorplan_bad/scan_chains.txt; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-bad: refused as expected"; fi
+
+# constraints that leave outputs untimed and name a missing port must stop
+# the floorplan stage and fail the log check
+
+BAD_CASE := $(BUILD)/$(PARTITION)/bad_constraints
+
+check-flow-bad: $(S_synth_$(PARTITION))
+	@mkdir -p $(BAD_CASE)/reports
+	@if DESIGN=$(PARTITION) BUILD_DIR=$(BAD_CASE) NETLIST=$(BUILD)/$(PARTITION)/1_synth.v \
+	  SDC_DIR=tests/cases/flow_bad $(PLACE_AND_ROUTE) flow/floorplan.tcl > $(BAD_CASE)/floorplan.log 2>&1; then \
+	  echo "check-flow-bad: the floorplan stage passed bad constraints"; exit 1; fi
+	@grep FLOW-FAIL $(BAD_CASE)/floorplan.log
+	@if $(LOG_CHECK) $(BAD_CASE)/floorplan.log; then \
+	  echo "check-flow-bad: the log check passed bad constraints"; exit 1; fi
+	@echo "check-flow-bad: refused as expected"
+
+ci-flow: place-$(PARTITION) check-floorplan check-floorplan-bad check-flow-bad equivalence-partition

@@ -1,0 +1,14 @@
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in every timed mode, so its tree is only
+# built when its port is included
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+
+set_dont_use [flow::threshold_cells SL]
+repair_timing -setup -setup_margin $setup_margin
+if {[flow::worst_setup] < 0} {
+  # freeing SLVT also frees the barred SLVT cells, so the bar is laid again
+  unset_dont_use [flow::threshold_cells SL]
+  set_dont_use $::env(DONT_USE)
+  repair_timing -setup -setup_margin $setup_margin
+}

@@ -1,0 +1,135 @@
+# outline from the partition abstract, with the spine column west, the merge
+# column east, the partitions stacked between them and a strip for the bus,
+# crossings, TAP and test control on top
+set site_width 0.054
+set row_height 0.270
+set partitions {}
+foreach inst [flow::instances_of $partition_master] {
+  if {![regexp $partition_index [string map {\\ ""} [$inst getName]] -> index]} {
+    error "partition [$inst getName] does not match $partition_index"
+  }
+  lappend partitions [list $inst $index]
+}
+set partitions [lmap entry [lsort -integer -index 1 $partitions] {lindex $entry 0}]
+set count [llength $partitions]
+set master [[lindex $partitions 0] getMaster]
+set partition_width [flow::microns [$master getWidth]]
+set partition_height [flow::microns [$master getHeight]]
+set channel [expr {floor($partition_channel / $row_height) * $row_height}]
+set step [flow::snap_up [expr {$partition_height + $channel}] $row_height]
+set spine [flow::snap_up $spine_width $site_width]
+set core_width [flow::snap_up [expr {$spine + $partition_width + $merge_width}] $site_width]
+set core_height [flow::snap_up [expr {$count * $step - $channel + $north_strip}] [expr {2 * $row_height}]]
+lassign $die_margin margin_x margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: %d partitions of %.3f x %.3f um, channel %.2f um, core %.3f x %.3f um" \
+  $count $partition_width $partition_height $channel $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# partitions in one column, partition 0 to the south
+lassign $partition_halo halo_x halo_y
+set column_x [expr {$margin_x + $spine}]
+set heights {}
+foreach inst $partitions {
+  set y [expr {$margin_y + [llength $heights] * $step}]
+  flow::place_block $inst $column_x $y R0 [list $halo_x $halo_y $halo_x $halo_y]
+  lappend heights $y
+}
+
+flow::insert_taps $tap_distance $halo_x $halo_y
+
+# the spine and the merge are fenced to the outer halves of their columns,
+# so that none of their registers lands across the partitions. The inner
+# halves and the north strip stay free for the control logic and for repair
+# buffers, which join no fence.
+set strip_low [expr {$margin_y + $core_height - $north_strip}]
+set outer_west [expr {$margin_x + $fence_width}]
+set outer_east [expr {$margin_x + $core_width - $fence_width}]
+flow::fence spine [list $margin_x $margin_y $outer_west $strip_low] $spine_cells
+flow::fence merge [list $outer_east $margin_y [expr {$margin_x + $core_width}] $strip_low] $merge_cells
+
+# M7 lands on the partitions' M6 pins, and M8 and M9 carry only the supply
+# from the bumps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set bump_width 1.6
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $bump_width -spacing [expr {$m8_pitch / 2 - $bump_width}] \
+  -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $bump_width -spacing [expr {$bump_pitch - $bump_width}] \
+  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $bump_width / 2}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays between M6 and M7, and between M8 and M9, break the
+# kit's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# bumps on the M9 straps, one column a net, recorded for the supply analysis
+set bumps [open $::env(BUILD_DIR)/bumps.csv w]
+puts $bumps "net,x_um,y_um"
+set column 0
+for {set x [expr {$margin_x + $bump_pitch / 2}]} {$x < $margin_x + $core_width} {set x [expr {$x + $bump_pitch}]} {
+  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  for {set y [expr {$margin_y + $bump_pitch / 2}]} {$y < $margin_y + $core_height} {set y [expr {$y + $bump_pitch}]} {
+    if {![flow::on_strap $net M9 $x $y]} {
+      flow::fail [format "bump %s at %.2f %.2f misses its M9 strap" $net $x $y]
+    }
+    puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
+  }
+  incr column
+}
+close $bumps
+
+# streams and core_clk at mid-height west, pixels at mid-height east, each
+# partition's scan ports at its own height, and the bus, TAP and test control
+# on the north edge
+set middle [expr {$margin_y + ($count * $step - $channel) / 2}]
+set fill [concat [flow::ports fill_data*] fill_valid]
+set side [concat [flow::ports side_data*] side_valid]
+set streams [flow::interleave $fill $side]
+set streams [linsert $streams [expr {[llength $streams] / 2}] core_clk]
+set span_low [expr {$middle - $stream_span / 2}]
+set span_high [expr {$middle + $stream_span / 2}]
+flow::place_edge_pins west $streams $pin_layers $span_low $span_high
+flow::place_edge_pins east [flow::interleave [flow::ports pix_data*] [flow::ports pix_valid*]] \
+  $pin_layers $span_low $span_high
+set index 0
+foreach y $heights {
+  set ports {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend ports [expr {4 * $index + $chain}]
+  }
+  set low [expr {$y + 0.2 * $partition_height}]
+  set high [expr {$y + 0.4 * $partition_height}]
+  flow::place_edge_pins west [lmap port $ports {format "scan_in\[%d\]" $port}] $pin_layers $low $high
+  flow::place_edge_pins east [lmap port $ports {format "scan_out\[%d\]" $port}] $pin_layers $low $high
+  incr index
+}
+set top_chains [lmap chain {0 1} {expr {$scan_first + $chain}}]
+flow::place_edge_pins west [lmap port $top_chains {format "scan_in\[%d\]" $port}] $pin_layers \
+  $strip_low [expr {$margin_y + $core_height}]
+flow::place_edge_pins east [lmap port $top_chains {format "scan_out\[%d\]" $port}] $pin_layers \
+  $strip_low [expr {$margin_y + $core_height}]
+set north [concat hclk hresetn hsel [flow::ports haddr*] [flow::ports htrans*] hwrite [flow::ports hsize*] \
+  [flow::ports hwdata*] hready [flow::ports hrdata*] hreadyout hresp \
+  tck trst_n tms tdi tdo tdo_en core_rst_n test_mode scan_en]
+flow::place_edge_pins north $north $north_pin_layers $margin_x [expr {$margin_x + $core_width}]

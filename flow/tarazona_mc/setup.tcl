@@ -1,0 +1,42 @@
+set modes {func mbist}
+
+# floorplan
+set partition_master tmc_partition
+set partition_index {g_partition\[([0-9]+)\]}
+set spine_width 25.0
+set merge_width 25.0
+set north_strip 30.0
+set partition_channel 10.0
+set partition_halo {1.08 5.0}
+set die_margin {1.08 1.08}
+set tap_distance 25
+set pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set stream_span 160.0
+set spine_cells {u_spine.*}
+set merge_cells {u_merge.*}
+set fence_width 12.5
+
+# power grid
+set strap_pitch 5.4
+set strap_offset 1.35
+set m7_pitch 10.8
+set m8_pitch 21.6
+set bump_pitch 50.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 2
+set scan_first 32
+set scan_clocks {hclk core_clk}
+set scan_exclude {*_sync.*}
+set scan_end_lockup 0
+set scan_column_width 12.5
+
+# placement
+set place_density 0.5
+set setup_margin 10
+set slvt_limit 35
