@@ -52,12 +52,14 @@ Mode       Case analysis                                        Clocks
 =========  ===================================================  =================================
 func       test_mode 0, scan_en 0, MBIST select 0               functional
 shift      test_mode 1, scan_en 1                               core_clk and hclk at 10 ns
-capture    test_mode 1, scan_en 0                               functional, launch and capture at speed
+capture    test_mode 1, scan_en 0, MBIST select 0               functional, launch and capture at speed
 mbist      test_mode 0, scan_en 0, MBIST select 1               functional
 =========  ===================================================  =================================
 
 MBIST select is the partition's ``mbist_run`` input. At the top it is the
-output of the spine register that drives the partitions' ``mbist_run``.
+output of the spine register that drives the partitions' ``mbist_run``. Scan
+patterns load that register with 0, because a memory test is never started
+from a capture, so MBIST select is a static signal in every mode.
 
 Resets
 ------
@@ -225,8 +227,9 @@ that named set s:
    in the hold is always taken before a new arrival.
 #. Otherwise the beat is discarded and raises HOLD_OVERFLOW.
 
-A START that names the set of the beat in the hold discards that beat and
-raises BUSY. A tile's bit in the set's received mask is set when the writer
+A hold that empties in a cycle, by a take or a discard, can take a new
+arrival in the same cycle. A START that names the set of the beat in the hold
+discards that beat and raises BUSY. A tile's bit in the set's received mask is set when the writer
 takes the beat.
 
 Fill schedule
@@ -268,7 +271,9 @@ Errors
 ~~~~~~
 
 The partition raises each error as a pulse of one core_clk cycle on
-``stat_error``. The top keeps them as sticky bits.
+``stat_error``, in the east output register two cycles after the cycle in
+which the beat or START that caused it arrives. The top keeps them as sticky
+bits.
 
 =====  ================  ========================================================================
 Bit    Name              Raised by
@@ -388,7 +393,9 @@ with the expected word. When every macro has finished, ``mbist_done`` rises,
 ``mbist_fail`` is high if any read differed, and ``mbist_fail_macro`` gives
 the first failing macro by index (0 to 7 the banks, bank 4 s + b for set s and
 bank b, and 8 the matte register file). Macros that fail in the same cycle
-report the lowest index. The results hold until the next rising edge of
+report the lowest index, and a run without a failure reports 0. A run takes
+2,567 cycles from the rise of ``mbist_run`` to ``mbist_done``. A fall of
+``mbist_run`` before done aborts the run. The results hold until the next rising edge of
 ``mbist_run``.
 
 While ``mbist_run`` is high the streams and STARTs are ignored, ``pix_valid``
@@ -460,8 +467,11 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
-0101), TDO changing on the falling edge of tck and ``tdo_en`` high in
-Shift-IR and Shift-DR.
+0101). TDO and ``tdo_en`` change on the falling edge of tck: ``tdo_en`` rises
+on the falling edge within the first Shift-IR or Shift-DR cycle and falls on
+the falling edge within the first cycle after the shift state is left.
+Test-Logic-Reset, reached through ``trst_n`` or through TMS, selects IDCODE
+and lowers the MBIST request.
 
 ============  ======  =====  ==========================================================
 Instruction   Code    DR     Function
@@ -473,7 +483,8 @@ MBIST_STATUS  1001    49     Capture-DR loads the MBIST status
 BYPASS        1111    1      bypass; every other code also selects bypass
 ============  ======  =====  ==========================================================
 
-The MBIST request crosses to core_clk through a two-stage synchronizer. A
+Capture-DR of MBIST_RUN loads the current request level. The MBIST request
+crosses to core_clk through a two-stage synchronizer. A
 rising edge of the synchronized request starts a run in every partition
 unless one is running; a rising edge during a run is ignored. To run again the
 request is written 0 and then 1. The test controller raises ``mbist_run``,
@@ -504,10 +515,11 @@ Top port                   Chain
 ``scan_in[32]``, ``[33]``  top chains 0 and 1
 =========================  ====================================
 
-In shift, core_clk and hclk are timed together. The paths from hclk flops
-into the first stages of core_clk synchronizers, and back, are false paths in
-shift, because a synchronizer's first stage captures nothing that a shift
-observes.
+In shift, core_clk and hclk are timed together. Hold is not checked on the
+paths from hclk flops into the first stages of core_clk synchronizers, and
+back, because a synchronizer's first stage captures nothing that a shift
+observes. Their setup stays timed at 10 ns. Each partition's ``scan_out`` is
+gated by ``scan_en``, so it is low outside shift.
 
 Port budgets
 ------------

@@ -1,0 +1,90 @@
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name hclk -period 3000 [get_ports hclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan capture runs at speed with test_mode high and scan_en low
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the scan patterns load the spine's MBIST select flops so that no memory test
+# is selected; their inverted output is held high
+set_case_analysis 1 [get_pins {u_spine.mbist_run_q[*]$_DFF_P_/QN}]
+
+# each partition gates its scan outputs with scan_en, so they are held low wherever scan_en is
+set_case_analysis 0 [get_pins {g_partition[*].u_partition/scan_out[*]}]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk streams and pixels
+set core [at_mean_arrival core_clk]
+set streams [get_ports {fill_valid fill_data[*] side_valid side_data[*]}]
+set pixels [get_ports {pix_valid[*] pix_data[*]}]
+set_input_delay {*}$core -max 450 $streams
+set_input_delay {*}$core -min 0 $streams
+set_output_delay {*}$core -max 400 $pixels
+set_output_delay {*}$core -min 0 $pixels
+
+# test ports
+# test_mode bypasses the reset synchronizer, so the tester drives core_rst_n like a scan input
+set test_inputs [get_ports {test_mode scan_en scan_in[*] core_rst_n}]
+set_input_delay {*}$core -max 400 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# ahb-lite
+set bus [at_mean_arrival hclk]
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay {*}$bus -max 1500 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max 1500 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
+
+# tap
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max 8000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
+
+# asynchronous reset
+# a zero input delay names the launching clock for check_setup, and the bound below replaces its check
+set_input_delay -clock tck 0 [get_ports trst_n]
+
+# trst_n clears the tap at once, and tdo is clocked on the falling tck edge, so the release must settle within half a tck period
+set_max_delay 10000 -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# hclk to core_clk
+# the configuration request enters its core_clk synchronizer, the held word it qualifies is stable while the request is high, and the top scan chain crosses here through its lockup latch
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# core_clk to hclk
+# the acknowledge, resend flag, sticky errors and gray block count enter hclk synchronizers, and one core_clk period keeps the gray bits within one count
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# tck to core_clk
+# the memory test request from the tap enters its core_clk synchronizer
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+
+# core_clk to tck
+# the memory test done flag enters its tck synchronizer, and the results it qualifies are stable while it is high
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
