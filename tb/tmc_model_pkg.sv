@@ -1,0 +1,889 @@
+`timescale 1ns/1ps
+
+package tmc_model_pkg;
+
+  localparam int WINDOW_SIZE = 32;
+  localparam int BLOCK_SIZE = 16;
+  localparam int TILE_COUNT = 64;
+  localparam int SIDE_WORD_COUNT = 35;
+  localparam int BLOCK_PIXELS = 256;
+  localparam int BLOCK_CYCLES = 512;
+  localparam int FIRST_PIXEL_CYCLE = 13;
+  localparam int SET_BUSY_CYCLES = 512;
+  localparam int SET_FREE_CYCLES = 515;
+  localparam int BUFFER_BUSY_CYCLES = 524;
+  localparam int WRITER_CYCLES = 4;
+  localparam int MBIST_CYCLES = 2560;
+
+  // the specification gives no bound on these two, see the bench notes
+  localparam int MBIST_SLACK = 32;
+  localparam int ERROR_LATENCY_MAX = 4;
+
+  // error bits
+  localparam int START_INCOMPLETE = 0;
+  localparam int HOLD_OVERFLOW = 1;
+  localparam int BUSY = 2;
+  localparam int EARLY_START = 3;
+
+  // side beat types
+  localparam bit [3:0] SIDE_IDLE = 4'd0;
+  localparam bit [3:0] SIDE_VERTEX = 4'd1;
+  localparam bit [3:0] SIDE_MATTE = 4'd2;
+  localparam bit [3:0] SIDE_FLAGS = 4'd3;
+  localparam bit [3:0] SIDE_START = 4'd4;
+
+  // side words of a buffer in received-mask order: two vertex beats, flags, 32 matte words
+  localparam int WORD_VERTEX = 0;
+  localparam int WORD_FLAGS = 2;
+  localparam int WORD_MATTE = 3;
+
+  localparam longint NEVER = -64'sd1000000000;
+
+  typedef bit [29:0] pixel_t;
+
+  // pixel fields
+
+  function automatic pixel_t make_pixel(int luma, int blue, int red);
+    pixel_t p;
+    p[29:20] = luma[9:0];
+    p[19:10] = blue[9:0];
+    p[9:0] = red[9:0];
+    return p;
+  endfunction
+
+  function automatic int channel(pixel_t p, int n);
+    case (n)
+      0: return int'(p[29:20]);
+      1: return int'(p[19:10]);
+      default: return int'(p[9:0]);
+    endcase
+  endfunction
+
+  function automatic string pixel_text(pixel_t p);
+    return $sformatf("%03x/%03x/%03x", p[29:20], p[19:10], p[9:0]);
+  endfunction
+
+  // arithmetic
+
+  function automatic int mesh_sum(int v00, int v10, int v01, int v11, int i, int j);
+    return (16 - i) * (16 - j) * v00 + i * (16 - j) * v10 + (16 - i) * j * v01 + i * j * v11;
+  endfunction
+
+  function automatic int mesh_vector(int v00, int v10, int v01, int v11, int i, int j);
+    int v;
+    v = (mesh_sum(v00, v10, v01, v11, i, j) + 128) >>> 8;
+    if (v < -128) v = -128;
+    if (v > 127) v = 127;
+    return v;
+  endfunction
+
+  function automatic pixel_t bilinear(pixel_t p00, pixel_t p10, pixel_t p01, pixel_t p11, int fx, int fy);
+    int result [3];
+    /*verilator unroll_disable*/ for (int n = 0; n < 3; n++) begin
+      int top;
+      int bottom;
+      top = (16 - fx) * channel(p00, n) + fx * channel(p10, n);
+      bottom = (16 - fx) * channel(p01, n) + fx * channel(p11, n);
+      result[n] = ((16 - fy) * top + fy * bottom + 128) >> 8;
+    end
+    return make_pixel(result[0], result[1], result[2]);
+  endfunction
+
+  function automatic int feather(int left, int centre, int right);
+    return (left + 2 * centre + right + 2) >> 2;
+  endfunction
+
+  function automatic int alpha_weight(int f);
+    return (f == 255) ? 256 : f;
+  endfunction
+
+  function automatic pixel_t blend(int weight, pixel_t front, pixel_t back);
+    int result [3];
+    /*verilator unroll_disable*/ for (int n = 0; n < 3; n++) begin
+      result[n] = (weight * channel(front, n) + (256 - weight) * channel(back, n) + 128) >> 8;
+    end
+    return make_pixel(result[0], result[1], result[2]);
+  endfunction
+
+  function automatic pixel_t grey(int f);
+    return make_pixel(4 * f + f / 64, 512, 512);
+  endfunction
+
+  // fill beat fields
+
+  function automatic int fill_tile(bit [511:0] beat);
+    return int'(beat[485:480]);
+  endfunction
+
+  function automatic bit fill_set(bit [511:0] beat);
+    return beat[488];
+  endfunction
+
+  function automatic pixel_t fill_pixel(bit [511:0] beat, int k);
+    return beat[30 * k +: 30];
+  endfunction
+
+  // side beat fields
+
+  function automatic bit [3:0] side_type(bit [127:0] beat);
+    return beat[127:124];
+  endfunction
+
+  function automatic bit side_buffer(bit [127:0] beat);
+    return beat[116];
+  endfunction
+
+  function automatic bit side_set(bit [127:0] beat);
+    return beat[112];
+  endfunction
+
+  function automatic int side_index(bit [127:0] beat);
+    return int'(beat[100:96]);
+  endfunction
+
+  function automatic int vertex_component(bit [127:0] beat, int corner, int component);
+    bit [11:0] raw;
+    raw = beat[24 * corner + 12 * component +: 12];
+    return int'($signed(raw));
+  endfunction
+
+  // the header's reserved bits and an unused payload come from noise
+  function automatic bit [127:0] side_header(bit [127:0] noise, bit [3:0] kind, bit buffer, bit set,
+                                              int index, bit [2:0] partition);
+    bit [127:0] beat;
+    beat = noise;
+    beat[127:124] = kind;
+    beat[122:120] = partition;
+    beat[116] = buffer;
+    beat[112] = set;
+    beat[100:96] = index[4:0];
+    return beat;
+  endfunction
+
+  function automatic bit [127:0] start_beat(bit set, bit buffer, bit [2:0] partition, bit [127:0] noise);
+    return side_header(noise, SIDE_START, buffer, set, int'(noise[100:96]), partition);
+  endfunction
+
+  // side word n of the received mask as a beat type and index
+  function automatic bit [3:0] word_type(int word);
+    if (word < WORD_FLAGS) return SIDE_VERTEX;
+    if (word == WORD_FLAGS) return SIDE_FLAGS;
+    return SIDE_MATTE;
+  endfunction
+
+  function automatic int word_index(int word);
+    if (word < WORD_FLAGS) return word;
+    if (word == WORD_FLAGS) return 0;
+    return word - WORD_MATTE;
+  endfunction
+
+  // mask bit of a side beat, or -1 when its type and index are ignored
+  function automatic int side_word(bit [127:0] beat);
+    int index;
+    index = side_index(beat);
+    case (side_type(beat))
+      SIDE_VERTEX: return (index <= 1) ? WORD_VERTEX + index : -1;
+      SIDE_FLAGS: return (index == 0) ? WORD_FLAGS : -1;
+      SIDE_MATTE: return WORD_MATTE + index;
+      default: return -1;
+    endcase
+  endfunction
+
+  // block description
+
+  class tmc_block;
+    pixel_t window [WINDOW_SIZE][WINDOW_SIZE];
+    int vertex [2][4][2];
+    bit [7:0] alpha [BLOCK_SIZE][BLOCK_SIZE];
+    bit [7:0] edge_alpha [BLOCK_SIZE][2];
+    bit order;
+
+    function new();
+      /*verilator unroll_disable*/ for (int n = 0; n < WINDOW_SIZE * WINDOW_SIZE; n++) window[n / WINDOW_SIZE][n % WINDOW_SIZE] = '0;
+      foreach (vertex[layer, corner, component]) vertex[layer][corner][component] = 0;
+      /*verilator unroll_disable*/ for (int n = 0; n < BLOCK_SIZE * BLOCK_SIZE; n++) alpha[n / BLOCK_SIZE][n % BLOCK_SIZE] = '0;
+      foreach (edge_alpha[j, h]) edge_alpha[j][h] = '0;
+      order = 1'b0;
+    endfunction
+
+    function void copy_window(tmc_block other);
+      /*verilator unroll_disable*/ for (int n = 0; n < WINDOW_SIZE * WINDOW_SIZE; n++) window[n / WINDOW_SIZE][n % WINDOW_SIZE] = other.window[n / WINDOW_SIZE][n % WINDOW_SIZE];
+    endfunction
+
+    function void copy_side(tmc_block other);
+      foreach (vertex[layer, corner, component]) vertex[layer][corner][component] = other.vertex[layer][corner][component];
+      /*verilator unroll_disable*/ for (int n = 0; n < BLOCK_SIZE * BLOCK_SIZE; n++) alpha[n / BLOCK_SIZE][n % BLOCK_SIZE] = other.alpha[n / BLOCK_SIZE][n % BLOCK_SIZE];
+      foreach (edge_alpha[j, h]) edge_alpha[j][h] = other.edge_alpha[j][h];
+      order = other.order;
+    endfunction
+
+    // beats
+
+    function bit [511:0] fill_beat(int tile, bit set, bit [2:0] partition, bit [511:0] noise);
+      bit [511:0] beat;
+      beat = noise;
+      /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) begin
+        beat[30 * k +: 30] = window[4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4];
+      end
+      beat[485:480] = tile[5:0];
+      beat[488] = set;
+      beat[498:496] = partition;
+      return beat;
+    endfunction
+
+    function bit [127:0] side_beat(int word, bit buffer, bit [2:0] partition, bit [127:0] noise);
+      bit [127:0] beat;
+      beat = side_header(noise, word_type(word), buffer, noise[112], word_index(word), partition);
+      if (word < WORD_FLAGS) begin
+        /*verilator unroll_disable*/ for (int corner = 0; corner < 4; corner++) begin
+          beat[24 * corner +: 12] = vertex[word][corner][0][11:0];
+          beat[24 * corner + 12 +: 12] = vertex[word][corner][1][11:0];
+        end
+      end else if (word == WORD_FLAGS) begin
+        beat[0] = order;
+      end else begin
+        int row;
+        int half;
+        row = (word - WORD_MATTE) / 2;
+        half = (word - WORD_MATTE) % 2;
+        /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) beat[8 * i +: 8] = alpha[row][8 * half + i];
+        beat[71:64] = edge_alpha[row][half];
+      end
+      return beat;
+    endfunction
+
+    // beats into the description, as the partition stores them
+
+    function void write_tile(bit [511:0] beat);
+      int tile;
+      tile = fill_tile(beat);
+      /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) begin
+        window[4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4] = fill_pixel(beat, k);
+      end
+    endfunction
+
+    function void write_side(bit [127:0] beat);
+      int word;
+      word = side_word(beat);
+      if (word < 0) return;
+      if (word < WORD_FLAGS) begin
+        /*verilator unroll_disable*/ for (int corner = 0; corner < 4; corner++) begin
+          vertex[word][corner][0] = vertex_component(beat, corner, 0);
+          vertex[word][corner][1] = vertex_component(beat, corner, 1);
+        end
+      end else if (word == WORD_FLAGS) begin
+        order = beat[0];
+      end else begin
+        int row;
+        int half;
+        row = (word - WORD_MATTE) / 2;
+        half = (word - WORD_MATTE) % 2;
+        /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) alpha[row][8 * half + i] = beat[8 * i +: 8];
+        edge_alpha[row][half] = beat[71:64];
+      end
+    endfunction
+
+    // output pixels
+
+    function int vector(int layer, int component, int i, int j);
+      return mesh_vector(vertex[layer][0][component], vertex[layer][1][component],
+                         vertex[layer][2][component], vertex[layer][3][component], i, j);
+    endfunction
+
+    function pixel_t layer_pixel(int layer, int i, int j);
+      int p;
+      int q;
+      p = 16 * (i + 8) + vector(layer, 0, i, j);
+      q = 16 * (j + 8) + vector(layer, 1, i, j);
+      return bilinear(window[q / 16][p / 16], window[q / 16][p / 16 + 1],
+                      window[q / 16 + 1][p / 16], window[q / 16 + 1][p / 16 + 1], p % 16, q % 16);
+    endfunction
+
+    function int alpha_at(int row, int column);
+      if (column < 0) return int'(edge_alpha[row][0]);
+      if (column >= BLOCK_SIZE) return int'(edge_alpha[row][1]);
+      return int'(alpha[row][column]);
+    endfunction
+
+    function int feathered_alpha(int i, int j);
+      return feather(alpha_at(j, i - 1), alpha_at(j, i), alpha_at(j, i + 1));
+    endfunction
+
+    function pixel_t pixel(int mode, int i, int j);
+      pixel_t background;
+      pixel_t foreground;
+      int f;
+      background = layer_pixel(0, i, j);
+      foreground = layer_pixel(1, i, j);
+      f = feathered_alpha(i, j);
+      case (mode)
+        1: return background;
+        2: return foreground;
+        3: return grey(f);
+        default: begin
+          if (order) return blend(alpha_weight(f), background, foreground);
+          return blend(alpha_weight(f), foreground, background);
+        end
+      endcase
+    endfunction
+  endclass
+
+  // known values from the specification
+
+  function automatic int self_check();
+    int failures;
+    tmc_block block;
+    tmc_block copy;
+    failures = 0;
+
+    // mesh rounding
+    if (mesh_sum(0, 4, 4, 7, 1, 1) != 127) failures++;
+    if (mesh_vector(0, 4, 4, 7, 1, 1) != 0) failures++;
+    if (mesh_vector(1, 0, 0, 0, 8, 0) != 1) failures++;
+    if (mesh_vector(-1, 0, 0, 0, 8, 0) != 0) failures++;
+    if (mesh_vector(-3, 0, 0, 0, 8, 0) != -1) failures++;
+    if (mesh_vector(2047, 2047, 2047, 2047, 5, 9) != 127) failures++;
+    if (mesh_vector(-2048, -2048, -2048, -2048, 5, 9) != -128) failures++;
+    if (mesh_vector(128, 128, 128, 128, 0, 0) != 127) failures++;
+    if (mesh_vector(-128, -128, -128, -128, 15, 15) != -128) failures++;
+
+    // filter, feather, blend and grey
+    if (bilinear(make_pixel(0, 0, 0), make_pixel(1023, 16, 0), 0, 0, 8, 0) != make_pixel(512, 8, 0)) failures++;
+    if (bilinear(make_pixel(1, 0, 0), make_pixel(0, 0, 0), 0, 0, 8, 0) != make_pixel(1, 0, 0)) failures++;
+    if (alpha_weight(feather(255, 255, 255)) != 256) failures++;
+    if (feather(0, 0, 255) != 64 || feather(0, 255, 255) != 191) failures++;
+    if (blend(256, make_pixel(7, 8, 9), make_pixel(1023, 1023, 1023)) != make_pixel(7, 8, 9)) failures++;
+    if (blend(128, make_pixel(1, 0, 0), make_pixel(0, 0, 0)) != make_pixel(1, 0, 0)) failures++;
+    if (grey(255) != make_pixel(1023, 512, 512) || grey(64) != make_pixel(257, 512, 512)) failures++;
+
+    // beats round trip
+    block = new();
+    copy = new();
+    /*verilator unroll_disable*/ for (int n = 0; n < WINDOW_SIZE * WINDOW_SIZE; n++) block.window[n / WINDOW_SIZE][n % WINDOW_SIZE] = make_pixel((n % WINDOW_SIZE) * 32 + n / WINDOW_SIZE, n % WINDOW_SIZE, n / WINDOW_SIZE);
+    foreach (block.vertex[layer, corner, component]) block.vertex[layer][corner][component] = (corner - 2) * 700 + layer * 9 - component;
+    /*verilator unroll_disable*/ for (int n = 0; n < BLOCK_SIZE * BLOCK_SIZE; n++) block.alpha[n / BLOCK_SIZE][n % BLOCK_SIZE] = 8'(n);
+    foreach (block.edge_alpha[j, h]) block.edge_alpha[j][h] = 8'(200 + j + h);
+    block.order = 1'b1;
+    /*verilator unroll_disable*/ for (int tile = 0; tile < TILE_COUNT; tile++) copy.write_tile(block.fill_beat(tile, 1'b1, 3'd5, {16{32'hdeadbeef}}));
+    /*verilator unroll_disable*/ for (int word = 0; word < SIDE_WORD_COUNT; word++) copy.write_side(block.side_beat(word, 1'b0, 3'd2, {4{32'h5a5a5a5a}}));
+    if (fill_pixel(block.fill_beat(9, 1'b0, 0, '0), 6) != block.window[5][6]) failures++;
+    /*verilator unroll_disable*/ for (int n = 0; n < WINDOW_SIZE * WINDOW_SIZE; n++) if (copy.window[n / WINDOW_SIZE][n % WINDOW_SIZE] != block.window[n / WINDOW_SIZE][n % WINDOW_SIZE]) failures++;
+    foreach (block.vertex[layer, corner, component]) if (copy.vertex[layer][corner][component] != block.vertex[layer][corner][component]) failures++;
+    if (copy.pixel(0, 3, 4) != block.pixel(0, 3, 4) || copy.feathered_alpha(15, 7) != feather(7 * 16 + 14, 7 * 16 + 15, 208)) failures++;
+    if (side_word(side_header('0, SIDE_VERTEX, 0, 0, 2, 0)) != -1 || side_word(side_header('0, SIDE_FLAGS, 0, 0, 1, 0)) != -1) failures++;
+    return failures;
+  endfunction
+
+  // cycle model of one partition, driven and checked at its pins
+
+  typedef struct {
+    pixel_t value;
+    bit known;
+    bit optional;
+    int block;
+    int index;
+    longint start_cycle;
+  } pixel_expect_t;
+
+  typedef struct {
+    int bit_index;
+    longint arrival;
+    longint earliest;
+    longint latest;
+    bit optional;
+    string cause;
+  } error_expect_t;
+
+  typedef enum int {DONE_UNCHECKED, DONE_LOW, DONE_RUNNING, DONE_HIGH} done_state_e;
+
+  class tmc_partition_model;
+    string name;
+    int report_limit;
+    int failures;
+    int stimulus_faults;
+
+    // counts for the runs' own checks
+    int blocks_started;
+    int blocks_incomplete;
+    int pixels_seen;
+    int pixels_compared;
+    int errors_seen [4];
+    int events [string];
+    int mbist_runs_done;
+    int latency_max;
+    int error_latency_min;
+    int error_latency_max;
+
+    pixel_expect_t expected_pixel [longint];
+    error_expect_t expected_error [$];
+
+    // stored data and what of it is known
+    tmc_block set_content [2];
+    tmc_block buffer_content [2];
+    bit window_known [2][WINDOW_SIZE][WINDOW_SIZE];
+    bit vertex_known [2][2];
+    bit flags_known [2];
+    bit matte_known [2][32];
+
+    bit [63:0] tile_mask [2];
+    bit [34:0] side_mask [2];
+    longint last_start;
+    longint set_start [2];
+    longint buffer_start [2];
+    longint writer_take;
+    bit hold_valid;
+    bit [511:0] hold_beat;
+    longint last_raise [4];
+    string last_cause [4];
+
+    bit in_reset;
+    bit powered;
+    bit mbist_level;
+    bit test_level;
+    longint last_beat_cycle;
+    longint check_from;
+    done_state_e done_state;
+    longint done_from;
+    longint rise_earliest;
+    longint rise_latest;
+    bit macro_held;
+    logic [3:0] macro_value;
+
+    function new(string name);
+      this.name = name;
+      report_limit = 5;
+      failures = 0;
+      stimulus_faults = 0;
+      blocks_started = 0;
+      blocks_incomplete = 0;
+      pixels_seen = 0;
+      pixels_compared = 0;
+      foreach (errors_seen[b]) begin
+        errors_seen[b] = 0;
+        last_raise[b] = NEVER;
+        last_cause[b] = "";
+      end
+      mbist_runs_done = 0;
+      latency_max = -1;
+      error_latency_min = ERROR_LATENCY_MAX + 1;
+      error_latency_max = -1;
+      /*verilator unroll_disable*/ for (int s = 0; s < 2; s++) begin
+        set_content[s] = new();
+        buffer_content[s] = new();
+      end
+      in_reset = 1'b0;
+      powered = 1'b0;
+      mbist_level = 1'b0;
+      test_level = 1'b0;
+      last_beat_cycle = NEVER;
+      check_from = 64'h7fffffffffffffff;
+      done_state = DONE_UNCHECKED;
+      done_from = 0;
+      macro_held = 1'b0;
+      macro_value = '0;
+      clear_state();
+      forget_data();
+    endfunction
+
+    // reports
+
+    function void fail(longint cycle, string text);
+      failures++;
+      if (failures <= report_limit) $display("FAIL %s cycle %0d: %s", name, cycle, text);
+    endfunction
+
+    function void stimulus_fault(longint cycle, string text);
+      stimulus_faults++;
+      fail(cycle, {"stimulus outside the specification: ", text});
+    endfunction
+
+    function void count(string event_name);
+      if (events.exists(event_name)) events[event_name]++;
+      else events[event_name] = 1;
+    endfunction
+
+    function int event_count(string event_name);
+      return events.exists(event_name) ? events[event_name] : 0;
+    endfunction
+
+    // state
+
+    function void clear_state();
+      tile_mask[0] = '0;
+      tile_mask[1] = '0;
+      side_mask[0] = '0;
+      side_mask[1] = '0;
+      last_start = NEVER;
+      set_start[0] = NEVER;
+      set_start[1] = NEVER;
+      buffer_start[0] = NEVER;
+      buffer_start[1] = NEVER;
+      writer_take = NEVER;
+      hold_valid = 1'b0;
+      hold_beat = '0;
+    endfunction
+
+    function void forget_data();
+      foreach (window_known[s, y, x]) window_known[s][y][x] = 1'b0;
+      foreach (vertex_known[u, layer]) vertex_known[u][layer] = 1'b0;
+      foreach (flags_known[u]) flags_known[u] = 1'b0;
+      foreach (matte_known[u, w]) matte_known[u][w] = 1'b0;
+    endfunction
+
+    // pixels from cycle + 2 on are dropped, the two before may still leave the output register
+    function void drop_blocks(longint cycle);
+      longint pending [$];
+      foreach (expected_pixel[k]) pending.push_back(k);
+      foreach (pending[n]) begin
+        if (pending[n] >= cycle + 2) expected_pixel.delete(pending[n]);
+        else if (pending[n] >= cycle) expected_pixel[pending[n]].optional = 1'b1;
+      end
+      foreach (expected_error[n]) begin
+        if (expected_error[n].latest >= cycle) expected_error[n].optional = 1'b1;
+      end
+    endfunction
+
+    function void raise(int bit_index, longint arrival, string cause);
+      if (arrival - last_raise[bit_index] < ERROR_LATENCY_MAX &&
+          (last_cause[bit_index] != cause || last_raise[bit_index] == arrival)) begin
+        stimulus_fault(arrival - 1, $sformatf("error bit %0d raised by %s and by %s within %0d cycles",
+                                             bit_index, last_cause[bit_index], cause, ERROR_LATENCY_MAX));
+      end
+      last_raise[bit_index] = arrival;
+      last_cause[bit_index] = cause;
+      expected_error.push_back('{bit_index: bit_index, arrival: arrival, earliest: arrival + 1,
+                                 latest: arrival + ERROR_LATENCY_MAX, optional: 1'b0, cause: cause});
+      count(cause);
+    endfunction
+
+    // one cycle of inputs at the pins; they reach the west input register in cycle + 1
+
+    function void step(longint cycle, bit rst_n, bit fill_valid, bit [511:0] fill_data, bit side_valid,
+                       bit [127:0] side_data, bit enable, bit [1:0] mode, bit mbist_run, bit test_mode = 1'b0);
+      longint arrival;
+      arrival = cycle + 1;
+
+      // in test mode the banks' read data is not the window, so no pixel value is compared
+      if (test_mode != test_level) begin
+        foreach (expected_pixel[k]) expected_pixel[k].known = 1'b0;
+        count("test mode change");
+      end
+      test_level = test_mode;
+
+      // core reset
+      if (!rst_n) begin
+        if (!in_reset) begin
+          drop_blocks(cycle);
+          clear_state();
+          forget_data();
+          done_state = DONE_LOW;
+          done_from = cycle + 2;
+          macro_held = 1'b0;
+          count("reset");
+        end
+        in_reset = 1'b1;
+        mbist_level = mbist_run;
+        return;
+      end
+      if (in_reset && mbist_run) stimulus_fault(cycle, "mbist_run high when the core reset is released");
+
+      // from an unknown start, outputs are judged from the release of the first reset
+      if (in_reset && !powered) begin
+        powered = 1'b1;
+        check_from = cycle;
+      end
+      in_reset = 1'b0;
+
+      // mbist select
+      if (mbist_run != mbist_level && last_beat_cycle == cycle - 1) begin
+        stimulus_fault(cycle, "stream beat in the last cycle before mbist_run changes");
+      end
+      if (mbist_run && !mbist_level) begin
+        if (hold_valid) stimulus_fault(cycle, "a fill beat is held when mbist_run rises");
+        drop_blocks(cycle);
+        clear_state();
+        forget_data();
+        done_state = DONE_RUNNING;
+        done_from = cycle + 2;
+        rise_earliest = cycle + MBIST_CYCLES;
+        rise_latest = cycle + MBIST_CYCLES + MBIST_SLACK;
+        macro_held = 1'b0;
+        count("mbist run");
+      end
+      mbist_level = mbist_run;
+      if (fill_valid || side_valid) last_beat_cycle = cycle;
+      if (mbist_run) return;
+
+      if (side_valid) side_arrival(cycle, arrival, side_data, enable, mode);
+      fill_arrival(arrival, fill_valid, fill_data);
+    endfunction
+
+    function void side_arrival(longint cycle, longint arrival, bit [127:0] beat, bit enable, bit [1:0] mode);
+      int word;
+      bit buffer;
+      if (side_type(beat) == SIDE_START) begin
+        start_block(cycle, arrival, side_set(beat), side_buffer(beat), enable, mode);
+        return;
+      end
+      if (side_type(beat) != SIDE_VERTEX && side_type(beat) != SIDE_MATTE && side_type(beat) != SIDE_FLAGS) return;
+      buffer = side_buffer(beat);
+      word = side_word(beat);
+      if (word < 0) begin
+        if (arrival < buffer_start[buffer] + BUFFER_BUSY_CYCLES) begin
+          stimulus_fault(cycle, "side beat with an ignored index for a buffer in use");
+        end
+        return;
+      end
+      if (arrival < buffer_start[buffer] + BUFFER_BUSY_CYCLES) begin
+        raise(BUSY, arrival, "side beat busy");
+        return;
+      end
+      buffer_content[buffer].write_side(beat);
+      side_mask[buffer][word] = 1'b1;
+      if (word < WORD_FLAGS) vertex_known[buffer][word] = 1'b1;
+      else if (word == WORD_FLAGS) flags_known[buffer] = 1'b1;
+      else matte_known[buffer][word - WORD_MATTE] = 1'b1;
+    endfunction
+
+    function void start_block(longint cycle, longint arrival, bit set, bit buffer, bit enable, bit [1:0] mode);
+      tmc_block snapshot;
+      if (!enable) begin
+        count("start disabled");
+        return;
+      end
+      if (arrival < last_start + BLOCK_CYCLES) begin
+        if (hold_valid && fill_set(hold_beat) == set) stimulus_fault(cycle, "early START names the set of the held beat");
+        raise(EARLY_START, arrival, "early start");
+        return;
+      end
+
+      // accepted
+      last_start = arrival;
+      if (tile_mask[set] != '1 || side_mask[buffer] != '1) begin
+        raise(START_INCOMPLETE, arrival, "start incomplete");
+        blocks_incomplete++;
+      end
+      if (hold_valid && fill_set(hold_beat) == set) begin
+        hold_valid = 1'b0;
+        raise(BUSY, arrival, "held beat discarded");
+      end
+      set_start[set] = arrival;
+      buffer_start[buffer] = arrival;
+
+      snapshot = new();
+      snapshot.copy_window(set_content[set]);
+      snapshot.copy_side(buffer_content[buffer]);
+      /*verilator unroll_disable*/ for (int n = 0; n < BLOCK_PIXELS; n++) begin
+        pixel_expect_t expect_entry;
+        expect_entry.value = snapshot.pixel(int'(mode), n % 16, n / 16);
+        expect_entry.known = !test_level && pixel_known(snapshot, set, buffer, int'(mode), n % 16, n / 16);
+        expect_entry.optional = 1'b0;
+        expect_entry.block = blocks_started;
+        expect_entry.index = n;
+        expect_entry.start_cycle = cycle;
+        expected_pixel[arrival + FIRST_PIXEL_CYCLE + 2 * n] = expect_entry;
+      end
+      blocks_started++;
+      count($sformatf("start mode %0d", mode));
+      tile_mask[set] = '0;
+      side_mask[buffer] = '0;
+    endfunction
+
+    // a pixel is compared only when every stored value that reaches it is known
+    function bit pixel_known(tmc_block snapshot, bit set, bit buffer, int mode, int i, int j);
+      /*verilator unroll_disable*/ for (int layer = 0; layer < 2; layer++) begin
+        int p;
+        int q;
+        if ((layer == 0 && mode == 2) || (layer == 1 && mode == 1) || mode == 3) continue;
+        if (!vertex_known[buffer][layer]) return 1'b0;
+        p = 16 * (i + 8) + snapshot.vector(layer, 0, i, j);
+        q = 16 * (j + 8) + snapshot.vector(layer, 1, i, j);
+        if (!window_known[set][q / 16][p / 16] || !window_known[set][q / 16][p / 16 + 1] ||
+            !window_known[set][q / 16 + 1][p / 16] || !window_known[set][q / 16 + 1][p / 16 + 1]) return 1'b0;
+      end
+      if (mode == 0 || mode == 3) begin
+        if (!matte_known[buffer][2 * j] || !matte_known[buffer][2 * j + 1]) return 1'b0;
+      end
+      if (mode == 0 && !flags_known[buffer]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void fill_arrival(longint arrival, bit valid, bit [511:0] beat);
+      bit drained;
+      bit set;
+      drained = 1'b0;
+      if (hold_valid && writer_idle(arrival) && set_free(fill_set(hold_beat), arrival)) begin
+        take(arrival, hold_beat);
+        hold_valid = 1'b0;
+        drained = 1'b1;
+      end
+      if (!valid) return;
+      set = fill_set(beat);
+      if (arrival < set_start[set] + SET_BUSY_CYCLES) begin
+        raise(BUSY, arrival, "fill beat busy");
+        return;
+      end
+      if (drained) stimulus_fault(arrival - 1, "fill beat arrives in the cycle that the hold drains");
+      if (!hold_valid && writer_idle(arrival) && set_free(set, arrival)) begin
+        take(arrival, beat);
+      end else if (!hold_valid) begin
+        hold_valid = 1'b1;
+        hold_beat = beat;
+        count("fill beat held");
+      end else begin
+        raise(HOLD_OVERFLOW, arrival, "hold overflow");
+      end
+    endfunction
+
+    function bit writer_idle(longint arrival);
+      return arrival >= writer_take + WRITER_CYCLES;
+    endfunction
+
+    function bit set_free(bit set, longint arrival);
+      return arrival >= set_start[set] + SET_FREE_CYCLES;
+    endfunction
+
+    function void take(longint arrival, bit [511:0] beat);
+      int tile;
+      bit set;
+      tile = fill_tile(beat);
+      set = fill_set(beat);
+      writer_take = arrival;
+      set_content[set].write_tile(beat);
+      tile_mask[set][tile] = 1'b1;
+      /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) window_known[set][4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4] = 1'b1;
+    endfunction
+
+    // outputs in one cycle at the pins
+
+    function void check(longint cycle, logic pix_valid, logic [29:0] pix_data, logic [3:0] stat_error,
+                        logic done, logic fail_flag, logic [3:0] fail_macro);
+      if (cycle < check_from) return;
+      check_pixel(cycle, pix_valid, pix_data);
+      check_errors(cycle, stat_error);
+      check_mbist(cycle, done, fail_flag, fail_macro);
+    endfunction
+
+    function void check_pixel(longint cycle, logic pix_valid, logic [29:0] pix_data);
+      pixel_expect_t expect_entry;
+      if (!expected_pixel.exists(cycle)) begin
+        if (pix_valid !== 1'b0) fail(cycle, $sformatf("pix_valid is %b outside a block", pix_valid));
+        return;
+      end
+      expect_entry = expected_pixel[cycle];
+      expected_pixel.delete(cycle);
+      if (pix_valid === 1'b1) begin
+        pixels_seen++;
+        if (expect_entry.index == 0 && cycle - expect_entry.start_cycle - 1 > latency_max) begin
+          latency_max = int'(cycle - expect_entry.start_cycle - 1);
+        end
+        if (expect_entry.known) begin
+          pixels_compared++;
+          if (pix_data !== expect_entry.value) begin
+            fail(cycle, $sformatf("block %0d pixel %0d (i %0d, j %0d): expected %s, got %03x/%03x/%03x",
+                                  expect_entry.block, expect_entry.index, expect_entry.index % 16,
+                                  expect_entry.index / 16, pixel_text(expect_entry.value),
+                                  pix_data[29:20], pix_data[19:10], pix_data[9:0]));
+          end
+        end
+      end else if (pix_valid !== 1'b0 || !expect_entry.optional) begin
+        fail(cycle, $sformatf("block %0d pixel %0d: pix_valid is %b, expected 1",
+                              expect_entry.block, expect_entry.index, pix_valid));
+      end
+    endfunction
+
+    function void check_errors(longint cycle, logic [3:0] stat_error);
+      /*verilator unroll_disable*/ for (int b = 0; b < 4; b++) begin
+        int head;
+        int n;
+
+        // expectations whose window has closed
+        n = 0;
+        while (n < expected_error.size()) begin
+          if (expected_error[n].bit_index == b && expected_error[n].latest < cycle) begin
+            if (!expected_error[n].optional) begin
+              fail(cycle, $sformatf("stat_error[%0d] (%s, arrival %0d) did not pulse by cycle %0d",
+                                    b, expected_error[n].cause, expected_error[n].arrival, expected_error[n].latest));
+            end
+            expected_error.delete(n);
+          end else begin
+            n++;
+          end
+        end
+
+        if (stat_error[b] === 1'b0) continue;
+        if (stat_error[b] !== 1'b1) begin
+          fail(cycle, $sformatf("stat_error[%0d] is %b", b, stat_error[b]));
+          continue;
+        end
+        errors_seen[b]++;
+        head = -1;
+        foreach (expected_error[m]) begin
+          if (head < 0 && expected_error[m].bit_index == b) head = m;
+        end
+        if (head >= 0 && expected_error[head].earliest <= cycle) begin
+          if (cycle - expected_error[head].arrival > error_latency_max) error_latency_max = int'(cycle - expected_error[head].arrival);
+          if (cycle - expected_error[head].arrival < error_latency_min) error_latency_min = int'(cycle - expected_error[head].arrival);
+          expected_error.delete(head);
+        end else begin
+          fail(cycle, $sformatf("stat_error[%0d] pulses with no cause", b));
+        end
+      end
+    endfunction
+
+    function void check_mbist(longint cycle, logic done, logic fail_flag, logic [3:0] fail_macro);
+      if (done_state == DONE_UNCHECKED || cycle < done_from) return;
+      if (fail_flag !== 1'b0) fail(cycle, $sformatf("mbist_fail is %b", fail_flag));
+      case (done_state)
+        DONE_LOW: begin
+          if (done !== 1'b0) fail(cycle, $sformatf("mbist_done is %b with no finished run", done));
+        end
+        DONE_RUNNING: begin
+          if (done === 1'b1 && cycle >= rise_earliest) begin
+            done_state = DONE_HIGH;
+            macro_held = 1'b0;
+            mbist_runs_done++;
+            count("mbist done");
+          end else if (done !== 1'b0) begin
+            fail(cycle, $sformatf("mbist_done is %b %0d cycles into the run", done, cycle - done_from + 2));
+          end else if (cycle >= rise_latest) begin
+            fail(cycle, $sformatf("mbist_done still low %0d cycles after mbist_run rose", cycle - done_from + 2));
+            done_state = DONE_UNCHECKED;
+          end
+        end
+        DONE_HIGH: begin
+          if (done !== 1'b1) fail(cycle, $sformatf("mbist_done is %b while results must hold", done));
+        end
+        default: ;
+      endcase
+
+      // the failing macro index holds while no run is in progress
+      if (done_state == DONE_LOW || done_state == DONE_HIGH) begin
+        if (!macro_held) begin
+          macro_held = 1'b1;
+          macro_value = fail_macro;
+        end else if (fail_macro !== macro_value) begin
+          fail(cycle, $sformatf("mbist_fail_macro changed from %h to %h while results hold", macro_value, fail_macro));
+          macro_value = fail_macro;
+        end
+      end
+    endfunction
+
+    // expectations left when the run ends
+    function void finish(longint cycle);
+      foreach (expected_error[n]) begin
+        if (!expected_error[n].optional) begin
+          fail(cycle, $sformatf("stat_error[%0d] (%s, arrival %0d) never checked",
+                                expected_error[n].bit_index, expected_error[n].cause, expected_error[n].arrival));
+        end
+      end
+      foreach (expected_pixel[k]) begin
+        if (!expected_pixel[k].optional) begin
+          fail(cycle, $sformatf("block %0d pixel %0d due in cycle %0d never checked",
+                                expected_pixel[k].block, expected_pixel[k].index, k));
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
