@@ -8,13 +8,14 @@ TOP := tarazona_mc
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help place synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) floorplan-$(TOP) \
-  place-$(PARTITION) place-$(TOP) views-partition equivalence-partition check-floorplan \
-  check-floorplan-bad check-flow-bad ci-flow
+.PHONY: help place groute images synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) floorplan-$(TOP) \
+  place-$(PARTITION) place-$(TOP) groute-$(PARTITION) groute-$(TOP) views-partition equivalence-partition \
+  check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow
 
 help:
-	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL place views-partition"
-	@echo "         equivalence-partition check-floorplan check-floorplan-bad check-flow-bad ci-flow"
+	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL groute-LEVEL place groute images"
+	@echo "         views-partition equivalence-partition check-floorplan check-floorplan-bad"
+	@echo "         check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow"
 	@echo "levels:  $(PARTITION) $(TOP)"
 
 # kit
@@ -52,6 +53,8 @@ export MACRO_LIBRARIES := $(MACROS)
 SOURCES_$(PARTITION) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 SOURCES_$(TOP) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 BLACKBOXES_$(TOP) := $(PARTITION)
+KEEP_CELLS_$(TOP) := u_test_ctrl.u_core_reset_sync.u_bypass u_test_ctrl.u_core_reset_sync.u_test_mode_inverter
+KEEP_NETS_$(TOP) := core_rst_n
 VIEWS := $(BUILD)/$(PARTITION)/views
 VIEW_LEF := $(VIEWS)/$(PARTITION).lef
 VIEW_LIBS_SLOW := $(VIEWS)/$(PARTITION)_ss.lib
@@ -67,7 +70,7 @@ SETTINGS := $(PLATFORM_DIR) $(DONT_USE) $(TAP_CELL) $(TOOL_VERSIONS)
 
 define level
 H_synth_$(1) := $$(call hash,$$(SOURCES_$(1)) $$(SYNTH_SCRIPT) constraints/$(1)/func.sdc,\
-  $$(SETTINGS) $$(SYNTH_LIBS) $$(BLACKBOXES_$(1)))
+  $$(SETTINGS) $$(SYNTH_LIBS) $$(BLACKBOXES_$(1)) $$(KEEP_CELLS_$(1)) $$(KEEP_NETS_$(1)))
 H_floorplan_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/floorplan.tcl flow/$(1)/setup.tcl \
   flow/$(1)/floorplan.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc,\
   $$(H_synth_$(1)) $$(H_views_$(1)) $$(LIBS_SLOW) $$(LIBS_FAST))
@@ -75,7 +78,10 @@ H_place_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/place.tcl flow/$(1)/
   flow/$(1)/eco.tcl,$$(H_floorplan_$(1)))
 S_synth_$(1) := $(BUILD)/$(1)/stamps/synth.$$(H_synth_$(1))
 S_floorplan_$(1) := $(BUILD)/$(1)/stamps/floorplan.$$(H_floorplan_$(1))
+H_groute_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/groute.tcl flow/congestion_image.py \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_place_$(1)))
 S_place_$(1) := $(BUILD)/$(1)/stamps/place.$$(H_place_$(1))
+S_groute_$(1) := $(BUILD)/$(1)/stamps/groute.$$(H_groute_$(1))
 endef
 
 $(eval $(call level,$(PARTITION)))
@@ -90,6 +96,10 @@ stamp = rm -f $(dir $@)$(1).* && touch $@
 image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/$(2).def \
   IMAGE_FILE=$(BUILD)/$(1)/images/$(2).png IMAGE_RESOLUTION=$(3) \
   openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
+STAGES := 2_floorplan 3_place 3_groute
+summary = for stage in $(STAGES); do \
+  if [ -f $(BUILD)/$(1)/reports/$${stage}_summary.txt ]; then cat $(BUILD)/$(1)/reports/$${stage}_summary.txt; fi; \
+  done > $(BUILD)/$(1)/reports/summary.txt
 
 # synthesis
 
@@ -99,6 +109,7 @@ synth-$(1): $$(S_synth_$(1))
 $$(S_synth_$(1)):
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	SYNTH_TOP=$(1) SYNTH_SOURCES="$$(SOURCES_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	SYNTH_KEEP_CELLS="$$(KEEP_CELLS_$(1))" SYNTH_KEEP_NETS="$$(KEEP_NETS_$(1))" \
 	SYNTH_LIBS="$$(SYNTH_LIBS)" SYNTH_LEFS="$$(LEF_FILES)" SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_RC=$$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_SDC_DIR=$$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v \
@@ -124,6 +135,7 @@ $$(S_floorplan_$(1)): | $$(S_synth_$(1)) $(2)
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/2_floorplan.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/2_floorplan.log
 	$(3) $$(call image,$(1),2_floorplan,$(4))
+	@$$(call summary,$(1))
 	@$$(call stamp,floorplan)
 
 $$(S_place_$(1)): | $$(S_floorplan_$(1))
@@ -133,7 +145,23 @@ $$(S_place_$(1)): | $$(S_floorplan_$(1))
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/3_place.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/3_place.log
 	$(3) $$(call image,$(1),3_place,$(4))
+	@$$(call summary,$(1))
 	@$$(call stamp,place)
+
+groute-$(1): $$(S_groute_$(1))
+
+$$(S_groute_$(1)): | $$(S_place_$(1))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/groute.tcl > $(BUILD)/$(1)/logs/3_groute.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/3_groute.log | tail -20; \
+	    python3 flow/congestion_image.py $(BUILD)/$(1)/3_groute_congestion.txt \
+	      $(BUILD)/$(1)/images/3_groute_congestion.png; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/3_groute.log
+	python3 flow/congestion_image.py $(BUILD)/$(1)/3_groute_congestion.txt \
+	  $(BUILD)/$(1)/images/3_groute_congestion.png
+	@$$(call summary,$(1))
+	@$$(call stamp,groute)
 endef
 
 TOP_VIEWS := LEF_FILES="$(LEF_FILES) $(VIEW_LEF)" LIBS_SLOW="$(LIBS_SLOW) $(VIEW_LIBS_SLOW)" \
@@ -143,6 +171,22 @@ $(eval $(call pnr_rule,$(PARTITION),,,0.08))
 $(eval $(call pnr_rule,$(TOP),$(S_views),$(TOP_VIEWS),0.25))
 
 place: place-$(PARTITION) place-$(TOP)
+groute: groute-$(PARTITION) groute-$(TOP)
+
+# small pictures of the placed levels for the documents, about 600 px wide
+
+H_images := $(call hash,flow/image.tcl,$(H_place_$(PARTITION)) $(H_place_$(TOP)))
+S_images := $(BUILD)/$(TOP)/stamps/images.$(H_images)
+doc_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=doc/images/$(1)_place.png \
+  IMAGE_WIDTH=600 openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/doc_image.log 2>&1
+
+images: $(S_images)
+
+$(S_images): | $(S_place_$(PARTITION)) $(S_place_$(TOP))
+	@mkdir -p $(@D) doc/images
+	$(call doc_image,$(PARTITION))
+	$(TOP_VIEWS) $(call doc_image,$(TOP))
+	@$(call stamp,images)
 
 # partition abstract and timing views, one corner a session
 
@@ -174,20 +218,29 @@ $(S_equivalence): | $(S_place_$(PARTITION))
 	$(EQUIVALENCE)
 	@$(call stamp,equivalence)
 
-# floorplan and scan targets of the placed partition, and a bad case that
-# must be refused
+# floorplan and scan targets of both placed levels, and bad cases that must
+# be refused
 
-check-floorplan: $(S_place_$(PARTITION))
-	python3 checks/floorplan_check.py --def $(BUILD)/$(PARTITION)/3_place.def \
+check-floorplan: $(S_place_$(PARTITION)) $(S_place_$(TOP))
+	python3 checks/floorplan_check.py --level partition --def $(BUILD)/$(PARTITION)/3_place.def \
 	  --lef $(LEF_FILES) --setup flow/$(PARTITION)/setup.tcl \
 	  --chains $(BUILD)/$(PARTITION)/scan_chains.txt
+	python3 checks/floorplan_check.py --level top --def $(BUILD)/$(TOP)/3_place.def \
+	  --lef $(LEF_FILES) $(VIEW_LEF) --setup flow/$(TOP)/setup.tcl \
+	  --chains $(BUILD)/$(TOP)/scan_chains.txt
 
 check-floorplan-bad:
-	@if python3 checks/floorplan_check.py --def tests/cases/floorplan_bad/bad.def \
+	@if python3 checks/floorplan_check.py --level partition --def tests/cases/floorplan_bad/bad.def \
 	  --lef $(LEF_FILES) --setup tests/cases/floorplan_bad/setup.tcl \
 	  --chains tests/cases/floorplan_bad/scan_chains.txt; then \
-	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
-	else echo "check-floorplan-bad: refused as expected"; fi
+	  echo "check-floorplan-bad: the check passed a bad partition floorplan"; exit 1; \
+	else echo "check-floorplan-bad: partition refused as expected"; fi
+	@if python3 checks/floorplan_check.py --level top --def tests/cases/floorplan_bad_top/bad.def \
+	  --lef $(LEF_FILES) tests/cases/floorplan_bad_top/tmc_partition.lef \
+	  --setup tests/cases/floorplan_bad_top/setup.tcl \
+	  --chains tests/cases/floorplan_bad_top/scan_chains.txt; then \
+	  echo "check-floorplan-bad: the check passed a bad top floorplan"; exit 1; \
+	else echo "check-floorplan-bad: top refused as expected"; fi
 
 # constraints that leave outputs untimed and name a missing port must stop
 # the floorplan stage and fail the log check
@@ -204,4 +257,32 @@ check-flow-bad: $(S_synth_$(PARTITION))
 	  echo "check-flow-bad: the log check passed bad constraints"; exit 1; fi
 	@echo "check-flow-bad: refused as expected"
 
-ci-flow: place-$(PARTITION) check-floorplan check-floorplan-bad check-flow-bad equivalence-partition
+# a placement routed on a tenth of its tracks must fail on overflow
+
+check-groute-bad: $(S_place_$(PARTITION))
+	@mkdir -p $(BAD_CASE)/reports
+	@cp $(BUILD)/$(PARTITION)/3_place.odb $(BAD_CASE)/3_place.odb
+	@if DESIGN=$(PARTITION) BUILD_DIR=$(BAD_CASE) SDC_DIR=constraints/$(PARTITION) ROUTING_ADJUSTMENT=0.9 \
+	  $(PLACE_AND_ROUTE) flow/groute.tcl > $(BAD_CASE)/groute.log 2>&1; then \
+	  echo "check-groute-bad: the stage passed an overflowing route"; exit 1; fi
+	@grep FLOW-FAIL $(BAD_CASE)/groute.log
+	@echo "check-groute-bad: refused as expected"
+
+# the reset bypass of the synthesized top, and a netlist that must be refused
+
+check-netlist: $(S_synth_$(TOP)) $(S_views)
+	DESIGN=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) NETLIST=$(BUILD)/$(TOP)/1_synth.v $(TOP_VIEWS) \
+	  $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(BUILD)/$(TOP)/logs/check_netlist.log 2>&1 \
+	  || { grep FLOW-FAIL $(BUILD)/$(TOP)/logs/check_netlist.log; exit 1; }
+	@echo "check-netlist: the reset bypass of $(TOP) is as written"
+
+check-netlist-bad:
+	@mkdir -p $(BAD_CASE)
+	@if DESIGN=$(TOP) BUILD_DIR=$(BAD_CASE) NETLIST=tests/cases/flow_bad/reset_bypass.v \
+	  $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(BAD_CASE)/check_netlist.log 2>&1; then \
+	  echo "check-netlist-bad: the check passed a leaking reset bypass"; exit 1; fi
+	@grep FLOW-FAIL $(BAD_CASE)/check_netlist.log
+	@echo "check-netlist-bad: refused as expected"
+
+ci-flow: place groute check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist \
+  check-netlist-bad equivalence-partition

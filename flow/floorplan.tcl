@@ -8,6 +8,9 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 flow::read_constraints $modes
 flow::check_constraints 2_floorplan $modes
+if {[info exists reset_sync]} {
+  flow::check_reset_bypass $reset_sync core_rst_n test_mode {*}$reset_bypass_cells
+}
 
 source flow/$::env(DESIGN)/floorplan.tcl
 
@@ -19,4 +22,5 @@ flow::check_pins
 flow::check_supplies 2_floorplan
 flow::report_area 2_floorplan
 flow::save 2_floorplan
+flow::write_summary 2_floorplan
 flow::finish

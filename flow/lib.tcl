@@ -2,6 +2,8 @@ namespace eval flow {
   variable build $::env(BUILD_DIR)
   variable reports $::env(BUILD_DIR)/reports
   variable failures {}
+  variable repair_options {}
+  variable figures [dict create]
 }
 
 proc flow::microns {dbu} {
@@ -107,37 +109,57 @@ proc flow::check_constraints {stage modes} {
 
 # timing
 
+proc flow::read_slacks {file} {
+  set slacks {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> slack]} {
+      lappend slacks $slack
+    }
+  }
+  close $channel
+  file delete $file
+  return $slacks
+}
+
+# worst slack (also when it is met), total negative slack and failing endpoints
+
 proc flow::scene_slacks {scene delay} {
   variable reports
   set scratch $reports/.slacks.txt
   report_checks -path_delay $delay -scenes $scene -format end -slack_max 0 \
     -group_path_count 1000000 -endpoint_path_count 1 > $scratch
-  set worst 0.0
+  set violated [read_slacks $scratch]
   set total 0.0
-  set count 0
-  set channel [open $scratch]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {(-?[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
-      set total [expr {$total + $slack}]
-      set worst [expr {min($worst, $slack)}]
-      incr count
+  foreach slack $violated {
+    set total [expr {$total + $slack}]
+  }
+  report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 > $scratch
+  set worst ""
+  foreach slack [concat $violated [read_slacks $scratch]] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  close $channel
-  file delete $scratch
-  return [list $worst $total $count]
+  return [list $worst $total [llength $violated]]
 }
 
 proc flow::report_timing {stage} {
   variable scenes
   variable reports
+  variable figures
   set channel [open $reports/${stage}_timing.txt w]
   puts $channel [format "%-14s %-6s %10s %12s %8s" scene check wns_ps tns_ps failing]
   foreach scene $scenes {
-    set delay [expr {[string match *_slow $scene] ? "max" : "min"}]
-    lassign [scene_slacks $scene $delay] worst total count
-    puts $channel [format "%-14s %-6s %10.1f %12.1f %8d" $scene \
-      [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $count]
+    set checks [expr {[string match *_slow $scene] ? {setup hold} : {hold}}]
+    foreach check $checks {
+      lassign [scene_slacks $scene [dict get {setup max hold min} $check]] worst total count
+      set worst [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+      puts $channel [format "%-14s %-6s %10s %12.1f %8d" $scene $check $worst $total $count]
+      dict set figures ${check}_wns_ps.$scene $worst
+      dict set figures ${check}_tns_ps.$scene [format %.1f $total]
+      dict set figures ${check}_failing.$scene $count
+    }
   }
   close $channel
   puts [exec cat $reports/${stage}_timing.txt]
@@ -148,6 +170,18 @@ proc flow::report_timing {stage} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/${stage}_limits.txt
+}
+
+# one line a figure, so that the run tables can be filled from it
+
+proc flow::write_summary {stage} {
+  variable reports
+  variable figures
+  set channel [open $reports/${stage}_summary.txt w]
+  dict for {key value} $figures {
+    puts $channel "$stage\t$key\t$value"
+  }
+  close $channel
 }
 
 # area and cell mix
@@ -182,6 +216,7 @@ proc flow::threshold_of {master} {
 
 proc flow::report_area {stage} {
   variable reports
+  variable figures
   set block [block]
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -222,7 +257,14 @@ proc flow::report_area {stage} {
   }
   close $channel
   puts [exec cat $reports/${stage}_area.txt]
-  return [expr {100.0 * [value_of $thresholds SLVT] / max(1, $cells)}]
+  set slvt_share [expr {100.0 * [value_of $thresholds SLVT] / max(1, $cells)}]
+  dict set figures core_um [format "%.2fx%.2f" [microns [$core dx]] [microns [$core dy]]]
+  dict set figures utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  dict set figures cells $cells
+  dict set figures taps [value_of $counts tap]
+  dict set figures buffers [value_of $counts buffer]
+  dict set figures slvt_pct [format %.1f $slvt_share]
+  return $slvt_share
 }
 
 # macros must sit inside the core, on the row grid, and apart from each other
@@ -497,7 +539,10 @@ proc flow::worst_setup {} {
   set worst 1e9
   foreach scene $scenes {
     if {[string match *_slow $scene]} {
-      set worst [expr {min($worst, [lindex [scene_slacks $scene max] 0])}]
+      set slack [lindex [scene_slacks $scene max] 0]
+      if {$slack ne ""} {
+        set worst [expr {min($worst, $slack)}]
+      }
     }
   }
   return $worst
@@ -536,4 +581,235 @@ proc flow::fence {name box patterns} {
   }
   puts [format "fence %s: %d cells in %.1f %.1f %.1f %.1f" $name $count $x1 $y1 $x2 $y2]
   return $count
+}
+
+# the reset synchronizer's test bypass must stay the kit cells of the RTL, and
+# the raw reset may reach only the synchronizer's own flops and the bypass
+
+proc flow::driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc flow::source_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [cell_class [[$driver getInst] getMaster]] ne "buffer"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc flow::check_reset_bypass {sync reset_port test_port bypass_master inverter_master} {
+  set block [block]
+  set bypass [$block findInst $sync.u_bypass]
+  set inverter [$block findInst $sync.u_test_mode_inverter]
+  if {$bypass eq "NULL" || $inverter eq "NULL"} {
+    fail "the reset bypass cells of $sync are missing"
+    return
+  }
+  foreach inst [list $bypass $inverter] master [list $bypass_master $inverter_master] {
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $sync.u_bypass?* [$inst getName]] ||
+        [string match $sync.u_test_mode_inverter?* [$inst getName]]} {
+      fail "[$inst getName] copies a reset bypass cell"
+    }
+  }
+
+  set pins [dict create]
+  foreach pin {A1 A2 B1 B2 Y} {
+    dict set pins $pin [[$bypass findITerm $pin] getNet]
+  }
+  if {[source_port [dict get $pins A1]] ne $test_port ||
+      [source_port [[$inverter findITerm A] getNet]] ne $test_port} {
+    fail "the reset bypass does not take $test_port on A1 and on its inverter"
+  }
+  set driver [driver_of [dict get $pins B1]]
+  if {$driver eq "" || [$driver getInst] ne $inverter} {
+    fail "B1 of the reset bypass is not driven by [$inverter getName]"
+  }
+  set driver [driver_of [dict get $pins B2]]
+  for {set depth 0} {$depth < 4 && $driver ne ""} {incr depth} {
+    set inst [$driver getInst]
+    if {[cell_class [$inst getMaster]] ni {inverter buffer}} {
+      break
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![string match $sync.stage2* [[$driver getInst] getName]]} {
+    fail "B2 of the reset bypass does not come from the second synchronizer stage"
+  }
+  set output [dict get $pins Y]
+  if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+    fail "the reset bypass output drives nothing"
+  }
+
+  # buffers on the raw reset read nothing, so the check follows them
+  set raw [[$block findBTerm $reset_port] getNet]
+  set nets [list $raw]
+  set readers {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[cell_class [$inst getMaster]] eq "buffer"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend readers $iterm
+      }
+    }
+  }
+  set bypass_reads 0
+  foreach iterm $readers {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$inst eq $bypass && $pin eq "A2"} {
+      incr bypass_reads
+    } elseif {![string match $sync.stage* [$inst getName]] || $pin ne "RESETN"} {
+      fail "$reset_port reaches [$inst getName]/$pin past the synchronizer"
+    }
+  }
+  if {$bypass_reads != 1} {
+    fail "A2 of the reset bypass is not on the $reset_port port"
+  }
+
+  # repair would otherwise size or rebuild them
+  set_dont_touch [list [$bypass getName] [$inverter getName]]
+}
+
+proc flow::layer_range {range} {
+  lassign [split $range -] low high
+  set tech [[ord::get_db] getTech]
+  set low_level [[$tech findLayer $low] getRoutingLevel]
+  set high_level [[$tech findLayer $high] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $low_level && $level <= $high_level} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
+
+proc flow::covered_span {grid low high} {
+  set first -1
+  set last -2
+  for {set index 0} {$index + 1 < [llength $grid]} {incr index} {
+    set centre [expr {([lindex $grid $index] + [lindex $grid $index+1]) / 2}]
+    if {$centre >= $low && $centre <= $high} {
+      if {$first < 0} {
+        set first $index
+      }
+      set last $index
+    }
+  }
+  return [list $first $last]
+}
+
+# usage and overflow per layer from the gcell grid, and a map of each gcell's
+# usage over all layers for the picture. Gcells whose centre lies on a macro
+# are left out of the usage, since the obstruction takes all of their tracks.
+
+proc flow::report_congestion {stage range} {
+  variable reports
+  variable figures
+  set block [block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    fail "global route left no gcell grid"
+    return 0
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set columns [llength $xs]
+  set rows [llength $ys]
+  set blocked [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [covered_span [concat $xs [$die xMax]] [$box xMin] [$box xMax]] x_first x_last
+    lassign [covered_span [concat $ys [$die yMax]] [$box yMin] [$box yMax]] y_first y_last
+    for {set x $x_first} {$x <= $x_last} {incr x} {
+      for {set y $y_first} {$y <= $y_last} {incr y} {
+        dict set blocked $x,$y 1
+      }
+    }
+  }
+
+  set layers [layer_range $range]
+  foreach layer $layers {
+    set name [$layer getName]
+    set capacity($name) 0
+    set usage($name) 0
+    set overflow($name) 0
+  }
+  set map [open $::env(BUILD_DIR)/${stage}_congestion.txt w]
+  puts $map "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  puts $map "x $xs"
+  puts $map "y $ys"
+  for {set y 0} {$y < $rows} {incr y} {
+    set line {}
+    for {set x 0} {$x < $columns} {incr x} {
+      set is_blocked [dict exists $blocked $x,$y]
+      set cell_capacity 0
+      set cell_usage 0
+      foreach layer $layers {
+        set name [$layer getName]
+        set cap [$grid getCapacity $layer $x $y]
+        set use [$grid getUsage $layer $x $y]
+        if {$use > $cap} {
+          set overflow($name) [expr {$overflow($name) + $use - $cap}]
+        }
+        if {!$is_blocked} {
+          set capacity($name) [expr {$capacity($name) + $cap}]
+          set usage($name) [expr {$usage($name) + $use}]
+          set cell_capacity [expr {$cell_capacity + $cap}]
+          set cell_usage [expr {$cell_usage + $use}]
+        }
+      }
+      lappend line [expr {$is_blocked ? -1 : round(100.0 * $cell_usage / max(1, $cell_capacity))}]
+    }
+    puts $map $line
+  }
+  close $map
+
+  set channel [open $reports/${stage}_congestion.txt w]
+  puts $channel [format "%-6s %12s %12s %8s %10s" layer capacity usage usage_% overflow]
+  set total 0
+  foreach layer $layers {
+    set name [$layer getName]
+    set share [expr {100.0 * $usage($name) / max(1, $capacity($name))}]
+    puts $channel [format "%-6s %12.0f %12.0f %8.2f %10.0f" $name $capacity($name) $usage($name) \
+      $share $overflow($name)]
+    dict set figures overflow.$name [format %.0f $overflow($name)]
+    dict set figures usage_pct.$name [format %.2f $share]
+    set total [expr {$total + $overflow($name)}]
+  }
+  puts $channel "gcells $columns x $rows, [dict size $blocked] under macros and left out of the usage"
+  close $channel
+  puts [exec cat $reports/${stage}_congestion.txt]
+  dict set figures overflow [format %.0f $total]
+  return $total
 }

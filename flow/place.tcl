@@ -31,6 +31,10 @@ if {$slvt_share > $slvt_limit} {
 }
 flow::check_macros
 flow::check_supplies 3_place
+if {[info exists reset_sync]} {
+  flow::check_reset_bypass $reset_sync core_rst_n test_mode {*}$reset_bypass_cells
+}
 flow::save 3_place
 write_verilog $::env(BUILD_DIR)/3_place.v
+flow::write_summary 3_place
 flow::finish

@@ -183,6 +183,21 @@ proc flow::add_lockup {name master clock_net data_net near} {
   return $latch
 }
 
+proc flow::add_output_gate {name master data_net enable_net port} {
+  set block [block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$gate findITerm A] connect $data_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect [free_scan_output $port]
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gate
+}
+
 proc flow::free_scan_output {name} {
   set block [block]
   set bterm [$block findBTerm $name]
@@ -206,10 +221,12 @@ proc flow::scan_stitch {args} {
   variable build
   variable reports
   array set option {-chains 1 -exclude {} -clocks {} -column_width 10 -lockup DLLx1_ASAP7_75t_R
-    -buffer BUFx2_ASAP7_75t_R
-    -end_lockup 1 -first 0 -scan_in scan_in -scan_out scan_out}
+    -gate AND2x2_ASAP7_75t_R -end_lockup 1 -first 0 -scan_in scan_in -scan_out scan_out
+    -scan_enable scan_en}
   array set option $args
   set block [block]
+  set enable [port_net $option(-scan_enable)]
+  set inserted {}
 
   set flops {}
   set domains [dict create]
@@ -257,6 +274,7 @@ proc flow::scan_stitch {args} {
         set latch [add_lockup lockup_${chain_index}_$position $option(-lockup) \
           [[$previous_inst findITerm CLK] getNet] $previous $previous_inst]
         set previous [output_net $latch Q]
+        lappend inserted $latch
         incr lockups
       }
       [$inst findITerm SI] connect $previous
@@ -266,26 +284,27 @@ proc flow::scan_stitch {args} {
       puts $listing "$chain_index $position [$inst getName]"
       incr position
     }
-    set out [free_scan_output "$option(-scan_out)\[$port\]"]
     if {$option(-end_lockup) && $previous_inst ne ""} {
       set latch [add_lockup lockup_${chain_index}_end $option(-lockup) \
         [[$previous_inst findITerm CLK] getNet] $previous $previous_inst]
-      [$latch findITerm Q] connect $out
+      set previous [output_net $latch Q]
+      lappend inserted $latch
       incr lockups
-    } else {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $option(-buffer)] \
-        scan_out_buffer_$chain_index]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out
-      lassign [$previous_inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
     }
+
+    # the port follows the chain only while scan_en is high, so outside shift
+    # it is a constant and the latch opening on the falling edge is no path
+    lappend inserted [add_output_gate scan_out_gate_$chain_index $option(-gate) $previous $enable \
+      "$option(-scan_out)\[$port\]"]
     puts $summary "chain $chain_index: $position flops, scan_in\[$port\] to scan_out\[$port\]"
     incr chain_index
   }
   puts $summary "lockup latches: $lockups"
+  puts $summary "output gates: $chain_index"
   global_connect
+
+  # repair would otherwise resize or rebuild the cells put in here
+  set_dont_touch [lmap inst $inserted {$inst getName}]
   close $listing
   close $summary
   puts [exec cat $reports/scan_chains.txt]

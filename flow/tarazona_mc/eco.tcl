@@ -1,8 +1,8 @@
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in every timed mode, so its tree is only
-# built when its port is included
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+# scan_en is held by case analysis in every timed mode, so the router's own
+# options (set by a hook) must let its tree be built all the same
+repair_design {*}$flow::repair_options -slew_margin 10 -cap_margin 10
 
 set_dont_use [flow::threshold_cells SL]
 repair_timing -setup -setup_margin $setup_margin

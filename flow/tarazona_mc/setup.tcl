@@ -28,6 +28,10 @@ set bump_pitch 50.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# reset synchronizer and its test bypass, kept as the RTL instantiates them
+set reset_sync u_test_ctrl.u_core_reset_sync
+set reset_bypass_cells {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
+
 # scan
 set scan_chains 2
 set scan_first 32
