@@ -34,32 +34,34 @@ each synthesis are recorded in the run records.
 Clocks and modes
 ----------------
 
-=========  ===========  ==============================  =========================================
-Clock      Port         Period                          Domain
-=========  ===========  ==============================  =========================================
-core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   datapath, spine, merge, MBIST
-hclk       ``hclk``      3.0 ns (10 ns in scan shift)   AHB-Lite registers
-tck        ``tck``       20 ns in every mode            TAP
-=========  ===========  ==============================  =========================================
+=========  ============  ==============================  =========================================
+Clock      Port          Period                          Domain
+=========  ============  ==============================  =========================================
+core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)    datapath, spine, merge, MBIST
+hclk       ``hclk``      3.0 ns (10 ns in scan shift)    AHB-Lite registers
+tck        ``tck``       20 ns in every mode             TAP
+=========  ============  ==============================  =========================================
 
 hclk and tck are asynchronous to core_clk in every mode but scan shift, in
 which the tester drives core_clk and hclk in phase at 100 MHz and they are
 timed together. Uncertainty is 30 ps for setup and 8 ps for hold on every
 clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
-=========  ===================================================  =================================
-Mode       Case analysis                                        Clocks
-=========  ===================================================  =================================
-func       test_mode 0, scan_en 0, MBIST select 0               functional
-shift      test_mode 1, scan_en 1                               core_clk and hclk at 10 ns
-capture    test_mode 1, scan_en 0, MBIST select 0               functional, launch and capture at speed
-mbist      test_mode 0, scan_en 0, MBIST select 1               functional
-=========  ===================================================  =================================
+=========  ========================================================  ========================================
+Mode       Case analysis                                             Clocks
+=========  ========================================================  ========================================
+func       test_mode 0, scan_en 0, MBIST select 0                    functional
+shift      test_mode 1, scan_en 1                                    core_clk and hclk at 10 ns
+capture    test_mode 1, scan_en 0, MBIST select 0, core_rst_n 1      functional, launch and capture at speed
+mbist      test_mode 0, scan_en 0, MBIST select 1                    functional
+=========  ========================================================  ========================================
 
 MBIST select is the partition's ``mbist_run`` input. At the top it is the
 output of the spine register that drives the partitions' ``mbist_run``. Scan
 patterns load that register with 0, because a memory test is never started
-from a capture, so MBIST select is a static signal in every mode.
+from a capture, so MBIST select is a static signal in every mode. Capture
+patterns also hold ``core_rst_n`` released at the top, whose synchronizer
+test_mode bypasses; the reset is exercised by patterns at shift speed.
 
 Resets
 ------
@@ -115,8 +117,9 @@ Bits              Content
 485:480           tile index t, row-major: tile row t[5:3], tile column t[2:0]
 488               window set (0 or 1)
 498:496           partition
-511:499, 495:489, reserved, ignored
-487:486
+511:499           reserved, ignored
+495:489           reserved, ignored
+487:486           reserved, ignored
 ================  ==================================================================
 
 Pixel k of tile t is window pixel (x, y) = (4 t[2:0] + c, 4 t[5:3] + r). A
@@ -291,21 +294,21 @@ Pipeline and latency
 The SRAM address comes from a register beside the macro, and its read data
 lands in a register beside it, with no logic in either cycle.
 
-=====  =============================================================
-Cycle  Registered result (first pixel)
-=====  =============================================================
-0      START in the west input register
-1      block state loaded, pixel counter at 0
-2, 3   background vector
-4      bank addresses in the bank wrappers
-5      SRAM read
-6      read data in the bank wrappers
-7      gather router
-8, 9   background pixel
-10     foreground pixel
-11, 12 feathered alpha and blend
-13     east output register
-=====  =============================================================
+======  =============================================================
+Cycle   Registered result (first pixel)
+======  =============================================================
+0       START in the west input register
+1       block state loaded, pixel counter at 0
+2,      3   background vector
+4       bank addresses in the bank wrappers
+5       SRAM read
+6       read data in the bank wrappers
+7       gather router
+8,      9   background pixel
+10      foreground pixel
+11,     12 feathered alpha and blend
+13      east output register
+======  =============================================================
 
 Pixel n of a block is in the east output register in cycle S + 13 + 2n, with
 ``pix_valid`` high in that cycle only. The latency, from START in the west
@@ -320,7 +323,7 @@ Mesh interpolation
 For pixel (i, j) and one layer's vertices V00, V10, V01 and V11 (each
 component in 1/16 pixel), each component of the vector is
 
-.. code-block:: none
+::
 
    s = (16-i)(16-j) V00 + i(16-j) V10 + (16-i) j V01 + i j V11     (1/4096 pixel, exact)
    v = floor((s + 128) / 256)                                      (1/16 pixel, half up)
@@ -338,7 +341,7 @@ y0 = q div 16 and its fraction fx = p mod 16, fy = q mod 16. The footprint is
 P00 = W(x0, y0), P10 = W(x0 + 1, y0), P01 = W(x0, y0 + 1) and
 P11 = W(x0 + 1, y0 + 1), always inside the window. For each 10-bit channel
 
-.. code-block:: none
+::
 
    t = (16-fx) P00 + fx P10
    b = (16-fx) P01 + fx P11
@@ -351,7 +354,7 @@ a(x) is the matte alpha of column x in the pixel's row, with a(-1) and a(16)
 the row's edge alphas from the MATTE beats. The feathered alpha and its
 weight are
 
-.. code-block:: none
+::
 
    f = floor((a(i-1) + 2 a(i) + a(i+1) + 2) / 4)
    A = 256 if f = 255, else f
@@ -360,7 +363,7 @@ With the order bit 0 the foreground layer is in front (F) and the background
 behind (B); with the order bit 1 the background is in front. For each
 channel
 
-.. code-block:: none
+::
 
    out = floor((A F + (256 - A) B + 128) / 256)
 
@@ -384,7 +387,7 @@ parallel while ``mbist_run`` is high. The rising edge of ``mbist_run`` clears
 the results and starts the run. With N words (256 for the banks, 64 for the
 register file) the elements are
 
-.. code-block:: none
+::
 
    up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
@@ -538,9 +541,9 @@ top, any port in shift      own          0.0 / 4.0             0.0 / 4.0
 partition, every port       core_clk     0.0 / 0.50            0.0 / 0.50
 ==========================  ===========  ====================  =====================
 
-A partition's inputs come from spine registers at the quarter heights, at
-most about 100 um from the partition's west pins, and its outputs go to merge
-registers at the same distance from its east pins. A 0.5 ns budget on each
+A partition's inputs come from spine registers near the quarter heights,
+up to about 200 um from the partition's west pins, and its outputs go to
+merge registers at the same distance from its east pins. A 0.5 ns budget on each
 side leaves each about 470 ps inside the partition after uncertainty for a
 path from a pin to a register beside it, and the same outside for the top's
 register and wire, so the two levels close independently.

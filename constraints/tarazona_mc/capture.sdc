@@ -13,6 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 # is selected; their inverted output is held high
 set_case_analysis 1 [get_pins {u_spine.mbist_run_q[*]$_DFF_P_/QN}]
 
+# capture patterns hold the core reset released; with the synchronizer
+# bypassed it would otherwise be a 1 GHz path to every core register, and
+# the reset itself is exercised by patterns at shift speed
+set_case_analysis 1 [get_ports core_rst_n]
+
 # each partition gates its scan outputs with scan_en, so they are held low wherever scan_en is
 set_case_analysis 0 [get_pins {g_partition[*].u_partition/scan_out[*]}]
 

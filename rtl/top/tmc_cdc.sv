@@ -40,6 +40,7 @@ module tmc_cdc #(
   logic [ERROR_BITS-1:0] held_clear;
   logic [ERROR_BITS-1:0] error_clear;
   logic [ERROR_BITS-1:0] sticky_error;
+  logic                  block_start_near;
   logic [15:0]           block_binary;
   logic [15:0]           block_gray;
   logic [15:0]           block_gray_sync;
@@ -153,12 +154,16 @@ module tmc_cdc #(
   );
 
   // block count, crossed as a gray code
+  // the start flag is registered here first because it comes from the west
+  // spine, about 330 um away, and the counter needs most of a cycle
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      block_start_near <= 1'b0;
       block_binary <= 16'd0;
       block_gray <= 16'd0;
     end else begin
-      if (block_start) begin
+      block_start_near <= block_start;
+      if (block_start_near) begin
         block_binary <= block_binary + 16'd1;
       end
       block_gray <= block_binary ^ (block_binary >> 1);
