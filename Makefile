@@ -286,3 +286,24 @@ check-netlist-bad:
 
 ci-flow: place groute check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist \
   check-netlist-bad equivalence-partition
+
+# sign-off runs; each has its own output folder, since a run empties it
+
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+LEVELS := $(PARTITION) $(TOP)
+.PHONY: ci $(foreach level,$(LEVELS),function-$(level) early-$(level) signoff-$(level))
+
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/$*.function
+
+$(foreach level,$(LEVELS),early-$(level)): early-%: place-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+
+# continuous integration: each step passes only on exit status 0
+CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP)
+
+ci:
+	checks/ci.sh $(CI_STEPS)
