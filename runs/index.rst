@@ -1,0 +1,91 @@
+Runs
+====
+
+Setup figures are at SS in func (mbist reads the same), hold at FF, both
+with ideal clocks before clock tree synthesis. Area is the utilization of
+the core by cells, taps and macros. No run has reached detailed routing, so
+there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - partition
+     - synthesis
+     - -38.7 (estimate)
+     - -537
+     -
+     -
+     -
+     - 14,221 cells
+     - first-synthesis
+   * - 2
+     - top
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 6,169 cells
+     - first-synthesis
+   * - 3
+     - partition
+     - placement
+     - -125.3
+     - -459.7
+     - -32.1
+     -
+     -
+     - 51.6%
+     - scan-out-budget
+   * - 4
+     - top
+     - placement
+     - -122.8
+     - -2697.3
+     - -7.3
+     -
+     -
+     - 66.1%
+     - scan-out-budget
+   * - 5
+     - partition
+     - global route
+     - +63.0 (placement +62.0)
+     - 0
+     - -31.0
+     - 0
+     -
+     - 52.0%
+     - scan-out-budget
+   * - 6
+     - top
+     - placement
+     - -149.3
+     - -2126.4
+     - -6.5
+     -
+     -
+     - 66.1%
+     - block-start-path
+   * - 7
+     - top
+     - global route
+     - -171.9 (placement +53.4)
+     - -26373.5
+     - -6.6
+     - 0
+     -
+     - 66.1%
+     - block-start-path
