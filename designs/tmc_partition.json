@@ -21,12 +21,24 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tmc_partition_tb",
-    "files": ["tb/tmc_model_pkg.sv", "tb/tmc_stream_pkg.sv", "tb/tmc_partition_tb.sv"],
+    "files": [
+      "tb/tmc_model_pkg.sv",
+      "tb/tmc_stream_pkg.sv",
+      "tb/tmc_partition_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -39,17 +51,31 @@
       "+test=resets",
       "+test=mbist",
       "+test=out_modes",
-      "+test=random"
+      "+test=test_mode",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tmc_model_pkg.sv",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/tmc_partition/setup.tcl",
-    "sdc": ["constraints/tmc_partition/func.sdc", "constraints/tmc_partition/mbist.sdc"]
+    "sdc": [
+      "constraints/tmc_partition/func.sdc",
+      "constraints/tmc_partition/mbist.sdc"
+    ]
   },
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

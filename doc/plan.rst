@@ -88,7 +88,9 @@ Reset          Minimum length                        Effect of this reset alone
 core_rst_n     4 core_clk cycles, core_clk running   Blocks in flight are dropped and ``pix_valid`` falls. Tile and
                                                      side masks, sticky errors, block count, core copy of the
                                                      configuration and MBIST state return to their reset values.
-                                                     The configuration is then sent again from the hclk registers.
+                                                     Both window sets and both side buffers are free, and no START
+                                                     counts as recent. The configuration is then sent again from
+                                                     the hclk registers.
 hresetn        2 hclk cycles, hclk running           AHB registers return to their reset values (CTRL 0, OUTMODE 0,
                                                      no clear pending). These values are then sent to the core,
                                                      which stops starting blocks until CTRL.enable is written.
@@ -240,8 +242,11 @@ Fill schedule
 
 For the window of block k + 1, where block k starts at S_k and block k + 1 at
 S_{k+1}, the tiles of one partition must arrive in cycles S_k to S_{k+1} - 1,
-at least 4 cycles apart. The writer then takes every beat by S_{k+1} - 1, so
-its writes end by edge S_{k+1} + 4, before block k + 1 reads at S_{k+1} + 5.
+at least 8 cycles apart, or at least 4 cycles apart when none arrives before
+S_k + 3. The writer then takes every beat by S_{k+1} - 1, so its writes end by
+edge S_{k+1} + 4, before block k + 1 reads at S_{k+1} + 5. Beats 4 cycles
+apart behind a held beat each wait 3 cycles, and the last of them can still
+be in the hold at the next START, which discards it.
 A beat that arrives in S_k, S_k + 1 or S_k + 2, while block k - 1 still
 reads the set, waits in the hold until S_k + 3.
 

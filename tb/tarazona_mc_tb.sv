@@ -940,74 +940,71 @@ module tarazona_mc_tb;
 
   always @(negedge hclk) ahb_cycle();
 
-  class ahb;
+  function automatic ahb_transfer ahb_read_transfer(logic [11:0] address);
+    ahb_transfer transfer;
+    transfer = new(address, 1'b0);
+    return transfer;
+  endfunction
 
-    static function ahb_transfer read_transfer(logic [11:0] address);
-      ahb_transfer transfer;
-      transfer = new(address, 1'b0);
-      return transfer;
-    endfunction
+  function automatic ahb_transfer ahb_write_transfer(logic [11:0] address, logic [31:0] data);
+    ahb_transfer transfer;
+    transfer = new(address, 1'b1, data);
+    return transfer;
+  endfunction
 
-    static function ahb_transfer write_transfer(logic [11:0] address, logic [31:0] data);
-      ahb_transfer transfer;
-      transfer = new(address, 1'b1, data);
-      return transfer;
-    endfunction
+  task automatic ahb_wait_done(ahb_transfer transfer);
+    while (!transfer.done) @(negedge hclk);
+  endtask
 
-    static task wait_done(ahb_transfer transfer);
-      while (!transfer.done) @(negedge hclk);
-    endtask
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = HSIZE_WORD);
+    ahb_transfer transfer;
+    transfer = new(address, 1'b1, data, size);
+    ahb_queue.push_back(transfer);
+    ahb_wait_done(transfer);
+  endtask
 
-    static task write(logic [11:0] address, logic [31:0] data, logic [2:0] size = HSIZE_WORD);
-      ahb_transfer transfer;
-      transfer = new(address, 1'b1, data, size);
-      ahb_queue.push_back(transfer);
-      wait_done(transfer);
-    endtask
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    ahb_transfer transfer;
+    transfer = new(address, 1'b0);
+    ahb_queue.push_back(transfer);
+    ahb_wait_done(transfer);
+    data = transfer.read_data;
+  endtask
 
-    static task read(logic [11:0] address, output logic [31:0] data);
-      ahb_transfer transfer;
-      transfer = new(address, 1'b0);
-      ahb_queue.push_back(transfer);
-      wait_done(transfer);
-      data = transfer.read_data;
-    endtask
+  task automatic ahb_check(logic [11:0] address);
+    logic [31:0] data;
+    ahb_read(address, data);
+  endtask
 
-    static task check(logic [11:0] address);
-      logic [31:0] data;
-      read(address, data);
-    endtask
+  task automatic ahb_read_all();
+    for (int offset = 0; offset <= 12'h018; offset += 4) ahb_check(12'(offset));
+  endtask
 
-    static task read_all();
-      for (int offset = 0; offset <= 12'h018; offset += 4) check(12'(offset));
-    endtask
+  // polls STATUS, then waits until the bench's own settle time has passed
+  task automatic ahb_wait_config();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 64);
+    if (status[0] !== 1'b0) fail("STATUS.pending never clears");
+    while (settle_pending) @(negedge core_clk);
+  endtask
 
-    // polls STATUS, then waits until the bench's own settle time has passed
-    static task wait_config();
-      logic [31:0] status;
-      int polls;
-      polls = 0;
-      do begin
-        read(REG_STATUS, status);
-        polls++;
-      end while (status[0] !== 1'b0 && polls < 64);
-      if (status[0] !== 1'b0) fail("STATUS.pending never clears");
-      while (settle_pending) @(negedge core_clk);
-    endtask
+  task automatic ahb_configure(bit enable, bit [1:0] mode);
+    ahb_write(REG_OUTMODE, {30'b0, mode});
+    ahb_write(REG_CTRL, {31'b0, enable});
+    ahb_wait_config();
+  endtask
 
-    static task configure(bit enable, bit [1:0] mode);
-      write(REG_OUTMODE, {30'b0, mode});
-      write(REG_CTRL, {31'b0, enable});
-      wait_config();
-    endtask
-
-    // resets by hclk edge; the transfer sampled at the first high edge must be taken
-    static task reset_pulse(longint first_edge, int length);
-      hreset_first = first_edge;
-      hreset_last = first_edge + length - 1;
-      while (hcycle < hreset_last + 1) @(negedge hclk);
-    endtask
-  endclass
+  // resets by hclk edge; the transfer sampled at the first high edge must be taken
+  task automatic ahb_reset_pulse(longint first_edge, int length);
+    hreset_first = first_edge;
+    hreset_last = first_edge + length - 1;
+    while (hcycle < hreset_last + 1) @(negedge hclk);
+  endtask
 
   // TAP
 
@@ -1037,8 +1034,6 @@ module tarazona_mc_tb;
     endfunction
   endclass
 
-  tap_cycle tap_queue [$];
-  tap_cycle tap_current = null;
   bit tap_driver_on = 1'b0;
 
   // the state after the next rising edge, as the queued cycles lead to it
@@ -1047,159 +1042,171 @@ module tarazona_mc_tb;
   longint mbist_request_cycle = 0;
   real mbist_request_time = 0.0;
 
-  always @(negedge tck) begin
-    #1;
-    if (tap_driver_on) begin
-      if (tap_queue.size() > 0) begin
-        tap_current = tap_queue.pop_front();
-        tms <= tap_current.tms;
-        tdi <= tap_current.tdi;
-        trst_n <= !tap_current.trst;
+  logic [2:0] tap_pins [$];
+  logic tap_tdo [$];
+  int tap_issued = 0;
+  int tap_sampled = 0;
+
+  initial begin
+    #(2 * TCK_PERIOD);
+    @(negedge tck);
+    tap_driver_on = 1'b1;
+    forever begin
+      @(negedge tck);
+      if (tap_pins.size() > 0) begin
+        logic [2:0] pins;
+        pins = tap_pins.pop_front();
+        trst_n = !pins[2];
+        tms = pins[1];
+        tdi = pins[0];
+        tap_issued++;
+        #(TCK_PERIOD / 4.0);
+        tap_tdo.push_back(tdo);
+        tap_sampled++;
       end else begin
-        tap_current = null;
-        trst_n <= 1'b1;
+        trst_n = 1'b1;
+        #(TCK_PERIOD / 4.0);
       end
-    end
-    #(TCK_PERIOD / 4.0 - 1);
-    if (tap_current != null) begin
-      tap_current.tdo = tdo;
-      tap_current.done = 1'b1;
-    end
-    if (monitors_on && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
-      fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+      if (monitors_on && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
+        fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+      end
     end
   end
 
-  class tap;
 
-    // queues the cycles back to back and waits for the last
-    static task run(tap_cycle cycles [$]);
-      foreach (cycles[n]) begin
-        tap_planned = cycles[n].trst ? TAP_RESET : tap_next(tap_planned, cycles[n].tms);
-        tap_queue.push_back(cycles[n]);
+  // queues the cycles back to back and waits for the last
+  task automatic tap_run(tap_cycle cycles [$]);
+    int target;
+    foreach (cycles[n]) begin
+      tap_planned = cycles[n].trst ? TAP_RESET : tap_next(tap_planned, cycles[n].tms);
+      tap_pins.push_back({cycles[n].trst, cycles[n].tms, cycles[n].tdi});
+    end
+    target = tap_issued + tap_pins.size();
+    while (tap_sampled < target) @(posedge tck);
+    foreach (cycles[n]) begin
+      cycles[n].tdo = tap_tdo.pop_front();
+      cycles[n].done = 1'b1;
+    end
+  endtask
+
+  function automatic void tap_add_steps(ref tap_cycle cycles [$], input logic [15:0] tms_bits, input int count);
+    for (int n = 0; n < count; n++) begin
+      tap_cycle entry;
+      entry = new(tms_bits[n], noise_word() & 1);
+      cycles.push_back(entry);
+    end
+  endfunction
+
+  task automatic tap_steps(logic [15:0] tms_bits, int count);
+    tap_cycle cycles [$];
+    tap_add_steps(cycles, tms_bits, count);
+    tap_run(cycles);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    tap_steps(16'b0_11111, 6);
+  endtask
+
+  task automatic tap_leave_reset();
+    if (tap_planned == TAP_RESET) tap_steps(16'b0, 1);
+  endtask
+
+  task automatic tap_scan_ir(logic [3:0] instruction);
+    tap_cycle cycles [$];
+    logic [3:0] captured;
+    if (tap_planned != TAP_IDLE) fail($sformatf("bench: IR scan from TAP state %s", tap_planned.name()));
+    tap_add_steps(cycles, 16'b0011, 4);
+    for (int n = 0; n < 4; n++) begin
+      tap_cycle entry;
+      entry = new(n == 3, instruction[n]);
+      cycles.push_back(entry);
+    end
+    tap_add_steps(cycles, 16'b01, 2);
+    tap_run(cycles);
+    for (int n = 0; n < 4; n++) captured[n] = cycles[4 + n].tdo;
+    if (captured !== IR_CAPTURE) fail($sformatf("IR capture reads %b, expected %b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_scan_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    tap_cycle cycles [$];
+    if (tap_planned != TAP_IDLE) fail($sformatf("bench: DR scan from TAP state %s", tap_planned.name()));
+    tap_add_steps(cycles, 16'b001, 3);
+    for (int n = 0; n < length; n++) begin
+      tap_cycle entry;
+      entry = new(n == length - 1, data_in[n]);
+      cycles.push_back(entry);
+    end
+    tap_add_steps(cycles, 16'b01, 2);
+    tap_run(cycles);
+    data_out = '0;
+    for (int n = 0; n < length; n++) data_out[n] = cycles[3 + n].tdo;
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [63:0] data_out;
+    tap_scan_dr(32, {noise_word(), noise_word()}, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %h, expected %h", data_out[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] instruction);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    data_in = {noise_word(), noise_word()};
+    tap_scan_ir(instruction);
+    tap_scan_dr(24, data_in, data_out);
+    if (data_out[23:0] !== {data_in[22:0], 1'b0}) begin
+      fail($sformatf("bypass with IR %b shifts out %h for %h", instruction, data_out[23:0], data_in[23:0]));
+    end
+  endtask
+
+  // one tck cycle low; the first rising edge after release takes TMS low to Run-Test/Idle
+  task automatic tap_trst_pulse();
+    tap_cycle cycles [$];
+    tap_cycle low;
+    low = new(1'b0, 1'b0, 1'b1);
+    cycles.push_back(low);
+    tap_add_steps(cycles, 16'b0, 1);
+    tap_run(cycles);
+  endtask
+
+  // the request is loaded in Update-DR, a tck cycle before the scan returns
+  task automatic tap_mbist_request(logic level, bit record = 1'b1);
+    logic [63:0] data_out;
+    tap_scan_dr(1, {63'b0, level}, data_out);
+    if (record && level && !tap_request) begin
+      mbist_request_time = $realtime - TCK_PERIOD;
+      mbist_request_cycle = cycle - longint'(TCK_PERIOD / core_period) - 1;
+    end
+    tap_request = level;
+  endtask
+
+  task automatic tap_mbist_poll(output logic done);
+    logic [63:0] data_out;
+    tap_scan_dr(1, '0, data_out);
+    done = data_out[0];
+  endtask
+
+  task automatic tap_mbist_status(output logic [MBIST_STATUS_BITS-1:0] status);
+    logic [63:0] data_out;
+    tap_scan_ir(IR_MBIST_STATUS);
+    tap_scan_dr(MBIST_STATUS_BITS, '0, data_out);
+    status = data_out[MBIST_STATUS_BITS-1:0];
+  endtask
+
+  // polls done until it rises; returns the time from the request
+  task automatic tap_mbist_wait_done(real limit_ns, output real elapsed_ns);
+    logic done;
+    tap_scan_ir(IR_MBIST_STATUS);
+    elapsed_ns = -1.0;
+    while ($realtime - mbist_request_time < limit_ns) begin
+      tap_mbist_poll(done);
+      if (done === 1'b1) begin
+        elapsed_ns = $realtime - mbist_request_time;
+        break;
       end
-      if (cycles.size() > 0) while (!cycles[$].done) @(negedge tck);
-    endtask
-
-    static function void add_steps(ref tap_cycle cycles [$], input logic [15:0] tms_bits, input int count);
-      for (int n = 0; n < count; n++) begin
-        tap_cycle entry;
-        entry = new(tms_bits[n], noise_word() & 1);
-        cycles.push_back(entry);
-      end
-    endfunction
-
-    static task steps(logic [15:0] tms_bits, int count);
-      tap_cycle cycles [$];
-      add_steps(cycles, tms_bits, count);
-      run(cycles);
-    endtask
-
-    static task reset_by_tms();
-      steps(16'b0_11111, 6);
-    endtask
-
-    static task leave_reset();
-      if (tap_planned == TAP_RESET) steps(16'b0, 1);
-    endtask
-
-    static task scan_ir(logic [3:0] instruction);
-      tap_cycle cycles [$];
-      logic [3:0] captured;
-      if (tap_planned != TAP_IDLE) fail($sformatf("bench: IR scan from TAP state %s", tap_planned.name()));
-      add_steps(cycles, 16'b0011, 4);
-      for (int n = 0; n < 4; n++) begin
-        tap_cycle entry;
-        entry = new(n == 3, instruction[n]);
-        cycles.push_back(entry);
-      end
-      add_steps(cycles, 16'b01, 2);
-      run(cycles);
-      for (int n = 0; n < 4; n++) captured[n] = cycles[4 + n].tdo;
-      if (captured !== IR_CAPTURE) fail($sformatf("IR capture reads %b, expected %b", captured, IR_CAPTURE));
-    endtask
-
-    static task scan_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
-      tap_cycle cycles [$];
-      if (tap_planned != TAP_IDLE) fail($sformatf("bench: DR scan from TAP state %s", tap_planned.name()));
-      add_steps(cycles, 16'b001, 3);
-      for (int n = 0; n < length; n++) begin
-        tap_cycle entry;
-        entry = new(n == length - 1, data_in[n]);
-        cycles.push_back(entry);
-      end
-      add_steps(cycles, 16'b01, 2);
-      run(cycles);
-      data_out = '0;
-      for (int n = 0; n < length; n++) data_out[n] = cycles[3 + n].tdo;
-    endtask
-
-    static task check_idcode();
-      logic [63:0] data_out;
-      scan_dr(32, {noise_word(), noise_word()}, data_out);
-      if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %h, expected %h", data_out[31:0], IDCODE_VALUE));
-    endtask
-
-    static task check_bypass(logic [3:0] instruction);
-      logic [63:0] data_in;
-      logic [63:0] data_out;
-      data_in = {noise_word(), noise_word()};
-      scan_ir(instruction);
-      scan_dr(24, data_in, data_out);
-      if (data_out[23:0] !== {data_in[22:0], 1'b0}) begin
-        fail($sformatf("bypass with IR %b shifts out %h for %h", instruction, data_out[23:0], data_in[23:0]));
-      end
-    endtask
-
-    // one tck cycle low; the first rising edge after release takes TMS low to Run-Test/Idle
-    static task trst_pulse();
-      tap_cycle cycles [$];
-      tap_cycle low;
-      low = new(1'b0, 1'b0, 1'b1);
-      cycles.push_back(low);
-      add_steps(cycles, 16'b0, 1);
-      run(cycles);
-    endtask
-
-    // the request is loaded in Update-DR, a tck cycle before the scan returns
-    static task mbist_request(logic level, bit record = 1'b1);
-      logic [63:0] data_out;
-      scan_dr(1, {63'b0, level}, data_out);
-      if (record && level && !tap_request) begin
-        mbist_request_time = $realtime - TCK_PERIOD;
-        mbist_request_cycle = cycle - longint'(TCK_PERIOD / core_period) - 1;
-      end
-      tap_request = level;
-    endtask
-
-    static task mbist_poll(output logic done);
-      logic [63:0] data_out;
-      scan_dr(1, '0, data_out);
-      done = data_out[0];
-    endtask
-
-    static task mbist_status(output logic [MBIST_STATUS_BITS-1:0] status);
-      logic [63:0] data_out;
-      scan_ir(IR_MBIST_STATUS);
-      scan_dr(MBIST_STATUS_BITS, '0, data_out);
-      status = data_out[MBIST_STATUS_BITS-1:0];
-    endtask
-
-    // polls done until it rises; returns the time from the request
-    static task mbist_wait_done(real limit_ns, output real elapsed_ns);
-      logic done;
-      scan_ir(IR_MBIST_STATUS);
-      elapsed_ns = -1.0;
-      while ($realtime - mbist_request_time < limit_ns) begin
-        mbist_poll(done);
-        if (done === 1'b1) begin
-          elapsed_ns = $realtime - mbist_request_time;
-          break;
-        end
-        if (done !== 1'b0) fail($sformatf("MBIST_STATUS done reads %b", done));
-      end
-    endtask
-  endclass
+      if (done !== 1'b0) fail($sformatf("MBIST_STATUS done reads %b", done));
+    end
+  endtask
 
   // stimulus
 
@@ -1454,741 +1461,738 @@ module tarazona_mc_tb;
     tap_driver_on = 1'b1;
   end
 
-  // the runs, one static task each so that every run is compiled on its own
-  class runs;
+  // runs
+  task automatic wait_cycle(longint c);
+    while (cycle < c) @(negedge core_clk);
+  endtask
 
-    static task wait_cycle(longint c);
-      while (cycle < c) @(negedge core_clk);
-    endtask
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
 
-    static task wait_cycles(int count);
-      repeat (count) @(negedge core_clk);
-    endtask
+  task automatic initialize();
+    while (!tap_driver_on) @(negedge tck);
+    wait_cycle(core_reset_last + 2);
+    while (hcycle <= hreset_last) @(negedge hclk);
+    monitors_on = 1'b1;
+    pixel_check_on = 1'b1;
+  endtask
 
-    static task initialize();
-      while (!tap_driver_on) @(negedge tck);
-      wait_cycle(core_reset_last + 2);
-      while (hcycle <= hreset_last) @(negedge hclk);
-      monitors_on = 1'b1;
-      pixel_check_on = 1'b1;
-    endtask
-
-    static task final_checks();
-      wait_cycles(80);
-      ahb::read_all();
-      foreach (active_blocks[k]) begin
-        if (active_blocks[k].first_due + 2 * (BLOCK_PIXELS - 1) >= cycle && active_blocks[k].first_due < active_blocks[k].gone_from) begin
-          fail($sformatf("bench: run ends before the pixels of block %0d", active_blocks[k].number));
-        end
+  task automatic final_checks();
+    wait_cycles(80);
+    ahb_read_all();
+    foreach (active_blocks[k]) begin
+      if (active_blocks[k].first_due + 2 * (BLOCK_PIXELS - 1) >= cycle && active_blocks[k].first_due < active_blocks[k].gone_from) begin
+        fail($sformatf("bench: run ends before the pixels of block %0d", active_blocks[k].number));
       end
-      if (fill_plan.size() != 0 || side_plan.size() != 0) fail("bench: run ends with beats still planned");
-    endtask
+    end
+    if (fill_plan.size() != 0 || side_plan.size() != 0) fail("bench: run ends with beats still planned");
+  endtask
 
-    static task workload();
-      longint first;
-      longint last;
-      longint latency_start;
-      int latency;
-      real rate;
-      block_record first_block;
-      block_record last_block;
+  task automatic run_workload();
+    longint first;
+    longint last;
+    longint latency_start;
+    int latency;
+    real rate;
+    block_record first_block;
+    block_record last_block;
 
-      quiet_buses = 1'b1;
-      initialize();
-      ahb::configure(1'b1, 2'd0);
+    quiet_buses = 1'b1;
+    initialize();
+    ahb_configure(1'b1, 2'd0);
 
-      first = cycle + 16;
-      last = plan::stream(first, 6, 1'b0, 0);
-      latency_start = stream_start[0];
-      wait_cycle(latency_start);
-      latency = -1;
-      for (int n = 0; n <= 40; n++) begin
-        @(negedge core_clk);
-        if (pix_valid !== '0) begin
-          latency = int'(cycle - latency_start);
-          break;
-        end
+    first = cycle + 16;
+    last = plan::stream(first, 6, 1'b0, 0);
+    latency_start = stream_start[0];
+    wait_cycle(latency_start);
+    latency = -1;
+    for (int n = 0; n <= 40; n++) begin
+      @(negedge core_clk);
+      if (pix_valid !== '0) begin
+        latency = int'(cycle - latency_start);
+        break;
       end
-      wait_cycle(last + 4);
-      final_checks();
+    end
+    wait_cycle(last + 4);
+    final_checks();
 
-      // blocks 1 to 4 are whole blocks in steady state
-      rate = 0.0;
-      foreach (finished_blocks[k]) begin
-        if (finished_blocks[k].start_cycle == stream_start[1]) first_block = finished_blocks[k];
-        if (finished_blocks[k].start_cycle == stream_start[5]) last_block = finished_blocks[k];
+    // blocks 1 to 4 are whole blocks in steady state
+    rate = 0.0;
+    foreach (finished_blocks[k]) begin
+      if (finished_blocks[k].start_cycle == stream_start[1]) first_block = finished_blocks[k];
+      if (finished_blocks[k].start_cycle == stream_start[5]) last_block = finished_blocks[k];
+    end
+    if (first_block == null || last_block == null || last_block.state != PRESENT || first_block.state != PRESENT) begin
+      fail("workload blocks missing, no throughput figure");
+    end else begin
+      rate = real'(last_block.pixels_before - first_block.pixels_before) / (last_block.first_seen_at - first_block.first_seen_at);
+    end
+    $display("FIGURE gpix_per_s %0.3f", rate);
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != PIXEL_LATENCY) fail($sformatf("latency is %0d cycles at the pins, expected %0d", latency, PIXEL_LATENCY));
+    if (rate < 3.98 / core_period) fail($sformatf("throughput %0.3f Gpix/s is below the goal", rate));
+  endtask
+
+  task automatic run_ahb_registers();
+    logic [31:0] data;
+    logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    logic [11:0] registers [7] = '{REG_CTRL, REG_OUTMODE, REG_ERROR, REG_ERROR_CLEAR, REG_BLOCKS, REG_IDENT, REG_STATUS};
+
+    initialize();
+
+    // reset values
+    ahb_read_all();
+
+    // every size and byte address acts on the whole register
+    foreach (patterns[n]) begin
+      for (int size = 0; size < 3; size++) begin
+        ahb_write(REG_CTRL | 12'(n % 4), patterns[n] ^ size, 3'(size));
+        ahb_check(REG_CTRL | 12'((n + 1) % 4));
+        ahb_write(REG_OUTMODE | 12'((n + size) % 4), patterns[n] ^ (size << 1), 3'(size));
+        ahb_check(REG_OUTMODE);
       end
-      if (first_block == null || last_block == null || last_block.state != PRESENT || first_block.state != PRESENT) begin
-        fail("workload blocks missing, no throughput figure");
-      end else begin
-        rate = real'(last_block.pixels_before - first_block.pixels_before) / (last_block.first_seen_at - first_block.first_seen_at);
+    end
+    ahb_wait_config();
+
+    // write then read of the same register, back to back
+    foreach (registers[r]) begin
+      ahb_transfer write_transfer;
+      ahb_transfer read_transfer;
+      write_transfer = new(registers[r], 1'b1, noise_word());
+      read_transfer = new(registers[r], 1'b0);
+      ahb_queue.push_back(write_transfer);
+      ahb_queue.push_back(read_transfer);
+      ahb_wait_done(read_transfer);
+      ahb_wait_config();
+    end
+    for (int n = 0; n < 12; n++) begin
+      ahb_transfer transfer;
+      transfer = new((n % 2 == 0) ? REG_OUTMODE : REG_CTRL, n % 3 != 2, noise_word(), HSIZE_WORD,
+                     (n % 4 == 3) ? HTRANS_SEQ : HTRANS_NONSEQ);
+      ahb_queue.push_back(transfer);
+      ahb_queue.push_back(ahb_read_transfer(REG_STATUS));
+    end
+    ahb_queue.push_back(ahb_read_transfer(REG_CTRL));
+    ahb_wait_done(ahb_queue[$]);
+    ahb_wait_config();
+
+    // read-only registers and unmapped offsets ignore writes
+    ahb_configure(1'b1, 2'd2);
+    for (int r = 2; r < 7; r++) begin
+      if (registers[r] == REG_ERROR_CLEAR) continue;
+      ahb_write(registers[r], 32'hffff_ffff);
+      ahb_check(registers[r]);
+    end
+    for (int offset = 12'h01c; offset < 12'h040; offset += 4) begin
+      ahb_write(12'(offset), 32'hffff_ffff);
+      ahb_check(12'(offset));
+    end
+    foreach (registers[r]) begin
+      for (int b = 5; b < 12; b++) begin
+        ahb_write(registers[r] | (12'(1) << b), 32'h0000_0000);
+        ahb_check(registers[r] | (12'(1) << b));
+        ahb_check(registers[r]);
       end
-      $display("FIGURE gpix_per_s %0.3f", rate);
-      $display("FIGURE latency_cycles %0d", latency);
-      if (latency != PIXEL_LATENCY) fail($sformatf("latency is %0d cycles at the pins, expected %0d", latency, PIXEL_LATENCY));
-      if (rate < 3.98 / core_period) fail($sformatf("throughput %0.3f Gpix/s is below the goal", rate));
-    endtask
+    end
+    ahb_wait_config();
+    ahb_read_all();
 
-    static task ahb_registers();
-      logic [31:0] data;
-      logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
-      logic [11:0] registers [7] = '{REG_CTRL, REG_OUTMODE, REG_ERROR, REG_ERROR_CLEAR, REG_BLOCKS, REG_IDENT, REG_STATUS};
+    // transfers that must not be taken
+    for (int n = 0; n < 16; n++) begin
+      ahb_transfer transfer;
+      transfer = new((n % 2 == 0) ? REG_CTRL : REG_OUTMODE, 1'b1, 32'h0000_0000);
+      case (n % 4)
+        0: transfer.trans = HTRANS_IDLE;
+        1: transfer.trans = HTRANS_BUSY;
+        2: transfer.select = 1'b0;
+        default: transfer.ready = 1'b0;
+      endcase
+      ahb_queue.push_back(transfer);
+      ahb_queue.push_back(ahb_read_transfer(REG_STATUS));
+      ahb_queue.push_back(ahb_read_transfer(REG_CTRL));
+      ahb_queue.push_back(ahb_read_transfer(REG_OUTMODE));
+      ahb_wait_done(ahb_queue[$]);
+    end
 
-      initialize();
+    // writes while a word is in flight: the latest values are sent
+    for (int n = 0; n < 6; n++) begin
+      ahb_write(REG_OUTMODE, n);
+      ahb_write(REG_CTRL, n + 1);
+      ahb_check(REG_STATUS);
+    end
+    ahb_wait_config();
+    ahb_read(REG_STATUS, data);
+    ahb_read_all();
+    final_checks();
+  endtask
 
-      // reset values
-      ahb::read_all();
+  task automatic run_config_resets();
+    longint first;
+    longint last;
+    longint reset_cycle;
+    logic [31:0] data;
 
-      // every size and byte address acts on the whole register
-      foreach (patterns[n]) begin
-        for (int size = 0; size < 3; size++) begin
-          ahb::write(REG_CTRL | 12'(n % 4), patterns[n] ^ size, 3'(size));
-          ahb::check(REG_CTRL | 12'((n + 1) % 4));
-          ahb::write(REG_OUTMODE | 12'((n + size) % 4), patterns[n] ^ (size << 1), 3'(size));
-          ahb::check(REG_OUTMODE);
-        end
-      end
-      ahb::wait_config();
+    initialize();
+    ahb_configure(1'b1, 2'd1);
 
-      // write then read of the same register, back to back
-      foreach (registers[r]) begin
-        ahb_transfer write_transfer;
-        ahb_transfer read_transfer;
-        write_transfer = new(registers[r], 1'b1, noise_word());
-        read_transfer = new(registers[r], 1'b0);
-        ahb_queue.push_back(write_transfer);
-        ahb_queue.push_back(read_transfer);
-        ahb::wait_done(read_transfer);
-        ahb::wait_config();
-      end
-      for (int n = 0; n < 12; n++) begin
-        ahb_transfer transfer;
-        transfer = new((n % 2 == 0) ? REG_OUTMODE : REG_CTRL, n % 3 != 2, noise_word(), HSIZE_WORD,
-                       (n % 4 == 3) ? HTRANS_SEQ : HTRANS_NONSEQ);
-        ahb_queue.push_back(transfer);
-        ahb_queue.push_back(ahb::read_transfer(REG_STATUS));
-      end
-      ahb_queue.push_back(ahb::read_transfer(REG_CTRL));
-      ahb::wait_done(ahb_queue[$]);
-      ahb::wait_config();
+    // core reset alone in mid-block: the core sends for the registers' values again
+    first = cycle + 16;
+    last = plan::stream(first, 2, 1'b0, 1);
+    reset_cycle = stream_start[1] + 200;
+    core_reset(reset_cycle, 4);
+    wait_cycle(reset_cycle + 4);
+    fill_plan.delete();
+    side_plan.delete();
+    ahb_read_all();
+    last = plan::stream(cycle + 8, 2, 1'b1, 1);
+    wait_cycle(stream_start[0] - 40);
+    ahb_read_all();
+    wait_cycle(last);
+    ahb_read_all();
 
-      // read-only registers and unmapped offsets ignore writes
-      ahb::configure(1'b1, 2'd2);
-      for (int r = 2; r < 7; r++) begin
-        if (registers[r] == REG_ERROR_CLEAR) continue;
-        ahb::write(registers[r], 32'hffff_ffff);
-        ahb::check(registers[r]);
-      end
-      for (int offset = 12'h01c; offset < 12'h040; offset += 4) begin
-        ahb::write(12'(offset), 32'hffff_ffff);
-        ahb::check(12'(offset));
-      end
-      foreach (registers[r]) begin
-        for (int b = 5; b < 12; b++) begin
-          ahb::write(registers[r] | (12'(1) << b), 32'h0000_0000);
-          ahb::check(registers[r] | (12'(1) << b));
-          ahb::check(registers[r]);
-        end
-      end
-      ahb::wait_config();
-      ahb::read_all();
+    // hresetn alone: registers to reset values, sticky errors and count kept, the core stops
+    plan::start(cycle + 16 + BLOCK_CYCLES + 100, 1'b1, 1'b1);
+    last = plan::stream(cycle + 16, 3, 1'b0, 1);
+    wait_cycle(stream_start[1] + 150);
+    ahb_read_all();
+    begin
+      ahb_transfer first_transfer;
+      longint release_edge;
+      @(posedge hclk);
+      #0.01;
+      release_edge = hcycle + 3;
+      first_transfer = new(REG_OUTMODE, 1'b1, 32'h2);
+      first_transfer.at_edge = release_edge;
+      ahb_queue.push_back(first_transfer);
+      ahb_queue.push_back(ahb_read_transfer(REG_CTRL));
+      ahb_queue.push_back(ahb_read_transfer(REG_OUTMODE));
+      ahb_queue.push_back(ahb_read_transfer(REG_ERROR));
+      ahb_queue.push_back(ahb_read_transfer(REG_BLOCKS));
+      ahb_reset_pulse(release_edge - 2, 2);
+      ahb_wait_done(ahb_queue[$]);
+      if (!first_transfer.taken) fail("bench: write in the first cycle after hresetn not issued");
+    end
+    wait_cycle(last);
+    ahb_read_all();
+    ahb_configure(1'b1, 2'd2);
+    last = plan::stream(cycle + 16, 2, 1'b1, 1);
+    wait_cycle(last);
 
-      // transfers that must not be taken
-      for (int n = 0; n < 16; n++) begin
-        ahb_transfer transfer;
-        transfer = new((n % 2 == 0) ? REG_CTRL : REG_OUTMODE, 1'b1, 32'h0000_0000);
-        case (n % 4)
-          0: transfer.trans = HTRANS_IDLE;
-          1: transfer.trans = HTRANS_BUSY;
-          2: transfer.select = 1'b0;
-          default: transfer.ready = 1'b0;
-        endcase
-        ahb_queue.push_back(transfer);
-        ahb_queue.push_back(ahb::read_transfer(REG_STATUS));
-        ahb_queue.push_back(ahb::read_transfer(REG_CTRL));
-        ahb_queue.push_back(ahb::read_transfer(REG_OUTMODE));
-        ahb::wait_done(ahb_queue[$]);
-      end
+    // hresetn in each cycle of a configuration handshake, then the first cycle's rewrite
+    last = plan::stream(cycle + 16, 13, 1'b0, 1);
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_transfer write_new;
+      ahb_transfer rewrite_mode;
+      ahb_transfer rewrite_enable;
+      bit [1:0] new_mode;
+      longint address_edge;
+      new_mode = (offset % 2 == 0) ? 2'd1 : 2'd2;
+      wait_cycle(stream_start[offset + 1] - 24);
+      @(posedge hclk);
+      #0.01;
+      address_edge = hcycle + 1;
+      write_new = new(REG_OUTMODE, 1'b1, {30'b0, new_mode});
+      write_new.at_edge = address_edge;
+      rewrite_mode = new(REG_OUTMODE, 1'b1, {30'b0, new_mode});
+      rewrite_mode.at_edge = address_edge + offset + 2;
+      rewrite_enable = new(REG_CTRL, 1'b1, 32'h1);
+      rewrite_enable.at_edge = address_edge + offset + 3;
+      ahb_queue.push_back(write_new);
+      ahb_queue.push_back(rewrite_mode);
+      ahb_queue.push_back(rewrite_enable);
+      ahb_queue.push_back(ahb_read_transfer(REG_STATUS));
+      ahb_reset_pulse(address_edge + offset, 2);
+      ahb_wait_done(rewrite_enable);
+      ahb_wait_config();
+      ahb_read_all();
+    end
+    wait_cycle(last);
 
-      // writes while a word is in flight: the latest values are sent
-      for (int n = 0; n < 6; n++) begin
-        ahb::write(REG_OUTMODE, n);
-        ahb::write(REG_CTRL, n + 1);
-        ahb::check(REG_STATUS);
-      end
-      ahb::wait_config();
-      ahb::read(REG_STATUS, data);
-      ahb::read_all();
-      final_checks();
-    endtask
-
-    static task config_resets();
-      longint first;
-      longint last;
-      longint reset_cycle;
-      logic [31:0] data;
-
-      initialize();
-      ahb::configure(1'b1, 2'd1);
-
-      // core reset alone in mid-block: the core sends for the registers' values again
-      first = cycle + 16;
-      last = plan::stream(first, 2, 1'b0, 1);
-      reset_cycle = stream_start[1] + 200;
-      core_reset(reset_cycle, 4);
-      wait_cycle(reset_cycle + 4);
-      fill_plan.delete();
-      side_plan.delete();
-      ahb::read_all();
-      last = plan::stream(cycle + 8, 2, 1'b1, 1);
-      wait_cycle(stream_start[0] - 40);
-      ahb::read_all();
-      wait_cycle(last);
-      ahb::read_all();
-
-      // hresetn alone: registers to reset values, sticky errors and count kept, the core stops
-      plan::start(cycle + 16 + BLOCK_CYCLES + 100, 1'b1, 1'b1);
-      last = plan::stream(cycle + 16, 3, 1'b0, 1);
-      wait_cycle(stream_start[1] + 150);
-      ahb::read_all();
+    // core reset in each cycle of a handshake: the register's value reaches the core afterwards
+    for (int offset = 0; offset < 6; offset++) begin
+      bit [1:0] new_mode;
+      longint address_edge;
+      new_mode = 2'(offset + 1);
+      @(posedge hclk);
+      #0.01;
+      address_edge = hcycle + 1;
       begin
-        ahb_transfer first_transfer;
-        longint release_edge;
-        @(posedge hclk);
-        #0.01;
-        release_edge = hcycle + 3;
-        first_transfer = new(REG_OUTMODE, 1'b1, 32'h2);
-        first_transfer.at_edge = release_edge;
-        ahb_queue.push_back(first_transfer);
-        ahb_queue.push_back(ahb::read_transfer(REG_CTRL));
-        ahb_queue.push_back(ahb::read_transfer(REG_OUTMODE));
-        ahb_queue.push_back(ahb::read_transfer(REG_ERROR));
-        ahb_queue.push_back(ahb::read_transfer(REG_BLOCKS));
-        ahb::reset_pulse(release_edge - 2, 2);
-        ahb::wait_done(ahb_queue[$]);
-        if (!first_transfer.taken) fail("bench: write in the first cycle after hresetn not issued");
-      end
-      wait_cycle(last);
-      ahb::read_all();
-      ahb::configure(1'b1, 2'd2);
-      last = plan::stream(cycle + 16, 2, 1'b1, 1);
-      wait_cycle(last);
-
-      // hresetn in each cycle of a configuration handshake, then the first cycle's rewrite
-      last = plan::stream(cycle + 16, 13, 1'b0, 1);
-      for (int offset = 0; offset < 12; offset++) begin
         ahb_transfer write_new;
-        ahb_transfer rewrite_mode;
-        ahb_transfer rewrite_enable;
-        bit [1:0] new_mode;
-        longint address_edge;
-        new_mode = (offset % 2 == 0) ? 2'd1 : 2'd2;
-        wait_cycle(stream_start[offset + 1] - 24);
-        @(posedge hclk);
-        #0.01;
-        address_edge = hcycle + 1;
         write_new = new(REG_OUTMODE, 1'b1, {30'b0, new_mode});
         write_new.at_edge = address_edge;
-        rewrite_mode = new(REG_OUTMODE, 1'b1, {30'b0, new_mode});
-        rewrite_mode.at_edge = address_edge + offset + 2;
-        rewrite_enable = new(REG_CTRL, 1'b1, 32'h1);
-        rewrite_enable.at_edge = address_edge + offset + 3;
         ahb_queue.push_back(write_new);
-        ahb_queue.push_back(rewrite_mode);
-        ahb_queue.push_back(rewrite_enable);
-        ahb_queue.push_back(ahb::read_transfer(REG_STATUS));
-        ahb::reset_pulse(address_edge + offset, 2);
-        ahb::wait_done(rewrite_enable);
-        ahb::wait_config();
-        ahb::read_all();
+        wait_cycle(cycle + 1 + int'(offset * HCLK_PERIOD / core_period));
+        core_reset(cycle + 1, 4);
+        ahb_wait_done(write_new);
       end
-      wait_cycle(last);
-
-      // core reset in each cycle of a handshake: the register's value reaches the core afterwards
-      for (int offset = 0; offset < 6; offset++) begin
-        bit [1:0] new_mode;
-        longint address_edge;
-        new_mode = 2'(offset + 1);
-        @(posedge hclk);
-        #0.01;
-        address_edge = hcycle + 1;
-        begin
-          ahb_transfer write_new;
-          write_new = new(REG_OUTMODE, 1'b1, {30'b0, new_mode});
-          write_new.at_edge = address_edge;
-          ahb_queue.push_back(write_new);
-          wait_cycle(cycle + 1 + int'(offset * HCLK_PERIOD / core_period));
-          core_reset(cycle + 1, 4);
-          ahb::wait_done(write_new);
-        end
-        wait_cycle(core_reset_last + 2);
-        last = plan::stream(cycle + 4, 1, offset[0], 1);
-        ahb::wait_config();
-        wait_cycle(last);
-        ahb::read_all();
-      end
-
-      // a write while the core is held in reset completes at once and acts after release
-      core_reset(cycle + 1, 300);
-      wait_cycles(20);
-      ahb::write(REG_OUTMODE, 32'h3);
-      ahb::read(REG_STATUS, data);
-      wait_cycles(60);
-      ahb::read(REG_STATUS, data);
-      if (data[0] !== 1'b1) fail("STATUS.pending clears while the core is in reset");
-      ahb::read_all();
       wait_cycle(core_reset_last + 2);
-      last = plan::stream(cycle + 2, 2, 1'b0, 1);
-      ahb::wait_config();
+      last = plan::stream(cycle + 4, 1, offset[0], 1);
+      ahb_wait_config();
       wait_cycle(last);
-      final_checks();
-    endtask
+      ahb_read_all();
+    end
 
-    static task errors();
-      longint start_a;
-      longint last;
-      int partition;
-      partition_blocks blocks [4];
-      logic [31:0] data;
+    // a write while the core is held in reset completes at once and acts after release
+    core_reset(cycle + 1, 300);
+    wait_cycles(20);
+    ahb_write(REG_OUTMODE, 32'h3);
+    ahb_read(REG_STATUS, data);
+    wait_cycles(60);
+    ahb_read(REG_STATUS, data);
+    if (data[0] !== 1'b1) fail("STATUS.pending clears while the core is in reset");
+    ahb_read_all();
+    wait_cycle(core_reset_last + 2);
+    last = plan::stream(cycle + 2, 2, 1'b0, 1);
+    ahb_wait_config();
+    wait_cycle(last);
+    final_checks();
+  endtask
 
-      initialize();
-      ahb::configure(1'b1, 2'd0);
+  task automatic run_errors();
+    longint start_a;
+    longint last;
+    int partition;
+    partition_blocks blocks [4];
+    logic [31:0] data;
 
-      // both sets and both buffers loaded
-      for (int k = 0; k < 4; k++) blocks[k] = stimulus::random_blocks();
-      plan::window(cycle + 8, 1'b1, blocks[1], 1'b1);
-      plan::side_data(cycle + 8, cycle + 8 + 511, 1'b1, blocks[1], 1'b1);
-      plan::window(cycle + 8 + 512, 1'b0, blocks[0], 1'b1);
-      plan::side_data(cycle + 8 + 512, cycle + 8 + 1023, 1'b0, blocks[0], 1'b1);
-      wait_cycle(cycle + 8 + 1030);
-      ahb::read_all();
+    initialize();
+    ahb_configure(1'b1, 2'd0);
 
-      // one HOLD_OVERFLOW pulse in one partition
-      partition = random_range(0, PARTITIONS - 1);
-      for (int n = 0; n < 3; n++) begin
-        plan::fill(cycle + 4 + n, blocks[1].content[partition].fill_beat(n, 1'b1, 3'(partition), random_bits512()));
-      end
-      wait_cycles(40);
-      ahb::check(REG_ERROR);
-      wait_cycles(40);
-      ahb::check(REG_ERROR);
+    // both sets and both buffers loaded
+    for (int k = 0; k < 4; k++) blocks[k] = stimulus::random_blocks();
+    plan::window(cycle + 8, 1'b1, blocks[1], 1'b1);
+    plan::side_data(cycle + 8, cycle + 8 + 511, 1'b1, blocks[1], 1'b1);
+    plan::window(cycle + 8 + 512, 1'b0, blocks[0], 1'b1);
+    plan::side_data(cycle + 8 + 512, cycle + 8 + 1023, 1'b0, blocks[0], 1'b1);
+    wait_cycle(cycle + 8 + 1030);
+    ahb_read_all();
 
-      // blocks A (set 0), B (set 1), C (set 0), D (set 1) at the full rate
-      start_a = cycle + 16;
-      plan::start(start_a, 1'b0, 1'b0);
-      plan::start(start_a + 512, 1'b1, 1'b1);
-      plan::start(start_a + 1024, 1'b0, 1'b0);
-      plan::start(start_a + 1536, 1'b1, 1'b1);
+    // one HOLD_OVERFLOW pulse in one partition
+    partition = random_range(0, PARTITIONS - 1);
+    for (int n = 0; n < 3; n++) begin
+      plan::fill(cycle + 4 + n, blocks[1].content[partition].fill_beat(n, 1'b1, 3'(partition), random_bits512()));
+    end
+    wait_cycles(40);
+    ahb_check(REG_ERROR);
+    wait_cycles(40);
+    ahb_check(REG_ERROR);
 
-      // BUSY from a fill beat and from a side beat, one partition each
-      plan::fill(start_a + 100, blocks[2].content[2].fill_beat(5, 1'b0, 3'd2, random_bits512()));
-      plan::side(start_a + 150, blocks[2].content[6].side_beat(WORD_MATTE + 3, 1'b0, 3'd6, random_bits128()));
+    // blocks A (set 0), B (set 1), C (set 0), D (set 1) at the full rate
+    start_a = cycle + 16;
+    plan::start(start_a, 1'b0, 1'b0);
+    plan::start(start_a + 512, 1'b1, 1'b1);
+    plan::start(start_a + 1024, 1'b0, 1'b0);
+    plan::start(start_a + 1536, 1'b1, 1'b1);
 
-      // EARLY_START in every partition
-      plan::start(start_a + 300, 1'b1, 1'b1);
+    // BUSY from a fill beat and from a side beat, one partition each
+    plan::fill(start_a + 100, blocks[2].content[2].fill_beat(5, 1'b0, 3'd2, random_bits512()));
+    plan::side(start_a + 150, blocks[2].content[6].side_beat(WORD_MATTE + 3, 1'b0, 3'd6, random_bits128()));
 
-      // window and side data of C during B, then of D during C with a tile and a word missing;
-      // partition 7's last tile of C gives its slot to the early beat below
-      plan::window(start_a + 512, 1'b0, blocks[2], 1'b0, 7, 63);
-      plan::side_data(start_a + 524, start_a + 1023, 1'b0, blocks[2], 1'b1);
-      plan::window(start_a + 1024, 1'b1, blocks[3], 1'b1, 4, 17);
-      plan::side_data(start_a + 1036, start_a + 1535, 1'b1, blocks[3], 1'b1, 1, WORD_MATTE + 9);
+    // EARLY_START in every partition
+    plan::start(start_a + 300, 1'b1, 1'b1);
 
-      // a fill beat one cycle before C's START, for the set that B still reads
-      plan::fill(start_a + 1023, blocks[3].content[7].fill_beat(40, 1'b1, 3'd7, random_bits512()));
+    // window and side data of C during B, then of D during C with a tile and a word missing;
+    // partition 7's last tile of C gives its slot to the early beat below
+    plan::window(start_a + 512, 1'b0, blocks[2], 1'b0, 7, 63);
+    plan::side_data(start_a + 524, start_a + 1023, 1'b0, blocks[2], 1'b1);
+    plan::window(start_a + 1024, 1'b1, blocks[3], 1'b1, 4, 17);
+    plan::side_data(start_a + 1036, start_a + 1535, 1'b1, blocks[3], 1'b1, 1, WORD_MATTE + 9);
 
-      wait_cycle(start_a + 400);
-      ahb::check(REG_ERROR);
-      wait_cycle(start_a + 1100);
-      ahb::check(REG_ERROR);
-      last = start_a + 1536 + LAST_PIXEL + 1;
-      wait_cycle(last + 20);
-      ahb::check(REG_ERROR);
-      ahb::check(REG_BLOCKS);
+    // a fill beat one cycle before C's START, for the set that B still reads
+    plan::fill(start_a + 1023, blocks[3].content[7].fill_beat(40, 1'b1, 3'd7, random_bits512()));
 
-      // ERROR_CLEAR clears exactly the bits written
-      ahb::read(REG_ERROR, data);
-      ahb::write(REG_ERROR_CLEAR, 32'h0000_8888 | (32'h2 << (4 * partition)));
-      ahb::wait_config();
-      wait_cycles(80);
-      ahb::check(REG_ERROR);
-      ahb::write(REG_ERROR_CLEAR, 32'hffff_ffff);
-      ahb::wait_config();
-      wait_cycles(80);
-      ahb::check(REG_ERROR);
+    wait_cycle(start_a + 400);
+    ahb_check(REG_ERROR);
+    wait_cycle(start_a + 1100);
+    ahb_check(REG_ERROR);
+    last = start_a + 1536 + LAST_PIXEL + 1;
+    wait_cycle(last + 20);
+    ahb_check(REG_ERROR);
+    ahb_check(REG_BLOCKS);
 
-      // STARTs in every cycle: counted across the carry at 0x0100, early ones pulse EARLY_START
-      // while the clear of that bit is in flight
-      begin
-        longint burst;
-        int burst_length;
-        burst = cycle + 20;
-        burst_length = 300 - blocks_high;
-        for (int n = 0; n < burst_length; n++) plan::start(burst + n, 1'b0, 1'b0);
-        wait_cycle(burst + 40);
-        ahb::write(REG_ERROR_CLEAR, 32'h8888_8888);
-        fork
-          begin
-            for (int n = 0; n < 100; n++) ahb::check(REG_BLOCKS);
-          end
-        join
-        wait_cycle(burst + burst_length + 4);
-        ahb::check(REG_ERROR);
-        wait_cycles(80);
-        ahb::check(REG_ERROR);
-        ahb::check(REG_BLOCKS);
-        wait_cycle(burst + LAST_PIXEL + 4);
-      end
-      ahb::write(REG_ERROR_CLEAR, 32'hffff_ffff);
-      ahb::wait_config();
-      final_checks();
-    endtask
+    // ERROR_CLEAR clears exactly the bits written
+    ahb_read(REG_ERROR, data);
+    ahb_write(REG_ERROR_CLEAR, 32'h0000_8888 | (32'h2 << (4 * partition)));
+    ahb_wait_config();
+    wait_cycles(80);
+    ahb_check(REG_ERROR);
+    ahb_write(REG_ERROR_CLEAR, 32'hffff_ffff);
+    ahb_wait_config();
+    wait_cycles(80);
+    ahb_check(REG_ERROR);
 
-    static task tap_mbist();
-      logic [MBIST_STATUS_BITS-1:0] status;
-      logic [MBIST_STATUS_BITS-1:0] pass;
-      logic [3:0] bypass_codes [7] = '{4'b1111, 4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1010, 4'b1110};
-      real first_run;
-      real elapsed;
-      real request_time;
-      longint last;
-      logic done;
-
-      pass = mbist_status_pass(PARTITIONS);
-      initialize();
-
-      // IDCODE after Test-Logic-Reset, IR capture, bypass for every other code
-      tap::leave_reset();
-      tap::check_idcode();
-      tap::scan_ir(IR_BYPASS);
-      tap::reset_by_tms();
-      tap::check_idcode();
-      foreach (bypass_codes[n]) tap::check_bypass(bypass_codes[n]);
-      tap::scan_ir(IR_IDCODE);
-      tap::check_idcode();
-      tap::mbist_status(status);
-      if (status !== '0) fail($sformatf("MBIST_STATUS reads %h before any run", status));
-
-      // first run: drops the block in flight, and streams during the run change nothing
-      ahb::configure(1'b1, 2'd0);
-      last = plan::stream(cycle + 8, 1, 1'b1, 1);
-      tap::scan_ir(IR_MBIST_RUN);
-      wait_cycle(stream_start[0] + 150);
-      tap::mbist_request(1'b1);
-      tracker::model_mbist_start(mbist_request_cycle);
-      wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
-      mbist_state = MBIST_ON;
-      for (int n = 0; n < 3; n++) plan::start(mbist_request_cycle + 300 + 600 * n, n[0], n[0]);
-      plan::window(mbist_request_cycle + 200, 1'b0, stimulus::random_blocks());
-      plan::side_data(mbist_request_cycle + 200, mbist_request_cycle + 800, 1'b0, stimulus::random_blocks());
-      wait_cycle(mbist_request_cycle + 2000);
-      ahb::check(REG_BLOCKS);
-      wait_cycle(mbist_request_cycle + 2400);
-      mbist_state = MBIST_EDGE;
-      tap::mbist_wait_done(40000.0, first_run);
-      mbist_state = MBIST_OFF;
-      if (first_run < 0) fail("MBIST done never rises");
-      $display("MBIST run: %0.1f ns from Update-DR to done at the TAP", first_run);
-      tap::mbist_status(status);
-      if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the run, expected %h", status, pass));
-      ahb::check(REG_BLOCKS);
-
-      // the run cleared the masks, so a START on the set loaded before it is incomplete
-      plan::start(cycle + 8, 1'b1, 1'b1);
-      wait_cycle(cycle + 8 + LAST_PIXEL + 80);
-      ahb::check(REG_ERROR);
-
-      // a second rising edge during the run is ignored
-      tap::scan_ir(IR_MBIST_RUN);
-      tap::mbist_request(1'b0);
-      tap::mbist_request(1'b1);
-      request_time = mbist_request_time;
-      tracker::model_mbist_start(mbist_request_cycle);
+    // STARTs in every cycle: counted across the carry at 0x0100, early ones pulse EARLY_START
+    // while the clear of that bit is in flight
+    begin
+      longint burst;
+      int burst_length;
+      burst = cycle + 20;
+      burst_length = 300 - blocks_high;
+      for (int n = 0; n < burst_length; n++) plan::start(burst + n, 1'b0, 1'b0);
+      wait_cycle(burst + 40);
+      ahb_write(REG_ERROR_CLEAR, 32'h8888_8888);
       fork
         begin
-          wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
-          mbist_state = MBIST_ON;
-        end
-      join_none
-      tap::scan_ir(IR_MBIST_STATUS);
-      tap::mbist_poll(done);
-      if (done !== 1'b0) fail($sformatf("MBIST done reads %b after a new run starts", done));
-      while ($realtime - request_time < first_run / 2) @(negedge tck);
-      tap::scan_ir(IR_MBIST_RUN);
-      tap::mbist_request(1'b0, 1'b0);
-      tap::mbist_request(1'b1, 1'b0);
-      wait_cycle(mbist_request_cycle + 2400);
-      mbist_state = MBIST_EDGE;
-      tap::mbist_wait_done(40000.0, elapsed);
-      mbist_state = MBIST_OFF;
-      if (elapsed < 0 || elapsed > first_run + 400.0) begin
-        fail($sformatf("MBIST run with a second request took %0.1f ns, alone %0.1f ns", elapsed, first_run));
-      end
-      tap::mbist_status(status);
-      if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the second run", status));
-
-      // trst_n alone during a run lowers the request, and the run completes
-      tap::scan_ir(IR_MBIST_RUN);
-      tap::mbist_request(1'b0);
-      tap::mbist_request(1'b1);
-      tracker::model_mbist_start(mbist_request_cycle);
-      wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
-      mbist_state = MBIST_ON;
-      wait_cycle(mbist_request_cycle + 1000);
-      tap::trst_pulse();
-      tap_request = 1'b0;
-      tap::check_idcode();
-      wait_cycle(mbist_request_cycle + 2400);
-      mbist_state = MBIST_EDGE;
-      tap::mbist_wait_done(40000.0, elapsed);
-      mbist_state = MBIST_OFF;
-      if (elapsed < 0 || elapsed > first_run + 400.0) fail($sformatf("MBIST run with trst_n took %0.1f ns", elapsed));
-      tap::mbist_status(status);
-      if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the run with trst_n", status));
-
-      // two windows again, then blocks as usual
-      last = plan::stream(cycle + 8, 2, 1'b0, 1);
-      wait_cycle(last);
-
-      // a core reset aborts a run and done stays low
-      tap::scan_ir(IR_MBIST_RUN);
-      tap::mbist_request(1'b0);
-      tap::mbist_request(1'b1);
-      tracker::model_mbist_start(mbist_request_cycle);
-      wait_cycle(mbist_request_cycle + 800);
-      core_reset(cycle + 1, 6);
-      wait_cycle(core_reset_last + 2);
-      tap::mbist_status(status);
-      if (status !== '0) fail($sformatf("MBIST_STATUS reads %h after a core reset aborted the run", status));
-      while ($realtime - mbist_request_time < first_run + 600.0) begin
-        tap::mbist_poll(done);
-        if (done !== 1'b0) fail($sformatf("MBIST done reads %b after a core reset aborted the run", done));
-      end
-
-      // the request held high through the reset starts nothing until it falls and rises again
-      ahb::wait_config();
-      last = plan::stream(cycle + 8, 1, 1'b1, 1);
-      wait_cycle(last);
-      tap::scan_ir(IR_MBIST_RUN);
-      tap::mbist_request(1'b0);
-      tap::mbist_request(1'b1);
-      tracker::model_mbist_start(mbist_request_cycle);
-      wait_cycle(mbist_request_cycle + 2400);
-      tap::mbist_wait_done(40000.0, elapsed);
-      mbist_state = MBIST_OFF;
-      if (elapsed < 0) fail("MBIST done never rises after the request fell and rose");
-      tap::mbist_status(status);
-      if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the last run", status));
-      final_checks();
-    endtask
-
-    static task resets();
-      initialize();
-      ahb::configure(1'b1, 2'd1);
-
-      for (int round = 0; round < 5; round++) begin
-        longint last;
-        longint reset_cycle;
-        bit core_alone;
-        bit ahb_alone;
-        bit tap_alone;
-        int kind;
-        kind = round % 4;
-        core_alone = kind == 0 || kind == 3;
-        ahb_alone = kind == 1 || kind == 3;
-        tap_alone = kind == 2 || kind == 3;
-
-        // traffic on every port
-        last = plan::stream(cycle + 8, 2, round[0], 1);
-        if (round == 4) plan::start(stream_start[0] + 1, 1'b1, 1'b1);
-        fork
-          begin
-            repeat (4) begin
-              ahb::write(REG_OUTMODE, {30'b0, shadow_mode});
-              ahb::read_all();
-            end
-          end
-          begin
-            tap::leave_reset();
-            tap::check_bypass(4'b0110);
-            tap::scan_ir(IR_IDCODE);
-          end
-        join
-        reset_cycle = stream_start[1] + random_range(30, 400);
-        wait_cycle(reset_cycle - 12);
-
-        // beats in the last cycles before a core reset have no defined fate
-        if (core_alone) begin
-          for (longint c = reset_cycle - 5; c <= last; c++) begin
-            if (fill_plan.exists(c)) fill_plan.delete(c);
-            if (side_plan.exists(c)) side_plan.delete(c);
-          end
-          core_reset(reset_cycle, 4);
-          plan::start(reset_cycle + 1, 1'b1, 1'b1);
-          plan::start(reset_cycle + 3, 1'b0, 1'b0);
-          plan::start(reset_cycle + 4, 1'b1, 1'b1);
-        end
-
-        fork
-          if (core_alone) reset_after_core(reset_cycle + 4);
-          if (ahb_alone) begin
-            ahb_transfer first_transfer;
-            longint release_edge;
-            wait_cycle(reset_cycle);
-            @(posedge hclk);
-            #0.01;
-            release_edge = hcycle + 3;
-            first_transfer = new(REG_OUTMODE, 1'b1, {30'b0, 2'(round)});
-            first_transfer.at_edge = release_edge;
-            ahb_queue.push_back(first_transfer);
-            ahb_queue.push_back(ahb::read_transfer(REG_OUTMODE));
-            ahb_queue.push_back(ahb::write_transfer(REG_CTRL, 32'h1));
-            ahb_queue.push_back(ahb::read_transfer(REG_CTRL));
-            ahb_queue.push_back(ahb::read_transfer(REG_ERROR));
-            ahb_queue.push_back(ahb::read_transfer(REG_BLOCKS));
-            ahb::reset_pulse(release_edge - 2, 2);
-            ahb::wait_done(ahb_queue[$]);
-            if (!first_transfer.taken) fail("write in the first hclk cycle after hresetn not taken");
-          end
-          if (tap_alone) begin
-            wait_cycle(reset_cycle);
-            tap::trst_pulse();
-            tap::check_idcode();
-            tap::check_bypass(4'b1100);
-          end
-        join
-        ahb::wait_config();
-        if (!core_alone) wait_cycle(last);
-        ahb::read_all();
-      end
-      final_checks();
-    endtask
-
-    // after a core reset: the beat at e0 + 1 is ignored and the one at e0 + 2 is taken
-    static task reset_after_core(longint release_cycle);
-      partition_blocks blocks;
-      longint first;
-      int partition;
-      blocks = stimulus::random_blocks();
-      partition = random_range(0, PARTITIONS - 1);
-      plan::fill(release_cycle + 1, blocks.content[partition].fill_beat(63, 1'b0, 3'(partition), random_bits512()) ^ 512'h1);
-      plan::fill(release_cycle + 2, blocks.content[partition].fill_beat(0, 1'b0, 3'(partition), random_bits512()));
-      plan::fill(release_cycle + 3, blocks.content[partition].fill_beat(1, 1'b0, 3'(partition), random_bits512()));
-      plan::side(release_cycle + 2, blocks.content[3].side_beat(WORD_VERTEX, 1'b0, 3'd3, random_bits128()));
-      first = release_cycle + 8;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        for (int n = 0; n < TILE_COUNT; n++) begin
-          if (p == partition && n < 2) continue;
-          plan::fill(first + 8 * n + p, blocks.content[p].fill_beat(n, 1'b0, 3'(p), random_bits512()));
-        end
-      end
-      plan::side_data(first + 12, first + 511, 1'b0, blocks, 1'b1, 3, WORD_VERTEX);
-      plan::start(first + 512, 1'b0, 1'b0);
-      wait_cycle(first + 512 + LAST_PIXEL + 80);
-      ahb::check(REG_ERROR);
-    endtask
-
-    static task random_traffic();
-      longint starts [$];
-      longint next_start;
-      longint last;
-      bit set;
-      partition_blocks blocks;
-
-      initialize();
-      ahb::configure(1'b1, 2'(random_range(0, 3)));
-
-      // the whole stream is planned first, with gaps, idle beats and faults at random
-      set = random_bit();
-      blocks = stimulus::random_blocks(-300, 300);
-      next_start = cycle + 8 + 512;
-      plan::window(cycle + 8, set, blocks, 1'b1);
-      plan::side_data(cycle + 20, next_start - 1, set, blocks, 1'b1);
-      for (int k = 0; k < 8; k++) begin
-        longint start_cycle;
-        int gap;
-        int event_kind;
-        start_cycle = next_start;
-        starts.push_back(start_cycle);
-        gap = random_bit() ? 0 : random_range(1, 120);
-        next_start = start_cycle + 512 + gap;
-        event_kind = random_range(0, 7);
-        plan::start(start_cycle, set, set);
-        if (event_kind == 3) plan::start(start_cycle + random_range(1, 500), !set, random_bit());
-
-        // the next window and its side data, with a tile or a word missing at times
-        blocks = stimulus::random_blocks(-300, 300);
-        if (k < 7) begin
-          plan::window(start_cycle + random_range(0, gap), !set, blocks, 1'b1,
-                       (event_kind == 1) ? random_range(0, 7) : -1, random_range(0, 63));
-          for (longint c = start_cycle + 12; c < next_start; c++) begin
-            if (!side_plan.exists(c) && random_range(0, 15) == 0) plan::side(c, stimulus::idle_side_beat());
-          end
-          plan::side_data(start_cycle + 12, next_start - 1, !set, blocks, 1'b1,
-                          (event_kind == 2) ? random_range(0, 7) : -1, random_range(0, 34));
-        end
-
-        // three beats in a row for one partition overflow its hold
-        if (event_kind == 4 && k < 7) begin
-          int partition;
-          longint first;
-          partition = random_range(0, 7);
-          first = start_cycle + random_range(20, 400);
-          for (longint c = first; c < first + 40; c++) begin
-            if (fill_plan.exists(c)) fill_plan.delete(c);
-          end
-          for (int n = 0; n < 3; n++) begin
-            plan::fill(first + 8 + n, blocks.content[partition].fill_beat(random_range(0, 63), !set, 3'(partition),
-                                                                          random_bits512()));
-          end
-        end
-
-        // a beat for the set that the running block reads
-        if (event_kind == 5) begin
-          longint c;
-          c = start_cycle + random_range(20, 500);
-          if (!fill_plan.exists(c)) plan::fill(c, blocks.content[2].fill_beat(3, set, 3'd2, random_bits512()));
-        end
-        set = !set;
-      end
-      last = starts[$] + LAST_PIXEL + 1;
-
-      // register traffic and mode changes between STARTs, TAP traffic throughout
-      fork
-        begin
-          foreach (starts[k]) begin
-            wait_cycle(starts[k] + 40);
-            if (random_bit()) ahb::read_all();
-            if (k % 3 == 2) begin
-              ahb::write(REG_OUTMODE, random_range(0, 3));
-              ahb::check(REG_STATUS);
-              if (random_bit()) ahb::write(REG_ERROR_CLEAR, noise_word());
-              ahb::wait_config();
-            end
-          end
-        end
-        begin
-          tap::leave_reset();
-          while (cycle < last - 1200) tap::check_bypass(4'(random_range(10, 15)));
+          for (int n = 0; n < 100; n++) ahb_check(REG_BLOCKS);
         end
       join
-      wait_cycle(last + 80);
-      final_checks();
-    endtask
-  endclass
+      wait_cycle(burst + burst_length + 4);
+      ahb_check(REG_ERROR);
+      wait_cycles(80);
+      ahb_check(REG_ERROR);
+      ahb_check(REG_BLOCKS);
+      wait_cycle(burst + LAST_PIXEL + 4);
+    end
+    ahb_write(REG_ERROR_CLEAR, 32'hffff_ffff);
+    ahb_wait_config();
+    final_checks();
+  endtask
+
+  task automatic run_tap_mbist();
+    logic [MBIST_STATUS_BITS-1:0] status;
+    logic [MBIST_STATUS_BITS-1:0] pass;
+    logic [3:0] bypass_codes [7] = '{4'b1111, 4'b0000, 4'b0010, 4'b0101, 4'b0111, 4'b1010, 4'b1110};
+    real first_run;
+    real elapsed;
+    real request_time;
+    longint last;
+    logic done;
+
+    pass = mbist_status_pass(PARTITIONS);
+    initialize();
+
+    // IDCODE after Test-Logic-Reset, IR capture, bypass for every other code
+    tap_leave_reset();
+    tap_check_idcode();
+    tap_scan_ir(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_check_idcode();
+    foreach (bypass_codes[n]) tap_check_bypass(bypass_codes[n]);
+    tap_scan_ir(IR_IDCODE);
+    tap_check_idcode();
+    tap_mbist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS reads %h before any run", status));
+
+    // first run: drops the block in flight, and streams during the run change nothing
+    ahb_configure(1'b1, 2'd0);
+    last = plan::stream(cycle + 8, 1, 1'b1, 1);
+    tap_scan_ir(IR_MBIST_RUN);
+    wait_cycle(stream_start[0] + 150);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
+    mbist_state = MBIST_ON;
+    for (int n = 0; n < 3; n++) plan::start(mbist_request_cycle + 300 + 600 * n, n[0], n[0]);
+    plan::window(mbist_request_cycle + 200, 1'b0, stimulus::random_blocks());
+    plan::side_data(mbist_request_cycle + 200, mbist_request_cycle + 800, 1'b0, stimulus::random_blocks());
+    wait_cycle(mbist_request_cycle + 2000);
+    ahb_check(REG_BLOCKS);
+    wait_cycle(mbist_request_cycle + 2400);
+    mbist_state = MBIST_EDGE;
+    tap_mbist_wait_done(40000.0, first_run);
+    mbist_state = MBIST_OFF;
+    if (first_run < 0) fail("MBIST done never rises");
+    $display("MBIST run: %0.1f ns from Update-DR to done at the TAP", first_run);
+    tap_mbist_status(status);
+    if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the run, expected %h", status, pass));
+    ahb_check(REG_BLOCKS);
+
+    // the run cleared the masks, so a START on the set loaded before it is incomplete
+    plan::start(cycle + 8, 1'b1, 1'b1);
+    wait_cycle(cycle + 8 + LAST_PIXEL + 80);
+    ahb_check(REG_ERROR);
+
+    // a second rising edge during the run is ignored
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0);
+    tap_mbist_request(1'b1);
+    request_time = mbist_request_time;
+    tracker::model_mbist_start(mbist_request_cycle);
+    fork
+      begin
+        wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
+        mbist_state = MBIST_ON;
+      end
+    join_none
+    tap_scan_ir(IR_MBIST_STATUS);
+    tap_mbist_poll(done);
+    if (done !== 1'b0) fail($sformatf("MBIST done reads %b after a new run starts", done));
+    while ($realtime - request_time < first_run / 2) @(negedge tck);
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0, 1'b0);
+    tap_mbist_request(1'b1, 1'b0);
+    wait_cycle(mbist_request_cycle + 2400);
+    mbist_state = MBIST_EDGE;
+    tap_mbist_wait_done(40000.0, elapsed);
+    mbist_state = MBIST_OFF;
+    if (elapsed < 0 || elapsed > first_run + 400.0) begin
+      fail($sformatf("MBIST run with a second request took %0.1f ns, alone %0.1f ns", elapsed, first_run));
+    end
+    tap_mbist_status(status);
+    if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the second run", status));
+
+    // trst_n alone during a run lowers the request, and the run completes
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
+    mbist_state = MBIST_ON;
+    wait_cycle(mbist_request_cycle + 1000);
+    tap_trst_pulse();
+    tap_request = 1'b0;
+    tap_check_idcode();
+    wait_cycle(mbist_request_cycle + 2400);
+    mbist_state = MBIST_EDGE;
+    tap_mbist_wait_done(40000.0, elapsed);
+    mbist_state = MBIST_OFF;
+    if (elapsed < 0 || elapsed > first_run + 400.0) fail($sformatf("MBIST run with trst_n took %0.1f ns", elapsed));
+    tap_mbist_status(status);
+    if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the run with trst_n", status));
+
+    // two windows again, then blocks as usual
+    last = plan::stream(cycle + 8, 2, 1'b0, 1);
+    wait_cycle(last);
+
+    // a core reset aborts a run and done stays low
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + 800);
+    core_reset(cycle + 1, 6);
+    wait_cycle(core_reset_last + 2);
+    tap_mbist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS reads %h after a core reset aborted the run", status));
+    while ($realtime - mbist_request_time < first_run + 600.0) begin
+      tap_mbist_poll(done);
+      if (done !== 1'b0) fail($sformatf("MBIST done reads %b after a core reset aborted the run", done));
+    end
+
+    // the request held high through the reset starts nothing until it falls and rises again
+    ahb_wait_config();
+    last = plan::stream(cycle + 8, 1, 1'b1, 1);
+    wait_cycle(last);
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + 2400);
+    tap_mbist_wait_done(40000.0, elapsed);
+    mbist_state = MBIST_OFF;
+    if (elapsed < 0) fail("MBIST done never rises after the request fell and rose");
+    tap_mbist_status(status);
+    if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the last run", status));
+    final_checks();
+  endtask
+
+  task automatic run_resets();
+    initialize();
+    ahb_configure(1'b1, 2'd1);
+
+    for (int round = 0; round < 5; round++) begin
+      longint last;
+      longint reset_cycle;
+      bit core_alone;
+      bit ahb_alone;
+      bit tap_alone;
+      int kind;
+      kind = round % 4;
+      core_alone = kind == 0 || kind == 3;
+      ahb_alone = kind == 1 || kind == 3;
+      tap_alone = kind == 2 || kind == 3;
+
+      // traffic on every port
+      last = plan::stream(cycle + 8, 2, round[0], 1);
+      if (round == 4) plan::start(stream_start[0] + 1, 1'b1, 1'b1);
+      fork
+        begin
+          repeat (4) begin
+            ahb_write(REG_OUTMODE, {30'b0, shadow_mode});
+            ahb_read_all();
+          end
+        end
+        begin
+          tap_leave_reset();
+          tap_check_bypass(4'b0110);
+          tap_scan_ir(IR_IDCODE);
+        end
+      join
+      reset_cycle = stream_start[1] + random_range(30, 400);
+      wait_cycle(reset_cycle - 12);
+
+      // beats in the last cycles before a core reset have no defined fate
+      if (core_alone) begin
+        for (longint c = reset_cycle - 5; c <= last; c++) begin
+          if (fill_plan.exists(c)) fill_plan.delete(c);
+          if (side_plan.exists(c)) side_plan.delete(c);
+        end
+        core_reset(reset_cycle, 4);
+        plan::start(reset_cycle + 1, 1'b1, 1'b1);
+        plan::start(reset_cycle + 3, 1'b0, 1'b0);
+        plan::start(reset_cycle + 4, 1'b1, 1'b1);
+      end
+
+      fork
+        if (core_alone) reset_after_core(reset_cycle + 4);
+        if (ahb_alone) begin
+          ahb_transfer first_transfer;
+          longint release_edge;
+          wait_cycle(reset_cycle);
+          @(posedge hclk);
+          #0.01;
+          release_edge = hcycle + 3;
+          first_transfer = new(REG_OUTMODE, 1'b1, {30'b0, 2'(round)});
+          first_transfer.at_edge = release_edge;
+          ahb_queue.push_back(first_transfer);
+          ahb_queue.push_back(ahb_read_transfer(REG_OUTMODE));
+          ahb_queue.push_back(ahb_write_transfer(REG_CTRL, 32'h1));
+          ahb_queue.push_back(ahb_read_transfer(REG_CTRL));
+          ahb_queue.push_back(ahb_read_transfer(REG_ERROR));
+          ahb_queue.push_back(ahb_read_transfer(REG_BLOCKS));
+          ahb_reset_pulse(release_edge - 2, 2);
+          ahb_wait_done(ahb_queue[$]);
+          if (!first_transfer.taken) fail("write in the first hclk cycle after hresetn not taken");
+        end
+        if (tap_alone) begin
+          wait_cycle(reset_cycle);
+          tap_trst_pulse();
+          tap_check_idcode();
+          tap_check_bypass(4'b1100);
+        end
+      join
+      ahb_wait_config();
+      if (!core_alone) wait_cycle(last);
+      ahb_read_all();
+    end
+    final_checks();
+  endtask
+
+  // after a core reset: the beat at e0 + 1 is ignored and the one at e0 + 2 is taken
+  task automatic reset_after_core(longint release_cycle);
+    partition_blocks blocks;
+    longint first;
+    int partition;
+    blocks = stimulus::random_blocks();
+    partition = random_range(0, PARTITIONS - 1);
+    plan::fill(release_cycle + 1, blocks.content[partition].fill_beat(63, 1'b0, 3'(partition), random_bits512()) ^ 512'h1);
+    plan::fill(release_cycle + 2, blocks.content[partition].fill_beat(0, 1'b0, 3'(partition), random_bits512()));
+    plan::fill(release_cycle + 3, blocks.content[partition].fill_beat(1, 1'b0, 3'(partition), random_bits512()));
+    plan::side(release_cycle + 2, blocks.content[3].side_beat(WORD_VERTEX, 1'b0, 3'd3, random_bits128()));
+    first = release_cycle + 8;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int n = 0; n < TILE_COUNT; n++) begin
+        if (p == partition && n < 2) continue;
+        plan::fill(first + 8 * n + p, blocks.content[p].fill_beat(n, 1'b0, 3'(p), random_bits512()));
+      end
+    end
+    plan::side_data(first + 12, first + 511, 1'b0, blocks, 1'b1, 3, WORD_VERTEX);
+    plan::start(first + 512, 1'b0, 1'b0);
+    wait_cycle(first + 512 + LAST_PIXEL + 80);
+    ahb_check(REG_ERROR);
+  endtask
+
+  task automatic run_random_traffic();
+    longint starts [$];
+    longint next_start;
+    longint last;
+    bit set;
+    partition_blocks blocks;
+
+    initialize();
+    ahb_configure(1'b1, 2'(random_range(0, 3)));
+
+    // the whole stream is planned first, with gaps, idle beats and faults at random
+    set = random_bit();
+    blocks = stimulus::random_blocks(-300, 300);
+    next_start = cycle + 8 + 512;
+    plan::window(cycle + 8, set, blocks, 1'b1);
+    plan::side_data(cycle + 20, next_start - 1, set, blocks, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      longint start_cycle;
+      int gap;
+      int event_kind;
+      start_cycle = next_start;
+      starts.push_back(start_cycle);
+      gap = random_bit() ? 0 : random_range(1, 120);
+      next_start = start_cycle + 512 + gap;
+      event_kind = random_range(0, 7);
+      plan::start(start_cycle, set, set);
+      if (event_kind == 3) plan::start(start_cycle + random_range(1, 500), !set, random_bit());
+
+      // the next window and its side data, with a tile or a word missing at times
+      blocks = stimulus::random_blocks(-300, 300);
+      if (k < 7) begin
+        plan::window(start_cycle + random_range(0, gap), !set, blocks, 1'b1,
+                     (event_kind == 1) ? random_range(0, 7) : -1, random_range(0, 63));
+        for (longint c = start_cycle + 12; c < next_start; c++) begin
+          if (!side_plan.exists(c) && random_range(0, 15) == 0) plan::side(c, stimulus::idle_side_beat());
+        end
+        plan::side_data(start_cycle + 12, next_start - 1, !set, blocks, 1'b1,
+                        (event_kind == 2) ? random_range(0, 7) : -1, random_range(0, 34));
+      end
+
+      // three beats in a row for one partition overflow its hold
+      if (event_kind == 4 && k < 7) begin
+        int partition;
+        longint first;
+        partition = random_range(0, 7);
+        first = start_cycle + random_range(20, 400);
+        for (longint c = first; c < first + 40; c++) begin
+          if (fill_plan.exists(c)) fill_plan.delete(c);
+        end
+        for (int n = 0; n < 3; n++) begin
+          plan::fill(first + 8 + n, blocks.content[partition].fill_beat(random_range(0, 63), !set, 3'(partition),
+                                                                        random_bits512()));
+        end
+      end
+
+      // a beat for the set that the running block reads
+      if (event_kind == 5) begin
+        longint c;
+        c = start_cycle + random_range(20, 500);
+        if (!fill_plan.exists(c)) plan::fill(c, blocks.content[2].fill_beat(3, set, 3'd2, random_bits512()));
+      end
+      set = !set;
+    end
+    last = starts[$] + LAST_PIXEL + 1;
+
+    // register traffic and mode changes between STARTs, TAP traffic throughout
+    fork
+      begin
+        foreach (starts[k]) begin
+          wait_cycle(starts[k] + 40);
+          if (random_bit()) ahb_read_all();
+          if (k % 3 == 2) begin
+            ahb_write(REG_OUTMODE, random_range(0, 3));
+            ahb_check(REG_STATUS);
+            if (random_bit()) ahb_write(REG_ERROR_CLEAR, noise_word());
+            ahb_wait_config();
+          end
+        end
+      end
+      begin
+        tap_leave_reset();
+        while (cycle < last - 1200) tap_check_bypass(4'(random_range(10, 15)));
+      end
+    join
+    wait_cycle(last + 80);
+    final_checks();
+  endtask
 
   // test selection and watchdog
 
   initial begin
     #0.001;
     case (test_name)
-      "workload": runs::workload();
-      "ahb": runs::ahb_registers();
-      "config_resets": runs::config_resets();
-      "errors": runs::errors();
-      "tap_mbist": runs::tap_mbist();
-      "resets": runs::resets();
-      "random": runs::random_traffic();
+      "workload": run_workload();
+      "ahb": run_ahb_registers();
+      "config_resets": run_config_resets();
+      "errors": run_errors();
+      "tap_mbist": run_tap_mbist();
+      "resets": run_resets();
+      "random": run_random_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -15,7 +15,7 @@ package tmc_model_pkg;
   localparam int WRITER_CYCLES = 4;
   localparam int MBIST_CYCLES = 2560;
 
-  // the specification gives no bound on these two, see the bench notes
+  // the specification bounds neither the MBIST tail nor the error pulse delay, so these are the bench's allowance
   localparam int MBIST_SLACK = 32;
   localparam int ERROR_LATENCY_MAX = 4;
 
@@ -32,7 +32,7 @@ package tmc_model_pkg;
   localparam bit [3:0] SIDE_FLAGS = 4'd3;
   localparam bit [3:0] SIDE_START = 4'd4;
 
-  // side words of a buffer in received-mask order: two vertex beats, flags, 32 matte words
+  // received-mask order of the side words
   localparam int WORD_VERTEX = 0;
   localparam int WORD_FLAGS = 2;
   localparam int WORD_MATTE = 3;
@@ -147,7 +147,7 @@ package tmc_model_pkg;
     return int'($signed(raw));
   endfunction
 
-  // the header's reserved bits and an unused payload come from noise
+  // reserved header bits and unused payload come from noise
   function automatic bit [127:0] side_header(bit [127:0] noise, bit [3:0] kind, bit buffer, bit set,
                                               int index, bit [2:0] partition);
     bit [127:0] beat;
@@ -164,7 +164,7 @@ package tmc_model_pkg;
     return side_header(noise, SIDE_START, buffer, set, int'(noise[100:96]), partition);
   endfunction
 
-  // side word n of the received mask as a beat type and index
+  // mask word to beat type and index
   function automatic bit [3:0] word_type(int word);
     if (word < WORD_FLAGS) return SIDE_VERTEX;
     if (word == WORD_FLAGS) return SIDE_FLAGS;
@@ -177,7 +177,7 @@ package tmc_model_pkg;
     return word - WORD_MATTE;
   endfunction
 
-  // mask bit of a side beat, or -1 when its type and index are ignored
+  // beat to mask word, -1 when the beat is ignored
   function automatic int side_word(bit [127:0] beat);
     int index;
     index = side_index(beat);
@@ -252,7 +252,7 @@ package tmc_model_pkg;
       return beat;
     endfunction
 
-    // beats into the description, as the partition stores them
+    // beats into the description
 
     function void write_tile(bit [511:0] beat);
       int tile;
@@ -374,7 +374,7 @@ package tmc_model_pkg;
     return failures;
   endfunction
 
-  // cycle model of one partition, driven and checked at its pins
+  // partition cycle model at the pins
 
   typedef struct {
     pixel_t value;
@@ -402,7 +402,7 @@ package tmc_model_pkg;
     int failures;
     int stimulus_faults;
 
-    // counts for the runs' own checks
+    // counts
     int blocks_started;
     int blocks_incomplete;
     int pixels_seen;
@@ -417,7 +417,7 @@ package tmc_model_pkg;
     pixel_expect_t expected_pixel [longint];
     error_expect_t expected_error [$];
 
-    // stored data and what of it is known
+    // stored data and its known parts
     tmc_block set_content [2];
     tmc_block buffer_content [2];
     bit window_known [2][WINDOW_SIZE][WINDOW_SIZE];
@@ -530,7 +530,7 @@ package tmc_model_pkg;
       foreach (matte_known[u, w]) matte_known[u][w] = 1'b0;
     endfunction
 
-    // pixels from cycle + 2 on are dropped, the two before may still leave the output register
+    // Pixels from cycle + 2 on are dropped. The two before may still leave the registered outputs.
     function void drop_blocks(longint cycle);
       longint pending [$];
       foreach (expected_pixel[k]) pending.push_back(k);
@@ -556,14 +556,14 @@ package tmc_model_pkg;
       count(cause);
     endfunction
 
-    // one cycle of inputs at the pins; they reach the west input register in cycle + 1
+    // Inputs are at the pins in cycle and reach the west input register in cycle + 1.
 
     function void step(longint cycle, bit rst_n, bit fill_valid, bit [511:0] fill_data, bit side_valid,
                        bit [127:0] side_data, bit enable, bit [1:0] mode, bit mbist_run, bit test_mode = 1'b0);
       longint arrival;
       arrival = cycle + 1;
 
-      // in test mode the banks' read data is not the window, so no pixel value is compared
+      // test_mode replaces the banks' read data, so pixel values in flight are not compared
       if (test_mode != test_level) begin
         foreach (expected_pixel[k]) expected_pixel[k].known = 1'b0;
         count("test mode change");
@@ -587,7 +587,7 @@ package tmc_model_pkg;
       end
       if (in_reset && mbist_run) stimulus_fault(cycle, "mbist_run high when the core reset is released");
 
-      // from an unknown start, outputs are judged from the release of the first reset
+      // outputs are judged from the release of the first reset, since the start state is unknown
       if (in_reset && !powered) begin
         powered = 1'b1;
         check_from = cycle;
@@ -689,7 +689,7 @@ package tmc_model_pkg;
       side_mask[buffer] = '0;
     endfunction
 
-    // a pixel is compared only when every stored value that reaches it is known
+    // compared only when every stored value that reaches the pixel is known
     function bit pixel_known(tmc_block snapshot, bit set, bit buffer, int mode, int i, int j);
       /*verilator unroll_disable*/ for (int layer = 0; layer < 2; layer++) begin
         int p;
@@ -754,7 +754,7 @@ package tmc_model_pkg;
       /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) window_known[set][4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4] = 1'b1;
     endfunction
 
-    // outputs in one cycle at the pins
+    // outputs
 
     function void check(longint cycle, logic pix_valid, logic [29:0] pix_data, logic [3:0] stat_error,
                         logic done, logic fail_flag, logic [3:0] fail_macro);
@@ -797,7 +797,7 @@ package tmc_model_pkg;
         int head;
         int n;
 
-        // expectations whose window has closed
+        // closed windows
         n = 0;
         while (n < expected_error.size()) begin
           if (expected_error[n].bit_index == b && expected_error[n].latest < cycle) begin
@@ -869,7 +869,7 @@ package tmc_model_pkg;
       end
     endfunction
 
-    // expectations left when the run ends
+    // leftovers
     function void finish(longint cycle);
       foreach (expected_error[n]) begin
         if (!expected_error[n].optional) begin

@@ -11,7 +11,7 @@ package tmc_partition_tb_pkg;
   localparam longint FIRST_START = 300;
   localparam longint DRAIN_CYCLES = 24;
 
-  // one run: its stimulus plan, the model that checks it and the pin values of each cycle
+  // plan, model and pin values of one run
   class tmc_partition_runs;
     string test_name;
     int seed;
@@ -90,7 +90,7 @@ package tmc_partition_tb_pkg;
       return plan.last_cycle + DRAIN_CYCLES;
     endfunction
 
-    // outputs of cycle k, sampled before its inputs are driven, and the inputs of cycle k
+    // the outputs of cycle k are sampled before its inputs are driven
     function void advance(longint k, logic observed_valid, logic [29:0] observed_data, logic [3:0] observed_error,
                           logic observed_done, logic observed_fail, logic [3:0] observed_macro);
       if (plan.reset_level.exists(k)) rst_n = plan.reset_level[k];
@@ -138,7 +138,7 @@ package tmc_partition_tb_pkg;
       $finish;
     endfunction
 
-    // what each run sets up, so that a stimulus mistake cannot pass unnoticed
+    // run set-up checks, so that a stimulus mistake cannot pass unnoticed
 
     function void intend(string event_name, int count);
       intended_events[event_name] = count;
@@ -179,7 +179,7 @@ package tmc_partition_tb_pkg;
       return starts;
     endfunction
 
-    // the 35 words, then ignored-index beats after them and idle beats anywhere
+    // ignored-index beats go last, so that a wrong decode would overwrite real words
     function void side_block(tmc_block block, bit buffer, longint low, longint high, index_queue_t skip);
       cycle_queue_t spare;
       plan.side_data(block, buffer, plan.side_slots(low, high - 3, SIDE_WORD_COUNT - skip.size()), skip);
@@ -190,7 +190,7 @@ package tmc_partition_tb_pkg;
       foreach (spare[n]) plan.side_beat(spare[n], idle_side_beat());
     endfunction
 
-    // block k's set is k % 2 and its data arrives while block k - 1 runs; phase < 0 spaces tiles at random
+    // Block k uses set k % 2 and gets its data while block k - 1 runs. A negative phase spaces the tiles at random.
     function void pipeline(tmc_block blocks [$], cycle_queue_t starts, index_queue_t phases, bit buffer_offset);
       index_queue_t none;
       for (int k = 0; k < blocks.size(); k++) plan.start(starts[k], k % 2, (k + buffer_offset) % 2);
@@ -211,7 +211,7 @@ package tmc_partition_tb_pkg;
       end
     endfunction
 
-    // mode sampled by the START at that arrival cycle
+    // output mode for a START
     function void mode_for_start(longint start, bit [1:0] mode);
       plan.drive_mode(start - 3, mode);
     endfunction
@@ -231,7 +231,7 @@ package tmc_partition_tb_pkg;
       intended_compared = 8 * BLOCK_PIXELS;
     endfunction
 
-    // windows at every phase, the last beat at S(k+1) - 1, early beats held, one beat a cycle too early
+    // fill schedule at its limits
     function void build_schedule();
       tmc_block blocks [$];
       tmc_block wrong;
@@ -240,7 +240,8 @@ package tmc_partition_tb_pkg;
       index_queue_t none;
       index_queue_t missing;
       int late_tile;
-      // phases 8 and 9: a beat every 4 cycles from S(k), all through the hold, and from S(k) + 3
+
+      // Phase 8 sends a beat every 4 cycles from S(k), each through the hold, and phase 9 the same from S(k) + 3.
       phases = '{-1, 7, 0, 1, 2, 3, 4, 5, 6, 7, 7, 8, 9};
       starts = regular_starts(phases.size());
       for (int k = 0; k < phases.size(); k++) blocks.push_back(random_block());
@@ -249,6 +250,8 @@ package tmc_partition_tb_pkg;
       missing.push_back(late_tile);
 
       for (int k = 0; k < blocks.size(); k++) plan.start(starts[k], k % 2, k % 2);
+
+      // one beat a cycle early
       plan.tile(wrong, starts[8] - 1, late_tile, 1'b1);
 
       void'(plan.window(blocks[0], 1'b0, plan.spaced_slots(FIRST_ARRIVAL, starts[0] - 1, TILE_COUNT), none));
@@ -282,7 +285,7 @@ package tmc_partition_tb_pkg;
       intended_compared = (blocks.size() - 1) * BLOCK_PIXELS;
     endfunction
 
-    // directed vertex sets; the layer shown by the mode carries them
+    // rounding ties and clamps, on the layer that the mode shows
     function void build_rounding();
       int corners [$];
       int modes [$];
@@ -373,7 +376,7 @@ package tmc_partition_tb_pkg;
       end
     endfunction
 
-    // edges at x = 8 and on the block boundary, both orders, blend and alpha modes
+    // matte edges at x = 8 and on the block boundary
     function void build_matte_edge();
       int patterns [$];
       int orders [$];
@@ -398,7 +401,7 @@ package tmc_partition_tb_pkg;
       intended_compared = blocks.size() * BLOCK_PIXELS;
     endfunction
 
-    // every mode, changes in mid-block and one cycle after the START beat
+    // output modes
     function void build_out_modes();
       int modes [$];
       tmc_block blocks [$];
@@ -422,7 +425,7 @@ package tmc_partition_tb_pkg;
       intended_compared = modes.size() * BLOCK_PIXELS;
     endfunction
 
-    // each error once, and the cases where a beat and a START meet
+    // error cases
     function void build_errors();
       tmc_block blocks [$];
       tmc_block wrong;
@@ -442,7 +445,7 @@ package tmc_partition_tb_pkg;
       missing_word.push_back(WORD_MATTE + 17);
       disabled_start = starts[8] + 600;
 
-      // STARTs and the directed beats go in first
+      // directed beats first, so that random slots avoid them
       for (int k = 0; k < starts.size(); k++) plan.start(starts[k], k % 2, k % 2);
       plan.side_beat(starts[3] + 100, start_beat(1'b0, 1'b0, 3'd0, random_bits128()));
       plan.side_beat(starts[4] - 1, start_beat(1'b0, 1'b0, 3'd0, random_bits128()));
@@ -453,7 +456,7 @@ package tmc_partition_tb_pkg;
       plan.side_beat(starts[8] + 50, side_header(random_bits128(), SIDE_IDLE, 1'b0, 1'b0, 0, 3'd0));
       plan.side_beat(starts[8] + 51, side_header(random_bits128(), 4'd9, 1'b0, 1'b1, 1, 3'd0));
 
-      // windows: one tile short, a hold overflow, beats for the running set, a held beat, same-cycle STARTs
+      // windows with the fill cases
       void'(plan.window(blocks[0], 1'b0, plan.spaced_slots(FIRST_ARRIVAL, starts[0] - 1, TILE_COUNT), none));
       void'(plan.window(blocks[1], 1'b1, plan.round_robin(starts[0], 5, TILE_COUNT - 1), missing_tile));
       void'(plan.window(blocks[2], 1'b0, plan.round_robin(starts[1], 3), none));
@@ -499,7 +502,7 @@ package tmc_partition_tb_pkg;
       intended_compared = (starts.size() - 1) * BLOCK_PIXELS;
     endfunction
 
-    // side beats for the buffer still in use are refused up to S + 523 and taken from S + 524
+    // side buffer reuse
     function void build_side_reuse();
       tmc_block blocks [$];
       tmc_block wrong;
@@ -544,7 +547,7 @@ package tmc_partition_tb_pkg;
       intended_compared = starts.size() * BLOCK_PIXELS;
     endfunction
 
-    // core reset alone: in mid-block, at minimum length, with STARTs during it, right after a START
+    // core reset alone
     function void build_resets();
       tmc_block blocks [$];
       tmc_block spare;
@@ -576,7 +579,7 @@ package tmc_partition_tb_pkg;
       plan.tile(blocks[2], starts[1] + 440, 3, 1'b0);
       plan.tile(blocks[2], starts[1] + 441, 4, 1'b0);
 
-      // minimum reset in mid-block; a START and a beat in the first cycle after release
+      // minimum reset in mid-block, then a START and a beat in the first cycle after release
       reset_one = starts[1] + 442;
       plan.drive_reset(reset_one, 1'b0);
       plan.drive_reset(reset_one + 4, 1'b1);
@@ -625,7 +628,7 @@ package tmc_partition_tb_pkg;
       void'(plan.window(spare, 1'b1, plan.round_robin(resent_second, random_range(0, 7)), none));
       side_block(spare, 1'b1, resent_second + 12, cut_start - 1, none);
 
-      // reset in the cycle after a START reaches the west register
+      // reset as a START reaches the west register
       reset_length = random_range(4, 9);
       plan.drive_reset(cut_start, 1'b0);
       release_three = cut_start + reset_length;
@@ -716,7 +719,7 @@ package tmc_partition_tb_pkg;
       intended_compared = 2 * BLOCK_PIXELS;
     endfunction
 
-    // legal traffic with gaps and random modes; in each block a few beats that break the rules
+    // random traffic with rule breaks
     function void build_random();
       tmc_block blocks [$];
       tmc_block wrong;
@@ -735,7 +738,13 @@ package tmc_partition_tb_pkg;
       starts.push_back(FIRST_START);
       for (int k = 0; k < count; k++) begin
         blocks.push_back((random_range(0, 4) == 0) ? random_block(-2048, 2047) : random_block());
-        if (k > 0) starts.push_back(starts[k - 1] + ((random_range(0, 2) == 0) ? BLOCK_CYCLES : random_range(BLOCK_CYCLES, 720)));
+        if (k > 0) begin
+          case (random_range(0, 5))
+            0, 1: starts.push_back(starts[k - 1] + BLOCK_CYCLES);
+            2: starts.push_back(starts[k - 1] + random_range(1100, 2600));
+            default: starts.push_back(starts[k - 1] + random_range(BLOCK_CYCLES, 720));
+          endcase
+        end
       end
       for (int k = 0; k < count; k++) plan.start(starts[k], k % 2, (k + buffer_offset) % 2);
 
@@ -806,7 +815,7 @@ package tmc_partition_tb_pkg;
       intended_compared = count * BLOCK_PIXELS;
     endfunction
 
-    // capture mode between blocks: timing and errors as in function, pixel values not compared
+    // capture mode between blocks
     function void build_test_mode();
       tmc_block blocks [$];
       cycle_queue_t starts;
@@ -918,35 +927,34 @@ module tmc_partition_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     self_check_failures = tmc_model_pkg::self_check();
+    runs = new(test_name, seed);
     if (self_check_failures != 0) begin
       $display("FAIL model self-check: %0d known values differ", self_check_failures);
       $display("BENCH FAIL");
       $finish;
-    end
-    runs = new(test_name, seed);
-    if (!runs.build()) begin
+    end else if (!runs.build()) begin
       $display("FAIL unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
-    end
-    $display("test %s seed %0d: %0d cycles at %0.3f ns", test_name, seed, runs.last_cycle(), period_ns);
-    running = 1'b1;
-
-    forever begin
-      @(negedge core_clk);
-      runs.advance(cycle, pix_valid, pix_data, stat_error, mbist_done, mbist_fail, mbist_fail_macro);
-      core_rst_n = runs.rst_n;
-      fill_valid = runs.fill_valid;
-      fill_data = runs.fill_data;
-      side_valid = runs.side_valid;
-      side_data = runs.side_data;
-      cfg_enable = runs.enable;
-      cfg_out_mode = runs.mode;
-      mbist_run = runs.mbist_run;
-      test_mode = runs.test_mode;
-      scan_in = runs.scan_in;
-      if (runs.model.failures >= FAILURE_LIMIT) runs.finish(cycle, "failure limit reached");
-      if (cycle >= runs.last_cycle()) runs.finish(cycle, "");
+    end else begin
+      $display("test %s seed %0d: %0d cycles at %0.3f ns", test_name, seed, runs.last_cycle(), period_ns);
+      running = 1'b1;
+      forever begin
+        @(negedge core_clk);
+        runs.advance(cycle, pix_valid, pix_data, stat_error, mbist_done, mbist_fail, mbist_fail_macro);
+        core_rst_n = runs.rst_n;
+        fill_valid = runs.fill_valid;
+        fill_data = runs.fill_data;
+        side_valid = runs.side_valid;
+        side_data = runs.side_data;
+        cfg_enable = runs.enable;
+        cfg_out_mode = runs.mode;
+        mbist_run = runs.mbist_run;
+        test_mode = runs.test_mode;
+        scan_in = runs.scan_in;
+        if (runs.model.failures >= FAILURE_LIMIT) runs.finish(cycle, "failure limit reached");
+        else if (cycle >= runs.last_cycle()) runs.finish(cycle, "");
+      end
     end
   end
 

@@ -7,7 +7,7 @@ package tmc_stream_pkg;
   typedef longint cycle_queue_t [$];
   typedef int index_queue_t [$];
 
-  // xorshift64*, so every simulator draws the same stimulus from a seed
+  // xorshift64*, so that every simulator draws the same stimulus from a seed
   longint unsigned random_state = 64'h1;
 
   function automatic void random_seed(int seed);
@@ -68,7 +68,7 @@ package tmc_stream_pkg;
     return block;
   endfunction
 
-  // rows mix full, empty, stepped and near-opaque mattes so that f = 255 and the edges are common
+  // full, empty, stepped and near-opaque rows make f = 255 and sharp edges common
   function automatic void random_matte_row(tmc_block block, int j);
     int pattern;
     int step;
@@ -107,7 +107,7 @@ package tmc_stream_pkg;
     return side_header(random_bits128(), SIDE_FLAGS, buffer, random_bit(), random_range(1, 31), 3'(random_word()));
   endfunction
 
-  // stimulus of one run, by cycle at the pins
+  // stimulus of one run
 
   class tmc_plan;
     bit [511:0] fill [longint];
@@ -120,7 +120,7 @@ package tmc_stream_pkg;
     longint last_cycle;
     int partition;
 
-    // a negative partition puts random values in the tags' partition fields
+    // a negative partition puts random values in the partition fields
     function new(int partition = -1);
       this.partition = partition;
       last_cycle = 0;
@@ -134,7 +134,7 @@ package tmc_stream_pkg;
       return (partition < 0) ? 3'(random_word()) : 3'(partition);
     endfunction
 
-    // beats, by the cycle in which they reach the west input register
+    // Beats are given by arrival, the cycle in which they reach the west input register.
 
     function bit fill_free(longint arrival);
       return !fill.exists(arrival - 1);
@@ -169,7 +169,7 @@ package tmc_stream_pkg;
       side_beat(arrival, block.side_beat(word_index, buffer, partition_field(), random_bits128()));
     endfunction
 
-    // tiles in random order, one at each arrival cycle given; returns the order sent
+    // tiles in random order, returned as sent
     function index_queue_t window(tmc_block block, bit set, cycle_queue_t arrivals, index_queue_t skip);
       index_queue_t order;
       order = random_permutation(TILE_COUNT);
@@ -199,7 +199,7 @@ package tmc_stream_pkg;
       /*verilator unroll_disable*/ for (int n = 0; n < order.size() && n < arrivals.size(); n++) word(block, arrivals[n], order[n], buffer);
     endfunction
 
-    // levels at the pins, held from the cycle given
+    // levels at the pins
 
     function void drive_reset(longint cycle, bit level);
       reset_level[cycle] = level;
@@ -228,14 +228,14 @@ package tmc_stream_pkg;
 
     // arrival cycles
 
-    // a fully loaded round-robin stream: one beat every 8 cycles at the partition's phase
+    // fully loaded round-robin stream
     function cycle_queue_t round_robin(longint first, int phase, int count = TILE_COUNT);
       cycle_queue_t slots;
       /*verilator unroll_disable*/ for (int n = 0; n < count; n++) slots.push_back(first + 8 * n + phase);
       return slots;
     endfunction
 
-    // random cycles at least spacing apart; three spare cycles at the end absorb a wait in the hold
+    // Three cycles are left at the end because a beat may wait up to three cycles in the hold.
     function cycle_queue_t spaced_slots(longint low, longint high, int count, int spacing = WRITER_CYCLES);
       cycle_queue_t offsets;
       cycle_queue_t slots;
@@ -248,7 +248,7 @@ package tmc_stream_pkg;
       return slots;
     endfunction
 
-    // random free side cycles, in time order
+    // free side cycles
     function cycle_queue_t side_slots(longint low, longint high, int count);
       cycle_queue_t slots;
       bit taken [longint];
