@@ -63,6 +63,23 @@ takes about 2,600 core_clk cycles. A failing macro is reported by partition
 and index. The streams are ignored during the run, and the fetcher must send
 two windows again afterwards.
 
+MBIST reports a failing macro by its index. In the partition's netlist the
+macros are these instances:
+
+=====  ===============================================
+Index  Instance
+=====  ===============================================
+0-3    ``g_set[0].g_bank[b].u_bank.u_sram.u_macro``
+4-7    ``g_set[1].g_bank[b].u_bank.u_sram.u_macro``
+8      ``u_matte_store.u_rf.u_macro``
+=====  ===============================================
+
+The project's simulation models of both macros take the plusarg
+``+macro_fault=TEXT``, which sticks bit 0 of word 5 at 1 in every macro
+whose hierarchical name contains TEXT, so a bench can plant a fault and
+check that MBIST names the macro (at the top, TEXT may start with
+``g_partition[p].u_partition.`` to pick a partition).
+
 Power
 -----
 

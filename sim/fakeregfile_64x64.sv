@@ -13,6 +13,24 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
+  // fault for MBIST tests: +macro_fault=TEXT sticks bit 0 of word 5 at 1 in
+  // every instance whose hierarchical name contains TEXT
+  bit faulty;
+
+  function automatic bit name_contains(string name, string text);
+    if (text.len() == 0 || text.len() > name.len()) return 1'b0;
+    for (int first = 0; first + text.len() <= name.len(); first++) begin
+      if (name.substr(first, first + text.len() - 1) == text) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string text;
+    faulty = 1'b0;
+    if ($value$plusargs("macro_fault=%s", text)) faulty = name_contains($sformatf("%m"), text);
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -22,7 +40,7 @@ module fakeregfile_64x64 (
   // a read of the word being written returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | {63'd0, faulty && raddr_in == 6'd5};
     end
   end
 
