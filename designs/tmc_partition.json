@@ -50,10 +50,10 @@
       "+test=side_reuse",
       "+test=resets",
       "+test=mbist",
-      "+test=out_modes",
-      "+test=test_mode",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=mbist +macro_fault=g_bank[2].u_bank +expect_macro=2",
+      "+test=mbist +macro_fault=u_matte_store +expect_macro=8",
+      "+test=modes",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -92,8 +92,9 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - In shift, core_clk arrives about 100 ps after hclk, so an hclk flop
        into a core_clk synchronizer's first stage misses hold by about 63 ps.
      - medium
-     - In shift these paths are false paths with a written reason, because
-       nothing they capture is observed while shifting.
+     - In shift the hold check on these paths is dropped with a written
+       reason, because nothing they capture is observed while shifting.
+       Their setup stays timed at 10 ns.
      - shift mode timing at FF in sign-off
    * - R10
      - At 28,000 cells a partition, judging the partition count on cells

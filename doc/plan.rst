@@ -233,8 +233,9 @@ that named set s:
 #. Otherwise the beat is discarded and raises HOLD_OVERFLOW.
 
 A hold that empties in a cycle, by a take or a discard, can take a new
-arrival in the same cycle. A START that names the set of the beat in the hold
-discards that beat and raises BUSY. A tile's bit in the set's received mask is set when the writer
+arrival in the same cycle. An accepted START that names the set of the beat
+in the hold discards that beat and raises BUSY. An ignored START leaves the
+hold alone. A tile's bit in the set's received mask is set when the writer
 takes the beat.
 
 Fill schedule
@@ -401,13 +402,17 @@ with the expected word. When every macro has finished, ``mbist_done`` rises,
 ``mbist_fail`` is high if any read differed, and ``mbist_fail_macro`` gives
 the first failing macro by index (0 to 7 the banks, bank 4 s + b for set s and
 bank b, and 8 the matte register file). Macros that fail in the same cycle
-report the lowest index, and a run without a failure reports 0. A run takes
-2,567 cycles from the rise of ``mbist_run`` to ``mbist_done``. A fall of
-``mbist_run`` before done aborts the run. The results hold until the next rising edge of
+report the lowest index, and a run without a failure reports 0, as does a
+reset. ``mbist_done`` is first high at the pins 2,566 cycles after the first
+cycle in which ``mbist_run`` is high there. A fall of ``mbist_run`` before
+done aborts the run and leaves ``mbist_fail`` and ``mbist_fail_macro``
+holding what the run had found. Bit i of a register-file word holds bit i of
+the MATTE beat's payload. The results hold until the next rising edge of
 ``mbist_run``.
 
 While ``mbist_run`` is high the streams and STARTs are ignored, ``pix_valid``
-is low and a running block is dropped. Window and matte contents are lost, so
+is low and a running block is dropped. Its rise also empties the fill
+writer and the hold without an error. Window and matte contents are lost, so
 the received masks are cleared when the run starts and the fetcher must send
 two windows and their side data again.
 

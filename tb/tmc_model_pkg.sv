@@ -13,10 +13,17 @@ package tmc_model_pkg;
   localparam int SET_FREE_CYCLES = 515;
   localparam int BUFFER_BUSY_CYCLES = 524;
   localparam int WRITER_CYCLES = 4;
-  localparam int MBIST_CYCLES = 2560;
+  localparam int MBIST_CYCLES = 2567;
+  localparam int MACRO_COUNT = 9;
+  localparam int ERROR_CYCLES = 2;
 
-  // the specification bounds neither the MBIST tail nor the error pulse delay, so these are the bench's allowance
-  localparam int MBIST_SLACK = 32;
+  // March C- writes every word of the 64-word register file before its first read
+  localparam int MBIST_FIRST_READ = 64;
+
+  // The run length is given without saying which edges it counts, so one cycle either way is accepted.
+  localparam int MBIST_SLACK = 1;
+
+  // causes of one error bit closer than this would make pulses ambiguous
   localparam int ERROR_LATENCY_MAX = 4;
 
   // error bits
@@ -396,6 +403,9 @@ package tmc_model_pkg;
 
   typedef enum int {DONE_UNCHECKED, DONE_LOW, DONE_RUNNING, DONE_HIGH} done_state_e;
 
+  // what mbist_fail and mbist_fail_macro must show: 0 and 0, the run's result, anything, or a held value
+  typedef enum int {RESULTS_CLEAR, RESULTS_FINAL, RESULTS_FREE, RESULTS_HELD} results_rule_e;
+
   class tmc_partition_model;
     string name;
     int report_limit;
@@ -410,6 +420,7 @@ package tmc_model_pkg;
     int errors_seen [4];
     int events [string];
     int mbist_runs_done;
+    int mbist_latency;
     int latency_max;
     int error_latency_min;
     int error_latency_max;
@@ -448,6 +459,17 @@ package tmc_model_pkg;
     longint rise_latest;
     bit macro_held;
     logic [3:0] macro_value;
+    logic macro_fail_value;
+    results_rule_e results_rule;
+    string results_reason;
+    longint results_from;
+    longint clear_until;
+    longint run_rise;
+
+    // planted macro fault
+    bit macro_faulty [MACRO_COUNT];
+    bit fault_planted;
+    logic [3:0] expected_macro;
 
     function new(string name);
       this.name = name;
@@ -464,6 +486,7 @@ package tmc_model_pkg;
         last_cause[b] = "";
       end
       mbist_runs_done = 0;
+      mbist_latency = -1;
       latency_max = -1;
       error_latency_min = ERROR_LATENCY_MAX + 1;
       error_latency_max = -1;
@@ -481,8 +504,54 @@ package tmc_model_pkg;
       done_from = 0;
       macro_held = 1'b0;
       macro_value = '0;
+      macro_fail_value = 1'b0;
+      results_rule = RESULTS_CLEAR;
+      results_reason = "reset values";
+      results_from = 0;
+      clear_until = 0;
+      run_rise = NEVER;
+      foreach (macro_faulty[m]) macro_faulty[m] = 1'b0;
+      fault_planted = 1'b0;
+      expected_macro = '0;
       clear_state();
       forget_data();
+    endfunction
+
+    // macro faults
+
+    function string macro_instance(int index);
+      if (index < 8) return $sformatf("g_set[%0d].g_bank[%0d].u_bank.u_sram.u_macro", index / 4, index % 4);
+      return "u_matte_store.u_rf.u_macro";
+    endfunction
+
+    // Marks every macro whose instance name contains text, as the simulation models do, and returns how many.
+    function int plant_fault(string text, int first_failing);
+      int marked;
+      marked = 0;
+      /*verilator unroll_disable*/ for (int m = 0; m < MACRO_COUNT; m++) begin
+        string instance_name;
+        instance_name = macro_instance(m);
+        macro_faulty[m] = 1'b0;
+        /*verilator unroll_disable*/ for (int first = 0; text.len() > 0 && first + text.len() <= instance_name.len(); first++) begin
+          if (instance_name.substr(first, first + text.len() - 1) == text) macro_faulty[m] = 1'b1;
+        end
+        if (macro_faulty[m]) marked++;
+      end
+      fault_planted = marked > 0;
+      expected_macro = 4'(first_failing);
+      return marked;
+    endfunction
+
+    // Word 5 of bank b holds window pixel (10 + b mod 2, b div 2), and its bit 0 is the pixel's Cr bit 0.
+    function void apply_bank_faults(bit set);
+      /*verilator unroll_disable*/ for (int b = 0; b < 4; b++) begin
+        if (macro_faulty[4 * set + b]) set_content[set].window[b / 2][10 + b % 2][0] = 1'b1;
+      end
+    endfunction
+
+    // where each bit of the matte word sits is left open, so matte word 5 of buffer 0 is never compared
+    function bit matte_word_faulty(bit buffer, int w);
+      return macro_faulty[8] && buffer == 1'b0 && w == 5;
     endfunction
 
     // reports
@@ -551,8 +620,8 @@ package tmc_model_pkg;
       end
       last_raise[bit_index] = arrival;
       last_cause[bit_index] = cause;
-      expected_error.push_back('{bit_index: bit_index, arrival: arrival, earliest: arrival + 1,
-                                 latest: arrival + ERROR_LATENCY_MAX, optional: 1'b0, cause: cause});
+      expected_error.push_back('{bit_index: bit_index, arrival: arrival, earliest: arrival + ERROR_CYCLES,
+                                 latest: arrival + ERROR_CYCLES, optional: 1'b0, cause: cause});
       count(cause);
     endfunction
 
@@ -578,7 +647,8 @@ package tmc_model_pkg;
           forget_data();
           done_state = DONE_LOW;
           done_from = cycle + 2;
-          macro_held = 1'b0;
+          results_rule = RESULTS_CLEAR;
+          results_reason = "reset values";
           count("reset");
         end
         in_reset = 1'b1;
@@ -605,10 +675,29 @@ package tmc_model_pkg;
         forget_data();
         done_state = DONE_RUNNING;
         done_from = cycle + 2;
-        rise_earliest = cycle + MBIST_CYCLES;
+        rise_earliest = cycle + MBIST_CYCLES - MBIST_SLACK;
         rise_latest = cycle + MBIST_CYCLES + MBIST_SLACK;
-        macro_held = 1'b0;
+        run_rise = cycle;
+        clear_until = cycle + MBIST_FIRST_READ;
+        results_rule = fault_planted ? RESULTS_FREE : RESULTS_CLEAR;
+        results_reason = fault_planted ? "cleared by the rise, before any read" : "run with no planted fault";
         count("mbist run");
+      end
+
+      // A fall before done aborts the run. Results of a run cut after its first read are only required to hold.
+      if (!mbist_run && mbist_level && done_state == DONE_RUNNING) begin
+        if (cycle >= rise_earliest - 16) stimulus_fault(cycle, "mbist_run falls too close to the end of the run");
+        done_state = DONE_LOW;
+        if (fault_planted && cycle > clear_until) begin
+          // a read in flight may still record its failure
+          results_rule = RESULTS_HELD;
+          results_from = cycle + 4;
+          macro_held = 1'b0;
+        end else begin
+          results_rule = RESULTS_CLEAR;
+          results_reason = fault_planted ? "run aborted before its first read" : "aborted run with no planted fault";
+        end
+        count("mbist abort");
       end
       mbist_level = mbist_run;
       if (fill_valid || side_valid) last_beat_cycle = cycle;
@@ -642,7 +731,7 @@ package tmc_model_pkg;
       side_mask[buffer][word] = 1'b1;
       if (word < WORD_FLAGS) vertex_known[buffer][word] = 1'b1;
       else if (word == WORD_FLAGS) flags_known[buffer] = 1'b1;
-      else matte_known[buffer][word - WORD_MATTE] = 1'b1;
+      else if (!matte_word_faulty(buffer, word - WORD_MATTE)) matte_known[buffer][word - WORD_MATTE] = 1'b1;
     endfunction
 
     function void start_block(longint cycle, longint arrival, bit set, bit buffer, bit enable, bit [1:0] mode);
@@ -750,6 +839,7 @@ package tmc_model_pkg;
       set = fill_set(beat);
       writer_take = arrival;
       set_content[set].write_tile(beat);
+      apply_bank_faults(set);
       tile_mask[set][tile] = 1'b1;
       /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) window_known[set][4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4] = 1'b1;
     endfunction
@@ -832,8 +922,9 @@ package tmc_model_pkg;
     endfunction
 
     function void check_mbist(longint cycle, logic done, logic fail_flag, logic [3:0] fail_macro);
+      logic expected_fail;
+      logic [3:0] expected_index;
       if (done_state == DONE_UNCHECKED || cycle < done_from) return;
-      if (fail_flag !== 1'b0) fail(cycle, $sformatf("mbist_fail is %b", fail_flag));
       case (done_state)
         DONE_LOW: begin
           if (done !== 1'b0) fail(cycle, $sformatf("mbist_done is %b with no finished run", done));
@@ -841,14 +932,17 @@ package tmc_model_pkg;
         DONE_RUNNING: begin
           if (done === 1'b1 && cycle >= rise_earliest) begin
             done_state = DONE_HIGH;
-            macro_held = 1'b0;
+            results_rule = RESULTS_FINAL;
+            results_reason = "result of the finished run";
             mbist_runs_done++;
+            mbist_latency = int'(cycle - run_rise);
             count("mbist done");
           end else if (done !== 1'b0) begin
-            fail(cycle, $sformatf("mbist_done is %b %0d cycles into the run", done, cycle - done_from + 2));
+            fail(cycle, $sformatf("mbist_done is %b %0d cycles into the run", done, cycle - run_rise));
           end else if (cycle >= rise_latest) begin
-            fail(cycle, $sformatf("mbist_done still low %0d cycles after mbist_run rose", cycle - done_from + 2));
+            fail(cycle, $sformatf("mbist_done still low %0d cycles after mbist_run rose", cycle - run_rise));
             done_state = DONE_UNCHECKED;
+            return;
           end
         end
         DONE_HIGH: begin
@@ -857,15 +951,35 @@ package tmc_model_pkg;
         default: ;
       endcase
 
-      // the failing macro index holds while no run is in progress
-      if (done_state == DONE_LOW || done_state == DONE_HIGH) begin
-        if (!macro_held) begin
-          macro_held = 1'b1;
-          macro_value = fail_macro;
-        end else if (fail_macro !== macro_value) begin
-          fail(cycle, $sformatf("mbist_fail_macro changed from %h to %h while results hold", macro_value, fail_macro));
-          macro_value = fail_macro;
+      expected_fail = 1'b0;
+      expected_index = '0;
+      case (results_rule)
+        RESULTS_FINAL: begin
+          expected_fail = fault_planted;
+          expected_index = fault_planted ? expected_macro : 4'd0;
         end
+        RESULTS_FREE: begin
+          if (cycle > clear_until) return;
+        end
+        RESULTS_HELD: begin
+          if (cycle < results_from) return;
+          if (!macro_held) begin
+            macro_held = 1'b1;
+            macro_fail_value = fail_flag;
+            macro_value = fail_macro;
+          end else if (fail_flag !== macro_fail_value || fail_macro !== macro_value) begin
+            fail(cycle, $sformatf("mbist_fail/mbist_fail_macro changed from %b/%0d to %b/%0d after an aborted run",
+                                  macro_fail_value, macro_value, fail_flag, fail_macro));
+            macro_fail_value = fail_flag;
+            macro_value = fail_macro;
+          end
+          return;
+        end
+        default: ;
+      endcase
+      if (fail_flag !== expected_fail || fail_macro !== expected_index) begin
+        fail(cycle, $sformatf("mbist_fail/mbist_fail_macro are %b/%0d, expected %b/%0d (%s)", fail_flag, fail_macro,
+                              expected_fail, expected_index, results_reason));
       end
     endfunction
 

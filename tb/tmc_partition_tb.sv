@@ -78,8 +78,7 @@ package tmc_partition_tb_pkg;
         "side_reuse": build_side_reuse();
         "resets": build_resets();
         "mbist": build_mbist();
-        "out_modes": build_out_modes();
-        "test_mode": build_test_mode();
+        "modes": build_modes();
         "random": build_random();
         default: return 1'b0;
       endcase
@@ -132,6 +131,7 @@ package tmc_partition_tb_pkg;
                model.blocks_started, model.blocks_incomplete, model.pixels_seen, model.pixels_compared,
                model.errors_seen[0], model.errors_seen[1], model.errors_seen[2], model.errors_seen[3],
                model.mbist_runs_done);
+      if (model.mbist_latency >= 0) $display("last mbist run done %0d cycles after mbist_run rose", model.mbist_latency);
       if (reason != "") $display("stopped at cycle %0d: %s", cycle, reason);
       if (model.failures == 0 && intent_faults == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -401,30 +401,6 @@ package tmc_partition_tb_pkg;
       intended_compared = blocks.size() * BLOCK_PIXELS;
     endfunction
 
-    // output modes
-    function void build_out_modes();
-      int modes [$];
-      tmc_block blocks [$];
-      index_queue_t phases;
-      cycle_queue_t starts;
-      modes = '{1, 2, 3, 0, 2, 1, 0, 3};
-      starts = regular_starts(modes.size());
-      foreach (modes[k]) begin
-        blocks.push_back(random_block());
-        phases.push_back(random_range(0, 7));
-      end
-      pipeline(blocks, starts, phases, 1'b0);
-      foreach (modes[k]) begin
-        mode_for_start(starts[k], 2'(modes[k]));
-        if (k == 4) plan.drive_mode(starts[k], 2'(modes[k] + 1));
-        plan.drive_mode(starts[k] + 100 + 37 * k, 2'(modes[k] + 1 + k % 3));
-      end
-      for (int mode = 0; mode < 4; mode++) intend($sformatf("start mode %0d", mode), 2);
-      intend_no_errors();
-      intended_blocks = modes.size();
-      intended_compared = modes.size() * BLOCK_PIXELS;
-    endfunction
-
     // error cases
     function void build_errors();
       tmc_block blocks [$];
@@ -439,7 +415,7 @@ package tmc_partition_tb_pkg;
 
       starts = regular_starts(9);
       starts.push_back(starts[8] + 700);
-      for (int k = 0; k < starts.size(); k++) blocks.push_back(random_block());
+      for (int k = 0; k < starts.size(); k++) blocks.push_back((k == 7) ? random_block(-32, 32) : random_block());
       wrong = random_block();
       missing_tile.push_back(random_range(0, TILE_COUNT - 1));
       missing_word.push_back(WORD_MATTE + 17);
@@ -475,8 +451,12 @@ package tmc_partition_tb_pkg;
       plan.tile(wrong, starts[5] - 1, sent[9], 1'b1);
       sent = plan.window(blocks[6], 1'b0, plan.round_robin(starts[5], 1), none);
       plan.tile(wrong, starts[6], sent[11], 1'b0);
-      void'(plan.window(blocks[7], 1'b1, plan.round_robin(starts[6], 1), none));
+      void'(plan.window(blocks[7], 1'b1, plan.round_robin(starts[6], 4), none));
       void'(plan.window(blocks[8], 1'b0, plan.round_robin(starts[7], 0), none));
+
+      // The writer turns idle in the cycle of the START, which must still discard the held beat. Block 7 has small
+      // vectors, so its pixels read tile 27 and show whether the held copy was written.
+      plan.tile(wrong, starts[7] - 3, 27, 1'b1);
       sent = plan.window(blocks[9], 1'b1, plan.round_robin(starts[8], 4), none);
 
       // a beat held for its set blocks a beat for the free set
@@ -494,7 +474,7 @@ package tmc_partition_tb_pkg;
       intend("hold overflow", 2);
       intend("fill beat busy", 3);
       intend("side beat busy", 1);
-      intend("held beat discarded", 1);
+      intend("held beat discarded", 2);
       intend("early start", 2);
       intend("start disabled", 1);
       intend("fill beat held", 7);
@@ -651,72 +631,158 @@ package tmc_partition_tb_pkg;
       intended_compared = 4 * BLOCK_PIXELS;
     endfunction
 
+    // The simulation models plant the fault. The bench needs it for the results and for the pixels it changes.
+    function string plant_fault(string text, int first_failing);
+      int marked;
+      if (text.len() == 0) return "+expect_macro needs +macro_fault";
+      if (first_failing < 0 || first_failing >= MACRO_COUNT) return "+macro_fault needs +expect_macro from 0 to 8";
+      marked = model.plant_fault(text, first_failing);
+      if (marked == 0) return $sformatf("+macro_fault=%s names no macro", text);
+      if (!model.macro_faulty[first_failing]) return $sformatf("+macro_fault=%s does not name macro %0d", text, first_failing);
+      $display("macro fault %s in %0d macros, first failing macro %0d", text, marked, first_failing);
+      return "";
+    endfunction
+
+    // both windows in one stream, their tiles mixed at random
+    function void both_windows(tmc_block set_zero, tmc_block set_one, longint low, longint high);
+      cycle_queue_t slots;
+      cycle_queue_t zero_slots;
+      cycle_queue_t one_slots;
+      index_queue_t order;
+      index_queue_t none;
+      slots = plan.spaced_slots(low, high, 2 * TILE_COUNT);
+      order = random_permutation(2 * TILE_COUNT);
+      foreach (order[n]) begin
+        if (n < TILE_COUNT) zero_slots.push_back(slots[order[n]]);
+        else one_slots.push_back(slots[order[n]]);
+      end
+      void'(plan.window(set_zero, 1'b0, zero_slots, none));
+      void'(plan.window(set_one, 1'b1, one_slots, none));
+    endfunction
+
     function void build_mbist();
       tmc_block blocks [$];
-      tmc_block spare;
+      tmc_block wrong;
+      tmc_block lost;
       cycle_queue_t starts;
       index_queue_t none;
       index_queue_t phases;
-      longint rise_one;
-      longint fall_one;
-      longint restart;
-      longint rise_two;
-      longint rise_three;
+      longint rise;
+      longint fall;
+      longint done_by;
+      longint first_start;
 
-      // a run starting in mid-block, with the next block's data complete
+      // first run in mid-block, with the next block's data complete
       for (int k = 0; k < 3; k++) blocks.push_back(random_block());
+      wrong = random_block();
+      lost = random_block();
       starts = regular_starts(2);
       phases = '{-1, random_range(0, 7)};
       pipeline(blocks[0:1], starts, phases, 1'b0);
       void'(plan.window(blocks[2], 1'b0, plan.spaced_slots(starts[1], starts[1] + 330, TILE_COUNT), none));
       plan.side_data(blocks[2], 1'b0, plan.side_slots(starts[1] + 12, starts[1] + 380, SIDE_WORD_COUNT), none);
-      rise_one = starts[1] + 450;
-      plan.drive_mbist(rise_one, 1'b1);
+      rise = starts[1] + 450;
+      plan.drive_mbist(rise, 1'b1);
 
-      // a whole window, its side data and three STARTs while it runs
-      spare = random_block();
-      void'(plan.window(spare, 1'b0, plan.spaced_slots(rise_one + 100, rise_one + 700, TILE_COUNT), none));
-      plan.side_data(spare, 1'b0, plan.side_slots(rise_one + 100, rise_one + 700, SIDE_WORD_COUNT), none);
-      plan.start(rise_one + 800, 1'b0, 1'b0);
-      plan.start(rise_one + 1400, 1'b1, 1'b1);
-      plan.start(rise_one + 2000, 1'b0, 1'b0);
-      fall_one = rise_one + MBIST_CYCLES + MBIST_SLACK + 8;
-      plan.drive_mbist(fall_one, 1'b0);
+      // Each of these would raise BUSY, HOLD_OVERFLOW or EARLY_START if it were not ignored.
+      plan.tile(wrong, rise + 5, random_range(0, TILE_COUNT - 1), 1'b1);
+      plan.word(wrong, rise + 6, random_range(0, SIDE_WORD_COUNT - 1), 1'b1);
+      plan.word(wrong, rise + 20, random_range(0, SIDE_WORD_COUNT - 1), 1'b1);
+      plan.side_beat(rise + 40, start_beat(1'b0, 1'b0, 3'd0, random_bits128()));
+      for (int n = 0; n < 6; n++) plan.tile(wrong, rise + 50 + n, n, 1'b0);
 
-      // the first START after it is incomplete, the next two run on resent windows
-      restart = fall_one + 10;
-      starts = '{restart, restart + BLOCK_CYCLES, restart + 2 * BLOCK_CYCLES};
-      plan.start(starts[0], 1'b0, 1'b0);
-      plan.start(starts[1], 1'b1, 1'b1);
-      plan.start(starts[2], 1'b0, 1'b0);
+      // a whole window, its side data and three STARTs
+      void'(plan.window(lost, 1'b0, plan.spaced_slots(rise + 100, rise + 700, TILE_COUNT), none));
+      plan.side_data(lost, 1'b0, plan.side_slots(rise + 100, rise + 700, SIDE_WORD_COUNT), none);
+      plan.start(rise + 800, 1'b0, 1'b0);
+      plan.start(rise + 1400, 1'b1, 1'b1);
+      plan.start(rise + 2000, 1'b0, 1'b0);
+
+      // buffer 1 and part of set 1 after done, while mbist_run is still high
+      done_by = rise + MBIST_CYCLES + MBIST_SLACK;
+      plan.side_data(lost, 1'b1, plan.side_slots(done_by + 10, done_by + 150, SIDE_WORD_COUNT), none);
+      void'(plan.window(lost, 1'b1, plan.spaced_slots(done_by + 10, done_by + 150, 16), none));
+      plan.side_beat(done_by + 160, start_beat(1'b0, 1'b1, 3'd0, random_bits128()));
+      fall = done_by + 170;
+      plan.drive_mbist(fall, 1'b0);
+
+      // Both windows are sent again. Set 1 and buffer 0 must survive the clear of set 0 and buffer 1.
+      blocks[0] = random_block();
       blocks[1] = random_block();
-      blocks[2] = random_block();
-      void'(plan.window(blocks[1], 1'b1, plan.round_robin(starts[0], random_range(0, 7)), none));
-      side_block(blocks[1], 1'b1, starts[0] + 1, starts[1] - 1, none);
-      void'(plan.window(blocks[2], 1'b0, plan.round_robin(starts[1], random_range(0, 7)), none));
-      side_block(blocks[2], 1'b0, starts[1] + 12, starts[2] - 1, none);
+      first_start = fall + 560;
+      both_windows(blocks[0], blocks[1], fall + 2, first_start - 1);
+      plan.side_data(blocks[1], 1'b0, plan.side_slots(fall + 2, first_start - 1, SIDE_WORD_COUNT), none);
+      plan.start(first_start, 1'b0, 1'b1);
+      plan.start(first_start + BLOCK_CYCLES, 1'b1, 1'b0);
 
-      // a second run while idle, then a third cut short by a core reset
-      rise_two = starts[2] + 600;
-      plan.drive_mbist(rise_two, 1'b1);
-      plan.drive_mbist(rise_two + MBIST_CYCLES + MBIST_SLACK + 8, 1'b0);
-      rise_three = rise_two + MBIST_CYCLES + MBIST_SLACK + 100;
-      plan.drive_mbist(rise_three, 1'b1);
-      plan.drive_reset(rise_three + 2500, 1'b0);
-      plan.drive_mbist(rise_three + 2502, 1'b0);
-      plan.drive_reset(rise_three + 2506, 1'b1);
-      plan.touch(rise_three + MBIST_CYCLES + MBIST_SLACK + 100);
+      // second run while idle, with buffer 0 sent during it
+      rise = first_start + BLOCK_CYCLES + 600;
+      plan.drive_mbist(rise, 1'b1);
+      plan.side_data(lost, 1'b0, plan.side_slots(rise + 100, rise + 600, SIDE_WORD_COUNT), none);
+      plan.start(rise + 700, 1'b1, 1'b0);
+      done_by = rise + MBIST_CYCLES + MBIST_SLACK;
+      for (int n = 0; n < 6; n++) plan.tile(wrong, done_by + 10 + n, n, 1'b1);
+      plan.side_beat(done_by + 30, start_beat(1'b1, 1'b0, 3'd0, random_bits128()));
+      fall = done_by + 40;
+      plan.drive_mbist(fall, 1'b0);
 
-      intend("mbist run", 3);
+      // set 0 and buffer 1 must survive the clear of set 1 and buffer 0
+      blocks[0] = random_block();
+      blocks[1] = random_block();
+      first_start = fall + 560;
+
+      // With a vector of (0, -7), background pixel (2, 0) is window pixel (10, 1) alone, held in word 5 of bank 2.
+      // Its Cr bit 0 is cleared, so a bit stuck at 1 there always shows.
+      for (int corner = 0; corner < 4; corner++) begin
+        blocks[1].vertex[0][corner][0] = 0;
+        blocks[1].vertex[0][corner][1] = -112;
+      end
+      blocks[1].window[1][10][0] = 1'b0;
+      mode_for_start(first_start + BLOCK_CYCLES, 2'd1);
+
+      both_windows(blocks[1], blocks[0], fall + 2, first_start - 1);
+      plan.side_data(blocks[1], 1'b1, plan.side_slots(fall + 2, first_start - 1, SIDE_WORD_COUNT), none);
+      plan.start(first_start, 1'b1, 1'b0);
+      plan.start(first_start + BLOCK_CYCLES, 1'b0, 1'b1);
+
+      // a run aborted before its first read, then one aborted later while set 1 is sent
+      rise = first_start + BLOCK_CYCLES + 600;
+      plan.drive_mbist(rise, 1'b1);
+      plan.drive_mbist(rise + 30, 1'b0);
+      rise = rise + 300;
+      plan.drive_mbist(rise, 1'b1);
+      void'(plan.window(lost, 1'b1, plan.spaced_slots(rise + 100, rise + 500, TILE_COUNT), none));
+      fall = rise + 1500;
+      plan.drive_mbist(fall, 1'b0);
+
+      // buffer 1 complete, set 1 only sent while the run was selected
+      blocks[0] = random_block();
+      first_start = fall + 200;
+      plan.side_data(blocks[0], 1'b1, plan.side_slots(fall + 2, first_start - 1, SIDE_WORD_COUNT), none);
+      plan.start(first_start, 1'b1, 1'b1);
+      mode_for_start(first_start, 2'd0);
+
+      // last run cut short by a core reset
+      rise = first_start + 600;
+      plan.drive_mbist(rise, 1'b1);
+      plan.drive_reset(rise + 2500, 1'b0);
+      plan.drive_mbist(rise + 2502, 1'b0);
+      plan.drive_reset(rise + 2506, 1'b1);
+      plan.touch(rise + MBIST_CYCLES + MBIST_SLACK + 100);
+
+      intend("mbist run", 5);
       intend("mbist done", 2);
+      intend("mbist abort", 2);
       intend("reset", 2);
-      intend("start incomplete", 1);
+      intend("start incomplete", 3);
+      intend("start disabled", 0);
       intend("hold overflow", 0);
       intend("fill beat busy", 0);
       intend("side beat busy", 0);
+      intend("held beat discarded", 0);
       intend("early start", 0);
-      intended_blocks = 5;
-      intended_compared = 2 * BLOCK_PIXELS;
+      intended_blocks = 7;
+      intended_compared = 3 * BLOCK_PIXELS;
     endfunction
 
     // random traffic with rule breaks
@@ -732,7 +798,7 @@ package tmc_partition_tb_pkg;
       int early;
       int incomplete;
 
-      count = random_range(10, 14);
+      count = random_range(20, 26);
       buffer_offset = random_bit();
       wrong = random_block();
       starts.push_back(FIRST_START);
@@ -815,23 +881,41 @@ package tmc_partition_tb_pkg;
       intended_compared = count * BLOCK_PIXELS;
     endfunction
 
-    // capture mode between blocks
-    function void build_test_mode();
+    // output modes from block to block, then capture mode over two blocks
+    function void build_modes();
+      int modes [$];
+      int mode_count [4];
       tmc_block blocks [$];
-      cycle_queue_t starts;
       index_queue_t phases;
-      starts = '{FIRST_START, FIRST_START + 600, FIRST_START + 1112, FIRST_START + 1712, FIRST_START + 2224};
-      for (int k = 0; k < starts.size(); k++) begin
+      cycle_queue_t starts;
+      modes = '{1, 2, 3, 0, 2, 1, 0, 3, 3, 1, 2, 0};
+      starts = regular_starts(8);
+      starts.push_back(starts[7] + 600);
+      starts.push_back(starts[8] + BLOCK_CYCLES);
+      starts.push_back(starts[9] + 600);
+      starts.push_back(starts[10] + BLOCK_CYCLES);
+      foreach (modes[k]) begin
         blocks.push_back(random_block());
-        phases.push_back(-1);
+        phases.push_back((k < 8) ? random_range(0, 7) : -1);
       end
       pipeline(blocks, starts, phases, 1'b0);
-      plan.drive_test_mode(starts[0] + 540, 1'b1);
-      plan.drive_test_mode(starts[2] + 540, 1'b0);
+
+      // the mode may change in the cycle after a START and in mid-block
+      foreach (mode_count[mode]) mode_count[mode] = 0;
+      foreach (modes[k]) begin
+        mode_for_start(starts[k], 2'(modes[k]));
+        if (k == 4) plan.drive_mode(starts[k], 2'(modes[k] + 1));
+        plan.drive_mode(starts[k] + 100 + 37 * k, 2'(modes[k] + 1 + k % 3));
+        mode_count[modes[k]]++;
+      end
+      plan.drive_test_mode(starts[7] + 540, 1'b1);
+      plan.drive_test_mode(starts[9] + 540, 1'b0);
+
+      foreach (mode_count[mode]) intend($sformatf("start mode %0d", mode), mode_count[mode]);
       intend("test mode change", 2);
       intend_no_errors();
       intended_blocks = starts.size();
-      intended_compared = 3 * BLOCK_PIXELS;
+      intended_compared = (starts.size() - 2) * BLOCK_PIXELS;
     endfunction
 
   endclass
@@ -910,7 +994,10 @@ module tmc_partition_tb;
 
   initial begin
     string test_name;
+    string fault_text;
+    string fault_problem;
     int seed;
+    int first_failing;
     int self_check_failures;
     core_rst_n = 1'b0;
     fill_valid = 1'b0;
@@ -928,8 +1015,16 @@ module tmc_partition_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     self_check_failures = tmc_model_pkg::self_check();
     runs = new(test_name, seed);
+    fault_problem = "";
+    if (!$value$plusargs("macro_fault=%s", fault_text)) fault_text = "";
+    if (!$value$plusargs("expect_macro=%d", first_failing)) first_failing = -1;
+    if (fault_text.len() > 0 || first_failing >= 0) fault_problem = runs.plant_fault(fault_text, first_failing);
     if (self_check_failures != 0) begin
       $display("FAIL model self-check: %0d known values differ", self_check_failures);
+      $display("BENCH FAIL");
+      $finish;
+    end else if (fault_problem != "") begin
+      $display("FAIL run set-up: %s", fault_problem);
       $display("BENCH FAIL");
       $finish;
     end else if (!runs.build()) begin
