@@ -85,7 +85,9 @@ S_groute_$(1) := $(BUILD)/$(1)/stamps/groute.$$(H_groute_$(1))
 endef
 
 $(eval $(call level,$(PARTITION)))
-H_views := $(call hash,flow/views.tcl flow/lib.tcl constraints/$(PARTITION)/func.sdc,$(H_place_$(PARTITION)) $(LIBS_TYPICAL))
+VIEW_SDC_DROPS := set_driving_cell set_case_analysis
+H_views := $(call hash,flow/views.tcl flow/lib.tcl constraints/$(PARTITION)/func.sdc,$(H_place_$(PARTITION)) $(LIBS_TYPICAL) \
+  $(VIEW_SDC_DROPS))
 H_views_$(TOP) := $(H_views)
 $(eval $(call level,$(TOP)))
 S_views := $(BUILD)/$(PARTITION)/stamps/views.$(H_views)
@@ -158,6 +160,7 @@ $$(S_groute_$(1)): | $$(S_place_$(1))
 	    python3 flow/congestion_image.py $(BUILD)/$(1)/3_groute_congestion.txt \
 	      $(BUILD)/$(1)/images/3_groute_congestion.png; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/3_groute.log
+	$(3) $$(call image,$(1),3_groute,$(4))
 	python3 flow/congestion_image.py $(BUILD)/$(1)/3_groute_congestion.txt \
 	  $(BUILD)/$(1)/images/3_groute_congestion.png
 	@$$(call summary,$(1))
@@ -188,18 +191,21 @@ $(S_images): | $(S_place_$(PARTITION)) $(S_place_$(TOP))
 	$(TOP_VIEWS) $(call doc_image,$(TOP))
 	@$(call stamp,images)
 
-# partition abstract and timing views, one corner a session
+# partition abstract and timing views, one corner a session. They are written
+# from the functional constraints without the port drivers, which would count
+# into every arc, and without case analysis, so that the scan arcs exist for
+# shift. Each mode of the top holds the partitions' test pins itself.
 
 views-partition: $(S_views)
 
 $(S_views): | $(S_place_$(PARTITION))
 	@mkdir -p $(@D) $(VIEWS)
-	grep -v set_driving_cell constraints/$(PARTITION)/func.sdc > $(VIEWS)/func_views.sdc
+	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e $(command)) constraints/$(PARTITION)/func.sdc > $(VIEWS)/views.sdc
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(LIBS_SLOW)"; tag=ss;; typical) libs="$(LIBS_TYPICAL)"; tag=tt;; \
 	    fast) libs="$(LIBS_FAST)"; tag=ff;; esac; \
 	  DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) VIEW_LIBS="$$libs" VIEW_TAG=$$tag \
-	  VIEW_SDC=$(VIEWS)/func_views.sdc \
+	  VIEW_SDC=$(VIEWS)/views.sdc \
 	  $(PLACE_AND_ROUTE) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$$tag.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$$tag.log; exit 1; }; \
 	  $(LOG_CHECK) $(BUILD)/$(PARTITION)/logs/views_$$tag.log || exit 1; \

@@ -136,3 +136,15 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - PARTITIONS is 8 whatever the cell count. Fewer are used only if eight
        are shown not to place or close timing.
      - top ``test=workload`` (``gpix_per_s``)
+   * - C5
+     - Two spine copies, each serving four partitions, sit 170 to 210 um from
+       the farthest partition pins. At global route 511 paths into
+       partitions 0 and 7 miss the 0.5 ns budget by up to 172 ps, and the
+       25 um west column leaves the copies above what detailed routing can
+       fill.
+     - medium
+     - One spine and one merge copy for each pair of partitions, fenced
+       beside the pair, at the same depth for every partition, a 35 um west
+       column, and repair after global route.
+     - global route of the top (run 8); top ``test=workload`` for the
+       unchanged latency

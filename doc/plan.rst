@@ -430,20 +430,21 @@ Top
 Spine and merge
 ~~~~~~~~~~~~~~~
 
-The spine registers the fill and side streams at the west pins (stage 1),
-then distributes them through one register stage of two copies at the
-quarter heights of the column (stage 2), each copy serving four partitions.
-In stage 2 it qualifies ``fill_valid`` for partition p by the tag's partition
-field, and ``side_valid`` by the header's partition field, or for every
-partition when the beat is a START. Beats for a partition that does not
-exist are dropped. The core reset, the configuration and ``mbist_run`` go to
-the partitions through the same two stages.
+The spine registers the fill and side streams at the west pins (stage 1), then
+distributes them through one register stage with one copy for each pair of
+partitions (stage 2). Copy c serves partitions 2c and 2c + 1 and stands beside
+them, level with the channel between the two. In stage 2 it qualifies
+``fill_valid`` for partition p by the tag's partition field, and
+``side_valid`` by the header's partition field, or for every partition when
+the beat is a START. Beats for a partition that does not exist are dropped.
+The core reset, the configuration and ``mbist_run`` go to the partitions
+through the same two stages.
 
 The merge registers each partition's pixel, errors and MBIST results in one
-stage of two copies at the quarter heights, then in the output registers at
-the east pins. Pixel lane p carries partition p, and every lane is valid in
-the same cycles. From a START at the top's pins to the first pixel at the
-top's pins is 18 cycles.
+stage with one copy for each pair of partitions, beside the pair, then in the
+output registers at the east pins. Pixel lane p carries partition p, and every
+lane is valid in the same cycles. From a START at the top's pins to the first
+pixel at the top's pins is 18 cycles.
 
 Configuration and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,9 +552,9 @@ top, any port in shift      own          0.0 / 4.0             0.0 / 4.0
 partition, every port       core_clk     0.0 / 0.50            0.0 / 0.50
 ==========================  ===========  ====================  =====================
 
-A partition's inputs come from spine registers near the quarter heights,
-up to about 200 um from the partition's west pins, and its outputs go to
-merge registers at the same distance from its east pins. A 0.5 ns budget on each
+A partition's inputs come from the spine copy beside its pair, within about
+90 um of the partition's west pins, and its outputs go to the merge copy at
+the same distance from its east pins. A 0.5 ns budget on each
 side leaves each about 470 ps inside the partition after uncertainty for a
 path from a pin to a register beside it, and the same outside for the top's
 register and wire, so the two levels close independently.
@@ -588,15 +589,26 @@ cross the macros' M4 supply pins.
 Top
 ~~~
 
-The top die is about 220 x 780 um (1:3.5 portrait) at the revised partition
-outline. The partitions stand in one column in R0 with channels of 10 um. The
-west column (about 25 um) holds the spine, with the stream and core_clk pins
-at mid-height. The east column holds the merge, with the pixel pins at
-mid-height. The north strip holds the AHB-Lite registers, the crossings, the
-TAP and test control, with the hclk, AHB and TAP pins. Scan inputs are on
-the west edge and scan outputs on the east edge, each at its partition's
-height. Top signals use M1 to M7, and M8 and M9 carry only supply, fed from a
-50 um bump array over the die.
+The top die is 212.8 x 716 um (1:3.36 portrait) at the partition outline
+that synthesis gave, with the west column widened as below. The partitions stand in one column in R0 with channels of 10 um. The
+west column (35 um) holds the spine, with the stream and core_clk pins and the
+first stage at mid-height. The east column (25 um) holds the merge, with the
+pixel pins and the output registers at mid-height. Each copy of the spine's
+second stage and of the merge's first stage is fenced in the inner half of its
+column, next to the partition pins, from the middle of the lower partition of
+its pair to the middle of the upper one. The north strip holds the AHB-Lite
+registers, the crossings, the TAP and test control, with the hclk, AHB and TAP
+pins. Scan inputs are on the west edge and scan outputs on the east edge, each
+at its partition's height. Top signals use M1 to M7, and M8 and M9 carry only
+supply, fed from a 50 um bump array over the die.
+
+The width of the west column is set by its vertical wires. Beside a copy it
+carries the 600 bits from stage 1 on their way to the copies beyond, the 600
+that end in the copy, and the copy's 600 outputs, each of which spans the
+87 um between the pins of its bit in the two partitions. That is about 1,500
+wires at the busiest heights. M3, M5 and M7 give about 60 vertical tracks a
+micron after the straps, so 1,500 wires at 70% of the tracks need 35 um. At
+25 um global routing left the copies above what detailed routing can fill.
 
 The SRAM clock pins are driven from their own tree taps, about 50 ps ahead of
 the bank interface registers, to cut hold buffering on the macro inputs,

@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # the scan patterns load the spine's MBIST select flops so that no memory test
 # is selected; their inverted output is held high
-set_case_analysis 1 [get_pins {u_spine.mbist_run_q[*]$_DFF_P_/QN}]
+set_case_analysis 1 [get_pins {u_spine.g_copy[*].mbist_run_s2$_DFF_P_/QN}]
 
 # capture patterns hold the core reset released; with the synchronizer
 # bypassed it would otherwise be a 1 GHz path to every core register, and

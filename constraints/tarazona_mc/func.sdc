@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # mbist_run reaches the partitions from the spine's stage 2 flops, whose inverted output is held high so that no memory test is selected
-set_case_analysis 1 [get_pins {u_spine.mbist_run_q[*]$_DFF_P_/QN}]
+set_case_analysis 1 [get_pins {u_spine.g_copy[*].mbist_run_s2$_DFF_P_/QN}]
 
 # each partition gates its scan outputs with scan_en, so they are held low wherever scan_en is
 set_case_analysis 0 [get_pins {g_partition[*].u_partition/scan_out[*]}]

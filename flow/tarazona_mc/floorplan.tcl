@@ -44,15 +44,68 @@ foreach inst $partitions {
 
 flow::insert_taps $tap_distance $halo_x $halo_y
 
-# the spine and the merge are fenced to the outer halves of their columns,
-# so that none of their registers lands across the partitions. The inner
-# halves and the north strip stay free for the control logic and for repair
-# buffers, which join no fence.
+# the spine and the merge are fenced to a strip along the outer edge of their
+# columns, so that none of their registers lands across the partitions, and
+# the spine's first stage also to the height of the stream pins. The rest of
+# the columns and the north strip stay free for the control logic and for
+# repair buffers, which join no fence.
 set strip_low [expr {$margin_y + $core_height - $north_strip}]
 set outer_west [expr {$margin_x + $fence_width}]
 set outer_east [expr {$margin_x + $core_width - $fence_width}]
-flow::fence spine [list $margin_x $margin_y $outer_west $strip_low] $spine_cells
+set middle [expr {$margin_y + ($count * $step - $channel) / 2}]
+set span_low [expr {$middle - $stream_span / 2}]
+set span_high [expr {$middle + $stream_span / 2}]
+flow::fence spine [list $margin_x $span_low $outer_west $span_high] $spine_cells
 flow::fence merge [list $outer_east $margin_y [expr {$margin_x + $core_width}] $strip_low] $merge_cells
+
+# each copy of the spine's second stage and of the merge's first stage is
+# fenced in the inner half of its column beside the pins it serves, from the
+# middle of the lower partition of its pair to the middle of the upper one.
+# Packed any tighter, a spine copy's pins overflowed the router around it.
+# The lane between the outer and the copy fences stays free for the logic
+# and buffers beside them, since a fence admits only its own cells. A copy's
+# fence takes its cells out of the column fence above.
+set inner_west [expr {$column_x - $halo_x}]
+set inner_east [expr {$column_x + $partition_width + $halo_x}]
+set west_middle [expr {$margin_x + $spine / 2}]
+set east_middle [expr {($column_x + $partition_width + $margin_x + $core_width) / 2}]
+for {set copy 0} {2 * $copy < $count} {incr copy} {
+  set pair [lrange $partitions [expr {2 * $copy}] [expr {2 * $copy + 1}]]
+  set low [[lindex $pair 0] getBBox]
+  set high [[lindex $pair end] getBBox]
+  if {[llength $pair] == 2} {
+    set bottom [flow::microns [expr {([$low yMin] + [$low yMax]) / 2}]]
+    set top [flow::microns [expr {([$high yMin] + [$high yMax]) / 2}]]
+  } else {
+    set bottom [flow::microns [$low yMin]]
+    set top [flow::microns [$low yMax]]
+  }
+  set bottom [expr {$margin_y + round(($bottom - $margin_y) / $row_height) * $row_height}]
+  set top [expr {$margin_y + round(($top - $margin_y) / $row_height) * $row_height}]
+  flow::fence spine_copy$copy [list $west_middle $bottom $inner_west $top] \
+    [list [format $spine_copy_cells $copy]]
+  flow::fence merge_copy$copy [list $inner_east $bottom $east_middle $top] \
+    [list [format $merge_copy_cells $copy]]
+}
+
+# a flop's output inverter joins the flop's fence. Left outside, it is pushed
+# past the fence's edge, and the weak scan flop then drives that distance.
+foreach group [[flow::block] getGroups] {
+  foreach inst [$group getInsts] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set reader [$iterm getInst]
+      if {[$iterm isInputSignal] && [$reader getGroup] eq "NULL" &&
+          [flow::cell_class [$reader getMaster]] in {inverter buffer}} {
+        $group addInst $reader
+      }
+    }
+  }
+  puts [format "fence %s: %d cells with the output inverters" [$group getName] [llength [$group getInsts]]]
+}
 
 # M7 lands on the partitions' M6 pins, and M8 and M9 carry only the supply
 # from the bumps
@@ -102,13 +155,10 @@ close $bumps
 # streams and core_clk at mid-height west, pixels at mid-height east, each
 # partition's scan ports at its own height, and the bus, TAP and test control
 # on the north edge
-set middle [expr {$margin_y + ($count * $step - $channel) / 2}]
 set fill [concat [flow::ports fill_data*] fill_valid]
 set side [concat [flow::ports side_data*] side_valid]
 set streams [flow::interleave $fill $side]
 set streams [linsert $streams [expr {[llength $streams] / 2}] core_clk]
-set span_low [expr {$middle - $stream_span / 2}]
-set span_high [expr {$middle + $stream_span / 2}]
 flow::place_edge_pins west $streams $pin_layers $span_low $span_high
 flow::place_edge_pins east [flow::interleave [flow::ports pix_data*] [flow::ports pix_valid*]] \
   $pin_layers $span_low $span_high

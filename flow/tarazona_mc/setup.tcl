@@ -3,7 +3,7 @@ set modes {func mbist}
 # floorplan
 set partition_master tmc_partition
 set partition_index {g_partition\[([0-9]+)\]}
-set spine_width 25.0
+set spine_width 35.0
 set merge_width 25.0
 set north_strip 30.0
 set partition_channel 10.0
@@ -15,7 +15,9 @@ set north_pin_layers {M5 M7}
 set stream_span 160.0
 set spine_cells {u_spine.*}
 set merge_cells {u_merge.*}
-set fence_width 12.5
+set spine_copy_cells {u_spine.g_copy\[%d\].*}
+set merge_copy_cells {u_merge.g_copy\[%d\].*}
+set fence_width 8.0
 
 # power grid
 set strap_pitch 5.4

@@ -36,7 +36,7 @@ module tarazona_mc #(
   output logic [4*PARTITIONS+1:0]     scan_out
 );
 
-  localparam int COPIES = (PARTITIONS + 3) / 4;
+  localparam int COPIES = (PARTITIONS + 1) / 2;
   localparam int ERROR_BITS = 4 * PARTITIONS;
 
   logic                          core_reset_n;
@@ -120,14 +120,14 @@ module tarazona_mc #(
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     tmc_partition u_partition (
       .core_clk         (core_clk),
-      .core_rst_n       (copy_reset_n[p/4]),
+      .core_rst_n       (copy_reset_n[p/2]),
       .fill_valid       (partition_fill_valid[p]),
-      .fill_data        (copy_fill_data[p/4]),
+      .fill_data        (copy_fill_data[p/2]),
       .side_valid       (partition_side_valid[p]),
-      .side_data        (copy_side_data[p/4]),
-      .cfg_enable       (copy_cfg_enable[p/4]),
-      .cfg_out_mode     (copy_cfg_out_mode[p/4]),
-      .mbist_run        (copy_mbist_run[p/4]),
+      .side_data        (copy_side_data[p/2]),
+      .cfg_enable       (copy_cfg_enable[p/2]),
+      .cfg_out_mode     (copy_cfg_out_mode[p/2]),
+      .mbist_run        (copy_mbist_run[p/2]),
       .test_mode        (test_mode),
       .scan_en          (scan_en),
       .scan_in          (scan_in[4*p +: 4]),

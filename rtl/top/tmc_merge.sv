@@ -1,5 +1,6 @@
 module tmc_merge #(
-  parameter int PARTITIONS = 8
+  parameter int PARTITIONS = 8,
+  localparam int COPIES = (PARTITIONS + 1) / 2
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset_n,
@@ -29,23 +30,42 @@ module tmc_merge #(
   logic                       pixel_load;
   logic                       pixel_clock;
 
-  // stage 1 at the quarter heights
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      pix_valid_s1 <= '0;
-      stat_error_s1 <= '0;
-      mbist_done_s1 <= '0;
-    end else begin
-      pix_valid_s1 <= partition_pix_valid;
-      stat_error_s1 <= partition_stat_error;
-      mbist_done_s1 <= partition_mbist_done;
-    end
-  end
+  // stage 1, one copy beside each pair of partitions
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    localparam int FIRST = 2 * c;
+    localparam int LANES = PARTITIONS - FIRST < 2 ? PARTITIONS - FIRST : 2;
 
-  always_ff @(posedge core_clk) begin
-    pix_data_s1 <= partition_pix_data;
-    mbist_fail_s1 <= partition_mbist_fail;
-    mbist_fail_macro_s1 <= partition_mbist_fail_macro;
+    logic [LANES-1:0]    pix_valid_q;
+    logic [30*LANES-1:0] pix_data_q;
+    logic [4*LANES-1:0]  stat_error_q;
+    logic [LANES-1:0]    mbist_done_q;
+    logic [LANES-1:0]    mbist_fail_q;
+    logic [4*LANES-1:0]  mbist_fail_macro_q;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        pix_valid_q <= '0;
+        stat_error_q <= '0;
+        mbist_done_q <= '0;
+      end else begin
+        pix_valid_q <= partition_pix_valid[FIRST +: LANES];
+        stat_error_q <= partition_stat_error[4*FIRST +: 4*LANES];
+        mbist_done_q <= partition_mbist_done[FIRST +: LANES];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      pix_data_q <= partition_pix_data[30*FIRST +: 30*LANES];
+      mbist_fail_q <= partition_mbist_fail[FIRST +: LANES];
+      mbist_fail_macro_q <= partition_mbist_fail_macro[4*FIRST +: 4*LANES];
+    end
+
+    assign pix_valid_s1[FIRST +: LANES] = pix_valid_q;
+    assign pix_data_s1[30*FIRST +: 30*LANES] = pix_data_q;
+    assign stat_error_s1[4*FIRST +: 4*LANES] = stat_error_q;
+    assign mbist_done_s1[FIRST +: LANES] = mbist_done_q;
+    assign mbist_fail_s1[FIRST +: LANES] = mbist_fail_q;
+    assign mbist_fail_macro_s1[4*FIRST +: 4*LANES] = mbist_fail_macro_q;
   end
 
   // stage 2, pixels at the east pins and status toward the control strip

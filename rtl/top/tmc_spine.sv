@@ -1,6 +1,6 @@
 module tmc_spine #(
   parameter int PARTITIONS = 8,
-  localparam int COPIES = (PARTITIONS + 3) / 4
+  localparam int COPIES = (PARTITIONS + 1) / 2
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset_n,
@@ -89,52 +89,57 @@ module tmc_spine #(
     end
   end
 
-  // stage 2, one copy for each group of four partitions
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      fill_valid_q <= '0;
-      side_valid_q <= '0;
-    end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        fill_valid_q[p] <= fill_valid_s1 && fill_partition_s1 == 3'(p);
-        side_valid_q[p] <= side_valid_s1 && (side_start_s1 || side_partition_s1 == 3'(p));
-      end
-    end
-  end
-
-  // the copies hold equal values and must not be merged by synthesis, because
-  // each one drives its own half of the column
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < COPIES; c++) begin
-      reset_q_n[c] <= reset_s1_n;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      cfg_enable_q <= '0;
-      cfg_out_mode_q <= '0;
-      mbist_run_q <= '0;
-    end else begin
-      for (int c = 0; c < COPIES; c++) begin
-        cfg_enable_q[c] <= cfg_enable_s1;
-        cfg_out_mode_q[c] <= cfg_out_mode_s1;
-        mbist_run_q[c] <= mbist_run_s1;
-      end
-    end
-  end
-
+  // stage 2, one copy beside each pair of partitions. The copies hold equal
+  // values and must not be merged by synthesis, because each one drives its
+  // own pair.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    logic         fill_load;
-    logic         side_load;
-    logic         fill_clock;
-    logic         side_clock;
-    logic [486:0] fill_beat;
-    logic [106:0] side_beat;
+    localparam int FIRST = 2 * c;
+    localparam int LANES = PARTITIONS - FIRST < 2 ? PARTITIONS - FIRST : 2;
 
-    // a copy loads only beats for its own partitions, and every START
-    assign fill_load = fill_valid_s1 && fill_partition_s1[2] == 1'(c);
-    assign side_load = side_valid_s1 && (side_start_s1 || side_partition_s1[2] == 1'(c));
+    logic             reset_s2_n;
+    logic             cfg_enable_s2;
+    logic [1:0]       cfg_out_mode_s2;
+    logic             mbist_run_s2;
+    logic [LANES-1:0] fill_valid_s2;
+    logic [LANES-1:0] side_valid_s2;
+    logic             fill_load;
+    logic             side_load;
+    logic             fill_clock;
+    logic             side_clock;
+    logic [486:0]     fill_beat;
+    logic [106:0]     side_beat;
+
+    always_ff @(posedge core_clk) begin
+      reset_s2_n <= reset_s1_n;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        cfg_enable_s2 <= 1'b0;
+        cfg_out_mode_s2 <= 2'd0;
+        mbist_run_s2 <= 1'b0;
+      end else begin
+        cfg_enable_s2 <= cfg_enable_s1;
+        cfg_out_mode_s2 <= cfg_out_mode_s1;
+        mbist_run_s2 <= mbist_run_s1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        fill_valid_s2 <= '0;
+        side_valid_s2 <= '0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          fill_valid_s2[lane] <= fill_valid_s1 && fill_partition_s1 == 3'(FIRST + lane);
+          side_valid_s2[lane] <= side_valid_s1 && (side_start_s1 || side_partition_s1 == 3'(FIRST + lane));
+        end
+      end
+    end
+
+    // a copy loads only beats for its own pair, and every START
+    assign fill_load = fill_valid_s1 && fill_partition_s1[2:1] == 2'(c);
+    assign side_load = side_valid_s1 && (side_start_s1 || side_partition_s1[2:1] == 2'(c));
 
     tmc_clock_gate u_fill_gate (
       .clk       (core_clk),
@@ -157,6 +162,13 @@ module tmc_spine #(
     always_ff @(posedge side_clock) begin
       side_beat <= {side_type_s1, side_body_s1};
     end
+
+    assign reset_q_n[c] = reset_s2_n;
+    assign cfg_enable_q[c] = cfg_enable_s2;
+    assign cfg_out_mode_q[c] = cfg_out_mode_s2;
+    assign mbist_run_q[c] = mbist_run_s2;
+    assign fill_valid_q[FIRST +: LANES] = fill_valid_s2;
+    assign side_valid_q[FIRST +: LANES] = side_valid_s2;
 
     // the partitions ignore the tag's and the header's partition fields
     assign fill_data_q[c] = {23'd0, fill_beat[486], 2'd0, fill_beat[485:0]};
