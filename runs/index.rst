@@ -89,3 +89,13 @@ there is no DRC count yet.
      -
      - 66.1%
      - block-start-path
+   * - 8
+     - top
+     - global route
+     - +112.6 (placement -991.4)
+     - 0
+     - -6.1
+     - 0
+     -
+     - 63.7%
+     - spine-copies
