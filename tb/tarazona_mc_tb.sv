@@ -13,14 +13,15 @@ module tarazona_mc_tb;
   localparam real TCK_PERIOD = 20.0;
   localparam int FAILURE_LIMIT = 8;
 
-  // The interface gives no bound on the configuration crossing beyond "a few hclk cycles", so the
-  // bench allows 40 after the last write or reset before it holds the partitions to the new word.
+  // the configuration crossing has no stated bound, so a new word is only relied on 40 hclk cycles
+  // after the last write or reset; until then a START may see the old word or the new one
   localparam real SETTLE_NS = 40 * HCLK_PERIOD;
 
-  // ERROR and BLOCKS lag core_clk by two to three hclk cycles, after the merge and spine stages
+  // ERROR and BLOCKS are not compared within this time of a change, which covers the merge stages
+  // and the two to three hclk cycles of the crossing
   localparam real STATUS_LAG_NS = 60.0;
 
-  // a reset or an MBIST start may leave a few pixels of the running block in the pipeline
+  // pixels already in the pipeline may still leave after a reset or an MBIST start
   localparam int RESET_CUT_CYCLES = 12;
   localparam int MBIST_CUT_CYCLES = 60;
 
@@ -237,6 +238,8 @@ module tarazona_mc_tb;
       end
     end
     foreach (error_changed[b]) error_changed[b] = 0.0;
+    tracker::clear_partition_state();
+    tracker::forget_contents();
     count_history.push_back('{at: 0.0, low: 0, high: 0, epoch: 0});
   end
 
@@ -581,7 +584,7 @@ module tarazona_mc_tb;
     if (side_on && side_type(side_beat) inside {SIDE_VERTEX, SIDE_MATTE, SIDE_FLAGS}) model_side(c, side_beat);
   endfunction
 
-  // resets and MBIST starts clear large arrays, so these are compiled once as static methods
+  // resets and MBIST starts clear large arrays; static methods keep them from being inlined
   class tracker;
 
     static function void cut_blocks(longint from, longint gone);
@@ -1015,25 +1018,9 @@ module tarazona_mc_tb;
     else tap_state <= tap_next(tap_state, tms);
   end
 
-  // TAP pins, one tck cycle per entry, driven 1 ns after the falling edge. They are driven from this
-  // process, and apart from the falling edge on which class methods wake, because Verilator 5.046
-  // does not always re-evaluate the design's combinational logic after a write made inside a class
-  // method or in the same time step as one.
-  class tap_cycle;
-    logic tms;
-    logic tdi;
-    bit trst;
-    logic tdo;
-    bit done;
-
-    function new(logic tms, logic tdi, bit trst = 1'b0);
-      this.tms = tms;
-      this.tdi = tdi;
-      this.trst = trst;
-      done = 1'b0;
-    endfunction
-  endclass
-
+  // TAP pins, one entry per tck cycle from the falling edge. They are driven from this process and the
+  // entries are plain bit vectors, because in Verilator 5.046 a pin written from a class method did not
+  // reach the design's combinational logic, and class fields read from a queue came back wrong.
   bit tap_driver_on = 1'b0;
 
   // the state after the next rising edge, as the queued cycles lead to it
@@ -1042,6 +1029,7 @@ module tarazona_mc_tb;
   longint mbist_request_cycle = 0;
   real mbist_request_time = 0.0;
 
+  // one entry per tck cycle: {trst low, tms, tdi}
   logic [2:0] tap_pins [$];
   logic tap_tdo [$];
   int tap_issued = 0;
@@ -1073,34 +1061,31 @@ module tarazona_mc_tb;
     end
   end
 
-
-  // queues the cycles back to back and waits for the last
-  task automatic tap_run(tap_cycle cycles [$]);
+  // queues count cycles back to back and returns tdo as sampled in each
+  task automatic tap_run(int count, logic [127:0] tms_bits, logic [127:0] tdi_bits, logic [127:0] trst_bits,
+                         output logic [127:0] tdo_bits);
     int target;
-    foreach (cycles[n]) begin
-      tap_planned = cycles[n].trst ? TAP_RESET : tap_next(tap_planned, cycles[n].tms);
-      tap_pins.push_back({cycles[n].trst, cycles[n].tms, cycles[n].tdi});
+    target = tap_issued + tap_pins.size() + count;
+    for (int n = 0; n < count; n++) begin
+      logic [2:0] entry;
+      entry[2] = trst_bits[n];
+      entry[1] = tms_bits[n];
+      entry[0] = tdi_bits[n];
+      tap_planned = trst_bits[n] ? TAP_RESET : tap_next(tap_planned, tms_bits[n]);
+      tap_pins.push_back(entry);
     end
-    target = tap_issued + tap_pins.size();
-    while (tap_sampled < target) @(posedge tck);
-    foreach (cycles[n]) begin
-      cycles[n].tdo = tap_tdo.pop_front();
-      cycles[n].done = 1'b1;
-    end
+    wait (tap_sampled >= target);
+    tdo_bits = '0;
+    for (int n = 0; n < count; n++) tdo_bits[n] = tap_tdo.pop_front();
   endtask
 
-  function automatic void tap_add_steps(ref tap_cycle cycles [$], input logic [15:0] tms_bits, input int count);
-    for (int n = 0; n < count; n++) begin
-      tap_cycle entry;
-      entry = new(tms_bits[n], noise_word() & 1);
-      cycles.push_back(entry);
-    end
+  function automatic logic [127:0] tap_noise();
+    return {noise_word(), noise_word(), noise_word(), noise_word()};
   endfunction
 
   task automatic tap_steps(logic [15:0] tms_bits, int count);
-    tap_cycle cycles [$];
-    tap_add_steps(cycles, tms_bits, count);
-    tap_run(cycles);
+    logic [127:0] ignored;
+    tap_run(count, 128'(tms_bits), tap_noise(), '0, ignored);
   endtask
 
   task automatic tap_reset_by_tms();
@@ -1112,34 +1097,31 @@ module tarazona_mc_tb;
   endtask
 
   task automatic tap_scan_ir(logic [3:0] instruction);
-    tap_cycle cycles [$];
-    logic [3:0] captured;
+    logic [127:0] tms_bits;
+    logic [127:0] tdi_bits;
+    logic [127:0] tdo_bits;
     if (tap_planned != TAP_IDLE) fail($sformatf("bench: IR scan from TAP state %s", tap_planned.name()));
-    tap_add_steps(cycles, 16'b0011, 4);
-    for (int n = 0; n < 4; n++) begin
-      tap_cycle entry;
-      entry = new(n == 3, instruction[n]);
-      cycles.push_back(entry);
-    end
-    tap_add_steps(cycles, 16'b01, 2);
-    tap_run(cycles);
-    for (int n = 0; n < 4; n++) captured[n] = cycles[4 + n].tdo;
-    if (captured !== IR_CAPTURE) fail($sformatf("IR capture reads %b, expected %b", captured, IR_CAPTURE));
+    tms_bits = 128'b01_1000_0011;
+    tdi_bits = tap_noise();
+    tdi_bits[7:4] = instruction;
+    tap_run(10, tms_bits, tdi_bits, '0, tdo_bits);
+    if (tdo_bits[7:4] !== IR_CAPTURE) fail($sformatf("IR capture reads %b, expected %b", tdo_bits[7:4], IR_CAPTURE));
   endtask
 
   task automatic tap_scan_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
-    tap_cycle cycles [$];
+    logic [127:0] tms_bits;
+    logic [127:0] tdi_bits;
+    logic [127:0] tdo_bits;
     if (tap_planned != TAP_IDLE) fail($sformatf("bench: DR scan from TAP state %s", tap_planned.name()));
-    tap_add_steps(cycles, 16'b001, 3);
-    for (int n = 0; n < length; n++) begin
-      tap_cycle entry;
-      entry = new(n == length - 1, data_in[n]);
-      cycles.push_back(entry);
-    end
-    tap_add_steps(cycles, 16'b01, 2);
-    tap_run(cycles);
+    tms_bits = '0;
+    tms_bits[0] = 1'b1;
+    tms_bits[length + 2] = 1'b1;
+    tms_bits[length + 3] = 1'b1;
+    tdi_bits = tap_noise();
+    for (int n = 0; n < length; n++) tdi_bits[3 + n] = data_in[n];
+    tap_run(length + 5, tms_bits, tdi_bits, '0, tdo_bits);
     data_out = '0;
-    for (int n = 0; n < length; n++) data_out[n] = cycles[3 + n].tdo;
+    for (int n = 0; n < length; n++) data_out[n] = tdo_bits[3 + n];
   endtask
 
   task automatic tap_check_idcode();
@@ -1161,21 +1143,17 @@ module tarazona_mc_tb;
 
   // one tck cycle low; the first rising edge after release takes TMS low to Run-Test/Idle
   task automatic tap_trst_pulse();
-    tap_cycle cycles [$];
-    tap_cycle low;
-    low = new(1'b0, 1'b0, 1'b1);
-    cycles.push_back(low);
-    tap_add_steps(cycles, 16'b0, 1);
-    tap_run(cycles);
+    logic [127:0] ignored;
+    tap_run(2, '0, '0, 128'b01, ignored);
   endtask
 
-  // the request is loaded in Update-DR, a tck cycle before the scan returns
+  // the request is loaded on the falling edge in Update-DR, a quarter tck cycle before the scan returns
   task automatic tap_mbist_request(logic level, bit record = 1'b1);
     logic [63:0] data_out;
     tap_scan_dr(1, {63'b0, level}, data_out);
     if (record && level && !tap_request) begin
-      mbist_request_time = $realtime - TCK_PERIOD;
-      mbist_request_cycle = cycle - longint'(TCK_PERIOD / core_period) - 1;
+      mbist_request_time = $realtime - TCK_PERIOD / 4.0;
+      mbist_request_cycle = cycle - longint'(TCK_PERIOD / 4.0 / core_period) - 1;
     end
     tap_request = level;
   endtask
@@ -1214,7 +1192,7 @@ module tarazona_mc_tb;
     tmc_block content [PARTITIONS];
   endclass
 
-  // generators are static methods so that each is compiled once rather than at every call
+  // static methods, so that each generator is compiled once and not inlined at every call
   class stimulus;
 
     static function int clamp(int value, int low, int high);
@@ -1349,7 +1327,6 @@ module tarazona_mc_tb;
     endfunction
   endclass
 
-  // a preload and then blocks at the full rate; returns the cycle after the last pixel
   longint stream_start [$];
 
   class plan;
@@ -1372,7 +1349,7 @@ module tarazona_mc_tb;
 
     // tiles of partition p at first + 8 n + p, in raster order or shuffled
     static function void window(longint first, bit set, partition_blocks blocks, bit shuffle = 1'b0,
-                                        int skip_partition = -1, int skip_tile = -1);
+                                int skip_partition = -1, int skip_tile = -1);
       for (int p = 0; p < PARTITIONS; p++) begin
         index_queue_t order;
         if (shuffle) order = random_permutation(TILE_COUNT);
@@ -1385,8 +1362,8 @@ module tarazona_mc_tb;
     endfunction
 
     // 35 words for each partition, spread over the free side cycles from low to high
-    static function void side_data(longint low, longint high, bit buffer, partition_blocks blocks, bit shuffle = 1'b0,
-                                           int skip_partition = -1, int skip_word = -1);
+    static function void side_data(longint low, longint high, bit buffer, partition_blocks blocks,
+                                   bit shuffle = 1'b0, int skip_partition = -1, int skip_word = -1);
       longint slots [$];
       index_queue_t order;
       int total;
@@ -1412,6 +1389,7 @@ module tarazona_mc_tb;
       end
     endfunction
 
+    // a preload and then blocks at the full rate; returns the cycle after the last pixel
     static function longint stream(longint first, int count, bit first_set, int style, int motion = 96);
       partition_blocks blocks;
       longint start_cycle;
@@ -1456,9 +1434,6 @@ module tarazona_mc_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    #(2 * TCK_PERIOD);
-    @(negedge tck);
-    tap_driver_on = 1'b1;
   end
 
   // runs
@@ -1785,9 +1760,12 @@ module tarazona_mc_tb;
     plan::start(start_a + 1024, 1'b0, 1'b0);
     plan::start(start_a + 1536, 1'b1, 1'b1);
 
-    // BUSY from a fill beat and from a side beat, one partition each
-    plan::fill(start_a + 100, blocks[2].content[2].fill_beat(5, 1'b0, 3'd2, random_bits512()));
-    plan::side(start_a + 150, blocks[2].content[6].side_beat(WORD_MATTE + 3, 1'b0, 3'd6, random_bits128()));
+    // BUSY in every partition from a late fill beat and a late side beat for what A still reads; their
+    // data differs from A's, so a beat taken by mistake also shows in A's last rows
+    for (int p = 0; p < PARTITIONS; p++) begin
+      plan::fill(start_a + 400 + 14 * p, blocks[3].content[p].fill_beat(48 + p, 1'b0, 3'(p), random_bits512()));
+      plan::side(start_a + 380 + 20 * p, blocks[3].content[p].side_beat(WORD_MATTE + 31, 1'b0, 3'(p), random_bits128()));
+    end
 
     // EARLY_START in every partition
     plan::start(start_a + 300, 1'b1, 1'b1);
@@ -1884,23 +1862,28 @@ module tarazona_mc_tb;
     wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
     mbist_state = MBIST_ON;
     for (int n = 0; n < 3; n++) plan::start(mbist_request_cycle + 300 + 600 * n, n[0], n[0]);
+    plan::start(mbist_request_cycle + 2480, 1'b0, 1'b1);
     plan::window(mbist_request_cycle + 200, 1'b0, stimulus::random_blocks());
     plan::side_data(mbist_request_cycle + 200, mbist_request_cycle + 800, 1'b0, stimulus::random_blocks());
     wait_cycle(mbist_request_cycle + 2000);
     ahb_check(REG_BLOCKS);
-    wait_cycle(mbist_request_cycle + 2400);
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
     mbist_state = MBIST_EDGE;
     tap_mbist_wait_done(40000.0, first_run);
     mbist_state = MBIST_OFF;
     if (first_run < 0) fail("MBIST done never rises");
+
+    // the run cleared the masks, so a START on the set loaded before it is incomplete; it is also
+    // within 512 cycles of the START sent late in the run, which must not have been taken
+    plan::start(cycle + 8, 1'b1, 1'b1);
+
+    // ten single-port accesses for each of the 256 words take at least 2560 cycles
+    if (first_run < MBIST_CYCLES * core_period) fail($sformatf("MBIST run took only %0.1f ns", first_run));
     $display("MBIST run: %0.1f ns from Update-DR to done at the TAP", first_run);
     tap_mbist_status(status);
     if (status !== pass) fail($sformatf("MBIST_STATUS reads %h after the run, expected %h", status, pass));
     ahb_check(REG_BLOCKS);
-
-    // the run cleared the masks, so a START on the set loaded before it is incomplete
-    plan::start(cycle + 8, 1'b1, 1'b1);
-    wait_cycle(cycle + 8 + LAST_PIXEL + 80);
+    wait_cycle(cycle + LAST_PIXEL + 80);
     ahb_check(REG_ERROR);
 
     // a second rising edge during the run is ignored
@@ -1922,7 +1905,7 @@ module tarazona_mc_tb;
     tap_scan_ir(IR_MBIST_RUN);
     tap_mbist_request(1'b0, 1'b0);
     tap_mbist_request(1'b1, 1'b0);
-    wait_cycle(mbist_request_cycle + 2400);
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
     mbist_state = MBIST_EDGE;
     tap_mbist_wait_done(40000.0, elapsed);
     mbist_state = MBIST_OFF;
@@ -1943,7 +1926,7 @@ module tarazona_mc_tb;
     tap_trst_pulse();
     tap_request = 1'b0;
     tap_check_idcode();
-    wait_cycle(mbist_request_cycle + 2400);
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
     mbist_state = MBIST_EDGE;
     tap_mbist_wait_done(40000.0, elapsed);
     mbist_state = MBIST_OFF;
@@ -1978,7 +1961,7 @@ module tarazona_mc_tb;
     tap_mbist_request(1'b0);
     tap_mbist_request(1'b1);
     tracker::model_mbist_start(mbist_request_cycle);
-    wait_cycle(mbist_request_cycle + 2400);
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
     tap_mbist_wait_done(40000.0, elapsed);
     mbist_state = MBIST_OFF;
     if (elapsed < 0) fail("MBIST done never rises after the request fell and rose");
@@ -2069,7 +2052,8 @@ module tarazona_mc_tb;
     final_checks();
   endtask
 
-  // after a core reset: the beat at e0 + 1 is ignored and the one at e0 + 2 is taken
+  // after a core reset: the beat at e0 + 1 is ignored and the one at e0 + 2 is taken; the block
+  // names window set 0 and side buffer 1
   task automatic reset_after_core(longint release_cycle);
     partition_blocks blocks;
     longint first;
@@ -2079,7 +2063,7 @@ module tarazona_mc_tb;
     plan::fill(release_cycle + 1, blocks.content[partition].fill_beat(63, 1'b0, 3'(partition), random_bits512()) ^ 512'h1);
     plan::fill(release_cycle + 2, blocks.content[partition].fill_beat(0, 1'b0, 3'(partition), random_bits512()));
     plan::fill(release_cycle + 3, blocks.content[partition].fill_beat(1, 1'b0, 3'(partition), random_bits512()));
-    plan::side(release_cycle + 2, blocks.content[3].side_beat(WORD_VERTEX, 1'b0, 3'd3, random_bits128()));
+    plan::side(release_cycle + 2, blocks.content[3].side_beat(WORD_VERTEX, 1'b1, 3'd3, random_bits128()));
     first = release_cycle + 8;
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int n = 0; n < TILE_COUNT; n++) begin
@@ -2087,10 +2071,71 @@ module tarazona_mc_tb;
         plan::fill(first + 8 * n + p, blocks.content[p].fill_beat(n, 1'b0, 3'(p), random_bits512()));
       end
     end
-    plan::side_data(first + 12, first + 511, 1'b0, blocks, 1'b1, 3, WORD_VERTEX);
-    plan::start(first + 512, 1'b0, 1'b0);
+    plan::side_data(first + 12, first + 511, 1'b1, blocks, 1'b1, 3, WORD_VERTEX);
+    plan::start(first + 512, 1'b0, 1'b1);
     wait_cycle(first + 512 + LAST_PIXEL + 80);
     ahb_check(REG_ERROR);
+  endtask
+
+  // index of the macro that +macro_fault names, and its partition, or -1 for every partition
+  function automatic int number_after(string text, string key);
+    for (int first = 0; first + key.len() <= text.len(); first++) begin
+      if (text.substr(first, first + key.len() - 1) == key) begin
+        int value;
+        value = 0;
+        for (int n = first + key.len(); n < text.len() && text.getc(n) >= "0" && text.getc(n) <= "9"; n++) begin
+          value = 10 * value + (text.getc(n) - "0");
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_mbist_fault();
+    string text;
+    int index;
+    int partition;
+    logic [MBIST_STATUS_BITS-1:0] status;
+    logic [MBIST_STATUS_BITS-1:0] expected;
+    real elapsed;
+
+    initialize();
+    text = "";
+    void'($value$plusargs("macro_fault=%s", text));
+    partition = number_after(text, "g_partition[");
+    if (number_after(text, "u_matte_store") >= 0) index = 8;
+    else if (number_after(text, "g_set[") >= 0 && number_after(text, "g_bank[") >= 0) index = 4 * number_after(text, "g_set[") + number_after(text, "g_bank[");
+    else index = -1;
+    if (index < 0) begin
+      fail($sformatf("bench: +macro_fault=%s names no macro", text));
+      return;
+    end
+    expected = mbist_status_pass(PARTITIONS);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (partition >= 0 && p != partition) continue;
+      expected[6 * p + 2] = 1'b1;
+      expected[6 * p + 3 +: 4] = 4'(index);
+    end
+
+    // the fault stays in the macro, so no block runs after the test
+    tap_leave_reset();
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
+    mbist_state = MBIST_ON;
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
+    mbist_state = MBIST_EDGE;
+    tap_mbist_wait_done(40000.0, elapsed);
+    mbist_state = MBIST_OFF;
+    if (elapsed < 0) fail("MBIST done never rises with a planted fault");
+    tap_mbist_status(status);
+    if (status !== expected) fail($sformatf("MBIST_STATUS reads %h with a fault in %s, expected %h", status, text, expected));
+    wait_cycles(400);
+    tap_mbist_status(status);
+    if (status !== expected) fail($sformatf("MBIST_STATUS reads %h later, the results must hold", status));
+    final_checks();
   endtask
 
   task automatic run_random_traffic();
@@ -2098,17 +2143,20 @@ module tarazona_mc_tb;
     longint next_start;
     longint last;
     bit set;
+    bit phase;
     partition_blocks blocks;
 
     initialize();
     ahb_configure(1'b1, 2'(random_range(0, 3)));
 
-    // the whole stream is planned first, with gaps, idle beats and faults at random
+    // the whole stream is planned first, with gaps, idle beats and faults at random; a block's side
+    // buffer is its window set or the other one, by the run's phase
     set = random_bit();
+    phase = random_bit();
     blocks = stimulus::random_blocks(-300, 300);
     next_start = cycle + 8 + 512;
     plan::window(cycle + 8, set, blocks, 1'b1);
-    plan::side_data(cycle + 20, next_start - 1, set, blocks, 1'b1);
+    plan::side_data(cycle + 20, next_start - 1, set ^ phase, blocks, 1'b1);
     for (int k = 0; k < 8; k++) begin
       longint start_cycle;
       int gap;
@@ -2118,8 +2166,16 @@ module tarazona_mc_tb;
       gap = random_bit() ? 0 : random_range(1, 120);
       next_start = start_cycle + 512 + gap;
       event_kind = random_range(0, 7);
-      plan::start(start_cycle, set, set);
+      plan::start(start_cycle, set, set ^ phase);
       if (event_kind == 3) plan::start(start_cycle + random_range(1, 500), !set, random_bit());
+      if (event_kind == 6) begin
+        longint c;
+        c = start_cycle + random_range(1, 523);
+        if (!side_plan.exists(c)) begin
+          plan::side(c, blocks.content[0].side_beat(random_range(0, SIDE_WORD_COUNT - 1), set ^ phase, 3'(random_range(0, 7)),
+                                                    random_bits128()));
+        end
+      end
 
       // the next window and its side data, with a tile or a word missing at times
       blocks = stimulus::random_blocks(-300, 300);
@@ -2129,7 +2185,7 @@ module tarazona_mc_tb;
         for (longint c = start_cycle + 12; c < next_start; c++) begin
           if (!side_plan.exists(c) && random_range(0, 15) == 0) plan::side(c, stimulus::idle_side_beat());
         end
-        plan::side_data(start_cycle + 12, next_start - 1, !set, blocks, 1'b1,
+        plan::side_data(start_cycle + 12, next_start - 1, !set ^ phase, blocks, 1'b1,
                         (event_kind == 2) ? random_range(0, 7) : -1, random_range(0, 34));
       end
 
@@ -2151,8 +2207,10 @@ module tarazona_mc_tb;
       // a beat for the set that the running block reads
       if (event_kind == 5) begin
         longint c;
-        c = start_cycle + random_range(20, 500);
-        if (!fill_plan.exists(c)) plan::fill(c, blocks.content[2].fill_beat(3, set, 3'd2, random_bits512()));
+        int partition;
+        c = start_cycle + random_range(1, 511);
+        partition = random_range(0, 7);
+        if (!fill_plan.exists(c)) plan::fill(c, blocks.content[partition].fill_beat(3, set, 3'(partition), random_bits512()));
       end
       set = !set;
     end
@@ -2193,6 +2251,7 @@ module tarazona_mc_tb;
       "tap_mbist": run_tap_mbist();
       "resets": run_resets();
       "random": run_random_traffic();
+      "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
