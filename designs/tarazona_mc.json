@@ -28,18 +28,47 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 3.0, "target_ns": 3.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.0,
+      "target_ns": 3.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tarazona_mc_tb",
-    "files": ["tb/tmc_model_pkg.sv", "tb/tmc_stream_pkg.sv", "tb/tmc_bus_pkg.sv", "tb/tarazona_mc_tb.sv"],
+    "files": [
+      "tb/tmc_model_pkg.sv",
+      "tb/tmc_stream_pkg.sv",
+      "tb/tmc_bus_pkg.sv",
+      "tb/tarazona_mc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -49,17 +78,32 @@
       "+test=errors",
       "+test=tap_mbist",
       "+test=resets",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=mbist_fault +macro_fault=g_set[1].g_bank[2]"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tmc_model_pkg.sv",
-  "macros": ["tmc_partition", "fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "tmc_partition",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/tarazona_mc/setup.tcl",
-    "sdc": ["constraints/tarazona_mc/func.sdc", "constraints/tarazona_mc/mbist.sdc"]
+    "sdc": [
+      "constraints/tarazona_mc/func.sdc",
+      "constraints/tarazona_mc/mbist.sdc"
+    ]
   },
-  "goal": {"figure": "bench_gpix_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_gpix_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

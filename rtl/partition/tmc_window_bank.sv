@@ -112,6 +112,6 @@ module tmc_window_bank (
   end
 
   // a set is never read and written in the same cycle
-  a_read_write : assert property (@(posedge clk) disable iff (!reset_n) !(read_enable && write_enable));
+  a_read_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_enable && write_enable));
 
 endmodule
