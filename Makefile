@@ -309,7 +309,10 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
 
 # continuous integration: each step passes only on exit status 0
-CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP)
+CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
+  four-state mbist-netlist scan-shift
 
 ci:
 	checks/ci.sh $(CI_STEPS)
+
+include checks/checks.mk

@@ -1,0 +1,125 @@
+BUILD ?= build
+PARTITION ?= tmc_partition
+TOP ?= tarazona_mc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 4
+FOUR_STATE_SIMULATOR ?= tools/sim4.sh
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_CASES := tests/cases
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad mbist-netlist mbist-netlist-bad
+
+# latest netlist of a level, from the last stage that wrote one
+netlist_of = $(or $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_groute.v $(BUILD)/$(1)/3_place.v)),\
+  $(BUILD)/$(1)/3_place.v)
+
+# cell models
+
+CHECK_CELL_DIR := $(CHECK_DIR)/cells
+LIBERTY_CELLS := $(CHECK_CELL_DIR)/liberty_cells.v
+KIT_CELLS := $(CHECK_CELL_DIR)/kit_cells.v
+MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv
+
+CHECK_LIBERTY := $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_TT_nldm_220123.lib SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz))
+CHECK_KIT_VERILOG := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,\
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+
+# read_liberty writes no clock gate (its model is in sim/) and no tap cell
+$(LIBERTY_CELLS): checks/checks.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/liberty_cells.log \
+	  -p '$(foreach lib,$(CHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp'
+	echo 'module TAPCELL_ASAP7_75t_R; endmodule' >> $@.tmp
+	mv $@.tmp $@
+
+# the kit has Verilog for RVT only, so LVT and SLVT are renamed copies. Flop
+# and latch outputs are delayed by one 10 ps step, because without delays a
+# flop behind a clock gate or buffer would take its neighbour's new value.
+$(KIT_CELLS): checks/checks.mk
+	@mkdir -p $(@D)
+	{ cat $(CHECK_KIT_VERILOG) $(PLATFORM_DIR)/verilog/stdcell/empty.v; \
+	  for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT_VERILOG); done; } \
+	  | sed -E 's/^(\s*)buf \((QN?), /\1buf #(0.01) (\2, /' > $@.tmp
+	grep -q 'buf #(0.01) (QN' $@.tmp
+	mv $@.tmp $@
+
+# scan shift through every chain, in Verilator with the Liberty models
+
+SCAN_MODELS := $(LIBERTY_CELLS) sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
+
+scan-shift: $(LIBERTY_CELLS)
+	python3 checks/scan_shift.py --level partition --netlist $(call netlist_of,$(PARTITION)) \
+	  --chains $(BUILD)/$(PARTITION)/scan_chains.txt --models $(SCAN_MODELS) \
+	  --out $(CHECK_DIR)/scan_shift/$(PARTITION) --jobs $(CHECK_THREADS)
+	python3 checks/scan_shift.py --level top --netlist $(call netlist_of,$(TOP)) \
+	  --chains $(BUILD)/$(TOP)/scan_chains.txt --partition-netlist $(call netlist_of,$(PARTITION)) \
+	  --partition-chains $(BUILD)/$(PARTITION)/scan_chains.txt --models $(SCAN_MODELS) \
+	  --out $(CHECK_DIR)/scan_shift/$(TOP) --jobs $(CHECK_THREADS)
+
+# one chain inverted, one short by a flop, and one scan_out left ungated
+SCAN_BAD := $(CHECK_DIR)/scan_shift_bad
+
+scan-shift-bad: $(LIBERTY_CELLS)
+	@mkdir -p $(SCAN_BAD)
+	@if python3 checks/scan_shift.py --level partition --netlist $(CHECK_CASES)/scan_shift_bad/tmc_partition.v \
+	  --chains $(CHECK_CASES)/scan_shift_bad/scan_chains.txt --models $(SCAN_MODELS) \
+	  --out $(SCAN_BAD) --jobs $(CHECK_THREADS) > $(SCAN_BAD)/check.log 2>&1; then \
+	  cat $(SCAN_BAD)/check.log; echo "scan-shift-bad: the check passed broken chains"; exit 1; fi
+	@cat $(SCAN_BAD)/check.log
+	@grep -q 'scan_in\[0\] to scan_out\[0\]: 3 shifts inverted, pass' $(SCAN_BAD)/check.log
+	@grep -q 'ERROR scan_in\[1\] to scan_out\[1\]: expected 3 shifts inverted, seen 3 shifts true' $(SCAN_BAD)/check.log
+	@grep -q 'ERROR scan_in\[2\] to scan_out\[2\]: expected 3 shifts inverted, seen 2 shifts true' $(SCAN_BAD)/check.log
+	@grep -q 'ERROR scan_out is 1000 with scan_en low' $(SCAN_BAD)/check.log
+	@echo "scan-shift-bad: refused as expected"
+
+# resets from an unknown start, four-state with the kit models
+
+FOUR_STATE_MODELS := $(KIT_CELLS) $(MACRO_MODELS)
+
+four-state: $(KIT_CELLS)
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/four_state.py --level partition \
+	  --netlist $(call netlist_of,$(PARTITION)) --models $(FOUR_STATE_MODELS) \
+	  --simulator $(FOUR_STATE_SIMULATOR) --out $(CHECK_DIR)/four_state/$(PARTITION)
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/four_state.py --level top --netlist $(call netlist_of,$(TOP)) \
+	  --partition-netlist $(call netlist_of,$(PARTITION)) --models $(FOUR_STATE_MODELS) \
+	  --simulator $(FOUR_STATE_SIMULATOR) --out $(CHECK_DIR)/four_state/$(TOP)
+
+# pix_valid from a flag that no reset clears
+FOUR_STATE_BAD := $(CHECK_DIR)/four_state_bad
+
+four-state-bad: $(KIT_CELLS)
+	@mkdir -p $(FOUR_STATE_BAD)
+	@if SIM_THREADS=$(CHECK_THREADS) python3 checks/four_state.py --level partition \
+	  --netlist $(CHECK_CASES)/four_state_bad/tmc_partition.v --models $(FOUR_STATE_MODELS) \
+	  --simulator $(FOUR_STATE_SIMULATOR) --out $(FOUR_STATE_BAD) > $(FOUR_STATE_BAD)/check.log 2>&1; then \
+	  cat $(FOUR_STATE_BAD)/check.log; echo "four-state-bad: the check passed an unreset pix_valid"; exit 1; fi
+	@cat $(FOUR_STATE_BAD)/check.log
+	@grep -q 'ERROR cycle 0 after release: pix_valid x stat_error 0000' $(FOUR_STATE_BAD)/check.log
+	@echo "four-state-bad: refused as expected"
+
+# MBIST over the TAP on the top netlist, clean and with planted faults
+# (partition:macro)
+
+MBIST_FAULTS ?= 5:6 2:8 0:1
+
+mbist-netlist: $(KIT_CELLS)
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/mbist_netlist.py --netlist $(call netlist_of,$(TOP)) \
+	  --partition-netlist $(call netlist_of,$(PARTITION)) --models $(FOUR_STATE_MODELS) \
+	  --simulator $(FOUR_STATE_SIMULATOR) --out $(CHECK_DIR)/mbist_netlist --fault $(MBIST_FAULTS)
+
+MBIST_BAD := $(CHECK_DIR)/mbist_netlist_bad
+
+mbist-netlist-bad: $(KIT_CELLS)
+	@mkdir -p $(MBIST_BAD)
+	sed -f $(CHECK_CASES)/mbist_netlist_bad/swap_banks.sed $(call netlist_of,$(PARTITION)) \
+	  > $(MBIST_BAD)/$(PARTITION).v
+	@if SIM_THREADS=$(CHECK_THREADS) python3 checks/mbist_netlist.py --netlist $(call netlist_of,$(TOP)) \
+	  --partition-netlist $(MBIST_BAD)/$(PARTITION).v --models $(FOUR_STATE_MODELS) \
+	  --simulator $(FOUR_STATE_SIMULATOR) --out $(MBIST_BAD) --fault 0:1 > $(MBIST_BAD)/check.log 2>&1; then \
+	  cat $(MBIST_BAD)/check.log; echo "mbist-netlist-bad: the check passed exchanged macro names"; exit 1; fi
+	@cat $(MBIST_BAD)/check.log
+	@grep -q 'ERROR partition 0: expected done 1 fail 1 macro 1' $(MBIST_BAD)/check.log
+	@echo "mbist-netlist-bad: refused as expected"
