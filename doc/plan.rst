@@ -570,7 +570,9 @@ The partition core is 2:1 landscape at 52% utilization of standard cells
 routed partition. At the first estimate, about 4,000 um2 of cells and
 3,043 um2 of macros, that is about 165 x 82 um. The outline is fixed from the
 scan-mapped netlist's area with about 5% for buffering, about 170 x 85 um at
-the estimate, and recorded in the run records.
+the estimate. Synthesis gave 2,556 um2 of scan-mapped cells, so the floorplan
+step computes a die of 150.6 x 76.7 um (core 148.45 x 74.52 um), which the
+run records keep with each run.
 
 The nine macros (eight of 8.36 x 42 um and the matte store of 8.36 x 28 um,
 pins on M4 along one long edge) form one row along the south edge. The window
