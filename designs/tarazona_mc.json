@@ -80,7 +80,10 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=mbist_fault +macro_fault=g_set[1].g_bank[2]"
+      "+test=mbist_fault +macro_fault=g_partition[5].u_partition.u_matte_store",
+      "+test=mbist_fault +macro_fault=g_set[1].g_bank[3]",
+      "+test=side_window",
+      "+test=after_reset"
     ]
   },
   "spec": "doc/plan.rst",

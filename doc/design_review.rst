@@ -39,8 +39,8 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - The AHB logic uses hresetn directly as a synchronous reset, the TAP is
        reset asynchronously by trst_n, and the specification gives the first
        cycle after core_rst_n's release in which beats are accepted.
-     - top ``test=resets``, ``test=config_resets``; partition
-       ``test=resets``
+     - top ``test=resets``, ``test=config_resets``, ``test=after_reset``;
+       partition ``test=resets``
    * - R3
      - A core reset alone returns the core copy of the output mode to 0
        while the register still reads 1, and the converse after hresetn
@@ -56,7 +56,8 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - high
      - START names the window set and side buffer, which the partition
        loads. Received masks flag a START whose data is incomplete.
-     - partition ``test=mbist``, ``test=resets``, ``test=errors``
+     - partition ``test=mbist``, ``test=resets``, ``test=errors``; top
+       ``test=tap_mbist``, ``test=mbist_fault``, ``test=after_reset``
    * - R5
      - The outline sized before the scan swap puts the partition at 53.2%
        before any placement or hold buffer.
@@ -111,7 +112,8 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - Every pixel carries its side buffer, and a side beat for a buffer in
        use until S + 523 is discarded and raises BUSY. The side data of a
        block arrives from S_{k-1} + 524.
-     - partition ``test=side_reuse``
+     - partition ``test=side_reuse``; top ``test=side_window`` (S + 523
+       discarded and S + 524 accepted in every lane)
    * - C2
      - With core_rst_n held low, a second configuration write waits for an
        acknowledge that a core in reset never gives, so the AHB bus stalls

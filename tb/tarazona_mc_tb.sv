@@ -32,6 +32,17 @@ module tarazona_mc_tb;
   localparam int MBIST_OFF = 0;
   localparam int MBIST_ON = 1;
   localparam int MBIST_EDGE = 2;
+  localparam int MBIST_SPRAY = 3;
+
+  // test_mode swaps the banks' read data, so pixel values are not compared while it is high or just after
+  localparam int TEST_MODE_CUT_CYCLES = 40;
+
+  // a spray of STARTs runs through the end of an MBIST run, whose cycle at the pins is not known
+  localparam int SPRAY_FIRST = MBIST_CYCLES - 40;
+  localparam int SPRAY_LENGTH = 120;
+  localparam int SPRAY_COUNT_MARGIN = 16;
+
+  localparam int SIDE_WINDOW_TESTS = 2 * PARTITIONS;
 
   // ports
   logic core_clk;
@@ -225,6 +236,12 @@ module tarazona_mc_tb;
   int count_epoch = 0;
 
   int mbist_state = MBIST_OFF;
+  longint values_from = 0;
+  bit [127:0] spray_beats [longint];
+  bit spray_waiting = 1'b0;
+  longint spray_from = 0;
+  longint spray_deadline = 0;
+  bit count_unsure = 1'b0;
   bit core_in_reset = 1'b1;
   longint beats_from = 0;
   longint core_reset_first = 0;
@@ -394,6 +411,17 @@ module tarazona_mc_tb;
 
     if (!pixel_check_on) return;
     valid = pix_valid;
+    if (spray_waiting) begin
+      if (valid === '1) begin
+        tracker::resolve_spray(c - PIXEL_LATENCY);
+      end else if (c > spray_deadline) begin
+        fail("no block starts after the MBIST run, though a START came in every cycle");
+        spray_waiting = 1'b0;
+        mbist_state = MBIST_OFF;
+        spray_beats.delete();
+      end
+    end
+    if (test_mode !== 1'b0) values_from = c + TEST_MODE_CUT_CYCLES;
     while (active_blocks.size() > 0 && active_blocks[0].first_due + 2 * (BLOCK_PIXELS - 1) < c) begin
       finished_blocks.push_back(active_blocks.pop_front());
     end
@@ -436,6 +464,7 @@ module tarazona_mc_tb;
       due.pixels_before = pixels_seen;
     end
     pixels_seen += PARTITIONS;
+    if (c < values_from) return;
 
     modes = due.modes;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -486,7 +515,7 @@ module tarazona_mc_tb;
     buffer = side_buffer(beat);
     if (!enable_possible()) return;
     optional = !enable_certain();
-    count_start(!optional);
+    count_start(!optional && !count_unsure);
 
     if (c < last_start + BLOCK_CYCLES) begin
       if (last_start_optional) fail("bench: START within 512 cycles of a START that may have been ignored");
@@ -565,6 +594,11 @@ module tarazona_mc_tb;
   function automatic void model_beats(longint c, bit fill_on, bit [511:0] fill_beat, bit side_on, bit [127:0] side_beat);
     bit drained [PARTITIONS];
     if (core_in_reset || c < beats_from) return;
+    if (mbist_state == MBIST_SPRAY) begin
+      if (fill_on || (side_on && side_type(side_beat) != SIDE_START)) fail("bench: stream beat other than a START in a spray");
+      if (side_on) spray_beats[c] = side_beat;
+      return;
+    end
     if (mbist_state == MBIST_ON) return;
     if (mbist_state == MBIST_EDGE && (fill_on || side_on)) fail("bench: stream beat while an MBIST run may start or end");
 
@@ -637,6 +671,31 @@ module tarazona_mc_tb;
       mbist_state = MBIST_OFF;
     endfunction
 
+    // STARTs before the first one taken were ignored and those after it are early. BLOCKS counts at the
+    // spine, whose view of the run may differ from the partitions' by a few cycles.
+    static function void resolve_spray(longint first);
+      spray_waiting = 1'b0;
+      mbist_state = MBIST_OFF;
+      if (!spray_beats.exists(first)) begin
+        fail($sformatf("pixels from cycle %0d, but no START was sent in cycle %0d", first + PIXEL_LATENCY, first));
+        spray_beats.delete();
+        return;
+      end
+      $display("first START taken after the MBIST run: cycle %0d, START %0d of the spray", first,
+               first - spray_from + 1);
+      foreach (spray_beats[x]) begin
+        if (x < first - SPRAY_COUNT_MARGIN) continue;
+        if (x < first) begin
+          count_start(1'b0);
+          continue;
+        end
+        count_unsure = x <= first + SPRAY_COUNT_MARGIN;
+        model_start(x, spray_beats[x]);
+      end
+      count_unsure = 1'b0;
+      spray_beats.delete();
+    endfunction
+
     static function void model_mbist_start(longint c);
       cut_blocks(c, c + MBIST_CUT_CYCLES);
       clear_partition_state();
@@ -699,6 +758,7 @@ module tarazona_mc_tb;
 
   always @(negedge core_clk) begin
     check_pixels(cycle);
+    if (monitors_on && scan_en === 1'b0 && scan_out !== '0) fail($sformatf("scan_out is %h with scan_en low", scan_out));
     drive_core(cycle);
   end
 
@@ -1171,6 +1231,14 @@ module tarazona_mc_tb;
     status = data_out[MBIST_STATUS_BITS-1:0];
   endtask
 
+  task automatic mbist_start_run();
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b1);
+    tracker::model_mbist_start(mbist_request_cycle);
+    wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
+    mbist_state = MBIST_ON;
+  endtask
+
   // polls done until it rises; returns the time from the request
   task automatic tap_mbist_wait_done(real limit_ns, output real elapsed_ns);
     logic done;
@@ -1361,13 +1429,18 @@ module tarazona_mc_tb;
       end
     endfunction
 
-    // 35 words for each partition, spread over the free side cycles from low to high
+    // 35 words for each partition, or all but sent_word, spread over the free side cycles from low to high
     static function void side_data(longint low, longint high, bit buffer, partition_blocks blocks,
-                                   bit shuffle = 1'b0, int skip_partition = -1, int skip_word = -1);
+                                   bit shuffle = 1'b0, int skip_partition = -1, int skip_word = -1,
+                                   int sent_word = -1);
       longint slots [$];
       index_queue_t order;
+      index_queue_t items;
       int total;
-      total = PARTITIONS * SIDE_WORD_COUNT;
+      for (int n = 0; n < PARTITIONS * SIDE_WORD_COUNT; n++) begin
+        if (n % SIDE_WORD_COUNT != sent_word) items.push_back(n);
+      end
+      total = items.size();
       for (longint c = low; c <= high; c++) begin
         if (!side_plan.exists(c)) slots.push_back(c);
       end
@@ -1381,12 +1454,39 @@ module tarazona_mc_tb;
         int p;
         int word;
         int slot;
-        p = order[n] / SIDE_WORD_COUNT;
-        word = order[n] % SIDE_WORD_COUNT;
+        p = items[order[n]] / SIDE_WORD_COUNT;
+        word = items[order[n]] % SIDE_WORD_COUNT;
         if (p == skip_partition && word == skip_word) continue;
         slot = (n * slots.size()) / total;
         side(slots[slot], blocks.content[p].side_beat(word, buffer, 3'(p), random_bits128()));
       end
+    endfunction
+
+    // STARTs in every cycle from first, named alternately for both sets and buffers
+    static function void spray(longint first);
+      spray_from = first;
+      for (int n = 0; n < SPRAY_LENGTH; n++) start(first + n, n[0], !n[0]);
+    endfunction
+
+    // both windows and both side buffers in the 1024 cycles from first; every lane takes its first tile of
+    // each set and its first word of each buffer in the first 16 cycles, those of set and buffer lead first
+    static function void reload(longint first, bit lead, partition_blocks set_blocks [2], partition_blocks buffer_blocks [2]);
+      for (int n = 0; n < 2 * PARTITIONS * TILE_COUNT; n++) begin
+        int p;
+        bit set;
+        p = n % PARTITIONS;
+        set = ((n / PARTITIONS) % 2 == 0) ? lead : !lead;
+        fill(first + n, set_blocks[set].content[p].fill_beat(n / (2 * PARTITIONS), set, 3'(p), random_bits512()));
+      end
+      for (int n = 0; n < 2 * PARTITIONS; n++) begin
+        int p;
+        bit buffer;
+        p = lead ? PARTITIONS - 1 - n % PARTITIONS : n % PARTITIONS;
+        buffer = (n < PARTITIONS) ? lead : !lead;
+        side(first + n, buffer_blocks[buffer].content[p].side_beat(WORD_VERTEX, buffer, 3'(p), random_bits128()));
+      end
+      side_data(first + 2 * PARTITIONS, first + 1023, 1'b0, buffer_blocks[0], 1'b1, -1, -1, WORD_VERTEX);
+      side_data(first + 2 * PARTITIONS, first + 1023, 1'b1, buffer_blocks[1], 1'b1, -1, -1, WORD_VERTEX);
     endfunction
 
     // a preload and then blocks at the full rate; returns the cycle after the last pixel
@@ -1457,11 +1557,21 @@ module tarazona_mc_tb;
     wait_cycles(80);
     ahb_read_all();
     foreach (active_blocks[k]) begin
-      if (active_blocks[k].first_due + 2 * (BLOCK_PIXELS - 1) >= cycle && active_blocks[k].first_due < active_blocks[k].gone_from) begin
+      if (active_blocks[k].first_due + 2 * (BLOCK_PIXELS - 1) >= cycle && active_blocks[k].gone_from > cycle) begin
         fail($sformatf("bench: run ends before the pixels of block %0d", active_blocks[k].number));
       end
     end
     if (fill_plan.size() != 0 || side_plan.size() != 0) fail("bench: run ends with beats still planned");
+  endtask
+
+  // STARTs in every cycle through the end of the run; every lane must take the same one
+  task automatic mbist_end_with_spray(output real elapsed_ns);
+    wait_cycle(mbist_request_cycle + SPRAY_FIRST - 4);
+    mbist_state = MBIST_SPRAY;
+    spray_waiting = 1'b1;
+    spray_deadline = mbist_request_cycle + SPRAY_FIRST + SPRAY_LENGTH + PIXEL_LATENCY;
+    plan::spray(mbist_request_cycle + SPRAY_FIRST);
+    tap_mbist_wait_done(40000.0, elapsed_ns);
   endtask
 
   task automatic run_workload();
@@ -1867,15 +1977,11 @@ module tarazona_mc_tb;
     plan::side_data(mbist_request_cycle + 200, mbist_request_cycle + 800, 1'b0, stimulus::random_blocks());
     wait_cycle(mbist_request_cycle + 2000);
     ahb_check(REG_BLOCKS);
-    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
-    mbist_state = MBIST_EDGE;
-    tap_mbist_wait_done(40000.0, first_run);
-    mbist_state = MBIST_OFF;
-    if (first_run < 0) fail("MBIST done never rises");
 
-    // the run cleared the masks, so a START on the set loaded before it is incomplete; it is also
-    // within 512 cycles of the START sent late in the run, which must not have been taken
-    plan::start(cycle + 8, 1'b1, 1'b1);
+    // the first START after the run is incomplete, because the run cleared the masks, and it would be early
+    // had the START sent late in the run been taken
+    mbist_end_with_spray(first_run);
+    if (first_run < 0) fail("MBIST done never rises");
 
     // ten single-port accesses for each of the 256 words take at least 2560 cycles
     if (first_run < MBIST_CYCLES * core_period) fail($sformatf("MBIST run took only %0.1f ns", first_run));
@@ -2077,6 +2183,107 @@ module tarazona_mc_tb;
     ahb_check(REG_ERROR);
   endtask
 
+  // every lane gets a beat in S_k + 4 to S_k + 11 for the buffer that block k - 1 still holds, and then the
+  // first word of block k + 1 from S_k + 12. Lane (k - 1) / 2 takes the beats at S_k + 11 and S_k + 12, so
+  // 16 blocks cover both edges of each buffer in every lane.
+  task automatic run_side_window();
+    longint first;
+    longint starts [SIDE_WINDOW_TESTS + 2];
+    partition_blocks blocks;
+
+    initialize();
+    ahb_configure(1'b1, 2'd0);
+
+    first = cycle + 16;
+    blocks = stimulus::random_blocks();
+    plan::window(first, 1'b0, blocks, 1'b1);
+    plan::side_data(first + 12, first + BLOCK_CYCLES - 1, 1'b0, blocks, 1'b1);
+    foreach (starts[k]) begin
+      starts[k] = first + BLOCK_CYCLES * (k + 1);
+      plan::start(starts[k], k[0], k[0]);
+    end
+    for (int k = 0; k < SIDE_WINDOW_TESTS + 1; k++) begin
+      bit buffer;
+      int lane;
+      partition_blocks wrong;
+      buffer = !k[0];
+      lane = (k - 1) / 2;
+      blocks = stimulus::random_blocks();
+      wrong = stimulus::random_blocks();
+      plan::window(starts[k], buffer, blocks, 1'b1);
+      if (k > 0) begin
+        for (int n = 0; n < PARTITIONS; n++) begin
+          int p;
+          p = (lane + 1 + n) % PARTITIONS;
+          plan::side(starts[k] + 4 + n, wrong.content[p].side_beat(random_range(0, SIDE_WORD_COUNT - 1), buffer, 3'(p),
+                                                                   random_bits128()));
+        end
+      end
+      for (int n = 0; n < PARTITIONS; n++) begin
+        int p;
+        p = (lane + n + PARTITIONS) % PARTITIONS;
+        plan::side(starts[k] + 12 + n, blocks.content[p].side_beat(WORD_VERTEX, buffer, 3'(p), random_bits128()));
+      end
+      plan::side_data(starts[k] + 12 + PARTITIONS, starts[k + 1] - 1, buffer, blocks, 1'b1, -1, -1, WORD_VERTEX);
+    end
+
+    for (int k = 1; k < SIDE_WINDOW_TESTS + 1; k++) begin
+      wait_cycle(starts[k] + 100);
+      ahb_check(REG_ERROR);
+      ahb_write(REG_ERROR_CLEAR, 32'h4444_4444);
+      ahb_wait_config();
+      if (cycle > starts[k + 1]) fail("bench: ERROR read and clear overran the block");
+    end
+    wait_cycle(starts[SIDE_WINDOW_TESTS + 1] + LAST_PIXEL + 1);
+    final_checks();
+  endtask
+
+  // after each core reset both windows and both side buffers are sent from the first cycle that takes beats,
+  // and a block runs on each. The last round is in test_mode, where only the timing of pixels is checked.
+  task automatic run_after_reset();
+    partition_blocks set_blocks [2];
+    partition_blocks buffer_blocks [2];
+    longint first;
+    longint block_start;
+
+    first = core_reset_last + 3;
+    for (int round = 0; round < 3; round++) begin
+      bit lead;
+      lead = round != 1;
+      for (int s = 0; s < 2; s++) begin
+        set_blocks[s] = stimulus::random_blocks();
+        buffer_blocks[s] = stimulus::random_blocks();
+      end
+      plan::reload(first, lead, set_blocks, buffer_blocks);
+      block_start = first + 2 * BLOCK_CYCLES;
+      plan::start(block_start, lead, lead);
+      plan::start(block_start + BLOCK_CYCLES, !lead, !lead);
+      if (round == 0) begin
+        initialize();
+        ahb_configure(1'b1, 2'(random_range(0, 3)));
+      end
+      if (round < 2) begin
+        wait_cycle(block_start + BLOCK_CYCLES + LAST_PIXEL + 20);
+        ahb_check(REG_ERROR);
+        ahb_check(REG_BLOCKS);
+        if (round == 1) begin
+          test_mode = 1'b1;
+          wait_cycles(20);
+        end
+        core_reset(cycle + 8, 4);
+        first = core_reset_last + 3;
+      end else begin
+        // a core reset in mid-block, still in test_mode
+        wait_cycle(block_start + BLOCK_CYCLES + 200);
+        core_reset(cycle + 2, 4);
+        wait_cycle(core_reset_last + 40);
+        test_mode = 1'b0;
+        ahb_check(REG_ERROR);
+      end
+    end
+    final_checks();
+  endtask
+
   // index of the macro that +macro_fault names, and its partition, or -1 for every partition
   function automatic int number_after(string text, string key);
     for (int first = 0; first + key.len() <= text.len(); first++) begin
@@ -2118,23 +2325,38 @@ module tarazona_mc_tb;
       expected[6 * p + 3 +: 4] = 4'(index);
     end
 
-    // the fault stays in the macro, so no block runs after the test
+    // nothing is reported before the first run
+    ahb_configure(1'b1, 2'd0);
     tap_leave_reset();
-    tap_scan_ir(IR_MBIST_RUN);
-    tap_mbist_request(1'b1);
-    tracker::model_mbist_start(mbist_request_cycle);
-    wait_cycle(mbist_request_cycle + MBIST_CUT_CYCLES);
-    mbist_state = MBIST_ON;
-    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
-    mbist_state = MBIST_EDGE;
-    tap_mbist_wait_done(40000.0, elapsed);
-    mbist_state = MBIST_OFF;
+    tap_mbist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS reads %h before any run", status));
+
+    // the run wipes the windows, so the block taken from the spray has no known pixels
+    mbist_start_run();
+    mbist_end_with_spray(elapsed);
     if (elapsed < 0) fail("MBIST done never rises with a planted fault");
     tap_mbist_status(status);
     if (status !== expected) fail($sformatf("MBIST_STATUS reads %h with a fault in %s, expected %h", status, text, expected));
     wait_cycles(400);
     tap_mbist_status(status);
     if (status !== expected) fail($sformatf("MBIST_STATUS reads %h later, the results must hold", status));
+
+    // a core reset clears the results, and the request must fall and rise for the next run
+    while (spray_waiting) @(negedge core_clk);
+    core_reset(cycle + 1, 4);
+    wait_cycle(core_reset_last + 2);
+    tap_mbist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS reads %h after a core reset", status));
+    tap_scan_ir(IR_MBIST_RUN);
+    tap_mbist_request(1'b0);
+    mbist_start_run();
+    wait_cycle(mbist_request_cycle + MBIST_CYCLES - 60);
+    mbist_state = MBIST_EDGE;
+    tap_mbist_wait_done(40000.0, elapsed);
+    mbist_state = MBIST_OFF;
+    if (elapsed < 0) fail("MBIST done never rises in the run after the core reset");
+    tap_mbist_status(status);
+    if (status !== expected) fail($sformatf("MBIST_STATUS reads %h in the second run, expected %h", status, expected));
     final_checks();
   endtask
 
@@ -2252,6 +2474,8 @@ module tarazona_mc_tb;
       "resets": run_resets();
       "random": run_random_traffic();
       "mbist_fault": run_mbist_fault();
+      "side_window": run_side_window();
+      "after_reset": run_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
