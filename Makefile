@@ -8,13 +8,16 @@ TOP := tarazona_mc
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help place groute images synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) floorplan-$(TOP) \
-  place-$(PARTITION) place-$(TOP) groute-$(PARTITION) groute-$(TOP) views-partition equivalence-partition \
+.PHONY: help place groute cts route final images synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) \
+  floorplan-$(TOP) place-$(PARTITION) place-$(TOP) groute-$(PARTITION) groute-$(TOP) cts-$(PARTITION) cts-$(TOP) \
+  route-$(PARTITION) route-$(TOP) final-$(PARTITION) final-$(TOP) views-partition views-partition-routed \
+  equivalence-partition \
   check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow
 
 help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL groute-LEVEL place groute images"
-	@echo "         views-partition equivalence-partition check-floorplan check-floorplan-bad"
+	@echo "         cts-LEVEL route-LEVEL final-LEVEL cts route final"
+	@echo "         views-partition views-partition-routed equivalence-partition check-floorplan check-floorplan-bad"
 	@echo "         check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow"
 	@echo "levels:  $(PARTITION) $(TOP)"
 
@@ -40,10 +43,18 @@ LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TAP_CELL := TAPCELL_ASAP7_75t_R
 
+# the filler picks a cell of the neighbours' threshold implant, so each kind is given
+FILL_CELLS := $(foreach vt,$(THRESHOLDS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the kit ships no layout for its memories, so they stay empty cells in the GDS
+GDS_EMPTY_CELLS := fakeram7_.*|fakeregfile_.*
+
 # synthesis maps to RVT and LVT, and SLVT is left to timing repair
 SYNTH_LIBS := $(call corner_libs,SS,R L) $(MACRO_LIB_FILES)
 
-export PLATFORM_DIR THREADS LEF_FILES LIBS_SLOW LIBS_FAST DONT_USE TAP_CELL FLOW_HOOKS
+export PLATFORM_DIR THREADS LEF_FILES LIBS_SLOW LIBS_FAST DONT_USE TAP_CELL FILL_CELLS FLOW_HOOKS
 export SLOW_LIBRARY_NAMES := *_SS_* *_ss
 export FAST_LIBRARY_NAMES := *_FF_* *_ff
 export MACRO_LIBRARIES := $(MACROS)
@@ -55,11 +66,17 @@ SOURCES_$(TOP) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*
 BLACKBOXES_$(TOP) := $(PARTITION)
 KEEP_CELLS_$(TOP) := u_test_ctrl.u_core_reset_sync.u_bypass u_test_ctrl.u_core_reset_sync.u_test_mode_inverter
 KEEP_NETS_$(TOP) := core_rst_n
-VIEWS := $(BUILD)/$(PARTITION)/views
+
+# the top is placed on views of the placed partition, and its tree and
+# routing take the views of the routed one
+ROUTED_VIEWS := $(BUILD)/$(PARTITION)/views
+VIEWS := $(ROUTED_VIEWS)/place
 VIEW_LEF := $(VIEWS)/$(PARTITION).lef
 VIEW_LIBS_SLOW := $(VIEWS)/$(PARTITION)_ss.lib
-VIEW_LIBS_TYPICAL := $(VIEWS)/$(PARTITION)_tt.lib
 VIEW_LIBS_FAST := $(VIEWS)/$(PARTITION)_ff.lib
+ROUTED_LEF := $(ROUTED_VIEWS)/$(PARTITION).lef
+ROUTED_LIBS_SLOW := $(ROUTED_VIEWS)/$(PARTITION)_ss.lib
+ROUTED_LIBS_FAST := $(ROUTED_VIEWS)/$(PARTITION)_ff.lib
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl
 HOOKS := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
@@ -84,13 +101,31 @@ S_place_$(1) := $(BUILD)/$(1)/stamps/place.$$(H_place_$(1))
 S_groute_$(1) := $(BUILD)/$(1)/stamps/groute.$$(H_groute_$(1))
 endef
 
+# stages after the tree; the top's also follow the routed partition
+define late_level
+H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,\
+  $$(H_groute_$(1)) $(2))
+H_route_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/route.tcl flow/congestion_image.py \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_cts_$(1)))
+H_final_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/final.tcl flow/gds.py flow/$(1)/setup.tcl \
+  flow/$(1)/clock.tcl,$$(H_route_$(1)) $$(FILL_CELLS) $$(GDS_CELLS) $$(GDS_EMPTY_CELLS) $$(KLAYOUT_TECH) $(3))
+S_cts_$(1) := $(BUILD)/$(1)/stamps/cts.$$(H_cts_$(1))
+S_route_$(1) := $(BUILD)/$(1)/stamps/route.$$(H_route_$(1))
+S_final_$(1) := $(BUILD)/$(1)/stamps/final.$$(H_final_$(1))
+endef
+
 $(eval $(call level,$(PARTITION)))
+$(eval $(call late_level,$(PARTITION),,))
 VIEW_SDC_DROPS := set_driving_cell set_case_analysis
-H_views := $(call hash,flow/views.tcl flow/lib.tcl constraints/$(PARTITION)/func.sdc,$(H_place_$(PARTITION)) $(LIBS_TYPICAL) \
-  $(VIEW_SDC_DROPS))
+view_hash = $(call hash,flow/views.tcl flow/lib.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc,\
+  $(1) $(2) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(VIEW_SDC_DROPS))
+H_views := $(call view_hash,$(H_place_$(PARTITION)),$(VIEWS))
+H_routed_views := $(call view_hash,$(H_final_$(PARTITION)),$(ROUTED_VIEWS))
 H_views_$(TOP) := $(H_views)
 $(eval $(call level,$(TOP)))
+$(eval $(call late_level,$(TOP),$(H_routed_views),$(H_final_$(PARTITION))))
 S_views := $(BUILD)/$(PARTITION)/stamps/views.$(H_views)
+S_routed_views := $(BUILD)/$(PARTITION)/stamps/routed_views.$(H_routed_views)
 H_equivalence := $(call hash,$(EQUIVALENCE),$(H_place_$(PARTITION)) $(LIBS_SLOW))
 S_equivalence := $(BUILD)/$(PARTITION)/stamps/equivalence.$(H_equivalence)
 
@@ -98,7 +133,7 @@ stamp = rm -f $(dir $@)$(1).* && touch $@
 image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/$(2).def \
   IMAGE_FILE=$(BUILD)/$(1)/images/$(2).png IMAGE_RESOLUTION=$(3) \
   openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
-STAGES := 2_floorplan 3_place 3_groute
+STAGES := 2_floorplan 3_place 3_groute 4_cts 5_route 6_final
 summary = for stage in $(STAGES); do \
   if [ -f $(BUILD)/$(1)/reports/$${stage}_summary.txt ]; then cat $(BUILD)/$(1)/reports/$${stage}_summary.txt; fi; \
   done > $(BUILD)/$(1)/reports/summary.txt
@@ -176,6 +211,63 @@ $(eval $(call pnr_rule,$(TOP),$(S_views),$(TOP_VIEWS),0.25))
 place: place-$(PARTITION) place-$(TOP)
 groute: groute-$(PARTITION) groute-$(TOP)
 
+# clock trees, detailed routing, then fill, the final netlist and the GDS.
+# The GDS is streamed by KLayout with the kit's layer map, every cell kept as
+# an instance and a hardened block's own GDS in its place.
+
+define late_rule
+cts-$(1): $$(S_cts_$(1))
+route-$(1): $$(S_route_$(1))
+final-$(1): $$(S_final_$(1))
+
+$$(S_cts_$(1)): | $$(S_groute_$(1)) $(2)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/cts.tcl > $(BUILD)/$(1)/logs/4_cts.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/4_cts.log | tail -20; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/4_cts.log
+	$(3) $$(call image,$(1),4_cts,$(4))
+	@$$(call summary,$(1))
+	@$$(call stamp,cts)
+
+$$(S_route_$(1)): | $$(S_cts_$(1))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/5_route.log | tail -20; \
+	    python3 flow/congestion_image.py $(BUILD)/$(1)/5_route_congestion.txt \
+	      $(BUILD)/$(1)/images/5_route_congestion.png; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/5_route.log
+	$(3) $$(call image,$(1),5_route,$(4))
+	@$$(call summary,$(1))
+	@$$(call stamp,route)
+
+$$(S_final_$(1)): | $$(S_route_$(1))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/6_final.log | tail -20; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/6_final.log
+	python3 flow/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --tech $$(KLAYOUT_TECH) \
+	  --lef $$(LEF_FILES) $(5) --cells $$(GDS_CELLS) --blocks $(6) --allow-empty '$$(GDS_EMPTY_CELLS)' \
+	  --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_final_gds.log; exit 1; }
+	$(3) $$(call image,$(1),6_final,$(4))
+	@$$(call summary,$(1))
+	@$$(call stamp,final)
+endef
+
+TOP_ROUTED_VIEWS := LEF_FILES="$(LEF_FILES) $(ROUTED_LEF)" LIBS_SLOW="$(LIBS_SLOW) $(ROUTED_LIBS_SLOW)" \
+  LIBS_FAST="$(LIBS_FAST) $(ROUTED_LIBS_FAST)"
+
+$(eval $(call late_rule,$(PARTITION),,,0.08,,))
+$(eval $(call late_rule,$(TOP),$(S_routed_views),$(TOP_ROUTED_VIEWS),0.25,$(ROUTED_LEF),\
+  $(BUILD)/$(PARTITION)/6_final.gds))
+
+cts: cts-$(PARTITION) cts-$(TOP)
+route: route-$(PARTITION) route-$(TOP)
+final: final-$(PARTITION) final-$(TOP)
+
 # small pictures of the placed levels for the documents, about 600 px wide
 
 H_images := $(call hash,flow/image.tcl,$(H_place_$(PARTITION)) $(H_place_$(TOP)))
@@ -194,23 +286,31 @@ $(S_images): | $(S_place_$(PARTITION)) $(S_place_$(TOP))
 # partition abstract and timing views, one corner a session. They are written
 # from the functional constraints without the port drivers, which would count
 # into every arc, and without case analysis, so that the scan arcs exist for
-# shift. Each mode of the top holds the partitions' test pins itself.
+# shift. Each mode of the top holds the partitions' test pins itself. The
+# views of the placed partition serve the top's placement, and those of the
+# routed one its tree, routing and sign-off.
+
+define views_rule
+$$($(1)): | $(2)
+	@mkdir -p $$(@D) $(4)
+	grep -v $$(foreach command,$$(VIEW_SDC_DROPS),-e $$(command)) constraints/$(PARTITION)/func.sdc > $(4)/views.sdc
+	for corner in slow typical fast; do \
+	  case $$$$corner in slow) libs="$$(LIBS_SLOW)"; tag=ss;; typical) libs="$$(LIBS_TYPICAL)"; tag=tt;; \
+	    fast) libs="$$(LIBS_FAST)"; tag=ff;; esac; \
+	  DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) VIEW_LIBS="$$$$libs" VIEW_TAG=$$$$tag \
+	  VIEW_SDC=$(4)/views.sdc VIEW_DIR=$(4) VIEW_STAGE=$(3) \
+	  $$(PLACE_AND_ROUTE) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/$(5)_$$$$tag.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(PARTITION)/logs/$(5)_$$$$tag.log; exit 1; }; \
+	  $$(LOG_CHECK) $(BUILD)/$(PARTITION)/logs/$(5)_$$$$tag.log || exit 1; \
+	done
+	@$$(call stamp,$(5))
+endef
 
 views-partition: $(S_views)
+views-partition-routed: $(S_routed_views)
 
-$(S_views): | $(S_place_$(PARTITION))
-	@mkdir -p $(@D) $(VIEWS)
-	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e $(command)) constraints/$(PARTITION)/func.sdc > $(VIEWS)/views.sdc
-	for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(LIBS_SLOW)"; tag=ss;; typical) libs="$(LIBS_TYPICAL)"; tag=tt;; \
-	    fast) libs="$(LIBS_FAST)"; tag=ff;; esac; \
-	  DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) VIEW_LIBS="$$libs" VIEW_TAG=$$tag \
-	  VIEW_SDC=$(VIEWS)/views.sdc \
-	  $(PLACE_AND_ROUTE) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$$tag.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$$tag.log; exit 1; }; \
-	  $(LOG_CHECK) $(BUILD)/$(PARTITION)/logs/views_$$tag.log || exit 1; \
-	done
-	@$(call stamp,views)
+$(eval $(call views_rule,S_views,$(S_place_$(PARTITION)),3_place,$(VIEWS),views))
+$(eval $(call views_rule,S_routed_views,$(S_final_$(PARTITION)),6_final,$(ROUTED_VIEWS),routed_views))
 
 # equivalence of the placed, stitched partition against its RTL
 

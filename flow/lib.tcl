@@ -813,3 +813,17 @@ proc flow::report_congestion {stage range} {
   dict set figures overflow [format %.0f $total]
   return $total
 }
+
+# the router's rule check over the whole layout, counted from its report
+
+proc flow::drc_count {report} {
+  file delete $report
+  drt::check_drc -output_file $report
+  if {![file exists $report]} {
+    error "the rule check wrote no report to $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}

@@ -15,8 +15,12 @@ set count [llength $partitions]
 set master [[lindex $partitions 0] getMaster]
 set partition_width [flow::microns [$master getWidth]]
 set partition_height [flow::microns [$master getHeight]]
-set channel [expr {floor($partition_channel / $row_height) * $row_height}]
-set step [flow::snap_up [expr {$partition_height + $channel}] $row_height]
+
+# partitions stand a whole number of pin grids apart, so that the pins of
+# every partition meet the M4 and M6 tracks as those of the first one do,
+# and the channel takes what is left
+set step [expr {floor(($partition_height + $partition_channel) / $pin_grid) * $pin_grid}]
+set channel [expr {$step - $partition_height}]
 set spine [flow::snap_up $spine_width $site_width]
 set core_width [flow::snap_up [expr {$spine + $partition_width + $merge_width}] $site_width]
 set core_height [flow::snap_up [expr {$count * $step - $channel + $north_strip}] [expr {2 * $row_height}]]

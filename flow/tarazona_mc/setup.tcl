@@ -7,6 +7,7 @@ set spine_width 35.0
 set merge_width 25.0
 set north_strip 30.0
 set partition_channel 10.0
+set pin_grid 8.64
 set partition_halo {1.08 5.0}
 set die_margin {1.08 1.08}
 set tap_distance 25
@@ -46,3 +47,9 @@ set scan_column_width 12.5
 set place_density 0.5
 set setup_margin 10
 set slvt_limit 35
+
+# clock tree and routing; shift and capture join once the tree is built, so
+# that hold is repaired in every mode that sign-off times
+set tree_modes {func mbist capture shift}
+set route_setup_limit -20
+set route_time_limit 3600

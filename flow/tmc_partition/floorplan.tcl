@@ -15,6 +15,15 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# the macros stand on the core edge, half an M4 pitch off the kit's grid, so
+# their pins would lie between tracks, and the M6 pins must meet the top's
+# tracks where it places the partitions. Both grids are laid again.
+foreach {layer grid} $tracks {
+  odb::dbTrackGrid_destroy [[flow::block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lassign $grid x_offset x_pitch y_offset y_pitch
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # macro row along the south edge, with the bank pairs facing each other across
@@ -38,7 +47,7 @@ foreach {west east} $banks {
   flow::place_block $west_inst $x $y MY $halo
   set x [expr {$x + $width + [flow::snap_up $macro_channel $site_width]}]
   flow::place_block [lindex $east 0] $x $y R0 $halo
-  set x [expr {$x + $width}]
+  set x [expr {$x + [flow::snap_up [expr {$width + $macro_gap}] $site_width]}]
 }
 foreach matte [flow::instances_of $matte_master] {
   flow::place_block $matte $x $y MY $halo

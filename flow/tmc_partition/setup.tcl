@@ -9,9 +9,13 @@ set bank_master fakeram7_256x32
 set matte_master fakeregfile_64x64
 set bank_index {g_set\[([0-9])\]\.g_bank\[([0-9])\]}
 set macro_channel 6.0
+# macros that stand back to back keep this gap, as the site grid would leave
+# 0.01 um between their obstructions, below the metal spacing
+set macro_gap 0.1
 set macro_halo {3.0 1.08}
 set tap_distance 25
 set pin_layers {M4 M6}
+set tracks {M4 {0.009 0.036 0.036 0.048} M6 {0.012 0.048 0.024 0.064}}
 
 # power grid
 set strap_pitch 5.4
@@ -33,3 +37,9 @@ set place_density 0.62
 set setup_margin 10
 set slvt_limit 35
 set scan_first 0
+
+# clock tree and routing; shift and capture join once the tree is built, so
+# that hold is repaired in every mode that sign-off times
+set tree_modes {func mbist capture shift}
+set route_setup_limit -20
+set route_time_limit 3600
