@@ -2,9 +2,9 @@ Runs
 ====
 
 Setup figures are at SS in func (mbist reads the same), hold at FF, both
-with ideal clocks before clock tree synthesis. Area is the utilization of
-the core by cells, taps and macros. No run has reached detailed routing, so
-there is no DRC count yet.
+with ideal clocks before clock tree synthesis and propagated clocks after
+it. Area is the utilization of the core by cells, taps and macros. DRC is the
+router's own marker count.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,13 @@ there is no DRC count yet.
      -
      - 63.7%
      - spine-copies
+   * - 9
+     - partition
+     - detailed route
+     - +54.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 54.7%
+     - partition-route
