@@ -103,7 +103,8 @@ endef
 
 # stages after the tree; the top's also follow the routed partition
 define late_level
-H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,\
+H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/macro_taps.tcl flow/$(1)/setup.tcl \
+  flow/$(1)/clock.tcl,\
   $$(H_groute_$(1)) $(2))
 H_route_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/route.tcl flow/congestion_image.py \
   flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_cts_$(1)))

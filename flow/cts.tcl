@@ -14,85 +14,40 @@ proc flow::clock_arrival {pin} {
   return [expr {$arrival eq "" ? 0.0 : $arrival}]
 }
 
-# clock pins of the registers that drive a macro's inputs or take its outputs
+proc flow::mean_latency {clock} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {clock_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+}
 
-proc flow::interface_clock_pins {inst} {
-  set name [sta_name [$inst getName]]
-  set cell [get_cells $name]
-  set pins [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only]
-  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only] {
-    lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-  }
-  set registers {}
-  foreach pin $pins {
-    if {[get_full_name [get_cells -of_objects $pin]] ne $name && [get_property $pin is_clock]} {
-      lappend registers $pin
+# a clock that is timed with another in some mode is delayed at its root by
+# a chain of buffers beside its port, until the mean latency of its
+# registers meets that of the other
+
+proc flow::follow_clock {follower leader cell} {
+  set block [block]
+  set port [$block findBTerm $follower]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]]
+  set y [microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]]
+  set gap [expr {[mean_latency $leader] - [mean_latency $follower]}]
+  set stages 0
+  set step 0.0
+  while {$gap > $step / 2} {
+    set before [mean_latency $follower]
+    insert_buffer -buffer_cell $cell -net [$port getNet] -location [list $x $y] \
+      -buffer_name ${follower}_delay -net_name ${follower}_delay
+    estimate_parasitics -placement
+    set step [expr {[mean_latency $follower] - $before}]
+    set gap [expr {$gap - $step}]
+    incr stages
+    if {$step <= 0 || $stages > 100} {
+      fail "$follower does not come nearer $leader by its delay chain"
+      break
     }
   }
-  return [lsort -unique $registers]
-}
-
-proc flow::pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# the inputs of the tree's buffers below a root net, each with its net, its
-# arrival and its place, leaving out the macro taps
-
-proc flow::tree_inputs {root} {
-  set found {}
-  set nets [list $root]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [cell_class [$inst getMaster]] ne "buffer" ||
-          [string match clock_tap_* [$inst getName]]} {
-        continue
-      }
-      lappend found [list $net [clock_arrival [sta_pin $iterm]] {*}[pin_location $iterm]]
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# a tap's delay is its own and that of the wire to its macro, which grows
-# with the distance. A near point wins over a far one of about the same
-# arrival, as a long wire also spreads with the corners.
-
-proc flow::pick_tap {candidates target delay slope location} {
-  lassign $location x y
-  set best ""
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    set cost [expr {abs($arrival + $delay + $slope * $distance - $target) + 0.05 * $distance}]
-    if {$cost < $best_cost} {
-      set best $candidate
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-proc flow::tap_distance {chosen iterm} {
-  lassign [pin_location $iterm] x y
-  return [expr {abs([lindex $chosen 2] - $x) + abs([lindex $chosen 3] - $y)}]
-}
-
-proc flow::move_tap {buffer chosen} {
-  lassign $chosen net arrival x y
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
+  puts [format "%s follows %s through %d buffers, %.1f ps apart" $follower $leader $stages $gap]
+  return $stages
 }
 
 proc flow::report_clocks {stage modes} {
@@ -116,6 +71,30 @@ source flow/$::env(DESIGN)/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [flow::block]
 
+# each port that switches gets a buffer of its own, which sign-off asks for.
+# buffer_ports leaves out outputs that are constant in the first mode, such
+# as the gated scan outputs, which still switch in shift.
+flow::hook before_tree
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [flow::driver_of $net]
+  if {$driver eq "" || [flow::cell_class [[$driver getInst] getMaster]] eq "buffer"} {
+    continue
+  }
+
+  # the scan output gates are under dont_touch, which a buffer behind them
+  # would otherwise be refused for
+  set gate [$driver getInst]
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  $gate setDoNotTouch $kept
+}
+
 # macro clock pins come off the net while the tree is built, so that it
 # balances the registers alone
 set macro_pins {}
@@ -134,7 +113,7 @@ if {[info exists macro_clock_lead]} {
   }
 }
 
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$flow::tree_options
 report_cts -out_file $flow::reports/4_cts_tree.txt
 
 # the port budgets follow the tree from here on
@@ -147,118 +126,18 @@ foreach mode $tree_modes {
 set_mode [lindex $tree_modes 0]
 estimate_parasitics -placement
 
-# each macro gets a tap buffer beside a buffer of the tree, on that buffer's
-# input net, where the arrival with the tap's own delay comes nearest the
-# mean of its interface registers less the lead. Each tap then takes the
-# size that brings it nearest.
-set taps {}
-foreach entry $macro_pins {
-  lassign $entry inst iterm root
-  set name [flow::sta_name [$inst getName]]
-  if {![dict exists $taps $name]} {
-    set arrivals [lmap pin [flow::interface_clock_pins $inst] {flow::clock_arrival $pin}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_tap_buffers 0]] \
-      clock_tap_[$inst getId]]
-    set net [odb::dbNet_create $block [$buffer getName]_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    dict set taps $name [dict create inst $inst root $root buffer $buffer iterms {} \
-      registers [llength $arrivals] mean $mean delay $macro_tap_delay chosen {} arrival 0.0 lead 0.0]
-  }
-  $iterm connect [[[dict get $taps $name buffer] findITerm Y] getNet]
-  dict with taps $name {
-    lappend iterms $iterm
-  }
+foreach {follower leader} $clock_followers {
+  flow::follow_clock $follower $leader $clock_delay_buffer
 }
 
-proc flow::measure_taps {taps slope} {
-  estimate_parasitics -placement
-  dict for {name tap} $taps {
-    dict with tap {
-      set arrival [clock_arrival [sta_pin [lindex $iterms 0]]]
-      set delay [expr {$arrival - [lindex $chosen 1] - $slope * [tap_distance $chosen [lindex $iterms 0]]}]
-      set lead [expr {$mean - $arrival}]
-    }
-    dict set taps $name $tap
-  }
-  return $taps
-}
-
-# each round picks with the delay that the last one measured; the best pick
-# of all rounds is kept, as a far pick can mislead the next
-set best {}
-foreach round {1 2 3} {
-  dict for {name tap} $taps {
-    dict with tap {
-      set chosen [flow::pick_tap [flow::tree_inputs $root] [expr {$mean - $macro_clock_lead}] $delay \
-        $macro_tap_slope [flow::pin_location [lindex $iterms 0]]]
-      flow::move_tap $buffer $chosen
-    }
-    dict set taps $name $tap
-  }
-  global_connect
-  detailed_placement
-  set taps [flow::measure_taps $taps $macro_tap_slope]
-  dict for {name tap} $taps {
-    set miss [expr {abs([dict get $tap lead] - $macro_clock_lead)}]
-    if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
-      dict set best $name [list $miss [dict get $tap chosen]]
-    }
-  }
-}
-dict for {name tap} $taps {
-  dict set taps $name chosen [lindex [dict get $best $name] 1]
-  flow::move_tap [dict get $tap buffer] [dict get $taps $name chosen]
-}
-detailed_placement
-
-set sizes {}
-foreach size $macro_tap_buffers {
-  set master [[ord::get_db] findMaster $size]
-  dict for {name tap} $taps {
-    [dict get $tap buffer] swapMaster $master
-  }
-  set taps [flow::measure_taps $taps $macro_tap_slope]
-  dict for {name tap} $taps {
-    set miss [expr {abs([dict get $tap lead] - $macro_clock_lead)}]
-    if {![dict exists $sizes $name] || $miss < [lindex [dict get $sizes $name] 1]} {
-      dict set sizes $name [list $master $miss]
-    }
-  }
-}
-dict for {name tap} $taps {
-  [dict get $tap buffer] swapMaster [lindex [dict get $sizes $name] 0]
-}
-detailed_placement
-set taps [flow::measure_taps $taps $macro_tap_slope]
-
-set channel [open $flow::reports/4_cts_macro_taps.txt w]
-puts $channel [format "%-42s %9s %8s %8s %8s  %-20s %s" macro registers mean_ps pin_ps lead_ps tap tree_net]
-dict for {name tap} $taps {
-  dict with tap {
-    puts $channel [format "%-42s %9d %8.1f %8.1f %8.1f  %-20s %s" $name $registers $mean $arrival $lead \
-      [[$buffer getMaster] getName] [[lindex $chosen 0] getName]]
-    if {abs($lead - $macro_clock_lead) > $macro_clock_tolerance} {
-      flow::fail [format "the clock of %s leads its registers by %.1f ps" $name $lead]
-    }
-  }
-}
-close $channel
-puts [exec cat $flow::reports/4_cts_macro_taps.txt]
-if {[dict size $taps] > 0} {
-  set_dont_touch [lmap {name tap} $taps {[dict get $tap buffer] getName}]
+if {[llength $macro_pins] > 0} {
+  source flow/macro_taps.tcl
 }
 
 # setup at the slow corner, hold at both with room for flat timing
 repair_design {*}$flow::repair_options
 repair_timing -setup -setup_margin $setup_margin
-# the kit's hold buffers are barred with the other fractional drives, and
-# hold repair alone may use them, since it would otherwise pad each input
-# port with a chain of BUFx2
-unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $hold_buffers
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $flow::reports/4_cts_legality.txt} message]} {
   flow::fail "placement after the tree is not legal: $message"

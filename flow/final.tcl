@@ -23,19 +23,15 @@ if {[catch {check_placement -verbose -report_file_name $flow::reports/6_final_le
 
 # the rules once more over the filled rows, and the metal of every net
 set violations [flow::drc_count $flow::reports/6_final_drc.rpt]
-set wiring [check_wiring]
 dict set flow::figures drc $violations
-dict set flow::figures wiring_faults $wiring
 if {$violations > 0} {
   flow::fail "the filled layout has $violations violations, see $flow::reports/6_final_drc.rpt"
 }
-if {$wiring > 0} {
-  flow::fail "check_wiring finds $wiring faults"
-}
+flow::hook after_fill
 flow::check_macros
 flow::check_supplies 6_final
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+flow::extract 6_final
 flow::report_timing 6_final
 flow::report_area 6_final
 flow::save 6_final

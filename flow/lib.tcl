@@ -3,6 +3,8 @@ namespace eval flow {
   variable reports $::env(BUILD_DIR)/reports
   variable failures {}
   variable repair_options {}
+  variable tree_options {}
+  variable route_options {}
   variable figures [dict create]
 }
 
@@ -826,4 +828,13 @@ proc flow::drc_count {report} {
   set count [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   return $count
+}
+
+# parasitics of the routed wires, handed to the timer through a SPEF file
+
+proc flow::extract {stage} {
+  variable build
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
 }

@@ -25,9 +25,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 repair_design {*}$flow::repair_options
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $hold_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -44,9 +42,10 @@ if {$worst < $route_setup_limit} {
 
 # the kit's technology LEF carries no antenna rules, so the router's own
 # cure at the end of detailed routing is all the repair there is
+flow::hook before_route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -output_drc $flow::reports/5_route_drc.rpt -verbose 1
+  -output_drc $flow::reports/5_route_drc.rpt -verbose 1 {*}$flow::route_options
 set violations [flow::drc_count $flow::reports/5_route_drc.rpt]
 dict set flow::figures drc $violations
 set antennas [check_antennas -report_file $flow::reports/5_route_antennas.txt]
@@ -58,7 +57,7 @@ if {$antennas > 0} {
   flow::fail "detailed routing leaves $antennas antenna violations"
 }
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+flow::extract 5_route
 flow::report_timing 5_route
 flow::report_area 5_route
 flow::save 5_route

@@ -172,6 +172,12 @@ proc flow::scan_order {flops chains column_width} {
   return $order
 }
 
+proc flow::distance {point inst} {
+  lassign $point x y
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 proc flow::add_lockup {name master clock_net data_net near} {
   set block [block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -244,18 +250,34 @@ proc flow::scan_stitch {args} {
   }
 
   # clock domains follow each other in the order given, so each chain changes
-  # clock at most once per domain boundary
+  # clock at most once per domain boundary. Each domain's stretch is walked
+  # from the end nearer the point before it, the scan input for the first,
+  # as the scan input is timed at the functional rate.
   set order {}
+  set chain_index 0
   foreach chain [scan_order $flops $option(-chains) $option(-column_width)] {
+    set port "$option(-scan_in)\[[expr {$option(-first) + $chain_index}]\]"
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set point [list [$box xMin] [$box yMin]]
     set sorted {}
     foreach clock $option(-clocks) {
+      set stretch {}
       foreach inst $chain {
         if {[dict get $domains $inst] eq $clock} {
-          lappend sorted $inst
+          lappend stretch $inst
         }
       }
+      if {[llength $stretch] == 0} {
+        continue
+      }
+      if {[distance $point [lindex $stretch end]] < [distance $point [lindex $stretch 0]]} {
+        set stretch [lreverse $stretch]
+      }
+      lappend sorted {*}$stretch
+      set point [[lindex $stretch end] getLocation]
     }
     lappend order $sorted
+    incr chain_index
   }
 
   set listing [open $build/scan_chains.txt w]

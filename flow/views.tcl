@@ -17,7 +17,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/$::env(DESIGN)/clock.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/$tag.spef
+  read_spef $views/$tag.spef
 } else {
   estimate_parasitics -placement
 }

@@ -109,3 +109,33 @@ router's own marker count.
      - 0
      - 54.7%
      - partition-route
+   * - 10
+     - partition
+     - sign-off
+     - +58.6 (sign-off +140.3)
+     - 0
+     - +3.8 (sign-off +9.9)
+     - 0
+     - 0
+     - 56.4%
+     - partition-signoff
+   * - 11
+     - top
+     - clock tree
+     - -321.9
+     - -6618.3
+     - -8.5
+     -
+     -
+     - 64.2%
+     - top-clock-tree
+   * - 12
+     - top
+     - global route after the tree
+     - -365.6
+     - -28978.2
+     - -11.2
+     - 0
+     -
+     -
+     - top-clock-tree

@@ -1,12 +1,12 @@
 # the tree is built on M5, whose resistance is far below the platform's
 # default for clock wires
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 # tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 25
+set clock_followers {}
 
 # the SRAM clock pins hang on taps of their own, ahead of the bank interface
 # registers, so that the macro inputs need no hold buffers
@@ -18,4 +18,4 @@ set macro_tap_slope 0.7
 
 # a path inside the partition reads 4 to 6 ps worse in flat timing at the top
 set hold_margin 6
-set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_buffer BUFx4_ASAP7_75t_R

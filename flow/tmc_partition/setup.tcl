@@ -20,6 +20,9 @@ set tracks {M4 {0.009 0.036 0.036 0.048} M6 {0.012 0.048 0.024 0.064}}
 # power grid
 set strap_pitch 5.4
 set strap_offset 1.35
+# the matte store dropped 0.807 % with M5 over the macros at half the strap
+# pitch, against the partition's 0.8 %
+set macro_strap_pitch 1.35
 
 # routing
 set signal_layers M2-M6
