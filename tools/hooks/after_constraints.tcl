@@ -1,6 +1,12 @@
 # timing, repair and reports aim at what sign-off will read, not at the
-# library tables alone
-set_signoff_aim
+# library tables alone. A level that sets wire_coupling to 0 leaves out the
+# coupling between neighbouring wires, which laypnr adds on top and buffers
+# against.
+if {[info exists ::wire_coupling] && !$::wire_coupling} {
+  set_signoff_aim -coupling 1
+} else {
+  set_signoff_aim
+}
 
 # nets of ports under case analysis (scan_en, test_mode) are left unbuffered
 # unless repair_design is told otherwise
