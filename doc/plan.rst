@@ -78,6 +78,15 @@ the one sampled at the top's pins at edge e0 + 2. At a partition's pins,
 beats and STARTs are accepted from the first cycle in which the partition's
 ``core_rst_n`` is high.
 
+Registers of the top that lie away from the control strip take the reset
+from a register beside them, so that no reset net spans the die within one
+cycle. The spine's distribution copies are reset by stage 1's copy of the
+reset, and each merge copy by a register that samples the reset of its pair
+of partitions, so the reset travels with the data that it clears. The
+merge's output stage and the enable of its pixel clock gate have reset
+registers of their own. After ``core_rst_n`` falls, ``pix_valid`` is low at
+the pins from the second core_clk edge on.
+
 ``hresetn`` is released on an hclk edge by the system, as AMBA requires, so
 the AHB logic uses it directly as a synchronous reset and accepts a transfer
 in the first cycle after release. ``trst_n`` resets the TAP asynchronously.

@@ -149,6 +149,7 @@ module tarazona_mc #(
     .core_clk                   (core_clk),
     .core_reset_n               (core_reset_n),
     .scan_en                    (scan_en),
+    .partition_reset_n          (copy_reset_n),
     .partition_pix_valid        (partition_pix_valid),
     .partition_pix_data         (partition_pix_data),
     .partition_stat_error       (partition_stat_error),

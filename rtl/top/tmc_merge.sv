@@ -5,6 +5,7 @@ module tmc_merge #(
   input  logic                       core_clk,
   input  logic                       core_reset_n,
   input  logic                       scan_en,
+  input  logic [COPIES-1:0]          partition_reset_n,
 
   input  logic [PARTITIONS-1:0]      partition_pix_valid,
   input  logic [30*PARTITIONS-1:0]   partition_pix_data,
@@ -27,6 +28,8 @@ module tmc_merge #(
   logic [PARTITIONS-1:0]      mbist_done_s1;
   logic [PARTITIONS-1:0]      mbist_fail_s1;
   logic [4*PARTITIONS-1:0]    mbist_fail_macro_s1;
+  logic                       reset_s2_n;
+  logic                       load_reset_n;
   logic                       pixel_load;
   logic                       pixel_clock;
 
@@ -41,9 +44,15 @@ module tmc_merge #(
     logic [LANES-1:0]    mbist_done_q;
     logic [LANES-1:0]    mbist_fail_q;
     logic [4*LANES-1:0]  mbist_fail_macro_q;
+    logic                reset_n;
+
+    // the reset that the pair receives, registered beside the copy
+    always_ff @(posedge core_clk) begin
+      reset_n <= partition_reset_n[c];
+    end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         pix_valid_q <= '0;
         stat_error_q <= '0;
         mbist_done_q <= '0;
@@ -70,7 +79,11 @@ module tmc_merge #(
 
   // stage 2, pixels at the east pins and status toward the control strip
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    reset_s2_n <= core_reset_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_s2_n) begin
       pix_valid <= '0;
       stat_error <= '0;
       mbist_done <= '0;
@@ -86,7 +99,22 @@ module tmc_merge #(
     mbist_fail_macro <= mbist_fail_macro_s1;
   end
 
-  assign pixel_load = |pix_valid_s1;
+  // the gate's enable is registered beside it from the partitions' valids,
+  // since the gate is clocked ahead of its registers. It equals the OR of the
+  // copies' valids, whose resets hold the same value as load_reset_n.
+  always_ff @(posedge core_clk) begin
+    load_reset_n <= partition_reset_n[0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!load_reset_n) begin
+      pixel_load <= 1'b0;
+    end else begin
+      pixel_load <= |partition_pix_valid;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (scan_en || !reset_s2_n) pixel_load == |pix_valid_s1);
 
   tmc_clock_gate u_pixel_gate (
     .clk       (core_clk),

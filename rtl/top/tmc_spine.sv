@@ -113,8 +113,10 @@ module tmc_spine #(
       reset_s2_n <= reset_s1_n;
     end
 
+    // the copy takes its reset from stage 1, one cycle behind, as its data
+    // does, so that no reset net spans the column within a cycle
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_s1_n) begin
         cfg_enable_s2 <= 1'b0;
         cfg_out_mode_s2 <= 2'd0;
         mbist_run_s2 <= 1'b0;
@@ -126,7 +128,7 @@ module tmc_spine #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_s1_n) begin
         fill_valid_s2 <= '0;
         side_valid_s2 <= '0;
       end else begin
