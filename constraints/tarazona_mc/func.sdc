@@ -37,11 +37,21 @@ set_output_delay {*}$core -max 400 $pixels
 set_output_delay {*}$core -min 0 $pixels
 
 # test ports
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+# scan inputs of the partitions' chains and of the first top chain
+set test_inputs [get_ports {test_mode scan_en}]
+for {set chain 0} {$chain < 33} {incr chain} {
+  lappend test_inputs [get_ports "scan_in\[$chain\]"]
+}
 set_input_delay {*}$core -max 400 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan_in reaches only the scan inputs of flops, which scan_en deselects in this
+# mode, so its paths are timed for setup in shift alone. The top testbench drives
+# random scan_in values through every functional run, and the partition's
+# equivalence proof holds scan_en low. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # ahb-lite
 set bus [at_mean_arrival hclk]
@@ -51,6 +61,10 @@ set_input_delay {*}$bus -max 1500 $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs
 set_output_delay {*}$bus -max 1500 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
+
+# the second top chain starts with the hclk registers, so its scan input counts from hclk
+set_input_delay {*}$bus -max 1200 [get_ports {scan_in[33]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[33]}]
 
 # tap
 set tap [at_mean_arrival tck]
