@@ -1,9 +1,10 @@
 # timing, repair and reports aim at what sign-off will read, not at the
-# library tables alone. A level that sets wire_coupling to 0 leaves out the
-# coupling between neighbouring wires, which laypnr adds on top and buffers
-# against.
+# library tables alone. A level that sets wire_coupling to 0 is timed by
+# the tables alone, as sign-off times it: without the coupling between
+# neighbouring wires, which laypnr adds and buffers against, and without the
+# share below 1 that laypnr then gives late data at this supply.
 if {[info exists ::wire_coupling] && !$::wire_coupling} {
-  set_signoff_aim -coupling 1
+  set_signoff_aim -coupling 1 -share 1
 } else {
   set_signoff_aim
 }
