@@ -417,3 +417,4 @@ ci:
 	checks/ci.sh $(CI_STEPS)
 
 include checks/checks.mk
+include checks/layout.mk

@@ -46,3 +46,7 @@ set scan_first 0
 set tree_modes {func mbist capture shift}
 set route_setup_limit -20
 set route_time_limit 3600
+
+# clock tree limits for the project's own check, derived in the specification
+set clock_insertion_limit_ps {core_clk 350}
+set clock_skew_limit_ps {core_clk 50}
