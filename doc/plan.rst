@@ -625,6 +625,21 @@ The SRAM clock pins are driven from their own tree taps, about 50 ps ahead of
 the bank interface registers, to cut hold buffering on the macro inputs,
 since the read path has over 500 ps to spare.
 
+Clock trees
+-----------
+
+Each level's tree is measured at SS and FF in func and shift, at every
+register clock pin. In the partition, core_clk must reach its registers
+within 350 ps of the pin, so that the top's tree, which delivers the
+partition's clock pin early by that amount, stays within one period, and the
+registers must lie within 50 ps of each other (5% of the period). At the top
+every clock must reach its registers within 1,000 ps and within 100 ps of each
+other (10% of core_clk's period), since branches along the 700 um column
+differ far more in length than inside a partition. SRAM clock pins, which are
+clocked early on purpose, and the partitions' clock pins, which lead the
+top's registers by the partition's own insertion delay, are reported apart
+and not limited.
+
 Power
 -----
 
@@ -634,3 +649,7 @@ Macros count 3.0 mW (256 x 32) and 1.5 mW (64 x 64). A partition draws about
 workload's power is 2.4% at the workload's own power. It is shared as 1.6%
 for the top (bumps to partition pins) and 0.8% for the partition (its pins to
 the cells), since the two drops add.
+
+The top's supply analysis feeds each rail at its bumps. A bump of the 50 um
+array lands on its M9 strap over a pad of about 20 um, so each is given as
+five feed points along the strap under its pad rather than as one point.

@@ -32,6 +32,7 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow::reports/5_route_overflow.rpt
 estimate_parasitics -global_routing
 flow::report_timing 5_route_global
+write_db $flow::build/5_route_global.odb
 
 # a layout this far off would only be routed again
 set worst [flow::worst_setup]

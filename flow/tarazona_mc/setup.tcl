@@ -43,6 +43,10 @@ set scan_exclude {*_sync.*}
 set scan_end_lockup 0
 set scan_column_width 12.5
 
+# sign-off times the tables without coupling between wires, which on the
+# crowded spine column had read the paths about 430 ps worse at global route
+set wire_coupling 0
+
 # placement
 set place_density 0.5
 set setup_margin 10
@@ -53,3 +57,7 @@ set slvt_limit 35
 set tree_modes {func mbist capture shift}
 set route_setup_limit -20
 set route_time_limit 3600
+
+# clock tree limits for the project's own check, derived in the specification
+set clock_insertion_limit_ps {core_clk 1000 hclk 1000 tck 1000}
+set clock_skew_limit_ps {core_clk 100 hclk 100 tck 100}
