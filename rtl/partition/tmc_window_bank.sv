@@ -111,7 +111,20 @@ module tmc_window_bank (
     end
   end
 
+`ifndef SYNTHESIS
+  // a random start can leave reset_n high before any reset has reached the
+  // bank, so the rule below is checked only once one has
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a set is never read and written in the same cycle
-  a_read_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_enable && write_enable));
+  a_read_write : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    !(read_enable && write_enable));
+`endif
 
 endmodule
