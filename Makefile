@@ -269,19 +269,20 @@ cts: cts-$(PARTITION) cts-$(TOP)
 route: route-$(PARTITION) route-$(TOP)
 final: final-$(PARTITION) final-$(TOP)
 
-# small pictures of the placed levels for the documents, about 600 px wide
+# small pictures of the routed levels for the documents: the partition 600 px
+# wide, the tall top 200 px
 
-H_images := $(call hash,flow/image.tcl,$(H_place_$(PARTITION)) $(H_place_$(TOP)))
+H_images := $(call hash,flow/image.tcl,$(H_final_$(PARTITION)) $(H_final_$(TOP)))
 S_images := $(BUILD)/$(TOP)/stamps/images.$(H_images)
-doc_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=doc/images/$(1)_place.png \
-  IMAGE_WIDTH=600 openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/doc_image.log 2>&1
+doc_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)_route.png \
+  IMAGE_WIDTH=$(2) openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/doc_image.log 2>&1
 
 images: $(S_images)
 
-$(S_images): | $(S_place_$(PARTITION)) $(S_place_$(TOP))
+$(S_images): | $(S_final_$(PARTITION)) $(S_final_$(TOP))
 	@mkdir -p $(@D) doc/images
-	$(call doc_image,$(PARTITION))
-	$(TOP_VIEWS) $(call doc_image,$(TOP))
+	$(call doc_image,$(PARTITION),600)
+	$(TOP_ROUTED_VIEWS) $(call doc_image,$(TOP),200)
 	@$(call stamp,images)
 
 # partition abstract and timing views, one corner a session. They are written
@@ -411,7 +412,8 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 
 # continuous integration: each step passes only on exit status 0
 CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
-  four-state mbist-netlist scan-shift
+  final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
+  layout-check-bad four-state mbist-netlist scan-shift
 
 ci:
 	checks/ci.sh $(CI_STEPS)

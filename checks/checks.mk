@@ -27,12 +27,15 @@ CHECK_LIBERTY := $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
 CHECK_KIT_VERILOG := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,\
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 
-# read_liberty writes no clock gate (its model is in sim/) and no tap cell
+# read_liberty writes no clock gate (its model is in sim/), and no tap or
+# fill cell, which the final netlists list
 $(LIBERTY_CELLS): checks/checks.mk
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/liberty_cells.log \
 	  -p '$(foreach lib,$(CHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp'
 	echo 'module TAPCELL_ASAP7_75t_R; endmodule' >> $@.tmp
+	for vt in R L SL; do for cell in FILLER FILLERxp5; do \
+	  echo "module $${cell}_ASAP7_75t_$$vt; endmodule" >> $@.tmp; done; done
 	mv $@.tmp $@
 
 # the kit has Verilog for RVT only, so LVT and SLVT are renamed copies. Flop
@@ -41,7 +44,8 @@ $(LIBERTY_CELLS): checks/checks.mk
 $(KIT_CELLS): checks/checks.mk
 	@mkdir -p $(@D)
 	{ cat $(CHECK_KIT_VERILOG) $(PLATFORM_DIR)/verilog/stdcell/empty.v; \
-	  for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT_VERILOG); done; } \
+	  for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT_VERILOG) \
+	    $(PLATFORM_DIR)/verilog/stdcell/empty.v; done; } \
 	  | sed -E 's/^(\s*)buf \((QN?), /\1buf #(0.01) (\2, /' > $@.tmp
 	grep -q 'buf #(0.01) (QN' $@.tmp
 	mv $@.tmp $@
