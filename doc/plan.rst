@@ -650,6 +650,16 @@ workload's power is 2.4% at the workload's own power. It is shared as 1.6%
 for the top (bumps to partition pins) and 0.8% for the partition (its pins to
 the cells), since the two drops add.
 
+The bump columns alternate between VDD and VSS, so each rail has a column
+every 100 um and a bump every 50 um along it. The current spreads from each
+column along M9 and sideways on M8 to the M7 straps, which land on the
+partitions' M6 pins. An M8 strap of width w that serves a band P = 21.6 um
+tall over the L = 50 um to the next column of its rail, at the die's current
+density J (about 4.9 uA/um2 for 0.52 W) and 0.4 ohm a square, drops
+J P L^2 R / 2w. That is 33 mV at 1.6 um and 9 mV at 6 um, so the M8 straps
+are 6 um wide, one every 10.8 um and alternating between the rails. The M9
+straps lie under the bump columns and are 12 um wide.
+
 The top's supply analysis feeds each rail at its bumps. A bump of the 50 um
 array lands on its M9 strap over a pad of about 20 um, so each is given as
 five feed points along the strap under its pad rather than as one point.

@@ -25,6 +25,10 @@ set strap_pitch 5.4
 set strap_offset 1.35
 set m7_pitch 10.8
 set m8_pitch 21.6
+# the bumps' current spreads sideways on M8 and along M9, which at 1.6 um
+# dropped up to 6% at the top's cells; the M9 straps lie under the 20 um pads
+set m8_width 6.0
+set m9_width 12.0
 set bump_pitch 50.0
 
 # routing
