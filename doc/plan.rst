@@ -653,13 +653,15 @@ the cells), since the two drops add.
 The bump columns alternate between VDD and VSS, so each rail has a column
 every 100 um and a bump every 50 um along it. The current spreads from each
 column along M9 and sideways on M8 to the M7 straps, which land on the
-partitions' M6 pins. An M8 strap of width w that serves a band P = 21.6 um
-tall over the L = 50 um to the next column of its rail, at the die's current
-density J (about 4.9 uA/um2 for 0.52 W) and 0.4 ohm a square, drops
-J P L^2 R / 2w. That is 33 mV at 1.6 um and 9 mV at 6 um, so the M8 straps
-are 6 um wide, one every 10.8 um and alternating between the rails. The M9
-straps lie under the bump columns and are 12 um wide.
+partitions' M6 pins. M8 straps of total width w per band P = 21.6 um, each
+band serving the L = 50 um to the next column of its rail at the die's
+current density J (about 4.9 uA/um2 for 0.52 W) and 0.4 ohm a square, drop
+J P L^2 R / 2w. One 1.6 um strap a band drops 33 mV. No strap may be wider
+than 2 um, so M8 alternates 2 um straps of the two rails at the least
+spacing of 1 um, 7.2 um of each rail a band, for about 7 mV. Each bump
+column has five 2 um M9 straps under its pads, 3 um apart.
 
 The top's supply analysis feeds each rail at its bumps. A bump of the 50 um
-array lands on its M9 strap over a pad of about 20 um, so each is given as
-five feed points along the strap under its pad rather than as one point.
+array lands on its M9 straps over a pad of about 20 um, so each is given as
+five feed points along each of the five straps under its pad rather than as
+one point.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# a bump lands on its M9 strap over a pad, so it feeds the strap at several
-# points along the pad rather than at one
+# a bump lands on its M9 straps over a pad, so it feeds each strap under the
+# pad at several points along it rather than at one point
 import argparse
 import csv
 import sys
@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--pad", type=float, default=20.0, help="pad length along the strap in um")
     parser.add_argument("--points", type=int, default=5, help="feed points per pad")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--straps", type=float, nargs="+", default=[0.0],
+                        help="offsets of the net's straps under a pad from the bump centre in um")
     args = parser.parse_args()
 
     sources = {}
@@ -24,12 +26,13 @@ def main():
             net, x, y = row["net"], float(row["x_um"]), float(row["y_um"])
         except (KeyError, TypeError, ValueError):
             sys.exit(f"bump_sources: cannot read {row}")
+        # the M9 straps run north to south, so the points lie along y
         step = args.pad / (args.points - 1)
-        for index in range(args.points):
-            offset = -args.pad / 2 + index * step
-            sources.setdefault(net, []).append((args.layer, x, y + offset))
+        for strap in args.straps:
+            for index in range(args.points):
+                offset = -args.pad / 2 + index * step
+                sources.setdefault(net, []).append((args.layer, x + strap, y + offset))
 
-    # the M9 straps run north to south, so the points lie along y
     for net in sorted(sources):
         points = [f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in sources[net]]
         print(f"sources.{net} = [")

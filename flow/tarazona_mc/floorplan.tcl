@@ -123,10 +123,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $m9_width / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 4.0
+
+# a group of M9 straps under each bump column, since no strap may be wider
+# than 2 um
+foreach strap $m9_straps {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 + $strap - $m9_width / 2}] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -24,11 +24,14 @@ set fence_width 8.0
 set strap_pitch 5.4
 set strap_offset 1.35
 set m7_pitch 10.8
-set m8_pitch 21.6
-# the bumps' current spreads sideways on M8 and along M9, which at 1.6 um
-# dropped up to 6% at the top's cells; the M9 straps lie under the 20 um pads
-set m8_width 6.0
-set m9_width 12.0
+# the bumps' current spreads sideways on M8 and along M9, which with single
+# 1.6 um straps dropped up to 6% at the top's cells. M8 alternates 2 um
+# straps of the two rails at the least spacing, and five M9 straps lie under
+# each bump column's 20 um pads (offsets from the column in um).
+set m8_width 2.0
+set m8_spacing 1.0
+set m9_width 2.0
+set m9_straps {-6 -3 0 3 6}
 set bump_pitch 50.0
 
 # routing
