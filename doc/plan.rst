@@ -659,9 +659,9 @@ current density J (about 4.9 uA/um2 for 0.52 W) and 0.4 ohm a square, drop
 J P L^2 R / 2w. One 1.6 um strap a band drops 33 mV. No strap may be wider
 than 2 um, so M8 alternates 2 um straps of the two rails at the least
 spacing of 1 um, 7.2 um of each rail a band, for about 7 mV. Each bump
-column has five 2 um M9 straps under its pads, 3 um apart.
+column has three 2 um M9 straps under its pads, 8 um apart.
 
 The top's supply analysis feeds each rail at its bumps. A bump of the 50 um
 array lands on its M9 straps over a pad of about 20 um, so each is given as
-five feed points along each of the five straps under its pad rather than as
-one point.
+five feed points along each of the three straps under its pad rather than
+as one point.

@@ -127,10 +127,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 4.0
 
 # a group of M9 straps under each bump column, since no strap may be wider
-# than 2 um
+# than 2 um. The offset places a strap's centre line. Straps of one net 3 or
+# 4 um apart were dropped by the grid generator, so they stand 8 um apart.
 foreach strap $m9_straps {
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 + $strap - $m9_width / 2}] -starts_with POWER
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 + $strap}] -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

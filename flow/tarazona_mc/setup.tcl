@@ -26,12 +26,12 @@ set strap_offset 1.35
 set m7_pitch 10.8
 # the bumps' current spreads sideways on M8 and along M9, which with single
 # 1.6 um straps dropped up to 6% at the top's cells. M8 alternates 2 um
-# straps of the two rails at the least spacing, and five M9 straps lie under
+# straps of the two rails at the least spacing, and three M9 straps lie under
 # each bump column's 20 um pads (offsets from the column in um).
 set m8_width 2.0
 set m8_spacing 1.0
 set m9_width 2.0
-set m9_straps {-6 -3 0 3 6}
+set m9_straps {-8 0 8}
 set bump_pitch 50.0
 
 # routing
