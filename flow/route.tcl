@@ -21,11 +21,10 @@ if {$overflow > 0} {
   flow::finish
 }
 
-# repair on the global routes, and route again only what moved. The slew
-# margin covers what extraction adds to the global routes' estimate: two
-# long test_mode nets of the top ended 4% over their limit at sign-off.
+# repair on the global routes, and route again only what moved. The level's
+# slew margin covers what extraction adds to the global routes' estimate.
 estimate_parasitics -global_routing
-repair_design {*}$flow::repair_options -slew_margin 10 -cap_margin 10
+repair_design {*}$flow::repair_options -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental

@@ -139,3 +139,53 @@ router's own marker count.
      -
      -
      - top-clock-tree
+   * - 13
+     - top
+     - global route, core reset registered, coupling in the timing aim
+     - -159.0
+     - -146274.8
+     - +0.7
+     - 0
+     -
+     -
+     - top-route
+   * - 14
+     - top
+     - detailed route, timed by the tables
+     - +82.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 64.4%
+     - top-route
+   * - 15
+     - top
+     - fill, GDS (tables with a share of 1)
+     - +93.8 (flat +65.9)
+     - 0
+     - +9.7 (flat +9.6)
+     - 0
+     - 0
+     - 64.7%
+     - top-signoff
+   * - 16
+     - partition
+     - sign-off, after the assertion guard and the route's slew margin
+     - +61.1 (sign-off +141.3)
+     - 0
+     - +3.8 (sign-off +10.1)
+     - 0
+     - 0
+     - 56.3%
+     - top-signoff
+   * - 17
+     - top
+     - fill, GDS, with 2 um M8 and M9 straps
+     - +98.0 (flat +76.0)
+     - 0
+     - +3.9 (flat +4.3)
+     - 0
+     - 0
+     - 64.2%
+     - top-signoff

@@ -1,8 +1,11 @@
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in every timed mode, so the router's own
-# options (set by a hook) must let its tree be built all the same
-repair_design {*}$flow::repair_options -slew_margin 10 -cap_margin 10
+# options (set by a hook) must let its tree be built all the same. Its
+# inverter chains and those of test_mode run 700 um down the crowded west
+# column, where 80 um between stages read up to 478 ps of slew extracted, so
+# no stage may drive more than 40 um of wire.
+repair_design {*}$flow::repair_options -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 
 set_dont_use [flow::threshold_cells SL]
 repair_timing -setup -setup_margin $setup_margin

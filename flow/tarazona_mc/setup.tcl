@@ -56,6 +56,7 @@ set wire_coupling 0
 
 # placement
 set place_density 0.5
+set max_wire_length 40
 set setup_margin 10
 set slvt_limit 35
 
@@ -63,6 +64,9 @@ set slvt_limit 35
 # that hold is repaired in every mode that sign-off times
 set tree_modes {func mbist capture shift}
 set route_setup_limit -20
+# the chains of small inverters that carry scan_en and test_mode down the
+# west column read up to 26% more slew extracted than on the global routes
+set route_slew_margin 35
 set route_time_limit 3600
 
 # clock tree limits for the project's own check, derived in the specification

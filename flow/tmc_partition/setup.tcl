@@ -45,6 +45,8 @@ set scan_first 0
 # that hold is repaired in every mode that sign-off times
 set tree_modes {func mbist capture shift}
 set route_setup_limit -20
+# slew margin of the repair after global route
+set route_slew_margin 10
 set route_time_limit 3600
 
 # clock tree limits for the project's own check, derived in the specification
