@@ -85,5 +85,7 @@ Power
 
 The top is fed from a 50 um bump array over the die, with the bumps of VDD and
 VSS alternating by column. The partitions have M6 supply straps as pins,
-which the top's grid joins from above. The static drop budget is 1.6% for the
-top and 0.8% for a partition.
+which the top's grid joins from above. Three 2 um M9 straps lie under each
+bump column, and the top's floorplan writes the bump positions to
+``build/tarazona_mc/bumps.csv``. The static drop budget is 1.6% for the top
+and 0.8% for a partition.

@@ -189,3 +189,23 @@ router's own marker count.
      - 0
      - 64.2%
      - top-signoff
+   * - 18
+     - top
+     - fill, GDS, scan_en stages within 40 um
+     - +95.1 (flat +58.0)
+     - 0
+     - +4.7 (flat +4.7)
+     - 0
+     - 0
+     - 64.5%
+     - top-signoff
+   * - 19
+     - top
+     - sign-off
+     - +72.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 64.5%
+     - top-signoff

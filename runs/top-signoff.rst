@@ -92,6 +92,48 @@ check of the drop at the partitions' pin straps was written; it stands in
 The 28 slew misses lie on one chain of small inverters that carries
 ``scan_en`` down the west column, 80 um apart, and on the ``test_mode``
 chain. They read up to 26% more slew extracted than on the global routes,
-so the 10% margin did not cover them. The top's margin after global route is
-now 35%; the partition keeps 10%. The third run was stopped after its supply
-analysis, since the layout was then built again.
+so the 10% margin did not cover them. A margin of 35% after global route
+alone left 44 pins over, up to 478 ps, on the placement-stage stages of the
+same ``scan_en`` tree, 80 um apart. The top's placement repair now keeps
+every stage within 40 um of wire, and the route's margin is 35% at the top
+and 10% in the partition. The third run and a fourth were stopped once their
+supply analysis or electrical check had read, since the layout was then
+built again.
+
+Final run
+---------
+
+The partition was signed off again on its rebuilt layout (SIGNOFF PASS,
+setup +141.3 ps, hold +10.1 ps, IR drop 0.576%, 62.0 mW). The top's whole run
+on run 18's layout took 31 minutes on 8 threads and passed 28 checks:
+
+::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        87 of 87 items passed
+         setup/func/SS 0.072562 ns (at least 0), side_valid to u_spine.side_valid_s1$_DFF_P_/D
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 2.8809 % (at most 1.6), 20.2 mV at g_partition[0].u_partition (111.429, 38.994)
+         fail drop/VSS: 4.8291 % (at most 1.6), 33.8 mV at g_partition[0].u_partition (111.429, 38.61)
+   SIGNOFF FAIL tarazona_mc (not signed off): 28 passed; failed: ir
+
+In the same analysis the top's own cells read at most 7.5 mV (1.07%) on VDD
+and 6.9 mV (0.99%) on VSS. Flat timing of the routed top with every partition
+copy gives +58.0 ps setup at SS and +4.7 ps hold at FF, in every mode.
+
+=====================  ==============  ==============  ==============
+Top sign-off           First run       Third run       Final run
+=====================  ==============  ==============  ==============
+setup (SS)             +137.9 ps       met             +72.6 ps
+hold (FF)              +4.9 ps         met             +5.1 ps
+IR drop VDD / VSS      10.7 / 14.7%    2.88 / 4.83%    2.88 / 4.83%
+own cells VDD / VSS    4.3 / 5.9%      0.68 / 0.95%    1.07 / 0.99%
+slew misses            2               28              0
+checks failed          6               2               1 (ir)
+=====================  ==============  ==============  ==============
+
+Not done: the drop at the partitions' M6 pin straps has no check of the
+project's own, and the node model was not taken further.
+
