@@ -16,12 +16,21 @@ physical plan.
 Levels
 ------
 
-================  =================  ======  ======================  ==========================================
-Level             Module             Count   Planned cells           Macros
-================  =================  ======  ======================  ==========================================
-partition         ``tmc_partition``  8       26,000                  8 ``fakeram7_256x32``, 1 ``fakeregfile_64x64``
-top               ``tarazona_mc``    1       14,000 of its own       the partitions
-================  =================  ======  ======================  ==========================================
+================  =================  ======  ==================  ==========================  ==========================================
+Level             Module             Count   Estimated cells     Planned cells               Macros
+================  =================  ======  ==================  ==========================  ==========================================
+partition         ``tmc_partition``  8       26,000              about 14,200 synthesized    8 ``fakeram7_256x32``, 1 ``fakeregfile_64x64``
+top               ``tarazona_mc``    1       14,000 of its own   about 8,500 synthesized     the partitions
+================  =================  ======  ==================  ==========================  ==========================================
+
+The estimated cells are the requirements'. The planned cells are those of the
+first synthesis of the full-size RTL, in which every unit and macro is present
+at its specified size, and they are the plan from then on. With taps, clock
+trees and repair buffers a partition places about 21,000 cells, so the whole
+block holds about 178,000 placed cells and 72 macros. No logic is added to
+reach the estimate. The sign-off limits on cells (52,000 for a partition and
+28,000 for the top) are ceilings at twice the estimates, because synthesis
+settings alone move a count by half, and they are not a size to reach.
 
 ``PARTITIONS`` is 8. Each partition produces one pixel every two cycles, so
 eight give 4.0 Gpix/s at 1.0 GHz, against 3.98 Gpix/s for 7680 x 4320 at
@@ -30,6 +39,10 @@ when a partition synthesizes above about 29,600 cells, but 7 partitions give
 only 3.5 Gpix/s, which no later work can recover. The count stays at 8 unless
 eight partitions are shown not to place or close timing. The cell counts of
 each synthesis are recorded in the run records.
+
+The RTL is frozen at commit ``b07fce3``. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, which its commit
+and its run record name.
 
 Clocks and modes
 ----------------

@@ -73,3 +73,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_gpix_per_s"
 min = 3.98
+
+# The outline of eight partitions at their 52% outline in one column, with
+# channels of 10 um at most, the spine and merge columns and the north strip.
+[[goal]]
+figure = "die_area_um2"
+max = 163000

@@ -27,3 +27,10 @@ macro_mw = { fakeram7_256x32 = 3.0, fakeregfile_64x64 = 1.5 }
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# The outline at 52% utilization (cells, taps and macros over the core, 2:1)
+# of the partition as routed at RTL freeze: about 6,230 um2 of cells, taps and
+# macros give a core of about 11,980 um2 and a die of about 12,490 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 12600
