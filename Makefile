@@ -10,13 +10,13 @@ include tools/tools.mk
 .DEFAULT_GOAL := help
 .PHONY: help place groute cts route final images synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) \
   floorplan-$(TOP) place-$(PARTITION) place-$(TOP) groute-$(PARTITION) groute-$(TOP) cts-$(PARTITION) cts-$(TOP) \
-  route-$(PARTITION) route-$(TOP) final-$(PARTITION) final-$(TOP) views-partition views-partition-routed \
+  route-$(PARTITION) route-$(TOP) eco-$(PARTITION) eco-$(TOP) eco final-$(PARTITION) final-$(TOP) views-partition views-partition-routed \
   equivalence-partition \
   check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow
 
 help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL place-LEVEL groute-LEVEL place groute images"
-	@echo "         cts-LEVEL route-LEVEL final-LEVEL cts route final"
+	@echo "         cts-LEVEL route-LEVEL eco-LEVEL final-LEVEL cts route eco final"
 	@echo "         views-partition views-partition-routed equivalence-partition check-floorplan check-floorplan-bad"
 	@echo "         check-flow-bad check-groute-bad check-netlist check-netlist-bad ci-flow"
 	@echo "levels:  $(PARTITION) $(TOP)"
@@ -92,7 +92,7 @@ H_floorplan_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/floorplan.tcl fl
   flow/$(1)/floorplan.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc,\
   $$(H_synth_$(1)) $$(H_views_$(1)) $$(LIBS_SLOW) $$(LIBS_FAST))
 H_place_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-  flow/$(1)/eco.tcl,$$(H_floorplan_$(1)))
+  flow/$(1)/repair.tcl,$$(H_floorplan_$(1)))
 S_synth_$(1) := $(BUILD)/$(1)/stamps/synth.$$(H_synth_$(1))
 S_floorplan_$(1) := $(BUILD)/$(1)/stamps/floorplan.$$(H_floorplan_$(1))
 H_groute_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/groute.tcl flow/congestion_image.py \
@@ -108,10 +108,13 @@ H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/macro_tap
   $$(H_groute_$(1)) $(2))
 H_route_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/route.tcl flow/congestion_image.py \
   flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_cts_$(1)))
+H_eco_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  flow/$(1)/eco.tcl,$$(H_route_$(1)))
 H_final_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/final.tcl flow/gds.py flow/$(1)/setup.tcl \
-  flow/$(1)/clock.tcl,$$(H_route_$(1)) $$(FILL_CELLS) $$(GDS_CELLS) $$(GDS_EMPTY_CELLS) $$(KLAYOUT_TECH) $(3))
+  flow/$(1)/clock.tcl,$$(H_eco_$(1)) $$(FILL_CELLS) $$(GDS_CELLS) $$(GDS_EMPTY_CELLS) $$(KLAYOUT_TECH) $(3))
 S_cts_$(1) := $(BUILD)/$(1)/stamps/cts.$$(H_cts_$(1))
 S_route_$(1) := $(BUILD)/$(1)/stamps/route.$$(H_route_$(1))
+S_eco_$(1) := $(BUILD)/$(1)/stamps/eco.$$(H_eco_$(1))
 S_final_$(1) := $(BUILD)/$(1)/stamps/final.$$(H_final_$(1))
 endef
 
@@ -134,7 +137,7 @@ stamp = rm -f $(dir $@)$(1).* && touch $@
 image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/$(2).def \
   IMAGE_FILE=$(BUILD)/$(1)/images/$(2).png IMAGE_RESOLUTION=$(3) \
   openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
-STAGES := 2_floorplan 3_place 3_groute 4_cts 5_route 6_final
+STAGES := 2_floorplan 3_place 3_groute 4_cts 5_route 5_eco 6_final
 summary = for stage in $(STAGES); do \
   if [ -f $(BUILD)/$(1)/reports/$${stage}_summary.txt ]; then cat $(BUILD)/$(1)/reports/$${stage}_summary.txt; fi; \
   done > $(BUILD)/$(1)/reports/summary.txt
@@ -219,6 +222,7 @@ groute: groute-$(PARTITION) groute-$(TOP)
 define late_rule
 cts-$(1): $$(S_cts_$(1))
 route-$(1): $$(S_route_$(1))
+eco-$(1): $$(S_eco_$(1))
 final-$(1): $$(S_final_$(1))
 
 $$(S_cts_$(1)): | $$(S_groute_$(1)) $(2)
@@ -243,7 +247,18 @@ $$(S_route_$(1)): | $$(S_cts_$(1))
 	@$$(call summary,$(1))
 	@$$(call stamp,route)
 
-$$(S_final_$(1)): | $$(S_route_$(1))
+# the ECO round on the routed database: extracted timing in every mode,
+# repair of what is left, routing of what changed, and a list of the changes
+$$(S_eco_$(1)): | $$(S_route_$(1))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
+	$$(PLACE_AND_ROUTE) flow/eco.tcl > $(BUILD)/$(1)/logs/5_eco.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/5_eco.log | tail -20; exit 1; }
+	$$(LOG_CHECK) $(BUILD)/$(1)/logs/5_eco.log
+	@$$(call summary,$(1))
+	@$$(call stamp,eco)
+
+$$(S_final_$(1)): | $$(S_eco_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
 	$$(PLACE_AND_ROUTE) flow/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
@@ -267,6 +282,7 @@ $(eval $(call late_rule,$(TOP),$(S_routed_views),$(TOP_ROUTED_VIEWS),0.25,$(ROUT
 
 cts: cts-$(PARTITION) cts-$(TOP)
 route: route-$(PARTITION) route-$(TOP)
+eco: eco-$(PARTITION) eco-$(TOP)
 final: final-$(PARTITION) final-$(TOP)
 
 # small pictures of the routed levels for the documents: the partition 600 px

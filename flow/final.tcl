@@ -2,7 +2,7 @@ source flow/lib.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
 flow::read_timing
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_eco.odb
 set ::clock_tree_built 1
 flow::read_constraints $tree_modes
 flow::hook after_constraints

@@ -226,4 +226,36 @@ foreach check $checks {
 }
 close $channel
 
+# worst path across each partition copy's boundary, into its input pins and
+# out of its output pins, for the port budgets of the specification
+set boundary [file rootname $result]_boundary.txt
+set channel [open $boundary w]
+puts $channel [format "%-8s %-6s %-6s %-32s %-4s %10s %s" mode corner check copy side slack_ps endpoint]
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  foreach copy $copies {
+    set name [get_full_name $copy]
+    set inputs [get_pins -filter "direction == input" $name/*]
+    set outputs [get_pins -filter "direction == output" $name/*]
+    foreach {side pins} [list in $inputs out $outputs] {
+      set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
+      if {[llength $ends] == 0} {
+        flow::fail "no $check path crosses the $side pins of $name"
+        continue
+      }
+      set worst [lindex $ends 0]
+      foreach end $ends {
+        if {[get_property $end slack] < [get_property $worst slack]} {
+          set worst $end
+        }
+      }
+      puts $channel [format "%-8s %-6s %-6s %-32s %-4s %10.1f %s" $mode $corner $check $name $side \
+        [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+      report_checks -path_delay $delay -through $pins -group_path_count 1 -digits 1 >> $paths
+    }
+  }
+}
+close $channel
+lappend notes "boundary paths: $boundary"
+
 flat_finish

@@ -15,7 +15,7 @@ flow::scan_stitch -chains $scan_chains -exclude $scan_exclude -clocks $scan_cloc
   -column_width $scan_column_width -end_lockup $scan_end_lockup -first $scan_first
 flow::check_constraints 3_place $modes
 
-source flow/$::env(DESIGN)/eco.tcl
+source flow/$::env(DESIGN)/repair.tcl
 
 detailed_placement
 optimize_mirroring

@@ -27,7 +27,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 
+# The top's spine registers launch every input but the test pins, and at FF
+# their data leaves no sooner than 25 ps after the mean arrival here. The test
+# pins come straight from the top's ports, whose own budget starts at the
+# mean arrival.
+set launched [get_ports {core_rst_n fill_valid fill_data[*] side_valid side_data[*] cfg_enable cfg_out_mode[*] \
+  mbist_run}]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+
 set_input_delay {*}$outside -max 500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 25 $launched
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

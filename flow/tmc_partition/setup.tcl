@@ -3,7 +3,9 @@ set modes {func mbist}
 # floorplan
 set utilization 0.52
 set aspect 0.5
-set buffer_margin 1.05
+# the routed partition holds 1.18 times the scan-mapped cell area, with its
+# taps, clock tree, hold and repair buffers
+set buffer_margin 1.18
 set die_margin {1.08 1.08}
 set bank_master fakeram7_256x32
 set matte_master fakeregfile_64x64
@@ -36,7 +38,9 @@ set scan_end_lockup 1
 set scan_column_width 10.0
 
 # placement
-set place_density 0.62
+# near the share of the free rows that the cells fill, so that the logic band
+# spreads from the west pins to the east ones
+set place_density 0.45
 set setup_margin 10
 set slvt_limit 35
 set scan_first 0

@@ -1,0 +1,130 @@
+source flow/lib.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+flow::read_timing
+read_db $::env(BUILD_DIR)/5_route.odb
+set ::clock_tree_built 1
+flow::read_constraints $tree_modes
+flow::hook after_constraints
+source flow/$::env(DESIGN)/clock.tcl
+foreach mode $tree_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $tree_modes 0]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/$::env(DESIGN)/eco.tcl
+
+# cells by name, with master and place, to list what the round changes
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[flow::block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+  return $cells
+}
+
+# what is left to repair: setup and hold below the level's ECO margins in any
+# scene, and every slew, capacitance or fanout violation
+proc eco_misses {stage} {
+  global eco_setup_margin eco_hold_margin
+  set misses {}
+  foreach scene $flow::scenes {
+    set checks [expr {[string match *_slow $scene] ? {setup hold} : {hold}}]
+    foreach check $checks {
+      set worst [lindex [flow::scene_slacks $scene [dict get {setup max hold min} $check]] 0]
+      set margin [expr {$check eq "setup" ? $eco_setup_margin : $eco_hold_margin}]
+      if {$worst ne "" && $worst < $margin} {
+        lappend misses [format "%s %s %.1f ps, below the margin of %.1f ps" $scene $check $worst $margin]
+      }
+    }
+  }
+  set channel [open $flow::reports/${stage}_limits.txt]
+  set limits [regexp -all -line {\(VIOLATED\)} [read $channel]]
+  close $channel
+  if {$limits > 0} {
+    lappend misses "$limits slew, capacitance or fanout violations, see $flow::reports/${stage}_limits.txt"
+  }
+  return $misses
+}
+
+# the routed database on its extracted wires
+flow::extract 5_eco_before
+flow::report_timing 5_eco_before
+set misses [eco_misses 5_eco_before]
+set before [eco_cells]
+set changes [open $flow::reports/5_eco_changes.txt w]
+foreach miss $misses {
+  puts $changes "before: $miss"
+}
+
+if {[llength $misses] > 0} {
+  global_route -start_incremental
+  repair_design {*}$flow::repair_options
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+  detailed_placement
+  if {[catch {check_placement -verbose -report_file_name $flow::reports/5_eco_legality.txt} message]} {
+    flow::fail "placement after the ECO is not legal: $message"
+    flow::finish
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $flow::reports/5_eco_overflow.rpt
+
+  # only the nets whose cells were added, resized or moved lack wires now
+  flow::hook before_route
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $flow::reports/5_eco_drc.rpt -verbose 1 {*}$flow::route_options
+  set violations [flow::drc_count $flow::reports/5_eco_drc.rpt]
+  dict set flow::figures drc $violations
+  if {$violations > 0} {
+    flow::fail "routing after the ECO leaves $violations violations, see $flow::reports/5_eco_drc.rpt"
+  }
+  flow::extract 5_eco
+}
+flow::report_timing 5_eco
+foreach miss [eco_misses 5_eco] {
+  puts $changes "after: $miss"
+  flow::fail "the ECO leaves $miss"
+}
+
+# every change, one line each
+set after [eco_cells]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+dict for {name cell} $after {
+  lassign $cell master x y
+  if {![dict exists $before $name]} {
+    puts $changes [format "added   %-48s %-24s %.3f %.3f" $name $master [flow::microns $x] [flow::microns $y]]
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] old_master old_x old_y
+  if {$master ne $old_master} {
+    puts $changes [format "resized %-48s %-24s from %s" $name $master $old_master]
+    dict incr counts resized
+  }
+  if {$x != $old_x || $y != $old_y} {
+    puts $changes [format "moved   %-48s %-24s %.3f %.3f from %.3f %.3f" $name $master \
+      [flow::microns $x] [flow::microns $y] [flow::microns $old_x] [flow::microns $old_y]]
+    dict incr counts moved
+  }
+}
+dict for {name cell} $before {
+  if {![dict exists $after $name]} {
+    puts $changes [format "removed %-48s %-24s" $name [lindex $cell 0]]
+    dict incr counts removed
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts $changes [expr {$total == 0 ? "no change" : "changes: $counts"}]
+close $changes
+dict for {kind count} $counts {
+  dict set flow::figures eco_$kind $count
+}
+puts [exec cat $flow::reports/5_eco_changes.txt]
+
+flow::report_area 5_eco
+flow::save 5_eco
+flow::write_summary 5_eco
+flow::finish

@@ -1,0 +1,5 @@
+# the routed partition keeps the hold margin that flat timing at the top
+# takes from it, and setup is met without one
+set eco_setup_margin 0
+set eco_hold_margin 6
+set eco_buffer_percent 5
