@@ -1,41 +1,232 @@
-Integration notes
-=================
+Tarazona-MC integration notes
+=============================
 
-Tarazona-MC is delivered as the top level ``tarazona_mc`` with eight placed
-copies of the hardened partition ``tmc_partition``. This document gives what
-chip integration needs beyond the specification and the interface
-description. The figures of the current database are in the README and the
-run records.
+Tarazona-MC is delivered as the hard macro ``tarazona_mc``, which holds eight
+placed copies of the hardened partition ``tmc_partition`` in ASAP7 at
+1.0 GHz. This document gives what chip integration needs beyond the
+specification (Tarazona-MC specification) and the interface description
+(Tarazona-MC interface), which define the ports, registers and stream
+timing.
 
-Views
------
+Figures name the run that made them (see the run table, Runs). The partition's
+layout is that of run 16 and the top's that of run 18. The top's sign-off is
+run 19, and the partition was signed off on run 16's layout.
 
-``make`` rebuilds every view from the checkout and the installed tools.
+Hand-off
+--------
 
-===============================  ====================================================
-View                             Made by
-===============================  ====================================================
-partition netlist and DEF        ``make place-tmc_partition`` (later stages add CTS,
-                                 routing and GDS)
-partition LEF and Liberty        ``make views-partition``, one session for each of the
-                                 SS, TT and FF corners, from an SDC without driving
-                                 cells, so each view carries its own corner's delays
-top netlist and DEF              ``make place-tarazona_mc``
-scan chain definition            ``build/LEVEL/scan_chains.txt`` (chain, position,
-                                 instance), written by the stitch step
-constraints                      ``constraints/LEVEL/MODE.sdc`` for the modes func,
-                                 shift, capture and mbist
-===============================  ====================================================
+``make handoff`` builds whatever is out of date (the flow to its final stage
+at both levels, the partition's routed views, the chain definition and the
+MBIST simulation of the final netlists) and gathers the views into
+``build/handoff/``. A missing or empty input stops the target with its name.
 
-Clocks and resets
------------------
+===============================================  =============================================================
+File                                             Contents
+===============================================  =============================================================
+``LEVEL/LEVEL.gds``                              final layout. The top's GDS holds the partition's, and both
+                                                 leave the SRAM macros as empty cells (see Known limitations).
+``LEVEL/LEVEL.v``                                final netlist, with taps and fill cells
+``LEVEL/LEVEL.spef``                             parasitics of the final layout, from the kit's one
+                                                 extraction rule file, so they serve every corner
+``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist
+``tmc_partition/tmc_partition.lef``              abstract of the routed partition
+``tmc_partition/tmc_partition_ss.lib`` (tt, ff)  timing view of the routed partition at each corner
+``test/tarazona_mc_chains.txt``                  scan chain definition of the top
+``test/mbist_netlist/*.log``                     MBIST through the TAP on the final netlists, clean and with
+                                                 planted faults
+``MANIFEST.txt``                                 size and SHA-256 of every file, the commit it was built from
+                                                 and whether the working tree held uncommitted changes
+===============================================  =============================================================
+
+LEVEL is ``tmc_partition`` or ``tarazona_mc``. The corners are those of the
+kit's libraries.
+
+======  ======  ===========
+Corner  Supply  Temperature
+======  ======  ===========
+SS      0.63 V  100 C
+TT      0.70 V  25 C
+FF      0.77 V  0 C
+======  ======  ===========
+
+``make handoff-release`` copies the manifest of a hand-off built from a clean
+working tree to ``doc/release/MANIFEST.txt``, which is then committed, and
+refuses a hand-off whose tree had changes.
+
+Outline
+-------
+
+Both levels are rectangles at R0 with the origin at the south-west corner.
+The core stands 1.08 um inside the die on every side. Figures are those of
+runs 16 and 18.
+
+========================  =======================  ====================
+Item                      ``tmc_partition``        ``tarazona_mc``
+========================  =======================  ====================
+die                       150.606 x 76.680 um      212.814 x 713.880 um
+core                      148.45 x 74.52 um        210.65 x 711.72 um
+die aspect                1.96:1 landscape         1:3.35 portrait
+utilization (routed)      56.3%                    64.5%
+macros                    8 ``fakeram7_256x32``,   8 ``tmc_partition``
+                          1 ``fakeregfile_64x64``
+signal layers             M1 to M6                 M1 to M7
+supply pins               M6                       M9
+layers free over the die  M7 to M9                 none
+========================  =======================  ====================
+
+The partition's nine macros form one row on the south core edge, the window
+banks in pairs facing a 6 um channel and the matte store at the east end.
+Its logic runs from the input registers at the west edge to the output
+registers at the east edge. The partition's abstract obstructs M1 to M6 over
+the whole die.
+
+The top stacks the partitions in one column at x = 36.126 um, partition p at
+y = 1.08 + 86.4 p um, so the channels between them are 9.72 um. The spine's
+west column is 35 um wide, the merge's east column 25 um, and the north strip
+of 30 um holds the AHB-Lite registers, the crossings, the TAP and test
+control.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on the layers named below. The tables
+summarize the output of ``checks/pin_map.py`` on the final DEF of each level
+(partition run 16, top run 18), which lists each bus by edge and layer::
+
+   python3 checks/pin_map.py build/tmc_partition/6_final.def build/tarazona_mc/6_final.def
+
+Positions are in um along the edge from the south-west corner.
+
+====  ======================================================  ===  ===  ==============
+Edge  Partition ports                                         M4   M6   Position
+====  ======================================================  ===  ===  ==============
+west  ``fill_data[511:0]``, ``fill_valid``,                   322  320  1.14 to 74.29
+      ``side_data[127:0]``, ``side_valid``
+west  ``core_clk``                                            0    1    37.72
+west  ``core_rst_n``, ``cfg_enable``, ``cfg_out_mode[1:0]``,  5    6    74.39 to 75.54
+      ``mbist_run``, ``test_mode``, ``scan_en``,
+      ``scan_in[3:0]``
+east  ``pix_data[29:0]``, ``pix_valid``                       16   15   1.91 to 51.59
+east  ``stat_error[3:0]``, ``mbist_done``, ``mbist_fail``,    5    5    53.27 to 68.15
+      ``mbist_fail_macro[3:0]``
+east  ``scan_out[3:0]``                                       2    2    69.78 to 74.77
+====  ======================================================  ===  ===  ==============
+
+=====  ====================================================  ========  ========  =================
+Edge   Top ports                                             M4 or M5  M6 or M7  Position
+=====  ====================================================  ========  ========  =================
+west   ``fill_data[511:0]``, ``fill_valid``,                 322       320       261.95 to 421.69
+       ``side_data[127:0]``, ``side_valid``
+west   ``core_clk``                                          0         1         341.84
+west   ``scan_in[4p+3:4p]``, beside partition p              16        16        18.35 to 634.90
+west   ``scan_in[33:32]``                                    1         1         690.30 and 705.30
+east   ``pix_data[239:0]``, ``pix_valid[7:0]``               124       124       262.14 to 421.52
+east   ``scan_out[33:0]``, each beside its ``scan_in``       17        17        18.35 to 705.30
+north  AHB-Lite, ``hclk`` to ``hresp``                       44        44        2.17 to 191.12
+north  TAP, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,  3         3         193.26 to 204.11
+       ``tdo_en``
+north  ``core_rst_n``, ``test_mode``, ``scan_en``            2         1         206.32 to 210.64
+=====  ====================================================  ========  ========  =================
+
+The top has 1,056 signal pins (west 677, east 282, north 97). The supply pins
+are straps over the die:
+
+=========  =====  =======================================================
+Level      Layer  Supply pins
+=========  =====  =======================================================
+partition  M6     14 horizontal straps a rail, 0.288 um wide, 5.4 um pitch
+top        M9     6 vertical straps a rail, 2 um wide, three under each
+                  bump column
+=========  =====  =======================================================
+
+Clocks
+------
+
+=========  ============  =============================  ===========================
+Clock      Port          Period                         Edge
+=========  ============  =============================  ===========================
+core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   west, 341.84 um
+hclk       ``hclk``      3.0 ns (10 ns in scan shift)   north, 2.17 um
+tck        ``tck``       20 ns                          north, 193.26 um
+=========  ============  =============================  ===========================
 
 core_clk, hclk and tck are asynchronous to each other except in scan shift,
-where the tester drives core_clk and hclk in phase at 100 MHz. The block
-expects core_clk and hclk to run during their resets for the minimum lengths
-that the specification gives. ``hresetn`` must be released on an hclk edge,
-as AMBA requires. ``core_rst_n`` and ``trst_n`` may be asserted and released
-at any time.
+where the tester drives core_clk and hclk in phase at 100 MHz. The insertion
+delay from each clock pin to the registers of the routed levels was measured
+by ``make clock-check`` on the layouts of runs 16 and 18, as the mean of
+early and late arrival. It is the same in func and shift.
+
+=========  ========  ======  =========  =========  ==========  =========
+Level      Clock     Corner  Registers  Min (ps)   Max (ps)    Mean (ps)
+=========  ========  ======  =========  =========  ==========  =========
+partition  core_clk  SS      4,200      279.4      314.8       297.9
+partition  core_clk  FF      4,200      147.5      161.3       154.9
+top        core_clk  SS      3,811      501.4      581.3       542.7
+top        core_clk  FF      3,811      279.9      341.4       303.3
+top        hclk      SS      180        506.6      520.2       519.1
+top        hclk      FF      180        266.3      275.7       273.5
+top        tck       SS      66         348.8      376.3       372.6
+top        tck       FF      66         194.4      212.1       209.1
+=========  ========  ======  =========  =========  ==========  =========
+
+The top's tree delivers core_clk to the partitions' clock pins at 254.9 to
+308.8 ps at SS (142.2 to 187.6 ps at FF), early by the partition's own
+insertion, so that the partitions' registers end level with the top's. hclk
+is delayed at its root by a chain of buffers until its registers' mean
+meets core_clk's, because the two are timed together in shift. The SoC's tree
+should take each clock pin as one sink with the insertion above, since the
+port budgets count from the mean arrival at the port registers.
+
+Resets
+------
+
+Each clock domain has its own reset, low active.
+
+==========  ==================  ================================================
+Reset       Minimum length      Release
+==========  ==================  ================================================
+core_rst_n  4 core_clk cycles,  asynchronous, through a two-stage synchronizer.
+            core_clk running    The first stream beat taken is the one at edge
+                                e0 + 2, where e0 is the first edge that sees the
+                                pin high.
+hresetn     2 hclk cycles,      synchronous, on an hclk edge as AMBA requires.
+            hclk running        A transfer is taken in the first cycle after
+                                release.
+trst_n      1 tck cycle         asynchronous
+==========  ==================  ================================================
+
+After ``core_rst_n`` falls, ``pix_valid`` is low at the pins from the second
+core_clk edge on. The four-state simulation of both routed netlists (``make
+four-state``) shows no unknown on a control output after these minimum
+resets. The release of ``core_rst_n`` is bounded to 1 ns from the pin and
+that of ``trst_n`` to 10 ns. Hold is not checked on either.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Every input
+is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+Delays are min / max in ns.
+
+==========================  ===========  ===========  ============
+Interface                   Clock        Input        Output
+==========================  ===========  ===========  ============
+fill and side streams       core_clk     0.0 / 0.45
+pixels                      core_clk                  0.0 / 0.40
+``test_mode``, ``scan_en``  core_clk     0.0 / 0.40
+``scan_in[32:0]``           core_clk     0.0 / 0.40
+``scan_in[33]``             hclk         0.0 / 1.2
+``scan_out[33:0]``          core_clk                  0.0 / 0.40
+AHB-Lite                    hclk         0.0 / 1.5    0.0 / 1.5
+TAP                         tck          0.0 / 8.0    0.0 / 8.0
+any port in shift           own clock    0.0 / 4.0    0.0 / 4.0
+partition, every port       core_clk     0.0 / 0.50   0.0 / 0.50
+==========================  ===========  ===========  ============
+
+Outside shift, ``scan_in`` reaches only scan inputs that ``scan_en``
+deselects, so its setup is timed in shift alone and its hold in every mode.
+The clock crossings inside the block are bounded to 1 ns and need nothing
+from the SoC.
 
 Streams
 -------
@@ -47,24 +238,75 @@ the cycle of a START, meets the fill window with no margin. Errors from a
 fetcher that misses a window show in the ERROR register, a sticky bit per
 partition and cause, and the partition runs the block anyway.
 
+Power
+-----
+
+Power is given at TT for the benches' sustained workload (``test=workload``).
+
+===============  =========  ======================  ===========================
+Level            Power      Current at 0.70 V       Run
+===============  =========  ======================  ===========================
+each partition   62.06 mW   about 89 mA             partition sign-off, run 16
+top in all       513.9 mW   about 734 mA            top sign-off, run 19
+===============  =========  ======================  ===========================
+
+The eight partitions take about 496 mW of the total. The macros count
+3.0 mW each for the banks and 1.5 mW for the matte store, 25.5 mW a
+partition. The top draws about 3.4 W/mm2 over its die.
+
+Supply and IR drop
+------------------
+
+The top is fed from a 50 um bump array over the die, 56 bumps in four
+columns of 14. The columns stand at x = 26.08, 76.08, 126.08 and 176.08 um
+and alternate VDD and VSS, starting with VDD, and the rows run from
+y = 26.08 um every 50 um. The floorplan writes the positions to
+``build/tarazona_mc/bumps.csv``. Each bump lands on three 2 um M9 straps,
+8 um apart, under its pad of about 20 um, and the supply analysis feeds it as
+five points along each of the three straps. M8 alternates 2 um straps of the
+two rails at 1 um spacing, and 0.544 um M7 straps at a 10.8 um pitch land on
+the partitions' M6 pin straps.
+
+The static drop budget of 2.4% at the workload is shared as 1.6% for the
+top (bumps to partition pins) and 0.8% for the partition (pins to cells).
+
+==========================  ===============  ===============  =====  ===================
+Where                       VDD              VSS              Limit  Run
+==========================  ===============  ===============  =====  ===================
+partition cells             0.576% (4.0 mV)  0.553% (3.9 mV)  0.8%   partition sign-off,
+                                                                     run 16
+top, the partitions' nodes  2.88% (20.2 mV)  4.83% (33.8 mV)  1.6%   top sign-off,
+                                                                     run 19
+top, its own cells          1.07% (7.5 mV)   0.99% (6.9 mV)   1.6%   top sign-off,
+                                                                     run 19
+==========================  ===============  ===============  =====  ===================
+
+The analysis puts each partition's whole current at one node at its centre
+on M1, a layer on which the partition has no supply pin. These nodes read
+nearly the same in every partition, wherever it stands, so the figure follows
+the node's link to the grid rather than the grid itself. The drop at the
+partitions' M6 pin straps has not been measured (see Open items).
+
 Test
 ----
 
 Scan uses 34 chains: four in every partition and two at the top, on
-``scan_in`` and ``scan_out`` as the interface description numbers them.
+``scan_in`` and ``scan_out`` as the interface description numbers them. The
+partition chains hold 1,049 flops each and the top chains 1,942 each.
 ``test_mode`` must be 1 and ``scan_en`` 1 while shifting at 100 MHz, and
-``test_mode`` 1 with ``scan_en`` 0 for an at-speed capture. The chains invert
-at every scan flop in the kit's simulation models. Each partition chain ends
-in a lockup latch, and ``scan_out`` is forced low whenever ``scan_en`` is low.
+``test_mode`` 1 with ``scan_en`` 0 for an at-speed capture, in which
+``core_rst_n`` is held high. The chains invert at every scan flop in the
+kit's simulation models. Each partition chain ends in a lockup latch, and
+``scan_out`` is forced low whenever ``scan_en`` is low. All 34 chains shift
+end to end in simulation of the routed netlists (``make scan-shift``).
 
 MBIST is started over the TAP: load MBIST_RUN, shift a 1 through its one-bit
 register, then load MBIST_STATUS and read it until bit 0 (done) is set. A run
-takes about 2,600 core_clk cycles. A failing macro is reported by partition
-and index. The streams are ignored during the run, and the fetcher must send
-two windows again afterwards.
-
-MBIST reports a failing macro by its index. In the partition's netlist the
-macros are these instances:
+takes about 2,600 core_clk cycles. A clean run of eight partitions reads
+MBIST_STATUS 0x0082082082083. The streams are ignored during the run, and
+the fetcher must send two windows again afterwards. MBIST reports a failing
+macro by partition and index. In the partition's netlist the macros are these
+instances:
 
 =====  ===============================================
 Index  Instance
@@ -78,14 +320,44 @@ The project's simulation models of both macros take the plusarg
 ``+macro_fault=TEXT``, which sticks bit 0 of word 5 at 1 in every macro
 whose hierarchical name contains TEXT, so a bench can plant a fault and
 check that MBIST names the macro (at the top, TEXT may start with
-``g_partition[p].u_partition.`` to pick a partition).
+``g_partition[p].u_partition.`` to pick a partition). The hand-off's MBIST
+logs come from such runs on the final netlists.
 
-Power
------
+Patterns, waveforms and pass criteria for the tester are given in the
+document Tarazona-MC test conditions.
 
-The top is fed from a 50 um bump array over the die, with the bumps of VDD and
-VSS alternating by column. The partitions have M6 supply straps as pins,
-which the top's grid joins from above. Three 2 um M9 straps lie under each
-bump column, and the top's floorplan writes the bump positions to
-``build/tarazona_mc/bumps.csv``. The static drop budget is 1.6% for the top
-and 0.8% for a partition.
+Known limitations
+-----------------
+
+* The kit ships no layout for ``fakeram7_256x32`` and
+  ``fakeregfile_64x64``, so both GDS files leave them as empty cells. The
+  chip's GDS merge must supply them.
+* The SRAM timing views exist at the typical corner only. The partition's
+  constraints give them twice the derate of the cells (0.90 and 1.10), and
+  its SS and FF views carry those delays.
+* The SDC files source the sign-off command's helper ``sdc.tcl`` for
+  ``at_mean_arrival``, which places each budget at the mean register
+  arrival of the layout in hand. A timer without it must name a register
+  clock pin near that mean as ``-reference_pin`` itself.
+* The partition's timing views are written from the func constraints without
+  the port drivers and case analysis, so the scan arcs exist for shift. Each
+  mode of the top holds the partitions' test pins itself.
+* The streams have no back-pressure (see Streams).
+
+Open items
+----------
+
+These figures change with each run, and the table is kept in step with
+``signoff/pending`` and the README.
+
+===========================================  ===========================  ==============  ====================
+Item                                         Figure                       Limit           Run
+===========================================  ===========================  ==============  ====================
+top static IR drop at the partitions' nodes  VDD 2.88%, VSS 4.83%         1.6%            top sign-off, run 19
+drop at the partitions' M6 pin straps        not measured, no check of    1.6%            top sign-off, run 19
+                                             the project's own
+whole sign-off of the top                    fails on the IR drop alone,  pass            top sign-off, run 19
+                                             28 checks pass
+partition utilization                        56.3%, with about 1,300      52%             partition sign-off,
+                                             hold buffers on the inputs                   run 16
+===========================================  ===========================  ==============  ====================

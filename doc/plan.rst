@@ -589,12 +589,35 @@ Partition
 
 The partition core is 2:1 landscape at 52% utilization of standard cells
 (taps and buffers included, fill excluded) and macros, measured on the
-routed partition. At the first estimate, about 4,000 um2 of cells and
-3,043 um2 of macros, that is about 165 x 82 um. The outline is fixed from the
-scan-mapped netlist's area with about 5% for buffering, about 170 x 85 um at
-the estimate. Synthesis gave 2,556 um2 of scan-mapped cells, so the floorplan
-step computes a die of 150.6 x 76.7 um (core 148.45 x 74.52 um), which the
-run records keep with each run.
+routed partition. The floorplan step sizes the core from the scan-mapped
+netlist's cell area, times a margin for what placement, the clock tree and
+repair add, plus the macros, over 52%. The margin comes from the routed
+partition, whose area by kind is given below (``checks/area_by_kind.py`` on
+the build of commit ``9badffd``, fill left out).
+
+===================  =========  =========  =========  =========
+Kind (um2)           Synthesis  Placement  CTS        Routed
+===================  =========  =========  =========  =========
+logic                1,002.7    978.7      976.6      977.9
+registers            1,223.6    1,530.4    1,530.4    1,530.4
+clock gates          24.1       24.1       24.1       24.1
+clock tree           0          0          57.4       57.4
+hold buffers         0          0.1        256.9      292.4
+other repair         0          125.2      166.9      170.1
+taps                 0          30.7       30.7       30.7
+macros               3,043.0    3,043.0    3,043.0    3,043.0
+total                5,293.5    5,732.4    6,086.1    6,126.1
+===================  =========  =========  =========  =========
+
+The registers grow by 307 um2 when the scan flops replace plain ones, so the
+scan-mapped cells come to 2,556 um2. The routed partition holds 3,083 um2 of
+cells and taps, 1.21 times that. The floorplan takes a margin of 1.18, which
+gives a core of 152.71 x 76.68 um and a die of 154.87 x 78.84 um
+(12,210 um2, against the goal of 12,600 um2), and the routed partition
+measures 52.3%. Hold buffers are the largest addition. About half of them
+pad scan shift paths (the SI pins of neighbouring flops on a chain) and
+about a sixth the input registers, whose budget is derived under Port
+budgets.
 
 The nine macros (eight of 8.36 x 42 um and the matte store of 8.36 x 28 um,
 pins on M4 along one long edge) form one row along the south edge. The window
@@ -606,6 +629,24 @@ registers, fill writer and side decoder, then sequencer, mesh and address,
 the bank interface registers over each channel, router and filter, then
 compositor and output registers at the east edge. Inputs are on the west
 edge and outputs on the east edge.
+
+Placement aims at a density of 45%, a little above the share of the free
+rows that the cells fill (34%), so the band spreads from the west pins to the
+east ones rather than packing the west half. The cell density of the free
+rows on the routed partition (build of commit ``9badffd``) is given below in
+six columns of 25.5 um from the west edge, for the band above the macro row
+and for the rows beside and between the macros.
+
+=================  =====  =====  =====  =====  =====  =====
+Rows               1      2      3      4      5      6
+=================  =====  =====  =====  =====  =====  =====
+above the macros   43.8%  39.6%  35.6%  32.9%  37.4%  27.3%
+beside the macros  none   none   none   25.2%  42.7%  17.8%
+=================  =====  =====  =====  =====  =====  =====
+
+The densest column, at the input registers, is 1.28 times the whole. The
+sixth column is the least dense, since only the output registers and part of
+the compositor stand east of the matte store.
 
 Partition routing uses M1 to M6. The supply pins are M6 straps, and M5 straps
 cross the macros' M4 supply pins.
