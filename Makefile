@@ -429,7 +429,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 # continuous integration: each step passes only on exit status 0
 CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
-  layout-check-bad testability-bad manifest-bad four-state mbist-netlist scan-shift
+  layout-check-bad testability-bad manifest-bad chain-definition-bad four-state mbist-netlist scan-shift
 
 ci:
 	checks/ci.sh $(CI_STEPS)

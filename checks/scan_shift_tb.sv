@@ -2,11 +2,12 @@
 
 module scan_shift_tb;
 
-  // CHAINS, CHAIN_LENGTH and CHAIN_INVERTS, written from the chain definition
+  // chain ports, lengths, polarities and cell counts, written from the chain definition
   `include "scan_chains.svh"
 
   localparam real PERIOD = 10.0;
   localparam int WINDOW = 256;
+  localparam int CELL_SHIFTS = 16;
   localparam int GATED_CYCLES = 16;
 
   function automatic int longest();
@@ -86,15 +87,40 @@ module scan_shift_tb;
   logic [CHAINS-1:0] shifted_out [SHIFTS];
   int errors = 0;
   int gated_errors = 0;
+  int cell_errors [CHAINS] = '{default: 0};
 
   // mismatches of chain against a delay and polarity over the last WINDOW shifts
   function automatic int mismatches(int chain, int delay, bit inverts);
     int count = 0;
     for (int shift = SHIFTS - WINDOW; shift < SHIFTS; shift++) begin
-      if (shifted_out[shift][chain] !== (shifted_in[shift - delay][chain] ^ inverts)) count++;
+      if (shifted_out[shift][CHAIN_OUT[chain]] !== (shifted_in[shift - delay][CHAIN_IN[chain]] ^ inverts)) count++;
     end
     return count;
   endfunction
+
+  `include "scan_cells.svh"
+
+  // a cell holds the scan_in bit from as many shifts back as there are flops up to and including it,
+  // through the parity of the stages before it. Lockup latches are transparent here, since the clock is low.
+  task automatic check_cells(int shift);
+    int entry = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int delay = 0;
+      for (int index = 0; index < CHAIN_CELLS[chain]; index++) begin
+        logic expected;
+        delay += int'(CELL_FLOP[entry]);
+        expected = shifted_in[shift - delay][CHAIN_IN[chain]] ^ CELL_PARITY[entry];
+        if (cell_value[entry] !== expected) begin
+          if (cell_errors[chain] < 3) begin
+            $display("ERROR chain %0d cell %0d: holds %b, expected %b at shift %0d", chain, index, cell_value[entry],
+                     expected, shift);
+          end
+          cell_errors[chain]++;
+        end
+        entry++;
+      end
+    end
+  endtask
 
   function automatic string polarity(bit inverts);
     return inverts ? "inverted" : "true";
@@ -104,9 +130,11 @@ module scan_shift_tb;
     int seen_delay = -1;
     bit seen_inverts;
     string expected;
+    string ports;
+    ports = $sformatf("scan_in[%0d] to scan_out[%0d]", CHAIN_IN[chain], CHAIN_OUT[chain]);
     expected = $sformatf("%0d shifts %s", CHAIN_LENGTH[chain], polarity(CHAIN_INVERTS[chain]));
     if (mismatches(chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain]) == 0) begin
-      $display("scan_in[%0d] to scan_out[%0d]: %s, pass", chain, chain, expected);
+      $display("%s: %s, pass", ports, expected);
       return;
     end
     for (int delay = 0; delay <= SHIFTS - WINDOW && seen_delay < 0; delay++) begin
@@ -118,25 +146,39 @@ module scan_shift_tb;
       end
     end
     if (seen_delay < 0) begin
-      $display("ERROR scan_in[%0d] to scan_out[%0d]: expected %s, no delay up to %0d matches", chain, chain,
-               expected, SHIFTS - WINDOW);
+      $display("ERROR %s: expected %s, no delay up to %0d matches", ports, expected, SHIFTS - WINDOW);
     end else begin
-      $display("ERROR scan_in[%0d] to scan_out[%0d]: expected %s, seen %0d shifts %s", chain, chain, expected,
-               seen_delay, polarity(seen_inverts));
+      $display("ERROR %s: expected %s, seen %0d shifts %s", ports, expected, seen_delay, polarity(seen_inverts));
     end
     errors++;
   endtask
 
+  task automatic report_cells(int chain);
+    string ports;
+    ports = $sformatf("scan_in[%0d] to scan_out[%0d]", CHAIN_IN[chain], CHAIN_OUT[chain]);
+    if (cell_errors[chain] == 0) begin
+      $display("%s: %0d cells hold their bits in %0d shifts, pass", ports, CHAIN_CELLS[chain], CELL_SHIFTS);
+    end else begin
+      $display("ERROR %s: %0d cells, %0d mismatches in %0d shifts", ports, CHAIN_CELLS[chain], cell_errors[chain],
+               CELL_SHIFTS);
+      errors++;
+    end
+  endtask
+
   initial begin
-    // every chain at once, scan_out read just before the rising edge
+    // every chain at once, scan_out and the cells read just before the rising edge
     for (int shift = 0; shift < SHIFTS; shift++) begin
       @(negedge clk);
       scan_in = CHAINS'({$urandom, $urandom});
       shifted_in[shift] = scan_in;
       #(PERIOD / 2 - 0.1);
       shifted_out[shift] = scan_out;
+      if (shift >= SHIFTS - CELL_SHIFTS) check_cells(shift);
     end
-    for (int chain = 0; chain < CHAINS; chain++) report_chain(chain);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      report_chain(chain);
+      report_cells(chain);
+    end
 
     // outside shift every scan_out must be low
     @(negedge clk);

@@ -318,13 +318,119 @@ Index  Instance
 
 The project's simulation models of both macros take the plusarg
 ``+macro_fault=TEXT``, which sticks bit 0 of word 5 at 1 in every macro
-whose hierarchical name contains TEXT, so a bench can plant a fault and
-check that MBIST names the macro (at the top, TEXT may start with
-``g_partition[p].u_partition.`` to pick a partition). The hand-off's MBIST
-logs come from such runs on the final netlists.
+whose hierarchical name contains TEXT, and ``+macro_stuckN=WORD:BIT:VALUE:TEXT``
+(N from 0), which sticks one bit of one word at 0 or 1 in the macro whose name
+contains TEXT. At the top, TEXT may start with ``g_partition[p].u_partition.``
+to pick a partition. ``make mbist-netlist`` runs a campaign of such faults on
+the final netlists: stuck-at 0 and 1 at the first and last word and the lowest
+and highest bit of every kind of macro, every macro index and every partition
+named by identity, and one run with faults in two partitions. Its logs are
+part of the hand-off.
 
-Patterns, waveforms and pass criteria for the tester are given in the
-document Tarazona-MC test conditions.
+Test conditions
+~~~~~~~~~~~~~~~
+
+The block is tested through 34 scan chains and through MBIST, which is
+started and read over the TAP. The test mode is set at the top's pins by
+``test_mode`` and ``scan_en``. MBIST select, the partitions' ``mbist_run``
+input, is driven by the spine's second stage (``u_spine.g_copy[c].mbist_run_s2``,
+c = 0 to 3), which follows the test controller's run flag.
+
+=======  =============  ===========  ============  ====================  ====================================
+Mode     ``test_mode``  ``scan_en``  MBIST select  ``core_rst_n``        Clocks
+=======  =============  ===========  ============  ====================  ====================================
+func     0              0            0             system reset          core_clk 1.0 ns, hclk 3.0 ns,
+                                                                         tck 20 ns
+shift    1              1            scan data     scan data             core_clk and hclk 10 ns, in phase
+capture  1              0            0             1                     core_clk 1.0 ns, hclk 3.0 ns
+mbist    0              0            1             1                     as in func
+=======  =============  ===========  ============  ====================  ====================================
+
+Scan
+^^^^
+
+The chain definition of the whole top is written by ``make chain-definition``
+to ``build/test/tarazona_mc_chains.txt``. It is traced from the routed
+netlists of the top and the partition, from each ``scan_out`` port back to
+its ``scan_in`` port, and gives for every chain its ports, clocks, length and
+polarity, then every cell in shift order with its instance, cell type, clock
+edge and inversion, lockup latches included. Its format is described at the
+top of the file. The same command writes the partition's own definition to
+``build/test/tmc_partition_chains.txt``. The scan shift simulation of each
+routed level takes its expected lengths, polarities and cell contents from
+these files.
+
+In shift the tester drives core_clk and hclk in phase at 100 MHz. Every scan
+flop shifts on the rising edge, and the clock gates take ``scan_en`` on their
+test enable, so every gated clock runs. The shift constraints let every input
+change up to 4.0 ns after the rising edge, and ``scan_out`` is strobed in the
+last 4.0 ns before the next rising edge. A partition chain ends in a lockup
+latch that opens on the falling edge, so its ``scan_out`` changes only in the
+second half of the cycle. The top's second chain (``scan_in[33]``) starts with
+the hclk flops and crosses to core_clk through a lockup latch clocked by hclk.
+Outside shift every ``scan_out`` is low.
+
+Capture runs at speed, with launch and capture pulses at the functional
+periods (core_clk 1.0 ns, hclk 3.0 ns). Every pattern must load
+``u_spine.mbist_run_s1`` and the four ``mbist_run_s2`` copies with 0, because
+the capture constraints hold MBIST select low and the launch pulse copies the
+first stage into the second. ``core_rst_n`` is held at 1 in capture,
+because with its synchronizer bypassed by ``test_mode`` it would be a 1 GHz
+path to every core register. The reset is tested by patterns at shift speed.
+
+The TAP and the synchronizers are not on the chains. ``trst_n`` should be
+held low during scan tests, which keeps the TAP in Test-Logic-Reset with the
+MBIST request low. The scan shift simulation does the same and holds
+``core_rst_n`` and ``hresetn`` high.
+
+MBIST over the TAP
+^^^^^^^^^^^^^^^^^^
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+0101. TMS and TDI are sampled on the rising edge of tck and TDO changes on
+the falling edge. Instructions and data registers are shifted least
+significant bit first.
+
+============  ======  ========  ==========================================================
+Instruction   Code    DR bits   Function
+============  ======  ========  ==========================================================
+IDCODE        0001    32        0x17AC0001, selected after Test-Logic-Reset
+MBIST_RUN     1000    1         Update-DR sets the MBIST request to the bit shifted in,
+                                Capture-DR loads the current request
+MBIST_STATUS  1001    49        Capture-DR loads the MBIST status
+BYPASS        1111    1         bypass, also selected by every other code
+============  ======  ========  ==========================================================
+
+A run needs ``test_mode`` and ``scan_en`` low, core_clk running at 1.0 GHz
+and ``core_rst_n`` released, because a core reset aborts a run and a request
+raised during the reset starts nothing.
+
+#. Hold ``trst_n`` low for at least one tck cycle, or clock five tck cycles
+   with TMS high, and go to Run-Test/Idle. IDCODE is selected and the MBIST
+   request is low.
+#. Load MBIST_RUN. The instruction register reads out 0101 while the code is
+   shifted in.
+#. Shift a 1 into the data register and pass Update-DR. The request crosses
+   to core_clk through a two-stage synchronizer, and its rising edge starts a
+   run in every partition. A request that is already 1 must first be written
+   0.
+#. Load MBIST_STATUS and shift out its 49 bits, again until bit 0 (done)
+   reads 1. A run takes about 2,600 core_clk cycles, about 130 tck cycles at
+   20 ns.
+#. Read the results of each partition from the same status word.
+
+================  ===========================================================
+Status bits       Content
+================  ===========================================================
+0                 done, the results below are valid
+6p + 1            partition p has finished
+6p + 2            partition p has a failing read
+6p + 6 to 6p + 3  first failing macro of partition p (0 to 7 the window banks,
+                  bank 4 s + b for set s and bank b, and 8 the matte store)
+================  ===========================================================
+
+A run without a failure reports macro 0. The macro instances of each index
+are listed under Test.
 
 Known limitations
 -----------------

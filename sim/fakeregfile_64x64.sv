@@ -13,9 +13,14 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
-  // fault for MBIST tests: +macro_fault=TEXT sticks bit 0 of word 5 at 1 in
-  // every instance whose hierarchical name contains TEXT
+  // faults for MBIST tests, in every instance whose hierarchical name contains
+  // TEXT: +macro_fault=TEXT sticks bit 0 of word 5 at 1, and
+  // +macro_stuckN=WORD:BIT:VALUE:TEXT (N from 0 without gaps) sticks the
+  // given bit at VALUE
   bit faulty;
+  logic [5:0] fault_word = 6'd5;
+  logic [5:0] fault_bit = 6'd0;
+  bit fault_value = 1'b1;
 
   function automatic bit name_contains(string name, string text);
     if (text.len() == 0 || text.len() > name.len()) return 1'b0;
@@ -29,7 +34,28 @@ module fakeregfile_64x64 (
     string text;
     faulty = 1'b0;
     if ($value$plusargs("macro_fault=%s", text)) faulty = name_contains($sformatf("%m"), text);
+    for (int n = 0; $value$plusargs($sformatf("macro_stuck%0d=%%s", n), text); n++) begin
+      int word, bit_index, value, fields;
+      string name;
+      fields = $sscanf(text, "%d:%d:%d:%s", word, bit_index, value, name);
+      if (fields != 4 || value < 0 || value > 1)
+        $fatal(1, "+macro_stuck%0d=%s: expected WORD:BIT:VALUE:TEXT", n, text);
+      if (name_contains($sformatf("%m"), name)) begin
+        if (word < 0 || word > 63 || bit_index < 0 || bit_index > 63)
+          $fatal(1, "+macro_stuck%0d=%s: no such bit in %m", n, text);
+        faulty = 1'b1;
+        fault_word = 6'(word);
+        fault_bit = 6'(bit_index);
+        fault_value = value[0];
+        $display("macro fault: %m bit %0d of word %0d stuck at %0d", bit_index, word, value);
+      end
+    end
   end
+
+  function automatic logic [63:0] read_word(logic [5:0] address, logic [63:0] word);
+    if (faulty && address == fault_word) word[fault_bit] = fault_value;
+    return word;
+  endfunction
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -40,7 +66,7 @@ module fakeregfile_64x64 (
   // a read of the word being written returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in] | {63'd0, faulty && raddr_in == 6'd5};
+      rdata_out <= read_word(raddr_in, mem[raddr_in]);
     end
   end
 
