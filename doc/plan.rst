@@ -571,7 +571,9 @@ top pixels                  core_clk                           0.0 / 0.40
 top AHB-Lite                hclk         0.0 / 1.5             0.0 / 1.5
 top TAP                     tck          0.0 / 8.0             0.0 / 8.0
 top, any port in shift      own          0.0 / 4.0             0.0 / 4.0
-partition, every port       core_clk     0.0 / 0.50            0.0 / 0.50
+partition, spine inputs     core_clk     0.025 / 0.50          
+partition, test inputs      core_clk     0.0 / 0.50            
+partition, every output     core_clk                           0.0 / 0.50
 ==========================  ===========  ====================  =====================
 
 A partition's inputs come from the spine copy beside its pair, within about
@@ -580,6 +582,25 @@ the same distance from its east pins. A 0.5 ns budget on each
 side leaves each about 470 ps inside the partition after uncertainty for a
 path from a pin to a register beside it, and the same outside for the top's
 register and wire, so the two levels close independently.
+
+The spine inputs are every partition input but the test pins (``test_mode``,
+``scan_en``, ``scan_in``), and a register of a spine copy launches each of
+them. Their minimum input delay comes from the top as it is built. At FF a
+spine register's clock arrives at most about 10 ps before the mean arrival
+at the partition's port registers (7.8 ps at partition 4, the worst copy, in
+flat timing of the build of commit ``9badffd``). The data then leaves through
+the register's clock to QN, at least 40 ps for ``SDFHx1`` at FF, and the
+inverter that follows every QN, at least 8 ps, so it reaches the partition's
+pin at least 38 ps after that mean. The budget takes 25 ps, which keeps
+13 ps for the top's tree to move between builds. The test pins come straight
+from the top's ports, whose budget starts at the top's mean arrival, and the
+top's tree balances that to the partitions' registers, so they keep 0. The
+outputs keep a minimum of 0, which flat timing meets with room to spare.
+
+Flat timing shows the budgets in every mode. The worst hold path at FF into
+a partition's inputs has 33.4 ps of slack (``fill_data`` into partition 4's
+input register) and the worst out of its outputs 72.7 ps (partition 1's
+``pix_data`` into the merge), in func, shift, capture and mbist alike.
 
 Floorplan
 ---------
@@ -654,8 +675,11 @@ cross the macros' M4 supply pins.
 Top
 ~~~
 
-The top die is 212.8 x 716 um (1:3.36 portrait) at the partition outline
-that synthesis gave, with the west column widened as below. The partitions stand in one column in R0 with channels of 10 um. The
+The top die is 217.1 x 716.0 um (1:3.30 portrait, 155,437 um2 against the
+goal of 163,000 um2) at the partition outline of 154.87 x 78.84 um, with the
+west column widened as below. The partitions stand in one column in R0, a
+whole number of pin grids (86.4 um) apart, which leaves channels of 7.56 um.
+The
 west column (35 um) holds the spine, with the stream and core_clk pins and the
 first stage at mid-height. The east column (25 um) holds the merge, with the
 pixel pins and the output registers at mid-height. Each copy of the spine's
