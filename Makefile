@@ -415,7 +415,7 @@ ci-flow: place groute check-floorplan check-floorplan-bad check-flow-bad check-g
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 LEVELS := $(PARTITION) $(TOP)
-.PHONY: ci $(foreach level,$(LEVELS),function-$(level) early-$(level) signoff-$(level))
+.PHONY: ci signoff $(foreach level,$(LEVELS),function-$(level) early-$(level) signoff-$(level))
 
 $(foreach level,$(LEVELS),function-$(level)): function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/$*.function
@@ -424,7 +424,25 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record
+
+# both levels to GDS from the checkout, the whole sign-off of the partition
+# and then of the top (whose levels check reads the partition's run), then the
+# project's own checks on the same databases. Each step runs even when one
+# before it fails, and the target fails if any did.
+SIGNOFF_CHECKS := flat-timing layout-check clock-check scan-shift four-state mbist-netlist
+SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_LOG)
+	@for step in final signoff-$(PARTITION) signoff-$(TOP) $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then status=pass; else status=FAIL; fi; \
+	  printf '%-22s %-5s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOG); \
+	done
+	@cat $(SIGNOFF_LOG)
+	@! grep -q ' FAIL ' $(SIGNOFF_LOG)
 
 # continuous integration: each step passes only on exit status 0
 CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
@@ -438,3 +456,4 @@ include checks/checks.mk
 include checks/layout.mk
 include checks/testability.mk
 include checks/handoff.mk
+include checks/ir.mk

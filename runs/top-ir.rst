@@ -1,0 +1,182 @@
+Top static IR drop at the partition pins
+========================================
+
+Top level, 2026-12-23, on the layouts of the final top sign-off (run 19) and
+the partition sign-off of run 16, with the figures of both runs. The top's
+whole sign-off fails its static drop alone: 2.88% (20.2 mV) on VDD and 4.83%
+(33.8 mV) on VSS against 1.6%, at the nodes where its analysis puts each
+partition's current.
+
+Where the analysis puts a partition's current
+---------------------------------------------
+
+The analysis gives each partition instance one node on M1 at the centroid of
+its 14 M6 pin straps of the rail (111.429, 38.994 for VDD of partition 0)
+and joins it to the middle of each strap. Its segment files show the whole
+88.6 mA (62.04 mW at 0.7 V) entering the 14 straps at x = 111.429. On VDD
+that point lies 0.29 um from the VDD M7 strap at 111.72 and is merged with
+its landing, so 66.4 mA leave through the 14 landings of that one column and
+only 22.2 mA spread along M6 to the next columns. On VSS the point lies 0.35
+um from the VSS landing at 111.08 and 75.7 mA cross that M6 stub, which the
+analysis keeps as a wire.
+
+::
+
+   VDD: M6,111.4290,74.0940,M7,111.7200,73.8850,6.953e-03
+   VSS: M6,111.0800,73.7100,M6,111.4290,73.7100,6.445e-03
+
+Each landing (``via6_7``, 3 x 2 cuts of V6 at 8.2 Ohm) is 1.37 Ohm, and in
+this model it carries most of a strap's current, 1.6 to 7.0 mA. The node
+sits 7 to 23 um from the three VDD M9 straps of the bump column at x = 126,
+but 27 um from the nearest VSS strap (x = 84, in the column at x = 76), so
+VSS reads 13.6 mV more than VDD on a grid drawn alike for both.
+
+The check ``checks/ir_partition_pins.py`` rebuilds the top's grid from M5 to
+M9 out of the final DEF's special wires, with the partition's pin straps
+from its LEF, the layer and via resistances of the sign-off's analysis
+script (M6 0.38, M7 to M9 0.401 Ohm a square, V6 and V7 8.2, V8 6.3 Ohm a
+cut), cut classes from the kit's technology LEF and the same 420 bump feed
+points a rail. The top's own cells draw what the analysis sends down each
+M4-to-M5 via stack. With ``--lumped`` it draws each partition as the
+analysis does, joined to its strap middles by 1 mOhm. It then carries the
+same currents down each M9 strap of partition 0's bump rows as the analysis,
+within 2.5 mA (7%), and reads the node 2.8 mV (VDD) and 2.0 mV (VSS) higher,
+because the VDD stub is kept as wire and each via is one node at its centre.
+The path of steepest drop from the node to a bump reads:
+
+=====================  ===========  ===========
+Lumped node, mV        VDD          VSS
+=====================  ===========  ===========
+M6 stub                3.1          3.0
+V6 landing             9.3          7.3
+M7                     0.1          8.4
+V7                     0.3          0.1
+M8                     7.3          15.4
+V8                     1.9          1.1
+M9                     1.2          0.4
+node (analysis)        23.0 (20.2)  35.8 (33.8)
+landings, min to max   0.8 to 21.9  0.5 to 33.7
+=====================  ===========  ===========
+
+The drop at the pin landings
+----------------------------
+
+In the real design a partition draws through all its landings, 13 columns a
+rail on each of its 14 straps (182 a rail), not through one column. The
+check therefore gives each landing the currents of the partition's own
+M5-to-M6 vias that lie nearer to it than to any other landing on the same
+strap. Those currents come from the partition's own analysis, which feeds it
+at its M6 pins, and are scaled to the partition's sign-off power. They put
+76.8 mA of the 88.6 mA under the macro row, which fills the western 100 um
+and the lower 42 um of the partition (18.3 uA/um2, against 1.6 uA/um2 in the
+rest). The straps inside the partition are not joined to each other in this
+model.
+
+======================================  ==============  ==============
+Partition pins, spread, mV              VDD             VSS
+======================================  ==============  ==============
+worst landing, partition 0              28.9 (4.13%)    22.9 (3.27%)
+worst landing, partitions 1 to 7        19.8 to 21.9    17.9 to 19.5
+mean over the landings                  7.1 to 8.8      6.5 to 7.8
+worst path: V6, M7, V7                  1.1, 2.6, 0.1   1.2, 1.0, 0.0
+worst path: M8, V8, M9                  17.0, 1.3, 6.9  18.4, 0.3, 2.0
+top's own M4-to-M5 stacks (worst)       4.3             12.8
+======================================  ==============  ==============
+
+The landings themselves and M7 take 2 to 4 mV. The drop lies in M8, which
+alone carries current across the 50 um from a bump column to the middle
+between two columns of the same rail, under a partition current density of
+18.3 uA/um2 in the macro rows rather than the die's mean of 4.9 uA/um2 that
+the estimate of the specification (Power) assumes. Partition 0 reads worse
+because its macro row reaches the die's south edge, 25 um below the first
+bump row, and M9 adds 7 mV there.
+
+Runs with a changed layout
+--------------------------
+
+Copies of the final DEF were judged by the sign-off's ir check alone, with
+the partition's abstract, timing view and power (62.04 mW) of its run 16
+named in a copy of the configuration, since the partition was being rebuilt
+meanwhile. The spread figures are the check's on the same DEF.
+
+==================================  =============  =============  =============  =============
+Run                                 Node VDD (mV)  Node VSS (mV)  Pins VDD (mV)  Pins VSS (mV)
+==================================  =============  =============  =============  =============
+as routed (``run_0``)               20.2           33.8           28.9           22.9
+landings of 3 x 8 cuts (``run_1``)  15.8           30.3           28.0           22.0
+M9 mesh (``run_2``)                 20.0           35.2           22.8           19.4
+==================================  =============  =============  =============  =============
+
+``run_1`` redefines ``via6_7`` with four times the cuts. ``run_2`` replaces
+the three M9 straps under each bump column by 2 um M9 straps of both rails
+at 1 um spacing over the whole die, with V8 at every crossing of its own
+rail's M8, and feeds each bump on the straps of its rail under its pad.
+
+Decision
+--------
+
+The top's grid causes the failure. Spread over the landings where a
+partition really draws, the pins read 2.6% to 4.1% against 1.6%, and M8
+carries most of it. The analysis's lumped node also misleads in part. It
+passes most of a strap's current through one 6-cut landing (9.3 mV on VDD,
+7.3 mV and a 3.0 mV M6 stub on VSS), it reads VSS 11 mV worse and VDD 9 mV
+better than the worst real landing, ``run_1`` moves the nodes by 3.5 to 4.4
+mV where the pins move by 0.9 mV, and ``run_2`` lowers the drop at the pin
+landings by 3.5 to 6.1 mV while the nodes stay where they were or rise (20.0
+and 35.2 mV). The node figure therefore can neither show the failure's size
+nor judge a fix, and the check stands in for it.
+
+No single change to the top's grid meets 1.6%. The check's model of the
+routed DEF with grid changes, worst landing of partition 0 and of the
+others, in mV:
+
+==============================================================  ============  ============
+Grid (model only)                                               VDD           VSS
+==============================================================  ============  ============
+as routed                                                       28.9, 21.9    22.9, 19.5
+landings 4 x cuts                                               28.0, 20.9    22.0, 18.5
+M7 straps 2 um                                                  22.7, 16.8    18.6, 14.8
+M9 mesh                                                         22.8, 16.4    19.4, 16.0
+M9 mesh, bumps in a checkerboard                                21.3, 12.6    18.0, 13.6
+M9 mesh, checkerboard, M7 2 um, landings 4 x                    16.7, 9.5     14.7, 10.4
+the same, partition 0 mirrored (macro row north)                10.2, 9.9     11.5, 11.0
+==============================================================  ============  ============
+
+Only the last line comes near the budget (1.46% and 1.64%, and 2.2% with the
+partition's own drop). In the top's floorplan script it takes: M9 as
+alternating 2 um straps of both rails at 1 um spacing over the core; bumps
+alternating by row as well as by column, each feeding the M9 straps of its
+rail under its pad; M7 straps of 2 um; M6-to-M7 landings of four times the
+cuts; and partition 0 placed mirrored. The two M7 straps then cover 38% of
+M7 over the partitions instead of 11%, the mirrored partition's pins may
+leave the M4 and M6 tracks that the column's spacing is chosen to meet, and
+the bump feed points can no longer be given as fixed offsets from each
+column. On the lumped nodes the model reads 2 to 3 mV above the analysis,
+and it predicted the nodes of ``run_1`` and ``run_2`` within 0.6 mV of their
+change, so these figures lean pessimistic.
+
+The check
+---------
+
+``make ir-pins`` runs the check on the routed top and fails on all 16
+partition rails at the sign-off power: pins 2.82% to 4.13% on VDD and 2.55%
+to 3.27% on VSS, and 3.10% to 4.70% with the partition's own 0.576% and
+0.553%. At 20 mW a partition it passes, with 1.33% at worst (1.91% with the
+partition's drop). ``make ir-pins-bad`` runs that passing case, then cuts
+partition 3's landings to the M7 column of each rail nearest its centre (28
+of 364 kept), which fails on partition 3 alone (VSS 3.13%), and then removes
+them all, which stops the check. A missing input or an unparsed line of the
+DEF or of a current file also fails it.
+
+Not checked
+-----------
+
+The drop below M5 at the top's own cells is left out, and so is the current
+the partition's internal grid would move between its straps when the pins
+read unevenly. The spread rule takes the partition's own analysis, which
+runs at the partition's workload, as the shape of its current at the top.
+The top's own via stacks read 12.8 mV (1.8%) on VSS at the spine's west
+edge once the partitions draw where they really do, against the sign-off's
+0.99% at those cells, so the own cells may fail too. The grid changes above
+were judged in the model only, not built. A new partition layout (154.9 x
+78.8 um) appeared during this work and is not covered.
