@@ -25,6 +25,40 @@ proc eco_cells {} {
   return $cells
 }
 
+# Nets held by case analysis (scan_en, test_mode, MBIST select) switch between
+# the modes, but the timer gives them no slew while they are held. Limits are
+# therefore checked and repaired with that case analysis lifted, and it is
+# set again from each mode's constraints afterwards.
+proc eco_case_values {} {
+  set values {}
+  foreach mode $::tree_modes {
+    set channel [open [file join $::env(SDC_DIR) $mode.sdc]]
+    set text [read $channel]
+    close $channel
+    foreach {line value kind pattern} [regexp -all -inline -line \
+        {^\s*set_case_analysis\s+(\S+)\s+\[(get_ports|get_pins)\s+(\{[^\}]*\}|\S+)\]} $text] {
+      lappend values $mode $value [list $kind [string trim $pattern "{}"]]
+    }
+  }
+  return $values
+}
+
+proc eco_lift_case {values} {
+  foreach {mode value objects} $values {
+    set_mode $mode
+    unset_case_analysis [{*}$objects]
+  }
+  set_mode [lindex $::tree_modes 0]
+}
+
+proc eco_set_case {values} {
+  foreach {mode value objects} $values {
+    set_mode $mode
+    set_case_analysis $value [{*}$objects]
+  }
+  set_mode [lindex $::tree_modes 0]
+}
+
 # what is left to repair: setup and hold below the level's ECO margins in any
 # scene, and every slew, capacitance or fanout violation
 proc eco_misses {stage} {
@@ -40,6 +74,9 @@ proc eco_misses {stage} {
       }
     }
   }
+  eco_lift_case $::case_values
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow::reports/${stage}_limits.txt
+  eco_set_case $::case_values
   set channel [open $flow::reports/${stage}_limits.txt]
   set limits [regexp -all -line {\(VIOLATED\)} [read $channel]]
   close $channel
@@ -50,6 +87,7 @@ proc eco_misses {stage} {
 }
 
 # the routed database on its extracted wires
+set case_values [eco_case_values]
 flow::extract 5_eco_before
 flow::report_timing 5_eco_before
 set misses [eco_misses 5_eco_before]
@@ -61,9 +99,11 @@ foreach miss $misses {
 
 if {[llength $misses] > 0} {
   global_route -start_incremental
-  repair_design {*}$flow::repair_options
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+  eco_lift_case $case_values
+  repair_design {*}$flow::repair_options
+  eco_set_case $case_values
   detailed_placement
   if {[catch {check_placement -verbose -report_file_name $flow::reports/5_eco_legality.txt} message]} {
     flow::fail "placement after the ECO is not legal: $message"
