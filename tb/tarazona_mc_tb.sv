@@ -44,6 +44,10 @@ module tarazona_mc_tb;
 
   localparam int SIDE_WINDOW_TESTS = 2 * PARTITIONS;
 
+  // a core reset this long after the MBIST request lands as the first down element ends, while
+  // every macro holds all ones
+  localparam int MBIST_ABORT_CYCLES = 1800;
+
   // ports
   logic core_clk;
   logic core_rst_n;
@@ -335,6 +339,7 @@ module tarazona_mc_tb;
     bit known [PARTITIONS][BLOCK_PIXELS][4];
     real first_seen_at;
     longint pixels_before;
+    bit same_lanes;
   endclass
 
   block_record active_blocks [$];
@@ -342,6 +347,7 @@ module tarazona_mc_tb;
   int blocks_made = 0;
   longint pixels_seen = 0;
   bit pixel_check_on = 1'b0;
+  longint same_lanes_start = NEVER;
 
   function automatic bit pixel_known(tmc_block snapshot, int partition, bit set, bit buffer, int mode, int i, int j);
     for (int layer = 0; layer < 2; layer++) begin
@@ -375,6 +381,7 @@ module tarazona_mc_tb;
     record.cut_from = 64'h7fffffffffffffff;
     record.gone_from = 64'h7fffffffffffffff;
     record.modes = enabled_modes();
+    record.same_lanes = c == same_lanes_start;
     for (int p = 0; p < PARTITIONS; p++) begin
       tmc_block snapshot;
       snapshot = new();
@@ -465,6 +472,16 @@ module tarazona_mc_tb;
     end
     pixels_seen += PARTITIONS;
     if (c < values_from) return;
+
+    if (due.same_lanes) begin
+      for (int p = 1; p < PARTITIONS; p++) begin
+        if (pix_data[30 * p +: 30] !== pix_data[29:0]) begin
+          fail($sformatf("block %0d pixel %0d: lane %0d reads %h and lane 0 %h, though every partition holds the same data",
+                         due.number, n, p, pix_data[30 * p +: 30], pix_data[29:0]));
+          return;
+        end
+      end
+    end
 
     modes = due.modes;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1946,6 +1963,7 @@ module tarazona_mc_tb;
     real request_time;
     longint last;
     logic done;
+    partition_blocks same;
 
     pass = mbist_status_pass(PARTITIONS);
     initialize();
@@ -2049,7 +2067,7 @@ module tarazona_mc_tb;
     tap_mbist_request(1'b0);
     tap_mbist_request(1'b1);
     tracker::model_mbist_start(mbist_request_cycle);
-    wait_cycle(mbist_request_cycle + 800);
+    wait_cycle(mbist_request_cycle + MBIST_ABORT_CYCLES);
     core_reset(cycle + 1, 6);
     wait_cycle(core_reset_last + 2);
     tap_mbist_status(status);
@@ -2059,8 +2077,18 @@ module tarazona_mc_tb;
       if (done !== 1'b0) fail($sformatf("MBIST done reads %b after a core reset aborted the run", done));
     end
 
-    // the request held high through the reset starts nothing until it falls and rises again
+    // the partitions took the run in step, so with one set of side data and no fill a block gives the
+    // same pixels in every lane, whatever the aborted run left in the windows
     ahb_wait_config();
+    same = stimulus::random_blocks(-32, 32);
+    for (int p = 1; p < PARTITIONS; p++) same.content[p] = same.content[0];
+    plan::side_data(cycle + 8, cycle + 8 + PARTITIONS * SIDE_WORD_COUNT + 20, 1'b0, same, 1'b1);
+    same_lanes_start = cycle + 40 + PARTITIONS * SIDE_WORD_COUNT;
+    plan::start(same_lanes_start, 1'b0, 1'b0);
+    wait_cycle(same_lanes_start + LAST_PIXEL + 80);
+    ahb_check(REG_ERROR);
+
+    // the request held high through the reset starts nothing until it falls and rises again
     last = plan::stream(cycle + 8, 1, 1'b1, 1);
     wait_cycle(last);
     tap_scan_ir(IR_MBIST_RUN);
