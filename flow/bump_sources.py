@@ -8,12 +8,10 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("bumps", help="bump list written by the top's floorplan (net,x_um,y_um)")
+    parser.add_argument("bumps", help="bump list written by the top's floorplan (net,x_um,y_um,straps_um)")
     parser.add_argument("--pad", type=float, default=20.0, help="pad length along the strap in um")
     parser.add_argument("--points", type=int, default=5, help="feed points per pad")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--straps", type=float, nargs="+", default=[0.0],
-                        help="offsets of the net's straps under a pad from the bump centre in um")
     args = parser.parse_args()
 
     sources = {}
@@ -24,14 +22,17 @@ def main():
     for row in rows:
         try:
             net, x, y = row["net"], float(row["x_um"]), float(row["y_um"])
-        except (KeyError, TypeError, ValueError):
+            straps = [float(value) for value in row["straps_um"].split()]
+        except (KeyError, TypeError, ValueError, AttributeError):
             sys.exit(f"bump_sources: cannot read {row}")
         # the M9 straps run north to south, so the points lie along y
         step = args.pad / (args.points - 1)
-        for strap in args.straps:
+        if not straps:
+            sys.exit(f"bump_sources: the bump {net} at {x} {y} covers no strap")
+        for strap in straps:
             for index in range(args.points):
                 offset = -args.pad / 2 + index * step
-                sources.setdefault(net, []).append((args.layer, x + strap, y + offset))
+                sources.setdefault(net, []).append((args.layer, strap, y + offset))
 
     for net in sorted(sources):
         points = [f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in sources[net]]

@@ -112,7 +112,9 @@ foreach group [[flow::block] getGroups] {
 }
 
 # M7 lands on the partitions' M6 pins, and M8 and M9 carry only the supply
-# from the bumps
+# from the bumps. Each layer from M7 up alternates 2 um straps of the two nets,
+# because a partition draws most of its current under its macro row, which M8
+# alone would carry up to 50 um sideways to the nearest bump of the net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -122,17 +124,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 4.0
-
-# a group of M9 straps under each bump column, since no strap may be wider
-# than 2 um. The offset places a strap's centre line. Straps of one net 3 or
-# 4 um apart were dropped by the grid generator, so they stand 8 um apart.
-foreach strap $m9_straps {
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 + $strap}] -starts_with POWER
-}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch [expr {2 * ($m9_width + $m9_spacing)}] -offset 3.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -145,17 +141,37 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
-# bumps on the M9 straps, one column a net, recorded for the supply analysis
+# bumps in a checkerboard of the two nets, so that each lies 50 um from four
+# of the other net and 71 um from its own. Each lists the M9 straps of its
+# net that its pad covers, for the supply analysis.
 set bumps [open $::env(BUILD_DIR)/bumps.csv w]
-puts $bumps "net,x_um,y_um"
+puts $bumps "net,x_um,y_um,straps_um"
+set m9_centres {}
+foreach net {VDD VSS} {
+  foreach swire [[[flow::block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend m9_centres $net [flow::microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
 set column 0
 for {set x [expr {$margin_x + $bump_pitch / 2}]} {$x < $margin_x + $core_width} {set x [expr {$x + $bump_pitch}]} {
-  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set row 0
   for {set y [expr {$margin_y + $bump_pitch / 2}]} {$y < $margin_y + $core_height} {set y [expr {$y + $bump_pitch}]} {
-    if {![flow::on_strap $net M9 $x $y]} {
-      flow::fail [format "bump %s at %.2f %.2f misses its M9 strap" $net $x $y]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set covered {}
+    foreach centre [lsort -real -unique [dict get $m9_centres $net]] {
+      if {abs($centre - $x) <= ($bump_pad - $m9_width) / 2} {
+        lappend covered [format %.3f $centre]
+      }
     }
-    puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
+    if {[llength $covered] < 2} {
+      flow::fail [format "bump %s at %.2f %.2f covers %d M9 straps of its net" $net $x $y [llength $covered]]
+    }
+    puts $bumps [format "%s,%.3f,%.3f,%s" $net $x $y [join $covered " "]]
+    incr row
   }
   incr column
 }

@@ -23,15 +23,16 @@ set fence_width 8.0
 # power grid
 set strap_pitch 5.4
 set strap_offset 1.35
+# above M6 each layer alternates straps of the two nets, 2 um wide (the
+# widest that the grid generator takes) at the least spacing
+set m7_width 2.0
+set m7_spacing 1.0
 set m7_pitch 10.8
-# the bumps' current spreads sideways on M8 and along M9, which with single
-# 1.6 um straps dropped up to 6% at the top's cells. M8 alternates 2 um
-# straps of the two rails at the least spacing, and three M9 straps lie under
-# each bump column's 20 um pads (offsets from the column in um).
 set m8_width 2.0
 set m8_spacing 1.0
 set m9_width 2.0
-set m9_straps {-8 0 8}
+set m9_spacing 1.0
+set bump_pad 20.0
 set bump_pitch 50.0
 
 # routing
