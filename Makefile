@@ -430,7 +430,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 # and then of the top (whose levels check reads the partition's run), then the
 # project's own checks on the same databases. Each step runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_CHECKS := flat-timing layout-check clock-check scan-shift four-state mbist-netlist
+SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-state mbist-netlist testability
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:

@@ -23,7 +23,7 @@ set step [expr {floor(($partition_height + $partition_channel) / $pin_grid) * $p
 set channel [expr {$step - $partition_height}]
 set spine [flow::snap_up $spine_width $site_width]
 set core_width [flow::snap_up [expr {$spine + $partition_width + $merge_width}] $site_width]
-set core_height [flow::snap_up [expr {$count * $step - $channel + $north_strip}] [expr {2 * $row_height}]]
+set core_height [flow::snap_up [expr {$south_strip + $count * $step - $channel + $north_strip}] [expr {2 * $row_height}]]
 lassign $die_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -41,7 +41,7 @@ lassign $partition_halo halo_x halo_y
 set column_x [expr {$margin_x + $spine}]
 set heights {}
 foreach inst $partitions {
-  set y [expr {$margin_y + [llength $heights] * $step}]
+  set y [expr {$margin_y + $south_strip + [llength $heights] * $step}]
   flow::place_block $inst $column_x $y R0 [list $halo_x $halo_y $halo_x $halo_y]
   lappend heights $y
 }
@@ -56,7 +56,7 @@ flow::insert_taps $tap_distance $halo_x $halo_y
 set strip_low [expr {$margin_y + $core_height - $north_strip}]
 set outer_west [expr {$margin_x + $fence_width}]
 set outer_east [expr {$margin_x + $core_width - $fence_width}]
-set middle [expr {$margin_y + ($count * $step - $channel) / 2}]
+set middle [expr {$margin_y + $south_strip + ($count * $step - $channel) / 2}]
 set span_low [expr {$middle - $stream_span / 2}]
 set span_high [expr {$middle + $stream_span / 2}]
 flow::fence spine [list $margin_x $span_low $outer_west $span_high] $spine_cells
@@ -159,7 +159,7 @@ foreach net {VDD VSS} {
 set column 0
 for {set x [expr {$margin_x + $bump_pitch / 2}]} {$x < $margin_x + $core_width} {set x [expr {$x + $bump_pitch}]} {
   set row 0
-  for {set y [expr {$margin_y + $bump_pitch / 2}]} {$y < $margin_y + $core_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set y [expr {$margin_y + $bump_offset}]} {$y < $margin_y + $core_height - $bump_pad / 2} {set y [expr {$y + $bump_pitch}]} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set covered {}
     foreach centre [lsort -real -unique [dict get $m9_centres $net]] {

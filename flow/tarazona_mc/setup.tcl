@@ -6,6 +6,9 @@ set partition_index {g_partition\[([0-9]+)\]}
 set spine_width 35.0
 set merge_width 25.0
 set north_strip 30.0
+# partition 0 stands one pin grid off the south edge, so that the grid and a
+# bump row reach below its macro row as they do below the others'
+set south_strip 8.64
 set partition_channel 10.0
 set pin_grid 8.64
 set partition_halo {1.08 5.0}
@@ -34,6 +37,8 @@ set m9_width 2.0
 set m9_spacing 1.0
 set bump_pad 20.0
 set bump_pitch 50.0
+# the first bump row, from the core edge
+set bump_offset 10.0
 
 # routing
 set signal_layers M2-M7
