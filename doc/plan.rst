@@ -675,10 +675,12 @@ cross the macros' M4 supply pins.
 Top
 ~~~
 
-The top die is 217.1 x 716.0 um (1:3.30 portrait, 155,437 um2 against the
+The top die is 217.08 x 724.68 um (1:3.34 portrait, 157,314 um2 against the
 goal of 163,000 um2) at the partition outline of 154.87 x 78.84 um, with the
 west column widened as below. The partitions stand in one column in R0, a
-whole number of pin grids (86.4 um) apart, which leaves channels of 7.56 um.
+whole number of pin grids (86.4 um) apart, which leaves channels of 7.56 um,
+and partition 0 stands one pin grid (8.64 um) above the core's south edge
+(see Power).
 The
 west column (35 um) holds the spine, with the stream and core_clk pins and the
 first stage at mid-height. The east column (25 um) holds the merge, with the
@@ -728,18 +730,23 @@ workload's power is 2.4% at the workload's own power. It is shared as 1.6%
 for the top (bumps to partition pins) and 0.8% for the partition (its pins to
 the cells), since the two drops add.
 
-The bump columns alternate between VDD and VSS, so each rail has a column
-every 100 um and a bump every 50 um along it. The current spreads from each
-column along M9 and sideways on M8 to the M7 straps, which land on the
-partitions' M6 pins. M8 straps of total width w per band P = 21.6 um, each
-band serving the L = 50 um to the next column of its rail at the die's
-current density J (about 4.9 uA/um2 for 0.52 W) and 0.4 ohm a square, drop
-J P L^2 R / 2w. One 1.6 um strap a band drops 33 mV. No strap may be wider
-than 2 um, so M8 alternates 2 um straps of the two rails at the least
-spacing of 1 um, 7.2 um of each rail a band, for about 7 mV. Each bump
-column has three 2 um M9 straps under its pads, 8 um apart.
+The bumps of the 50 um array alternate between VDD and VSS by row and by
+column, so every bump has four of the other rail 50 um away and its own
+rail's nearest 71 um away. The first row stands 10 um from the core's south
+edge. Above M6 every layer alternates 2 um straps of the two rails at the
+least spacing of 1 um: M7 at a 10.8 um pitch, landing on the partitions' M6
+pin straps through via arrays as wide as the M7 strap, M8 horizontal over the
+whole core, and M9 vertical over the whole core. A bump feeds the M9 straps
+of its rail under its pad of about 20 um, three of them, which the supply
+analysis takes as five feed points along each.
 
-The top's supply analysis feeds each rail at its bumps. A bump of the 50 um
-array lands on its M9 straps over a pad of about 20 um, so each is given as
-five feed points along each of the three straps under its pad rather than
-as one point.
+A partition does not draw its current evenly. Its own analysis puts about
+77 mA of its 89 mA under the macro row, about 18 uA/um2 against the die's
+mean of about 5 uA/um2, and that current has to reach the bumps sideways.
+With M8 alone carrying it over the 50 um to the next column of its rail, the
+drop at the partitions' pins was 2.8% to 4.1%. The wide M7 straps, the M9
+mesh and the checkerboard of bumps spread the same current over three layers
+and halve the distance to a bump of each rail. Partition 0 stands 8.64 um
+(one pin grid) off the south edge, so that the grid and the first bump row
+reach below its macro row as they do for the others. The drop at each
+partition's pin landings is measured by ``make ir-pins``.
