@@ -9,8 +9,8 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). The partition's
-layout is that of run 16 and the top's that of run 18. The top's sign-off is
-run 19, and the partition was signed off on run 16's layout.
+layouts are those of the release run (run 26), which built both levels and
+signed them off from a clean checkout of commit ``695977f``.
 
 Hand-off
 --------
@@ -58,15 +58,15 @@ Outline
 
 Both levels are rectangles at R0 with the origin at the south-west corner.
 The core stands 1.08 um inside the die on every side. Figures are those of
-runs 16 and 18.
+run 26.
 
 ========================  =======================  ====================
 Item                      ``tmc_partition``        ``tarazona_mc``
 ========================  =======================  ====================
-die                       150.606 x 76.680 um      212.814 x 713.880 um
-core                      148.45 x 74.52 um        210.65 x 711.72 um
-die aspect                1.96:1 landscape         1:3.35 portrait
-utilization (routed)      56.3%                    64.5%
+die                       154.872 x 78.840 um      217.080 x 724.680 um
+core                      152.71 x 76.68 um        214.92 x 722.52 um
+die aspect                1.96:1 landscape         1:3.34 portrait
+utilization (routed)      52.3%                    65.5%
 macros                    8 ``fakeram7_256x32``,   8 ``tmc_partition``
                           1 ``fakeregfile_64x64``
 signal layers             M1 to M6                 M1 to M7
@@ -91,7 +91,7 @@ Pins
 
 Every signal pin lies on the die edge, on the layers named below. The tables
 summarize the output of ``checks/pin_map.py`` on the final DEF of each level
-(partition run 16, top run 18), which lists each bus by edge and layer::
+(run 26), which lists each bus by edge and layer::
 
    python3 checks/pin_map.py build/tmc_partition/6_final.def build/tarazona_mc/6_final.def
 
@@ -100,28 +100,28 @@ Positions are in um along the edge from the south-west corner.
 ====  ======================================================  ===  ===  ==============
 Edge  Partition ports                                         M4   M6   Position
 ====  ======================================================  ===  ===  ==============
-west  ``fill_data[511:0]``, ``fill_valid``,                   322  320  1.14 to 74.29
+west  ``fill_data[511:0]``, ``fill_valid``,                   322  320  1.14 to 76.40
       ``side_data[127:0]``, ``side_valid``
-west  ``core_clk``                                            0    1    37.72
-west  ``core_rst_n``, ``cfg_enable``, ``cfg_out_mode[1:0]``,  5    6    74.39 to 75.54
+west  ``core_clk``                                            0    1    38.74
+west  ``core_rst_n``, ``cfg_enable``, ``cfg_out_mode[1:0]``,  5    6    76.50 to 77.72
       ``mbist_run``, ``test_mode``, ``scan_en``,
       ``scan_in[3:0]``
-east  ``pix_data[29:0]``, ``pix_valid``                       16   15   1.91 to 51.59
-east  ``stat_error[3:0]``, ``mbist_done``, ``mbist_fail``,    5    5    53.27 to 68.15
+east  ``pix_data[29:0]``, ``pix_valid``                       16   15   1.91 to 53.03
+east  ``stat_error[3:0]``, ``mbist_done``, ``mbist_fail``,    5    5    54.74 to 70.07
       ``mbist_fail_macro[3:0]``
-east  ``scan_out[3:0]``                                       2    2    69.78 to 74.77
+east  ``scan_out[3:0]``                                       2    2    71.77 to 76.88
 ====  ======================================================  ===  ===  ==============
 
 =====  ====================================================  ========  ========  =================
 Edge   Top ports                                             M4 or M5  M6 or M7  Position
 =====  ====================================================  ========  ========  =================
-west   ``fill_data[511:0]``, ``fill_valid``,                 322       320       261.95 to 421.69
+west   ``fill_data[511:0]``, ``fill_valid``,                 322       320       271.64 to 431.44
        ``side_data[127:0]``, ``side_valid``
-west   ``core_clk``                                          0         1         341.84
-west   ``scan_in[4p+3:4p]``, beside partition p              16        16        18.35 to 634.90
-west   ``scan_in[33:32]``                                    1         1         690.30 and 705.30
-east   ``pix_data[239:0]``, ``pix_valid[7:0]``               124       124       262.14 to 421.52
-east   ``scan_out[33:0]``, each beside its ``scan_in``       17        17        18.35 to 705.30
+west   ``core_clk``                                          0         1         351.57
+west   ``scan_in[4p+3:4p]``, beside partition p              16        16        27.47 to 644.11
+west   ``scan_in[33:32]``                                    1         1         701.10 and 716.11
+east   ``pix_data[239:0]``, ``pix_valid[7:0]``               124       124       271.88 to 431.25
+east   ``scan_out[33:0]``, each beside its ``scan_in``       17        17        27.47 to 716.11
 north  AHB-Lite, ``hclk`` to ``hresp``                       44        44        2.17 to 191.12
 north  TAP, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,  3         3         193.26 to 204.11
        ``tdo_en``
@@ -135,8 +135,8 @@ are straps over the die:
 Level      Layer  Supply pins
 =========  =====  =======================================================
 partition  M6     14 horizontal straps a rail, 0.288 um wide, 5.4 um pitch
-top        M9     6 vertical straps a rail, 2 um wide, three under each
-                  bump column
+top        M9     vertical straps of both rails, 2 um wide, 1 um apart,
+                  over the whole core
 =========  =====  =======================================================
 
 Clocks
@@ -246,8 +246,8 @@ Power is given at TT for the benches' sustained workload (``test=workload``).
 ===============  =========  ======================  ===========================
 Level            Power      Current at 0.70 V       Run
 ===============  =========  ======================  ===========================
-each partition   62.06 mW   about 89 mA             partition sign-off, run 16
-top in all       513.9 mW   about 734 mA            top sign-off, run 19
+each partition   61.60 mW   about 88 mA             partition sign-off, run 26
+top in all       509.6 mW   about 728 mA            top sign-off, run 26
 ===============  =========  ======================  ===========================
 
 The eight partitions take about 496 mW of the total. The macros count
@@ -257,35 +257,38 @@ partition. The top draws about 3.4 W/mm2 over its die.
 Supply and IR drop
 ------------------
 
-The top is fed from a 50 um bump array over the die, 56 bumps in four
-columns of 14. The columns stand at x = 26.08, 76.08, 126.08 and 176.08 um
-and alternate VDD and VSS, starting with VDD, and the rows run from
-y = 26.08 um every 50 um. The floorplan writes the positions to
-``build/tarazona_mc/bumps.csv``. Each bump lands on three 2 um M9 straps,
-8 um apart, under its pad of about 20 um, and the supply analysis feeds it as
-five points along each of the three straps. M8 alternates 2 um straps of the
-two rails at 1 um spacing, and 0.544 um M7 straps at a 10.8 um pitch land on
-the partitions' M6 pin straps.
+The top is fed from a 50 um bump array over the die, 60 bumps in four
+columns of 15. The columns stand at x = 26.08, 76.08, 126.08 and 176.08 um and
+the rows at y = 11.08 um and every 50 um above, and the rails alternate by row
+and by column (VDD at the south-west corner). The floorplan writes the
+positions, with the M9 straps of its rail that each pad covers, to
+``build/tarazona_mc/bumps.csv``. Above M6 every layer alternates 2 um straps
+of the two rails at 1 um spacing: M7 at a 10.8 um pitch, landing on the
+partitions' M6 pin straps, and M8 and M9 over the whole core. The supply
+analysis feeds each bump as five points along each of the three straps of its
+rail under its pad of about 20 um.
 
 The static drop budget of 2.4% at the workload is shared as 1.6% for the
 top (bumps to partition pins) and 0.8% for the partition (pins to cells).
 
-==========================  ===============  ===============  =====  ===================
-Where                       VDD              VSS              Limit  Run
-==========================  ===============  ===============  =====  ===================
-partition cells             0.576% (4.0 mV)  0.553% (3.9 mV)  0.8%   partition sign-off,
-                                                                     run 16
-top, the partitions' nodes  2.88% (20.2 mV)  4.83% (33.8 mV)  1.6%   top sign-off,
-                                                                     run 19
-top, its own cells          1.07% (7.5 mV)   0.99% (6.9 mV)   1.6%   top sign-off,
-                                                                     run 19
-==========================  ===============  ===============  =====  ===================
+============================  ===============  ===============  ==========  ===============
+Where                         VDD              VSS              Limit       Run
+============================  ===============  ===============  ==========  ===============
+partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 26
+top, partitions' pin          1.51% (10.6 mV)  1.40% (9.8 mV)   1.6%        release, run 26
+landings (``make ir-pins``)
+the same with the             2.09%            1.95%            2.4%        release, run 26
+partition's own
+top's own via stacks          1.34%            1.26%            1.6%        release, run 26
+top, sign-off's lumped node   2.61% (18.3 mV)  4.01% (28.1 mV)  1.6%        release, run 26
+============================  ===============  ===============  ==========  ===============
 
-The analysis puts each partition's whole current at one node at its centre
-on M1, a layer on which the partition has no supply pin. These nodes read
-nearly the same in every partition, wherever it stands, so the figure follows
-the node's link to the grid rather than the grid itself. The drop at the
-partitions' M6 pin straps has not been measured (see Open items).
+The sign-off's analysis puts each partition's whole current at one node on
+M1 at the centre of its pin straps and judges that node, which a change to
+the grid over the partitions does not move (see the record of the top's IR
+drop). ``make ir-pins`` stands in for it: it draws each partition's current
+through its own M6 pin landings, in the shape of the partition's own
+analysis, and passes.
 
 Test
 ----
@@ -459,11 +462,11 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top static IR drop at the partitions' nodes  VDD 2.88%, VSS 4.83%         1.6%            top sign-off, run 19
-drop at the partitions' M6 pin straps        not measured, no check of    1.6%            top sign-off, run 19
-                                             the project's own
-whole sign-off of the top                    fails on the IR drop alone,  pass            top sign-off, run 19
-                                             28 checks pass
-partition utilization                        56.3%, with about 1,300      52%             partition sign-off,
-                                             hold buffers on the inputs                   run 16
+top, design rule M7.W.2 (M7 width)           40 sampled markers on the    none            release, run 26
+                                             2 um M7 supply straps
+top static IR drop at the partitions' nodes  VDD 2.61%, VSS 4.01%, a      1.6%            release, run 26
+(sign-off's model, ``tool:`` row)            lumped node a partition
+drop at the partitions' M6 pin landings      VDD 1.51%, VSS 1.40%, 2.09%  1.6%, 2.4%      release, run 26
+(``make ir-pins``, stands in, passes)        with the partition's own     in all
+top core_clk skew at SS                      99.4 ps                      100 ps          release, run 26
 ===========================================  ===========================  ==============  ====================

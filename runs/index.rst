@@ -209,3 +209,73 @@ router's own marker count.
      - 0
      - 64.5%
      - top-signoff
+   * - 20
+     - partition
+     - GDS, 25 ps input budget, outline from measured content, ECO round
+     - +50.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 52.3%
+     - closure
+   * - 21
+     - partition
+     - sign-off
+     - +152.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 52.3%
+     - closure
+   * - 22
+     - top
+     - GDS at the new partition outline
+     - +145.6 (flat +116.3)
+     - 0
+     - +9.6 (flat +9.1)
+     - 0
+     - 0
+     - 66.3%
+     - closure
+   * - 23
+     - top
+     - sign-off (electrical fails, ir open)
+     - +125.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 66.3%
+     - closure
+   * - 24
+     - top
+     - GDS, 2 um M7 to M9 straps, checkerboard bumps, ECO slew repair
+     - +87.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - top-ir
+   * - 25
+     - top
+     - GDS, partition 0 off the south edge
+     - +143.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 65.5%
+     - top-ir
+   * - 26
+     - both
+     - release: make signoff in a clean checkout
+     - +143.1 top (flat +127.1)
+     - 0
+     - +6.6 top (flat +8.5)
+     - 0
+     - 0
+     - 65.5%
+     - closure

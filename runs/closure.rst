@@ -1,0 +1,197 @@
+Closure of both levels
+======================
+
+Both levels, 2026-12-23. The first full pass left the partition at 56.3%
+utilization against 52% and the top failing its static IR drop. This record
+covers the partition's outline and input budget, the new ECO stage, the top
+rebuilt around the new partition, the whole sign-off runs of both, and the
+release run from a clean checkout (runs 20 to 26). The layouts were built at commit ``9badffd``. The
+partition's sign-off configuration gained its port budgets at ``c42b966``,
+which changes no layout.
+
+Partition utilization
+---------------------
+
+The routed partition held 4,882 hold buffers (397 um2, 6.4% of its cell,
+tap and macro area). Tracing each buffer chain to its end showed where they
+sat:
+
+=====================================================  ===========  ============
+Ends of the hold buffer chains (run 16)                Buffers      Endpoints
+=====================================================  ===========  ============
+input registers, D (``west_fill_pixels`` and others)   about 1,750  about 560
+scan shift, SI of the next flop on a chain             about 1,400  about 1,350
+other flop to flop paths                               about 1,730
+=====================================================  ===========  ============
+
+The input registers were padded because the partition's minimum input
+delay was 0 from the mean clock arrival, while the fill registers sit behind
+a clock gate and a deeper branch 25 ps later than that mean. The top, as
+built, launches every such input from a register of a spine copy, whose
+clock to QN and the inverter after it put the data well after the mean (the
+derivation is in the specification, Port budgets). The inputs that the spine
+launches now have a minimum input delay of 25 ps, and the test pins keep 0.
+
+Placement aimed at a density of 62%, while the cells fill about 34% of the
+free rows, so the placer packed the logic into the west and north and left
+the east rows with fill alone. That is the hatched region of the earlier
+picture: the picture draws every instance, and rows of fill cells with no
+wire over them show as grey hatching. Placement now aims at 45%.
+
+The outline is sized from the scan-mapped cell area with a margin of 1.18,
+the ratio of routed to scan-mapped cell area that the removed padding was
+expected to leave. The routed partition came out at 1.21.
+
+=========================  ======================  ======================
+Partition                  Run 16 (``01e73d3``)    Run 20 (``9badffd``)
+=========================  ======================  ======================
+die                        150.6 x 76.7 um         154.87 x 78.84 um
+utilization                56.3%                   52.3%
+hold buffers               4,882 (397 um2)         3,542 (292 um2)
+cells, taps and macros     6,232.9 um2             6,126.1 um2
+densest region / whole     not measured            43.8% / 34.3%
+flow setup, hold (FF)      +61.1, +3.8 ps          +50.7, +7.2 ps
+=========================  ======================  ======================
+
+About 600 hold buffers still pad the input registers. The partition's own
+timing at FF shows 13.6 ps of hold slack on ``west_fill_pixels[432]`` with
+one buffer in the path, so the padding now comes from the repair during the
+clock tree stage, which worked on placement estimates with the flow's 6 ps
+margin, and not from the budget. They were left in place.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` now runs on each level's routed database ahead of fill. It
+extracts the wires, times all four modes at SS and FF, and repairs only if a
+scene misses the level's ECO margins (setup 0 at both, hold 6 ps in the
+partition for what flat timing takes from it, 3 ps at the top) or a slew,
+capacitance or fanout limit. Both levels met every margin on their routed
+databases, so the round made no change at either level and the reports say
+``no change``:
+
+=========  ==================  ==================  ========
+Level      setup, SS           hold, FF            limits
+=========  ==================  ==================  ========
+partition  +50.7 ps            +7.2 ps             none
+top        +145.6 ps           +9.6 ps             none
+=========  ==================  ==================  ========
+
+The repair path of the stage (incremental global route, repair, detailed
+placement, routing of the changed nets, extraction) has not run on these
+databases, since nothing called for it.
+
+Top at the new partition outline
+--------------------------------
+
+The top's floorplan follows the partition's abstract. The partitions stand
+86.4 um apart (ten pin grids), which leaves channels of 7.56 um, and the die
+is 217.08 x 716.04 um (155,437 um2 against the goal of 163,000 um2).
+
+Flat timing of the routed top with every partition copy (``make
+flat-timing``):
+
+=======================  ======================  ======================
+Flat timing              Run 18 (``01e73d3``)    Run 22 (``9badffd``)
+=======================  ======================  ======================
+setup, SS, func          +58.0 ps                +116.3 ps
+setup, SS, shift         +585.1 ps               +614.5 ps
+hold, FF, every mode     +4.7 ps                 +9.1 ps
+hold into a partition    not measured            +33.4 ps
+hold out of a partition  not measured            +72.7 ps
+=======================  ======================  ======================
+
+The worst boundary paths are the same in func, shift, capture and mbist:
+``u_spine.g_copy[2].fill_beat[432]`` into partition 4's
+``west_fill_pixels[432]`` and partition 1's ``pix_data`` into
+``u_merge.g_copy[0].pix_data_q[49]``.
+
+First sign-off of the rebuilt levels
+------------------------------------
+
+The partition passed its whole sign-off at once (run 21). The partition's
+sign-off configuration first failed its own port budget check, since it
+still asked for a minimum input delay of 0 at every input. It now states the
+budgets of the specification (25 ps for the spine inputs, 0 for the test
+pins), and the partition passes with setup +152.7 ps and hold +11.3 ps.
+
+The top's whole sign-off (run 23) failed ``electrical`` and stayed open on
+``ir``::
+
+   FAIL  electrical   21 of 25 items passed
+         fail slew/func/SS: 58 pins over; worst rebuffer203/A 0.444 ns (at most 0.32)
+
+The pins lie on the scan_en and test_mode trees and the MBIST select nets.
+The timer gives a net held by case analysis no slew, so neither the route
+stage nor the ECO round had seen them. The ECO round now checks and repairs
+limits with every case analysis of the level's modes lifted, and sets it
+again for timing. On the next build it added 140 buffers and resized 22
+cells at the top, and ``electrical`` passed (``--only electrical``).
+
+Supply grid
+-----------
+
+``runs/top-ir.rst`` traces the top's drop to M8, which carried each
+partition's current, mostly drawn under its macro row, up to 50 um sideways.
+The top's grid above M6 became alternating 2 um straps on M7, M8 and M9 with
+the bumps in a checkerboard of the rails (run 24), and partition 0 was
+moved one pin grid off the south edge with the bump rows starting 10 um from
+the core's edge (run 25). The drop at every partition's pin landings then
+met 1.6% (``make ir-pins``).
+
+Release run
+-----------
+
+``make signoff`` in a clean checkout of commit ``695977f`` (run 26) rebuilt
+both levels to GDS and ran every sign-off and check in 66 minutes on 8
+threads:
+
+::
+
+   final                  pass     653 s
+   signoff-tmc_partition  pass     614 s
+   signoff-tarazona_mc    FAIL    2248 s
+   flat-timing            pass      44 s
+   layout-check           pass      13 s
+   clock-check            pass       7 s
+   ir-pins                pass       6 s
+   scan-shift             pass     358 s
+   four-state             pass       4 s
+   mbist-netlist          pass       7 s
+   testability            pass      10 s
+
+The top's sign-off failed one check that had passed before::
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M7.W.2: 40 of 'Max. horizontal width of M7 : 640nm' at (35.48, 361.53) ...
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.6097 % (at most 1.6), 18.3 mV at g_partition[0].u_partition
+         fail drop/VSS: 4.0074 % (at most 1.6), 28.1 mV at g_partition[3].u_partition
+
+The 2 um M7 straps of run 24 break the kit's 640 nm width limit on M7, which
+neither the router nor pdngen checks. The deck sampled 317 of the die's
+1,584 windows, so the 40 markers are a part of the whole. The straps must go
+back to 0.544 um, at a pitch fine enough to keep the M7 width per rail that
+the drop needs. That change has not been built or judged, and it stands in
+``signoff/pending`` with the ir row.
+
+========================  ====================  ==================
+Figure                    Run 19 (first pass)   Run 26 (release)
+========================  ====================  ==================
+partition utilization     56.3%                 52.3%
+partition setup, hold     +141.3, +10.1 ps      +152.7, +11.3 ps
+top setup, hold           +72.6, +5.1 ps        +143.1, +6.6 ps
+flat setup, hold          +58.0, +4.7 ps        +127.1, +8.5 ps
+top core_clk skew, SS     79.9 ps               99.4 ps
+pin drop, worst rail      not measured          1.51%
+sign-off nodes            2.88%, 4.83%          2.61%, 4.01%
+top power                 513.9 mW              509.6 mW
+========================  ====================  ==================
+
+Hold at the top and in flat timing stays above the first pass (+6.6 and
++8.5 ps against +5.1 and +4.7). The top's core_clk skew rose to 99.4 ps
+against its limit of 100 ps and its insertion to 732 ps. The cause has not
+been traced, and the 2 um M7 straps, which take about 38% of M7 over the
+partitions, are the likely one. That margin is now the thinnest of the top. Not run: the
+sign-off's ``--release`` bars on the top, which cannot pass with the items
+above open.
