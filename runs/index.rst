@@ -279,3 +279,13 @@ router's own marker count.
      - 0
      - 65.5%
      - closure
+   * - 27
+     - top
+     - detailed route, 0.544 um M7 straps at a 3.6 um pitch (not committed)
+     - -
+     - -
+     - -
+     - 0
+     - 117,467
+     - -
+     - top-ir

@@ -218,3 +218,18 @@ therefore stays open with a ``tool:`` reason, and ``make ir-pins``, which
 meets 1.6% at every partition's pins and 2.4% with the partition's own drop,
 stands in for it. The drop below M5 at the top's own cells is still outside
 the check, and the sign-off reads those cells on its own model.
+
+Narrow M7 straps (failed)
+-------------------------
+
+The release run's DRC found the 2 um M7 straps over the kit's 640 nm limit
+on M7 width (M7.W.2). Run 27 laid M7 as 0.544 um straps at a 3.6 um pitch
+instead, three pairs to the 10.8 um of one 2 um pair, on the layout of
+commit ``695977f`` otherwise. Global routing passed, but detailed routing
+left 117,467 violations (89,007 shorts, mostly on M2 and M5 in the spine
+column, 12,682 end-of-line keep-outs and 9,330 cut violations), and the flow
+stopped there. The V6 and lower via stacks at three times as many M6 and M7
+crossings are the likely cause, which was not traced further. The change was
+not committed, and the M7.W.2 row stays in ``signoff/pending``. A next
+attempt can keep the narrow straps over the partitions alone, where the top
+routes little on M6 and below.
