@@ -86,24 +86,80 @@ proc eco_misses {stage} {
   return $misses
 }
 
+# The RTL ties its scan outputs low, and synthesis buffers the tie cells.
+# Once a port joins a chain, those buffers and their tie cell drive nothing,
+# so every buffer, inverter or tie cell without a load is removed with its
+# wires, and its driver with it when that is left without a load too.
+proc eco_remove_dead {inst} {
+  if {[flow::cell_class [$inst getMaster]] ni {tie buffer inverter}} {
+    return 0
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      lappend inputs $net
+    } elseif {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  odb::dbInst_destroy $inst
+  set removed 1
+  foreach net $outputs {
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net $inputs {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength [$net getITerms]] == [llength $drivers] && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        incr removed [eco_remove_dead $driver]
+      }
+    }
+  }
+  return $removed
+}
+
 # the routed database on its extracted wires
 set case_values [eco_case_values]
 flow::extract 5_eco_before
 flow::report_timing 5_eco_before
 set misses [eco_misses 5_eco_before]
 set before [eco_cells]
+set dead 0
+foreach name [lmap inst [[flow::block] getInsts] {
+    expr {[flow::cell_class [$inst getMaster]] in {tie buffer inverter} ? [$inst getName] : [continue]}}] {
+  set inst [[flow::block] findInst $name]
+  if {$inst ne "NULL"} {
+    incr dead [eco_remove_dead $inst]
+  }
+}
+puts "eco: removed $dead cells without a load"
 set changes [open $flow::reports/5_eco_changes.txt w]
 foreach miss $misses {
   puts $changes "before: $miss"
 }
 
 if {[llength $misses] > 0} {
+  # each repair runs only for its own kind of miss, because a hold repair
+  # with a margin also pads every endpoint that meets hold narrowly
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-  eco_lift_case $case_values
-  repair_design {*}$flow::repair_options
-  eco_set_case $case_values
+  if {[lsearch -glob $misses "* setup *"] >= 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[lsearch -glob $misses "* hold *"] >= 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+  }
+  if {[lsearch -glob $misses "* violations, see *"] >= 0} {
+    eco_lift_case $case_values
+    repair_design {*}$flow::repair_options
+    eco_set_case $case_values
+  }
   detailed_placement
   if {[catch {check_placement -verbose -report_file_name $flow::reports/5_eco_legality.txt} message]} {
     flow::fail "placement after the ECO is not legal: $message"
