@@ -112,7 +112,7 @@ foreach group [[flow::block] getGroups] {
 }
 
 # M7 lands on the partitions' M6 pins, and M8 and M9 carry only the supply
-# from the bumps. Each layer from M7 up alternates 2 um straps of the two nets,
+# from the bumps. Each layer from M7 up alternates straps or bands of the two nets,
 # because a partition draws most of its current under its macro row, which M8
 # alone would carry up to 50 um sideways to the nearest bump of the net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -124,7 +124,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+set m7_band [expr {$m7_straps * $m7_width + ($m7_straps - 1) * $m7_gap}]
+for {set strap 0} {$strap < $m7_straps} {incr strap} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width \
+    -spacing [expr {$m7_band + $m7_spacing - $m7_width}] -pitch $m7_pitch \
+    -offset [expr {2.0 + $strap * ($m7_width + $m7_gap)}]
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \

@@ -26,9 +26,13 @@ set fence_width 8.0
 # power grid
 set strap_pitch 5.4
 set strap_offset 1.35
-# above M6 each layer alternates straps of the two nets, 2 um wide (the
-# widest that the grid generator takes) at the least spacing
-set m7_width 2.0
+# above M6 each layer alternates the two nets at 1 um spacing, M8 and M9 in
+# 2 um straps (the widest that the grid generator takes). M7 is at most
+# 640 nm wide, so it alternates bands of 608 nm straps (an odd multiple of
+# the 32 nm track width) with 88 nm gaps, too narrow for a signal wire.
+set m7_straps 5
+set m7_width 0.608
+set m7_gap 0.088
 set m7_spacing 1.0
 set m7_pitch 10.8
 set m8_width 2.0
