@@ -9,8 +9,8 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). The partition's
-layouts are those of the release run (run 26), which built both levels and
-signed them off from a clean checkout of commit ``695977f``.
+layouts are those of the release run (run 31), which built both levels and
+signed them off from a clean checkout of commit ``b05ac34``.
 
 Hand-off
 --------
@@ -58,7 +58,7 @@ Outline
 
 Both levels are rectangles at R0 with the origin at the south-west corner.
 The core stands 1.08 um inside the die on every side. Figures are those of
-run 26.
+run 31.
 
 ========================  =======================  ====================
 Item                      ``tmc_partition``        ``tarazona_mc``
@@ -91,7 +91,7 @@ Pins
 
 Every signal pin lies on the die edge, on the layers named below. The tables
 summarize the output of ``checks/pin_map.py`` on the final DEF of each level
-(run 26), which lists each bus by edge and layer::
+(run 31), which lists each bus by edge and layer::
 
    python3 checks/pin_map.py build/tmc_partition/6_final.def build/tarazona_mc/6_final.def
 
@@ -153,24 +153,24 @@ tck        ``tck``       20 ns                          north, 193.26 um
 core_clk, hclk and tck are asynchronous to each other except in scan shift,
 where the tester drives core_clk and hclk in phase at 100 MHz. The insertion
 delay from each clock pin to the registers of the routed levels was measured
-by ``make clock-check`` on the layouts of runs 16 and 18, as the mean of
-early and late arrival. It is the same in func and shift.
+by ``make clock-check`` on the layouts of run 31, as the mean of early and
+late arrival. It is the same in func and shift.
 
 =========  ========  ======  =========  =========  ==========  =========
 Level      Clock     Corner  Registers  Min (ps)   Max (ps)    Mean (ps)
 =========  ========  ======  =========  =========  ==========  =========
-partition  core_clk  SS      4,200      279.4      314.8       297.9
-partition  core_clk  FF      4,200      147.5      161.3       154.9
-top        core_clk  SS      3,811      501.4      581.3       542.7
-top        core_clk  FF      3,811      279.9      341.4       303.3
-top        hclk      SS      180        506.6      520.2       519.1
-top        hclk      FF      180        266.3      275.7       273.5
-top        tck       SS      66         348.8      376.3       372.6
-top        tck       FF      66         194.4      212.1       209.1
+partition  core_clk  SS      4,200      261.5      292.0       275.7
+partition  core_clk  FF      4,200      137.3      153.0       143.9
+top        core_clk  SS      3,811      536.8      604.9       575.6
+top        core_clk  FF      3,811      300.9      348.4       320.4
+top        hclk      SS      180        508.6      522.5       521.2
+top        hclk      FF      180        267.5      276.4       275.0
+top        tck       SS      66         346.8      359.7       355.7
+top        tck       FF      66         195.3      210.2       204.0
 =========  ========  ======  =========  =========  ==========  =========
 
-The top's tree delivers core_clk to the partitions' clock pins at 254.9 to
-308.8 ps at SS (142.2 to 187.6 ps at FF), early by the partition's own
+The top's tree delivers core_clk to the partitions' clock pins at 290.7 to
+334.4 ps at SS (172.0 to 195.0 ps at FF), early by the partition's own
 insertion, so that the partitions' registers end level with the top's. hclk
 is delayed at its root by a chain of buffers until its registers' mean
 meets core_clk's, because the two are timed together in shift. The SoC's tree
@@ -246,8 +246,8 @@ Power is given at TT for the benches' sustained workload (``test=workload``).
 ===============  =========  ======================  ===========================
 Level            Power      Current at 0.70 V       Run
 ===============  =========  ======================  ===========================
-each partition   61.60 mW   about 88 mA             partition sign-off, run 26
-top in all       509.6 mW   about 728 mA            top sign-off, run 26
+each partition   61.60 mW   about 88 mA             partition sign-off, run 31
+top in all       510.3 mW   about 729 mA            top sign-off, run 31
 ===============  =========  ======================  ===========================
 
 The eight partitions take about 496 mW of the total. The macros count
@@ -262,9 +262,10 @@ columns of 15. The columns stand at x = 26.08, 76.08, 126.08 and 176.08 um and
 the rows at y = 11.08 um and every 50 um above, and the rails alternate by row
 and by column (VDD at the south-west corner). The floorplan writes the
 positions, with the M9 straps of its rail that each pad covers, to
-``build/tarazona_mc/bumps.csv``. Above M6 every layer alternates 2 um straps
-of the two rails at 1 um spacing: M7 at a 10.8 um pitch, landing on the
-partitions' M6 pin straps, and M8 and M9 over the whole core. The supply
+``build/tarazona_mc/bumps.csv``. Above M6 every layer alternates the two
+rails at 1 um spacing: M7 in bands of five 608 nm straps at a 10.8 um pitch,
+landing on the partitions' M6 pin straps, and M8 and M9 in 2 um straps over
+the whole core. The supply
 analysis feeds each bump as five points along each of the three straps of its
 rail under its pad of about 20 um.
 
@@ -274,19 +275,19 @@ top (bumps to partition pins) and 0.8% for the partition (pins to cells).
 ============================  ===============  ===============  ==========  ===============
 Where                         VDD              VSS              Limit       Run
 ============================  ===============  ===============  ==========  ===============
-partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 26
-top, partitions' pin          1.51% (10.6 mV)  1.40% (9.8 mV)   1.6%        release, run 26
+partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 31
+top, partitions' pin          1.59% (11.2 mV)  1.41% (9.9 mV)   1.6%        release, run 31
 landings (``make ir-pins``)
-the same with the             2.09%            1.95%            2.4%        release, run 26
+the same with the             2.17%            1.96%            2.4%        release, run 31
 partition's own
-top's own via stacks          1.34%            1.26%            1.6%        release, run 26
-top, sign-off's lumped node   2.61% (18.3 mV)  4.01% (28.1 mV)  1.6%        release, run 26
+top's own via stacks          1.41%            1.26%            1.6%        release, run 31
+top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 31
 ============================  ===============  ===============  ==========  ===============
 
 The sign-off's analysis puts each partition's whole current at one node on
-M1 at the centre of its pin straps and judges that node, which a change to
-the grid over the partitions does not move (see the record of the top's IR
-drop). ``make ir-pins`` stands in for it: it draws each partition's current
+M1 at the centre of its pin straps and judges that node, whose figure does
+not follow a change to the grid over the partitions (see the record of the
+top's IR drop). ``make ir-pins`` stands in for it: it draws each partition's current
 through its own M6 pin landings, in the shape of the partition's own
 analysis, and passes.
 
@@ -462,11 +463,10 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top, design rule M7.W.2 (M7 width)           40 sampled markers on the    none            release, run 26
-                                             2 um M7 supply straps
-top static IR drop at the partitions' nodes  VDD 2.61%, VSS 4.01%, a      1.6%            release, run 26
+top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release, run 31
 (sign-off's model, ``tool:`` row)            lumped node a partition
-drop at the partitions' M6 pin landings      VDD 1.51%, VSS 1.40%, 2.09%  1.6%, 2.4%      release, run 26
+drop at the partitions' M6 pin landings      VDD 1.59%, VSS 1.41%, 2.17%  1.6%, 2.4%      release, run 31
 (``make ir-pins``, stands in, passes)        with the partition's own     in all
-top core_clk skew at SS                      99.4 ps                      100 ps          release, run 26
+top setup slack at SS                        +38.8 ps, input chains of    0               release, run 31
+                                             up to 11 hold buffers
 ===========================================  ===========================  ==============  ====================

@@ -733,10 +733,14 @@ the cells), since the two drops add.
 The bumps of the 50 um array alternate between VDD and VSS by row and by
 column, so every bump has four of the other rail 50 um away and its own
 rail's nearest 71 um away. The first row stands 10 um from the core's south
-edge. Above M6 every layer alternates 2 um straps of the two rails at the
-least spacing of 1 um: M7 at a 10.8 um pitch, landing on the partitions' M6
-pin straps through via arrays as wide as the M7 strap, M8 horizontal over the
-whole core, and M9 vertical over the whole core. A bump feeds the M9 straps
+edge. Above M6 every layer alternates the two rails at the least spacing of
+1 um. M8 (horizontal) and M9 (vertical) are 2 um straps over the whole core,
+and the deck's 1 um spacing between long M8 or M9 edges keeps them from
+closing up. M7 may be at most 640 nm wide, so it alternates bands of five
+608 nm straps with 88 nm gaps (3.39 um a band) at a 10.8 um pitch, landing
+on the partitions' M6 pin straps through one via array a strap. The gaps are
+too narrow for a signal wire, so the router sees each band as one blockage,
+and 28% of M7 is left to signals. A bump feeds the M9 straps
 of its rail under its pad of about 20 um, three of them, which the supply
 analysis takes as five feed points along each.
 
@@ -744,7 +748,7 @@ A partition does not draw its current evenly. Its own analysis puts about
 77 mA of its 89 mA under the macro row, about 18 uA/um2 against the die's
 mean of about 5 uA/um2, and that current has to reach the bumps sideways.
 With M8 alone carrying it over the 50 um to the next column of its rail, the
-drop at the partitions' pins was 2.8% to 4.1%. The wide M7 straps, the M9
+drop at the partitions' pins was 2.8% to 4.1%. The M7 bands, the M9
 mesh and the checkerboard of bumps spread the same current over three layers
 and halve the distance to a bump of each rail. Partition 0 stands 8.64 um
 (one pin grid) off the south edge, so that the grid and the first bump row

@@ -195,3 +195,86 @@ been traced, and the 2 um M7 straps, which take about 38% of M7 over the
 partitions, are the likely one. That margin is now the thinnest of the top. Not run: the
 sign-off's ``--release`` bars on the top, which cannot pass with the items
 above open.
+
+Cells without a load, and repairs by kind
+-----------------------------------------
+
+The testability run had found a tie cell with four buffers that drove
+nothing in the partition. The RTL ties each scan output low, synthesis
+buffers the tie cell, and once the chain stitching drives the port, the tie
+cell and its buffers lose their loads. The ECO round now removes every
+buffer, inverter or tie cell without a load, with its wires, and its driver
+too once that is left without a load. On the partition's routed database it
+removed ``_25334_`` (TIELOx1) and ``_25336_`` to ``_25339_`` (BUFx2) and
+changed nothing else (setup +50.7 ps, hold +7.2 ps, 52.3%, as before). At
+the top it removes the four such cells of the top's two scan outputs.
+
+Removing them at the stitching instead moved the partition's placement: the
+tree's hold repair then added 3,990 buffers against 3,123, and the ECO
+round, called by one slew miss, ran the hold repair as well. Its 6 ps
+margin padded 2,604 endpoints that met hold with 382 buffers, which left the
+partition at 53.2%. That layout was not kept. Each repair of the round now
+runs only for its own kind of miss.
+
+Release run 1.1
+---------------
+
+``make signoff`` in a clean checkout of commit ``b05ac34`` (run 31) rebuilt
+both levels with the M7 bands of five straps and the ECO round above, and
+ran every sign-off and check in 75 minutes on 8 threads:
+
+::
+
+   final                  pass     734 s
+   signoff-tmc_partition  pass     655 s
+   signoff-tarazona_mc    pass    2488 s
+   flat-timing            pass     131 s
+   layout-check           pass      19 s
+   clock-check            pass      20 s
+   ir-pins                pass      11 s
+   scan-shift             pass     435 s
+   four-state             pass       6 s
+   mbist-netlist          pass      11 s
+   testability            pass      15 s
+
+The partition read SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN, with
+28 checks passed and the ir check open on its ``tool:`` row alone::
+
+   PASS  drc          3 of 3 items passed, 1884 s
+         note: the deck ran on 322 of the die's 1606 windows; --seed draws others
+   OPEN  ir           0 of 2 items passed, 1759 s
+         fail drop/VDD: 3.9877 % (at most 1.6), 27.9 mV at g_partition[0].u_partition
+         fail drop/VSS: 2.8491 % (at most 1.6), 19.9 mV at g_partition[3].u_partition
+   PASS  levels       1 of 1 items passed, 0 s
+
+``make ir-pins`` on the same layout::
+
+   VDD  g_partition[0].u_partition      588    0.27    4.84   11.15   1.593   2.169
+   VSS  g_partition[0].u_partition      602    0.23    4.50    9.87   1.410   1.963
+   16 block rails, 0 faults
+
+========================  ==================  ==================
+Figure                    Run 26 (1.0)        Run 31 (1.1)
+========================  ==================  ==================
+partition utilization     52.3%               52.3%
+partition setup, hold     +152.7, +11.3 ps    +152.7, +11.3 ps
+top setup, hold           +143.1, +6.6 ps     +38.8, +8.0 ps
+flat setup, hold          +127.1, +8.5 ps     +47.2, +8.1 ps
+flat boundary hold, FF    +33.4 in, +67.3     +40.5 in, +62.7
+                          out                 out
+top core_clk skew, SS     99.4 ps             68.1 ps
+top core_clk insertion    732.3 ps            604.9 ps
+M7.W.2 markers            40                  0
+pin drop, worst rail      1.51%               1.59%
+sign-off nodes            2.61%, 4.01%        3.99%, 2.85%
+top SLVT share            1.3%                4.0%
+top power                 509.6 mW            510.3 mW
+========================  ==================  ==================
+
+The skew and insertion figures are those of ``make clock-check``. The
+sign-off's own core_clk skew at the top is 86.9 ps. Its setup slack fell to
++38.8 ps, and the worst paths are stream inputs at the spine, such as
+``fill_data[342]``, through 11 hold buffers that the tree and route stages'
+repairs put on the input. Hold at the top is +8.0 ps at FF against +6.6 ps.
+The cause of the longer input chains on this layout has not been traced.
+

@@ -289,3 +289,43 @@ router's own marker count.
      - 117,467
      - -
      - top-ir
+   * - 28
+     - top
+     - GDS, M7 in bands of three 608 nm straps
+     - +100.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 65.7%
+     - top-ir
+   * - 29
+     - top
+     - GDS, bands of four straps
+     - +120.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 65.8%
+     - top-ir
+   * - 30
+     - top
+     - GDS, bands of five straps
+     - +51.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 65.6%
+     - top-ir
+   * - 31
+     - both
+     - release 1.1: make signoff in a clean checkout
+     - +38.8 top (flat +47.2)
+     - 0
+     - +8.0 top (flat +8.1)
+     - 0
+     - 0
+     - 65.6%
+     - closure

@@ -2,21 +2,21 @@ name,figure,value
 tarazona_mc,bench_cycles,3939
 tarazona_mc,bench_gpix_per_s,4
 tarazona_mc,bench_latency_cycles,18
-tarazona_mc,cell_area_um2,3690.99
+tarazona_mc,cell_area_um2,3863.64
 tarazona_mc,core_area_um2,155284
 tarazona_mc,die_area_um2,157314
 tarazona_mc,excepted_endpoints,1599
 tarazona_mc,exceptions,60
-tarazona_mc,hold_slack_ns,0.006596
+tarazona_mc,hold_slack_ns,0.008044
 tarazona_mc,max_delays_ns,11
 tarazona_mc,period_ns,1
-tarazona_mc,power_mw,509.635
-tarazona_mc,setup_slack_ns,0.143136
+tarazona_mc,power_mw,510.308
+tarazona_mc,setup_slack_ns,0.038845
 tarazona_mc,synth_cells,8545
 tarazona_mc,timed_endpoints,52442
-tarazona_mc,wire_length_um,814913
+tarazona_mc,wire_length_um,827303
 tmc_partition,bench_latency_cycles,13
-tmc_partition,cell_area_um2,3052.32
+tmc_partition,cell_area_um2,3051.99
 tmc_partition,core_area_um2,11710
 tmc_partition,die_area_um2,12210.1
 tmc_partition,excepted_endpoints,0
@@ -27,4 +27,4 @@ tmc_partition,power_mw,61.5967
 tmc_partition,setup_slack_ns,0.152714
 tmc_partition,synth_cells,14212
 tmc_partition,timed_endpoints,35689
-tmc_partition,wire_length_um,158308
+tmc_partition,wire_length_um,158305

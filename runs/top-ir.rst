@@ -233,3 +233,49 @@ crossings are the likely cause, which was not traced further. The change was
 not committed, and the M7.W.2 row stays in ``signoff/pending``. A next
 attempt can keep the narrow straps over the partitions alone, where the top
 routes little on M6 and below.
+
+M7 in bands of narrow straps
+----------------------------
+
+Each 2 um M7 strap was then split into a band of 608 nm straps, the widest
+odd multiple of the 32 nm track width under the 640 nm rule, with 88 nm gaps
+between them, too narrow for a signal wire. The bands keep the 10.8 um pitch
+and the 1 um spacing between the two nets. Three straps fill the 2 um of run
+26 exactly, and four and five widen the band to 2.7 and 3.4 um, which leaves
+41% and 28% of M7 to signals against 54%. Runs 28 to 30 differ only in the
+straps a band. Each was built to GDS, judged by the sign-off's ir check on its own
+``--out`` and by ``make ir-pins``. The deck ran on run 28 alone, since the
+strap and gap shapes are the same in all three.
+
+=========================================  ===============  ===============  ===============
+Straps a band (band width)                 3 (2.0 um)       4 (2.7 um)       5 (3.4 um)
+=========================================  ===============  ===============  ===============
+run                                        28               29               30
+router violations, overflow                0, 0             0, 0             0, 0
+M7.W.2 markers (322 of 1,606 windows)      0                not run          not run
+pin landings, VDD, worst (partition 0)     1.698%           1.684%           1.588%
+pin landings, VSS, worst                   1.541%           1.529%           1.403%
+with the partition's own drop, VDD         2.275%           2.261%           2.165%
+top's own via stacks, worst rail           1.418%           1.415%           1.399%
+setup at SS after the ECO round            +100.9 ps        +120.5 ps        +51.3 ps
+=========================================  ===============  ===============  ===============
+
+Most of the drop lies in M9 between the bumps. In run 28 the M9 nodes over
+partition 0 reached 10.36 mV on VDD against 9.66 mV in run 26, and the
+landings 11.89 mV against 10.60 mV, because M7 carries part of the current
+along the column beside M9, and each band had lost 9% of its metal. M8 and M9 cannot close up, since the
+deck asks 1 um between M8 or M9 edges longer than 1 um (M8.S.8). Five
+straps a band (commit ``b05ac34``) restore the metal with room to spare and
+meet 1.6% at every partition's pins, while the spine and merge columns
+still route with no violation. The spine's worst setup path in run 30 is a
+``fill_data`` input through 11 hold buffers of the tree and route stages' repairs,
+which take about 340 ps of the path. Why this layout's input chains are
+longer has not been traced.
+
+The sign-off's node for each partition stays as it was: run 28 read 3.32%
+on VDD and 3.89% on VSS. Runs 29 and 30 passed the sign-off's ir check at
+0.76% and 1.17%, but their analysis drew 18 mW, the top's own cells alone.
+Their partition was rebuilt after its sign-off run, on another GDS, so the
+check counted no partition current and gave no error. Those two passes are
+not counted, and the ``tool:`` row stands.
+
