@@ -275,6 +275,22 @@ The skew and insertion figures are those of ``make clock-check``. The
 sign-off's own core_clk skew at the top is 86.9 ps. Its setup slack fell to
 +38.8 ps, and the worst paths are stream inputs at the spine, such as
 ``fill_data[342]``, through 11 hold buffers that the tree and route stages'
-repairs put on the input. Hold at the top is +8.0 ps at FF against +6.6 ps.
-The cause of the longer input chains on this layout has not been traced.
+repairs put on the input. On the final layout that path meets hold at FF
+by 104.1 ps (``fill_data[10]`` by a similar figure), so most of those
+buffers answer a hold miss that the final layout no longer has. Why the
+tree stage saw that miss, through its placement estimate of the wires or
+the register that the port budget refers to, has not been traced. Removing
+surplus hold buffers on the routed database where hold keeps its margin is
+the next step. Hold at the top is +8.0 ps at FF against +6.6 ps.
+
+::
+
+   Startpoint: fill_data[342] (input port clocked by core_clk)
+   Endpoint: u_spine.fill_beat_s1[342]$_DFF_P_
+                         0.00  296.58 v input external delay
+                        16.61  449.21 v hold45966/Y (BUFx4_ASAP7_75t_R)
+                               449.24   data arrival time
+                         1.87  331.76 ^ u_spine.fill_beat_s1[342]$_DFF_P_/CLK
+                               345.18   data required time
+                               104.07   slack (MET)
 
