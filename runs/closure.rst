@@ -238,7 +238,10 @@ ran every sign-off and check in 75 minutes on 8 threads:
    testability            pass      15 s
 
 The partition read SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN, with
-28 checks passed and the ir check open on its ``tool:`` row alone::
+28 checks passed and the ir check open on its ``tool:`` row alone. On the
+same build, ``signoff run --release`` gave SIGNOFF PASS with 29 checks for
+the partition and SIGNOFF FAIL for the top, 29 checks passed and ir failed,
+since the release bars allow no open row::
 
    PASS  drc          3 of 3 items passed, 1884 s
          note: the deck ran on 322 of the die's 1606 windows; --seed draws others

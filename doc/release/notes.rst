@@ -1,20 +1,27 @@
-Tarazona-MC release 1.0
+Tarazona-MC release 1.1
 =======================
 
-Release 1.0 is built from commit ``695977f`` by ``make signoff`` and ``make
-handoff`` in a clean checkout (run 26 of the run table). It is not signed
-off: the partition passes its whole sign-off and its release bars, and the
-top fails its sign-off on one design rule and stays open on its static IR
-drop, as listed below.
+Release 1.1 is built from commit ``b05ac34`` by ``make signoff`` and ``make
+handoff-release`` in a clean checkout (run 31 of the run table). It is not
+signed off: the partition passes its whole sign-off and its release bars,
+and the top passes every check of its sign-off but the static IR drop, which
+stays open on a ``tool:`` row with the project's own check standing in and
+passing.
+
+Against release 1.0 (commit ``695977f``, run 26), the top's M7 supply straps
+are bands of five 608 nm straps within the kit's M7 width rule, in place of
+2 um straps that broke it, and the ECO round removes the cells that the
+scan outputs' tie-offs left without a load (five in the partition, four at
+the top) and runs each repair only for its own kind of miss.
 
 Deliverables
 ------------
 
 ``make handoff`` gathers these from the final databases into
 ``build/handoff/``, and ``doc/release/MANIFEST.txt`` gives the size and
-SHA-256 of each file of the release build. The manifest flags one
-uncommitted path, ``runs/signoff.csv``, which the sign-off run itself
-writes with its figures.
+SHA-256 of each file of the release build, and that it was built from a
+clean tree. ``runs/signoff.csv``, which the sign-off run itself writes with
+its figures, is left out of that test.
 
 =========================================  ================================================
 Deliverable                                Files
@@ -41,8 +48,9 @@ Run                                         Verdict
 ==========================================  ====================================================
 ``signoff run`` of ``tmc_partition``        SIGNOFF PASS, 28 checks
 ``signoff run --release`` of the partition  SIGNOFF PASS, 29 checks
-``signoff run`` of ``tarazona_mc``          SIGNOFF FAIL, 27 checks pass, drc fails, ir open
-``signoff run --release`` of the top        not run, since drc fails and ir is open
+``signoff run`` of ``tarazona_mc``          SIGNOFF OPEN, 28 checks pass, ir open (``tool:``)
+``signoff run --release`` of the top        SIGNOFF FAIL, 29 checks pass, ir fails (the release
+                                            bars allow no open row)
 project's own checks                        all pass (flat timing, layout, clock, supply drop
                                             at the partition pins, scan shift, four-state,
                                             MBIST, testability)
@@ -54,14 +62,16 @@ Open items
 ==========================  ==========================================  ==========================================
 Item                        Figure                                      Reason
 ==========================  ==========================================  ==========================================
-top DRC, M7.W.2             40 markers in 317 sampled windows of        the 2 um M7 supply straps exceed the
-                            1,584                                       kit's 640 nm M7 width. Narrower straps at
-                                                                        a finer pitch are not built yet.
-top static IR drop          sign-off nodes 2.61% (VDD), 4.01% (VSS)     the analysis lumps each partition at one
-                            against 1.6%                                node that a grid change does not move
-                                                                        (``tool:`` row). ``make ir-pins`` stands
-                                                                        in and passes, 1.51% at worst.
-top core_clk skew           99.4 ps against 100 ps at SS                passes with no margin left
+top static IR drop          sign-off nodes 3.99% (VDD), 2.85% (VSS)     the analysis lumps each partition at one
+                            against 1.6%                                node, whose figure does not follow the
+                                                                        grid (``tool:`` row). ``make ir-pins``
+                                                                        stands in and passes, 1.59% at worst
+                                                                        against 1.6%, with little margin left.
+top setup margin            +38.8 ps at SS (+143.1 ps in 1.0)           stream inputs at the spine carry chains
+                                                                        of up to 11 hold buffers from the tree
+                                                                        and route stages' repairs, and meet
+                                                                        hold at FF by about 104 ps. Why the
+                                                                        tree stage added them is not traced.
 ==========================  ==========================================  ==========================================
 
 The figures of every target are in the README's table, from the same run.
