@@ -125,6 +125,114 @@ proc eco_remove_dead {inst} {
   return $removed
 }
 
+# Hold buffers placed on the tree and route stages' estimated wires can
+# outlast the miss they answered, and then cost setup. On the extracted
+# layout each chain of them (buffers named by the hold repair, one load each)
+# gives up buffers from its head while the hold slack at its load, timed
+# again after each removal, stays above a margin by the buffer's own delay at
+# the slow corner, which is the larger. A load that has lost its buffer has
+# no wire until it is routed again, which only makes its hold look worse.
+proc eco_hold_chains {} {
+  set chains {}
+  foreach inst [[flow::block] getInsts] {
+    if {![eco_is_hold $inst]} {
+      continue
+    }
+    set driver [flow::driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [eco_is_hold [$driver getInst]] && [eco_only_load [$driver getInst]] eq $inst} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set next [eco_only_load [lindex $chain end]]] ne "" && [eco_is_hold $next]} {
+      lappend chain $next
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc eco_is_hold {inst} {
+  return [expr {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]
+    && [flow::cell_class [$inst getMaster]] eq "buffer"}]
+}
+
+# the one cell that a buffer drives, or empty where it drives a port or more
+proc eco_only_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : [$iterm getInst]}}]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc eco_stage_delay {inst} {
+  set name [$inst getName]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set out [get_property [get_pins $name/Y] arrival_max_$edge]
+    set in [get_property [get_pins $name/A] arrival_max_$edge]
+    if {$out ne "" && $in ne ""} {
+      set delay [expr {max($delay, $out - $in)}]
+    }
+  }
+  return $delay
+}
+
+# the buffer's loads move to its input net, whose wires are laid again
+proc eco_bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+proc eco_trim_hold {margin report} {
+  set channel [open $report w]
+  set removed 0
+  set chains 0
+  foreach chain [eco_hold_chains] {
+    set last [lindex $chain end]
+    set load [lindex [lmap iterm [[[$last findITerm Y] getNet] getITerms] {
+      expr {[$iterm getInst] eq $last ? [continue] : $iterm}}] 0]
+    if {$load eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {$pin eq ""} {
+      flow::fail "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+      continue
+    }
+    set start [get_property $pin slack_min]
+    set taken 0
+    foreach inst $chain {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack > 1e6 || $slack - [eco_stage_delay $inst] < $margin} {
+        break
+      }
+      eco_bypass $inst
+      incr taken
+    }
+    if {$taken > 0} {
+      puts $channel [format "%-48s hold %7.1f ps, then %7.1f  chain %2d  removed %2d" \
+        [get_full_name $pin] $start [get_property $pin slack_min] [llength $chain] $taken]
+      incr removed $taken
+      incr chains
+    }
+  }
+  puts $channel "$chains chains, $removed hold buffers removed, margin $margin ps"
+  close $channel
+  return $removed
+}
+
 # the routed database on its extracted wires
 set case_values [eco_case_values]
 flow::extract 5_eco_before
@@ -143,6 +251,36 @@ puts "eco: removed $dead cells without a load"
 set changes [open $flow::reports/5_eco_changes.txt w]
 foreach miss $misses {
   puts $changes "before: $miss"
+}
+
+# only the nets whose cells were added, removed, resized or moved lack wires
+# after an edit
+proc eco_route {} {
+  global signal_layers
+  global_route -end_incremental -allow_congestion -congestion_report_file $flow::reports/5_eco_overflow.rpt
+  flow::hook before_route
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $flow::reports/5_eco_drc.rpt -verbose 1 {*}$flow::route_options
+  set violations [flow::drc_count $flow::reports/5_eco_drc.rpt]
+  dict set flow::figures drc $violations
+  if {$violations > 0} {
+    flow::fail "routing after the ECO leaves $violations violations, see $flow::reports/5_eco_drc.rpt"
+  }
+}
+
+if {[info exists eco_trim_margin]} {
+  global_route -start_incremental
+  set trimmed [eco_trim_hold $eco_trim_margin $flow::reports/5_eco_trim.txt]
+  puts "eco: removed $trimmed surplus hold buffers"
+  dict set flow::figures eco_trimmed $trimmed
+  eco_route
+  flow::extract 5_eco_trim
+  flow::report_timing 5_eco_trim
+  set misses [eco_misses 5_eco_trim]
+  foreach miss $misses {
+    puts $changes "after trim: $miss"
+  }
 }
 
 if {[llength $misses] > 0} {
@@ -165,18 +303,7 @@ if {[llength $misses] > 0} {
     flow::fail "placement after the ECO is not legal: $message"
     flow::finish
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $flow::reports/5_eco_overflow.rpt
-
-  # only the nets whose cells were added, resized or moved lack wires now
-  flow::hook before_route
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $flow::reports/5_eco_drc.rpt -verbose 1 {*}$flow::route_options
-  set violations [flow::drc_count $flow::reports/5_eco_drc.rpt]
-  dict set flow::figures drc $violations
-  if {$violations > 0} {
-    flow::fail "routing after the ECO leaves $violations violations, see $flow::reports/5_eco_drc.rpt"
-  }
+  eco_route
   flow::extract 5_eco
 }
 flow::report_timing 5_eco

@@ -1,3 +1,7 @@
 set eco_setup_margin 0
 set eco_hold_margin 3
 set eco_buffer_percent 5
+# hold buffers that the extracted layout shows to be surplus are removed down
+# to this hold slack, which leaves room for the wires that are laid again and
+# for flat timing across the partitions
+set eco_trim_margin 15
