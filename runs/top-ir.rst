@@ -279,3 +279,20 @@ Their partition was rebuilt after its sign-off run, on another GDS, so the
 check counted no partition current and gave no error. Those two passes are
 not counted, and the ``tool:`` row stands.
 
+
+Retry with signoff 1.6d
+-----------------------
+
+The sign-off command was updated to version 1.6d, so its ir check was run
+again on its own ``--out`` (run 32) on the layout of commit ``b05ac34``,
+rebuilt from the checkout, after the partition's whole sign-off on the same
+build had passed with the figures of run 31. The analysis still draws each
+partition's current at one node on M1 at the centre of its M6 pin straps,
+and that node read exactly what it read in run 31::
+
+   fail drop/VDD: 3.9877 % (at most 1.6), 27.9 mV at g_partition[0].u_partition (113.562, 47.634)
+   fail drop/VSS: 2.8491 % (at most 1.6), 19.9 mV at g_partition[3].u_partition (113.562, 306.45)
+
+``ir/VDD.voltage.csv`` lists the node as ``g_partition\[0\].u_partition``
+on M1 at 0.672086 V, as before. The ``tool:`` row stands, and ``make
+ir-pins`` stands in.
