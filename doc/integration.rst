@@ -9,8 +9,8 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). The partition's
-layouts are those of the release run (run 31), which built both levels and
-signed them off from a clean checkout of commit ``b05ac34``.
+layouts are those of the release run (run 34), which built both levels and
+signed them off from a clean checkout of commit ``b74f502``.
 
 Hand-off
 --------
@@ -58,7 +58,7 @@ Outline
 
 Both levels are rectangles at R0 with the origin at the south-west corner.
 The core stands 1.08 um inside the die on every side. Figures are those of
-run 31.
+run 34.
 
 ========================  =======================  ====================
 Item                      ``tmc_partition``        ``tarazona_mc``
@@ -66,7 +66,7 @@ Item                      ``tmc_partition``        ``tarazona_mc``
 die                       154.872 x 78.840 um      217.080 x 724.680 um
 core                      152.71 x 76.68 um        214.92 x 722.52 um
 die aspect                1.96:1 landscape         1:3.34 portrait
-utilization (routed)      52.3%                    65.5%
+utilization (routed)      52.3%                    65.4%
 macros                    8 ``fakeram7_256x32``,   8 ``tmc_partition``
                           1 ``fakeregfile_64x64``
 signal layers             M1 to M6                 M1 to M7
@@ -91,7 +91,7 @@ Pins
 
 Every signal pin lies on the die edge, on the layers named below. The tables
 summarize the output of ``checks/pin_map.py`` on the final DEF of each level
-(run 31), which lists each bus by edge and layer::
+(run 34), which lists each bus by edge and layer::
 
    python3 checks/pin_map.py build/tmc_partition/6_final.def build/tarazona_mc/6_final.def
 
@@ -153,7 +153,7 @@ tck        ``tck``       20 ns                          north, 193.26 um
 core_clk, hclk and tck are asynchronous to each other except in scan shift,
 where the tester drives core_clk and hclk in phase at 100 MHz. The insertion
 delay from each clock pin to the registers of the routed levels was measured
-by ``make clock-check`` on the layouts of run 31, as the mean of early and
+by ``make clock-check`` on the layouts of run 34, as the mean of early and
 late arrival. It is the same in func and shift.
 
 =========  ========  ======  =========  =========  ==========  =========
@@ -246,8 +246,8 @@ Power is given at TT for the benches' sustained workload (``test=workload``).
 ===============  =========  ======================  ===========================
 Level            Power      Current at 0.70 V       Run
 ===============  =========  ======================  ===========================
-each partition   61.60 mW   about 88 mA             partition sign-off, run 31
-top in all       510.3 mW   about 729 mA            top sign-off, run 31
+each partition   61.60 mW   about 88 mA             partition sign-off, run 34
+top in all       509.6 mW   about 729 mA            top sign-off, run 34
 ===============  =========  ======================  ===========================
 
 The eight partitions take about 496 mW of the total. The macros count
@@ -275,13 +275,13 @@ top (bumps to partition pins) and 0.8% for the partition (pins to cells).
 ============================  ===============  ===============  ==========  ===============
 Where                         VDD              VSS              Limit       Run
 ============================  ===============  ===============  ==========  ===============
-partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 31
-top, partitions' pin          1.59% (11.2 mV)  1.41% (9.9 mV)   1.6%        release, run 31
+partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 34
+top, partitions' pin          1.59% (11.2 mV)  1.41% (9.9 mV)   1.6%        release, run 34
 landings (``make ir-pins``)
-the same with the             2.17%            1.96%            2.4%        release, run 31
+the same with the             2.17%            1.96%            2.4%        release, run 34
 partition's own
-top's own via stacks          1.41%            1.26%            1.6%        release, run 31
-top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 31
+top's own via stacks          1.41%            1.26%            1.6%        release, run 34
+top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 34
 ============================  ===============  ===============  ==========  ===============
 
 The sign-off's analysis puts each partition's whole current at one node on
@@ -463,10 +463,8 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release, run 31
+top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release, run 34
 (sign-off's model, ``tool:`` row)            lumped node a partition
-drop at the partitions' M6 pin landings      VDD 1.59%, VSS 1.41%, 2.17%  1.6%, 2.4%      release, run 31
+drop at the partitions' M6 pin landings      VDD 1.59%, VSS 1.41%, 2.17%  1.6%, 2.4%      release, run 34
 (``make ir-pins``, stands in, passes)        with the partition's own     in all
-top setup slack at SS                        +38.8 ps, input chains of    0               release, run 31
-                                             up to 11 hold buffers
 ===========================================  ===========================  ==============  ====================

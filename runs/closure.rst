@@ -297,3 +297,113 @@ the next step. Hold at the top is +8.0 ps at FF against +6.6 ps.
                                345.18   data required time
                                104.07   slack (MET)
 
+
+Surplus hold buffers at the top
+-------------------------------
+
+The top's final layout of run 31 held 9,055 buffers of the hold repair:
+3,815 from the tree stage and 5,231 from the route stage. Traced to the
+ends of their chains, 4,717 sat on 487 ``fill_data`` inputs at
+``u_spine.fill_beat_s1``, 1,003 on 103 ``side_data`` inputs, and most of
+the rest on the merge's pixel registers and the scan inputs of the spine
+copies. On the extracted layout the stream inputs met hold at FF by about
+100 ps with ten or eleven buffers each, where four would do, and these
+chains were the top's worst setup paths.
+
+At the route stage the setup repair on the global routes started from
+-99.2 ps on 92 endpoints, sized 6,372 cells and removed 3,659 buffers, and
+the hold repair after it found 753 endpoints below its margin (worst
+-61.5 ps) and inserted 5,231 buffers (the log lines are quoted in
+``tools/README.rst``, Repair at the route stage).
+
+The hold repair judged those inputs on the global routes, whose clock
+latency reads longer than the extracted one (mean core_clk latency at FF
+375.3 ps against 320.4 ps, and 651.4 ps against 575.6 ps at SS). The
+minimum input delay counts from the early arrival at the register that
+stands for the mean, and the capture from the late arrival at the input
+register, and the 5% derates widen that gap with the latency. For
+``fill_data[342]`` with the tree stage's five buffers, the global routes
+put the two 67.7 ps apart and read -8.7 ps of hold, while the extracted
+layout puts them 35.2 ps apart.
+
+The ECO round now removes the surplus on the extracted layout. Each chain
+of buffers that the hold repair named, one load each, gives up buffers from
+its head while the hold slack at its load, timed again after each removal,
+stays 15 ps above the buffer's delay at the slow corner. A first version
+judged every chain at once with the fast corner's delays. It removed 6,034
+buffers and left 37 to 92 endpoints a scene below the margin (-57.7 ps at
+SS, -34.9 ps at FF), because chains in series on one path each spent the
+same slack and a buffer's delay at SS is about twice that at FF. The round's
+hold repair then put back 1,387. That layout was not kept.
+
+On the top's routed database of ``b05ac34`` (run 33) the round removed
+3,955 buffers from 1,027 chains, routed clean (125 markers after the first
+pass, none after the third), and needed no repair after:
+
+==========================  ===================  ===================
+Top, flow's extracted view  before the ECO       after the ECO
+==========================  ===================  ===================
+setup, SS                   +51.3 ps             +135.3 ps
+hold, FF                    +7.5 ps              +7.5 ps
+hold, SS                    +35.0 ps             +35.0 ps
+hold buffers                9,055                5,100
+utilization                 65.6%                65.4%
+==========================  ===================  ===================
+
+The worst hold paths are elsewhere and keep their figures. The partition
+keeps its hold buffers, since its setup margin is ample.
+
+Release run 1.2
+---------------
+
+``make signoff`` in a clean checkout of commit ``b74f502`` (run 34) rebuilt
+both levels with that ECO round and ran every sign-off and check in 65
+minutes on 8 threads:
+
+::
+
+   final                  pass     685 s
+   signoff-tmc_partition  pass     516 s
+   signoff-tarazona_mc    pass    2138 s
+   flat-timing            pass     110 s
+   layout-check           pass      17 s
+   clock-check            pass      13 s
+   ir-pins                pass       9 s
+   scan-shift             pass     377 s
+   four-state             pass       6 s
+   mbist-netlist          pass      10 s
+   testability            pass      15 s
+
+The partition's layout and figures are those of run 31, since its flow did
+not change. The top's round removed the same 3,955 buffers as run 33. The
+partition read SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN, with 28
+checks passed and the ir check open on its ``tool:`` row alone, at the same
+node figures (3.9877% on VDD, 2.849% on VSS). ``make ir-pins`` read the
+same drop at the pins as in run 31, since the partitions' currents and the
+grid are unchanged, and the top's own via stacks at 1.406%.
+
+==========================  ==================  ==================
+Figure                      Run 31 (1.1)        Run 34 (1.2)
+==========================  ==================  ==================
+top setup, SS               +38.8 ps            +140.2 ps
+top hold                    +8.0 ps             +8.0 ps
+flat setup, SS              +47.2 ps            +135.3 ps
+flat hold, FF               +8.1 ps             +8.1 ps
+flat boundary hold, FF      +40.5 in, +62.7     +40.5 in, +43.3
+                            out                 out
+top cell area               3,863.6 um2         3,565.5 um2
+top utilization             65.6%               65.4%
+top SLVT share              4.0%                4.4%
+top power                   510.3 mW            509.6 mW
+top wire length             827,303 um          824,387 um
+==========================  ==================  ==================
+
+The SLVT share rose because the count of cells fell, with the same 1,476
+SLVT cells. The worst hold path out of a partition is now
+``u_merge.g_copy[0].pix_data_q[53]`` from partition 1, at +43.3 ps, whose
+chain kept the 15 ps margin plus what its wires gave back. Setup now binds
+on the spine's distribution from its input registers to the copy at the
+fourth quarter of the column: ``u_spine.fill_beat_s1[60]`` to
+``u_spine.g_copy[3].fill_beat[60]`` at the top's sign-off (+140.2 ps), and
+``u_spine.side_body_s1[7]`` to ``u_spine.g_copy[3].side_beat[7]`` in flat
+timing (+135.3 ps).

@@ -329,3 +329,33 @@ router's own marker count.
      - 0
      - 65.6%
      - closure
+   * - 32
+     - top
+     - ir check of run 31's layout again, signoff 1.6d
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-ir
+   * - 33
+     - top
+     - ECO round with surplus hold buffers removed, routed database of b05ac34
+     - +135.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 65.4%
+     - closure
+   * - 34
+     - both
+     - release 1.2: make signoff in a clean checkout
+     - +140.2 top (flat +135.3)
+     - 0
+     - +8.0 top (flat +8.1)
+     - 0
+     - 0
+     - 65.4%
+     - closure

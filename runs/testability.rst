@@ -1,7 +1,7 @@
 Controllability and observability of the partition in scan mode
 =================================================================
 
-Figures from the routed partition of commit ``01e73d3``, the layout before the closure rebuild. The release run at commit ``695977f`` (``make testability``) gives 21,836 nets, 18,167 reached in capture, 283 in capture and shift together, 1,944 in shift only, 153 at one value and 1,289 at neither, with 570 input pins unobserved, and passes. The release run at commit ``b05ac34`` (run 31), whose ECO round removes the tie cell and the four buffers below, gives 21,835 nets and 1,288 at neither, the rest as before, and passes.
+Figures from the routed partition of commit ``01e73d3``, the layout before the closure rebuild. The release run at commit ``695977f`` (``make testability``) gives 21,836 nets, 18,167 reached in capture, 283 in capture and shift together, 1,944 in shift only, 153 at one value and 1,289 at neither, with 570 input pins unobserved, and passes. The release run at commit ``b05ac34`` (run 31), whose ECO round removes the tie cell and the four buffers below, gives 21,835 nets and 1,288 at neither, the rest as before, and passes. The release run at commit ``b74f502`` (run 34), whose partition is unchanged, gives the same figures and passes.
 
 The routed partition's netlist (23,122 nets, 4,196 scan flops, 92 clock
 gates, 4 lockup latches and 9 macros) was measured with the combinational

@@ -1,18 +1,18 @@
-Tarazona-MC release 1.1
+Tarazona-MC release 1.2
 =======================
 
-Release 1.1 is built from commit ``b05ac34`` by ``make signoff`` and ``make
-handoff-release`` in a clean checkout (run 31 of the run table). It is not
+Release 1.2 is built from commit ``b74f502`` by ``make signoff`` and ``make
+handoff-release`` in a clean checkout (run 34 of the run table). It is not
 signed off: the partition passes its whole sign-off and its release bars,
 and the top passes every check of its sign-off but the static IR drop, which
 stays open on a ``tool:`` row with the project's own check standing in and
 passing.
 
-Against release 1.0 (commit ``695977f``, run 26), the top's M7 supply straps
-are bands of five 608 nm straps within the kit's M7 width rule, in place of
-2 um straps that broke it, and the ECO round removes the cells that the
-scan outputs' tie-offs left without a load (five in the partition, four at
-the top) and runs each repair only for its own kind of miss.
+Against release 1.1 (commit ``b05ac34``, run 31), the top's ECO round
+removes the hold buffers that its extracted layout shows to be surplus,
+down to 15 ps of hold slack. It removed 3,955 of 9,055, and the top's setup
+slack at SS rose from +38.8 to +140.2 ps with hold unchanged. The partition
+is unchanged.
 
 Deliverables
 ------------
@@ -67,11 +67,6 @@ top static IR drop          sign-off nodes 3.99% (VDD), 2.85% (VSS)     the anal
                                                                         grid (``tool:`` row). ``make ir-pins``
                                                                         stands in and passes, 1.59% at worst
                                                                         against 1.6%, with little margin left.
-top setup margin            +38.8 ps at SS (+143.1 ps in 1.0)           stream inputs at the spine carry chains
-                                                                        of up to 11 hold buffers from the tree
-                                                                        and route stages' repairs, and meet
-                                                                        hold at FF by about 104 ps. Why the
-                                                                        tree stage added them is not traced.
 ==========================  ==========================================  ==========================================
 
 The figures of every target are in the README's table, from the same run.
