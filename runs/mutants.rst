@@ -60,6 +60,22 @@ implies an accepted START that names the held beat's set, and the sequencer
 then reports that set as not free, so the take is already blocked. It is
 proved equal at the partition's ports by the method of 91.
 
+Partition 18 survives only the release bars' run (``--release``), which
+sets no mutant aside. The ordinary run sets it aside by rule, since it
+changes only a RAM's idle pins. It holds one bank's read request at 1 in the
+macro enable, so the macro of set 0, bank 3 reads in every cycle that does
+not write, at the write address when no read is asked for, and the read
+register takes each such word. A requested word still lands in the read
+register two edges after the request, as before, and the gather router takes
+it at the next edge with its stage marked valid. Words that the router takes
+at other edges go with an invalid stage, so the later reloads are never
+used. MBIST drives the
+enable through its own leg of the multiplexer, and in test mode the read
+register takes the write data. The mutant costs power and no function, and
+no bench run checks the macro's enable, which stays a weakness of the
+benches. In the release run of commit ``b74f502`` (run 34) the partition read
+96.7% (29 of 30) and 100% in control with it.
+
 The proofs were run by hand on copies of the RTL with the mutation applied
 and are not part of the project's checks. The simulation models of the
 macros offer stuck-at faults only, which March C- always finds in its up
