@@ -380,7 +380,10 @@ partition read SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN, with 28
 checks passed and the ir check open on its ``tool:`` row alone, at the same
 node figures (3.9877% on VDD, 2.849% on VSS). ``make ir-pins`` read the
 same drop at the pins as in run 31, since the partitions' currents and the
-grid are unchanged, and the top's own via stacks at 1.406%.
+grid are unchanged, and the top's own via stacks at 1.406%. On the same
+build, ``signoff run --release`` gave SIGNOFF PASS with 29 checks for the
+partition and SIGNOFF FAIL for the top, 29 checks passed and ir failed,
+since the release bars allow no open row.
 
 ==========================  ==================  ==================
 Figure                      Run 31 (1.1)        Run 34 (1.2)
