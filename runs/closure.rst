@@ -338,7 +338,7 @@ hold repair then put back 1,387. That layout was not kept.
 
 On the top's routed database of ``b05ac34`` (run 33) the round removed
 3,955 buffers from 1,027 chains, routed clean (125 markers after the first
-pass, none after the third), and needed no repair after:
+pass, none after the second), and needed no repair after:
 
 ==========================  ===================  ===================
 Top, flow's extracted view  before the ECO       after the ECO
