@@ -411,6 +411,48 @@ check-netlist-bad:
 ci-flow: place groute check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist \
   check-netlist-bad equivalence-partition
 
+# ECO 1, the block count across a core reset. The frozen RTL and bench stay
+# as they are; a copy of them gets the patches of eco/ and a design
+# description that names the copy, and the copy is synthesized as the top.
+
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_RTL_PATCH := eco/eco1-rtl.patch
+ECO1_BENCH_PATCH := eco/eco1-bench.patch
+ECO1_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv)) designs/$(TOP).json
+ECO1_DESIGN := $(ECO1)/$(TOP)_eco1.json
+H_eco1_source := $(call hash,$(ECO1_COPIED) $(wildcard $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH)),$(ECO1_SOURCE))
+H_eco1_synth := $(call hash,$(SOURCES_$(TOP)) $(ECO1_RTL_PATCH) $(SYNTH_SCRIPT) constraints/$(TOP)/func.sdc,\
+  $(SETTINGS) $(SYNTH_LIBS) $(BLACKBOXES_$(TOP)) $(KEEP_CELLS_$(TOP)) $(KEEP_NETS_$(TOP)))
+S_eco1_source := $(ECO1)/stamps/source.$(H_eco1_source)
+S_eco1_synth := $(ECO1)/stamps/synth.$(H_eco1_synth)
+.PHONY: eco1-source eco1-synth
+
+eco1-source: $(S_eco1_source)
+eco1-synth: $(S_eco1_synth)
+
+$(S_eco1_source):
+	@rm -rf $(ECO1_SOURCE)
+	@mkdir -p $(ECO1_SOURCE) $(@D)
+	cp --parents $(ECO1_COPIED) $(ECO1_SOURCE)
+	for patch in $(wildcard $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO1_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO1_SOURCE)/tb/#' \
+	  $(ECO1_SOURCE)/designs/$(TOP).json > $(ECO1_DESIGN)
+	@$(call stamp,source)
+
+$(S_eco1_synth): | $(S_eco1_source)
+	@mkdir -p $(@D) $(ECO1)/reports
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(addprefix $(ECO1_SOURCE)/,$(SOURCES_$(TOP)))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_KEEP_CELLS="$(KEEP_CELLS_$(TOP))" \
+	SYNTH_KEEP_NETS="$(KEEP_NETS_$(TOP))" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(LEF_FILES)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(TOP)/func.sdc \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(ECO1)/1_synth.v SYNTH_STAGES=$(ECO1)/synth_stages \
+	SYNTH_REPORTS=$(ECO1)/reports $(SYNTHESIZE) > $(ECO1)/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO1)/1_synth.log; exit 1; }
+	$(LOG_CHECK) $(ECO1)/1_synth.log
+	@$(call stamp,synth)
+
 # sign-off runs; each has its own output folder, since a run empties it
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
