@@ -453,6 +453,39 @@ $(S_eco1_synth): | $(S_eco1_source)
 	$(LOG_CHECK) $(ECO1)/1_synth.log
 	@$(call stamp,synth)
 
+# The ECO round on release 1.2's final top: the new cones are taken from the
+# copy's synthesis, placed in a window beside u_cdc, joined to the trees and
+# chains, routed, timed and filled; then the GDS, the picture and the list of
+# every cell and wire that differs from the start.
+
+ECO1_PORTS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,hrdata[$(bit)])
+ECO1_SCRIPTS := flow/functional_eco.tcl flow/eco_cones.py flow/eco_changes.py flow/$(TOP)/eco1.tcl
+H_eco1 := $(call hash,$(FLOW_COMMON) $(HOOKS) $(ECO1_SCRIPTS) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl,\
+  $(H_eco1_synth) $(H_final_$(TOP)) $(H_routed_views) $(ECO1_PORTS) $(LIBS_TYPICAL))
+S_eco1 := $(ECO1)/stamps/eco1.$(H_eco1)
+ECO1_VIEWS := $(TOP_ROUTED_VIEWS) LIBS_TYPICAL="$(LIBS_TYPICAL) $(ROUTED_VIEWS)/$(PARTITION)_tt.lib"
+.PHONY: eco1
+
+eco1: $(S_eco1)
+
+$(S_eco1): | $(S_eco1_synth) $(S_final_$(TOP))
+	@mkdir -p $(@D) $(ECO1)/reports $(ECO1)/logs $(ECO1)/images
+	python3 flow/eco_cones.py --netlist $(ECO1)/1_synth.v --old $(BUILD)/$(TOP)/6_final.v \
+	  --lef $(LEF_FILES) $(ROUTED_LEF) --ports $(ECO1_PORTS) --prefix eco1_ --out $(ECO1)/eco1_cones.tcl
+	DESIGN=$(TOP) BUILD_DIR=$(ECO1) SDC_DIR=constraints/$(TOP) ECO_START=$(BUILD)/$(TOP)/6_final.odb \
+	ECO_CONES=$(ECO1)/eco1_cones.tcl ECO_SETTINGS=flow/$(TOP)/eco1.tcl $(ECO1_VIEWS) \
+	$(PLACE_AND_ROUTE) flow/functional_eco.tcl > $(ECO1)/logs/eco1.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(ECO1)/logs/eco1.log | tail -20; exit 1; }
+	$(LOG_CHECK) $(ECO1)/logs/eco1.log
+	python3 flow/gds.py --def $(ECO1)/6_final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) $(ROUTED_LEF) --cells $(GDS_CELLS) --blocks $(BUILD)/$(PARTITION)/6_final.gds \
+	  --allow-empty '$(GDS_EMPTY_CELLS)' --out $(ECO1)/6_final.gds > $(ECO1)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/6_final_gds.log; exit 1; }
+	python3 flow/eco_changes.py --before $(BUILD)/$(TOP)/6_final.def --after $(ECO1)/6_final.def \
+	  --out $(ECO1)/reports/eco1_changes.txt
+	$(TOP_ROUTED_VIEWS) $(call image,eco1,6_final,0.25)
+	@$(call stamp,eco1)
+
 # sign-off runs; each has its own output folder, since a run empties it
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
