@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clocks, power and the design's own
-hazards. A second round added cases C1 to C4. Each row gives the failing
+hazards. A second round added cases C1 to C4, and a review of the release 1.3
+ECO plan cases E1 to E4. Each row gives the failing
 case, its severity, the fix that is now in the specification and the test or
 run that covers it. Bench runs are named by their plusargs (partition bench
 ``tmc_partition_tb``, top bench ``tarazona_mc_tb``).
@@ -150,3 +151,45 @@ run that covers it. Bench runs are named by their plusargs (partition bench
        column, and repair after global route.
      - global route of the top (run 8); top ``test=workload`` for the
        unchanged latency
+   * - E1
+     - The first ECO plan widened BLOCKS to 24 bits on the premise that the
+       16-bit count wraps every 4.2 ms. BLOCKS counts START beats, and a
+       START goes to every partition, so an 8K frame at 120 Hz is 16,200
+       STARTs and the count wraps every 33.7 ms.
+     - high
+     - No widening. BLOCKS keeps 16 bits, which a read once a frame
+       resolves, and the figures stand in the specification.
+     - none needed; the figures are in the specification (Configuration and
+       status crossings)
+   * - E2
+     - A core reset alone clears the Gray register in one edge, so every set
+       bit falls at once into synchronizers with no reset. At a count of
+       43,690 (Gray 0xFFFF) a sample holding bit 15 alone decodes to 65,535,
+       a value that the count never held. Release 1.2 has this fault.
+     - medium
+     - ECO 1: a live mark, set 8 core cycles after the reset ends, crosses
+       on its own synchronizer, and the Gray sample waits one more hclk
+       cycle, so BLOCKS reads the count before the reset or 0, and 0 once
+       the reset has crossed. IDENT's revision is 0x02.
+     - ``make eco1-metastable``, which resolves each changing synchronizer
+       bit one hclk cycle late at random and reads BLOCKS in every hclk
+       cycle through core resets alone; it fails on release 1.2's RTL and
+       passes on the ECO's. Top ``test=resets`` of the patched bench.
+   * - E3
+     - The final top database is filled, so it has no free site for the
+       ECO's cells, and refilling the whole die would move thousands of
+       fill cells.
+     - low
+     - Fill is removed and laid again only in a window beside u_cdc, and the
+       frozen comparison lists that fill with its reason.
+     - ``[frozen]`` of the ECO's sign-off configuration (placement kept)
+   * - E4
+     - Joining a new flop to the nearest chain cell could put it between
+       hclk and core_clk flops, adding two clock changes without a lockup
+       latch. In shift at FF the core_clk leaf comes about 300 ps after the
+       hclk one.
+     - low
+     - New flops join a chain right after a scan flop of their own clock,
+       and any latch that the ECO adds is listed in the frozen comparison.
+     - scan shift through the chain definition traced from the ECO's
+       netlists; shift hold at FF in the ECO's sign-off

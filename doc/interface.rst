@@ -99,14 +99,21 @@ Offset   Name         Access  Reset    Fields
                                        HOLD_OVERFLOW, BUSY, EARLY_START for bits 0 to 3)
 0x00C    ERROR_CLEAR  WO      0        a 1 clears the same bit of ERROR; reads 0
 0x010    BLOCKS       RO      0        15:0 count of START beats received while enabled
-0x014    IDENT        RO      const    31:16 part 0x7AC0, 15:8 revision 0x01, 7:0 PARTITIONS
+0x014    IDENT        RO      const    31:16 part 0x7AC0, 15:8 revision 0x02, 7:0 PARTITIONS
 0x018    STATUS       RO      0        0 pending: a configuration write not yet acknowledged by core_clk
 =======  ===========  ======  =======  =================================================================
 
 Unused bits and other offsets read 0, and writes to them are ignored. CTRL
 and OUTMODE read back the last value written over AHB, which reaches the core
-a few hclk cycles later. ERROR and BLOCKS lag core_clk by two to three hclk
-cycles. ERROR of a core in reset reads 0 once its reset has crossed.
+a few hclk cycles later. ERROR lags core_clk by two to three hclk cycles and
+BLOCKS by three to four. ERROR of a core in reset reads 0 once its reset has
+crossed. While a core reset alone clears the count, BLOCKS reads the count
+before the reset or 0, and 0 once the reset has crossed, until 8 core cycles
+after the reset ends and that has crossed too. hresetn alone leaves BLOCKS
+reading the core's count. IDENT reads 0x7AC0_02_08 from release 1.3 on
+(ECO 1). Release 1.2 reads revision 0x01, and its BLOCKS may read a value
+that the count never held while a core reset alone clears it (Tarazona-MC
+specification, Block count across a core reset).
 
 When requests meet
 ------------------
@@ -129,6 +136,7 @@ Side beat and START that names its buffer              cannot meet: one side bea
                                                        use until S + 523 is discarded (BUSY)
 START less than 512 cycles after the last one          ignored, EARLY_START
 START while CTRL.enable is 0 or MBIST runs             ignored, no error, not counted in BLOCKS
+BLOCKS read while a core reset alone clears the count  the count before the reset, or 0; 0 once the reset has crossed
 MBIST_RUN written 1 while MBIST runs                   ignored; the run in progress completes
 MBIST_RUN 1 while the core is in reset                 no run; the request level must fall and rise again
 ``mbist_run`` rise during a block                      the block is dropped, masks are cleared, the run starts

@@ -112,7 +112,9 @@ core_rst_n     4 core_clk cycles, core_clk running   Blocks in flight are droppe
                                                      configuration and MBIST state return to their reset values.
                                                      Both window sets and both side buffers are free, and no START
                                                      counts as recent. The configuration is then sent again from
-                                                     the hclk registers.
+                                                     the hclk registers. BLOCKS reads the count before the reset
+                                                     or 0 while the reset crosses, then 0 until 8 core cycles
+                                                     after the reset ends and that has crossed.
 hresetn        2 hclk cycles, hclk running           AHB registers return to their reset values (CTRL 0, OUTMODE 0,
                                                      no clear pending). These values are then sent to the core,
                                                      which stops starting blocks until CTRL.enable is written.
@@ -496,8 +498,77 @@ Sticky errors are kept in core_clk, 4 bits for each partition, and cross to
 hclk as levels through two-stage synchronizers. A new error and a clear of
 the same bit in one core cycle leave the bit set. The block count is a 16-bit
 count, kept in core_clk, of the START beats that reach the spine's first stage
-while the core copy of CTRL.enable is 1 and no MBIST run is selected. It wraps
-at 65,536 and crosses as a Gray code, so a read never sees a torn value.
+while the core copy of CTRL.enable is 1 and no MBIST run is selected. Early
+STARTs are counted too, so the count can step in successive core cycles. It
+wraps at 65,536, which at 16,200 STARTs a frame (8K at 120 Hz) is about every
+33.7 ms, so a read once a frame is unambiguous. The count crosses as a Gray
+code.
+
+Block count across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing of the block count to hclk differs between the two releases.
+
+=================================  =====================================  ======================================
+Case                               Release 1.2                            Release 1.3 (ECO 1)
+=================================  =====================================  ======================================
+BLOCKS while the count runs        a value that the count held            the same
+BLOCKS while a core reset alone    any mix of the old and the new Gray    the count before the reset, or 0
+clears the count                   bits, decoded (may read a value that
+                                   the count never held)
+BLOCKS once that reset has         0                                      0
+crossed
+BLOCKS through hresetn alone       the core's count, kept                 the same
+IDENT revision                     0x01                                   0x02
+=================================  =====================================  ======================================
+
+In release 1.2 a core reset alone clears the core_clk Gray register in one
+edge, so every set bit falls at once into synchronizers that have no reset.
+With a count of 43,690 (Gray 0xFFFF), an hclk sample that still holds bit 15
+alone decodes to 65,535.
+
+Release 1.3 keeps the count, its increment and its Gray register as they are,
+and adds three things inside the crossing unit:
+
+* A live mark in core_clk, cleared by the core reset with the count and set
+  again 8 core cycles after the reset ends (a 3-bit delay count).
+* A synchronizer of its own that takes the mark to hclk (two stages, no
+  reset, like the others).
+* One more hclk register after the Gray synchronizer. BLOCKS is the decoded
+  delayed sample while the synchronized mark is 1, and 0 while it is 0.
+
+The scheme rests on two bounds. The constraints limit every core_clk to hclk
+crossing to 1,000 ps from the launching register, one core period, so a
+first stage can sample a changing input only at the hclk edge that falls
+within 1 ns after the core edge that launched the change. The hclk period
+(3 ns) is longer than that window, so at most one sample is affected. While
+the count runs, each core edge changes one Gray bit and only the latest step
+can be in flight at a sample, so a sample holds one of two neighbouring
+counts, even when the count steps in successive cycles.
+
+Let t be the core edge at which the reset clears the count and the mark, and
+h0, h1, h2 the hclk edges that follow it. Only the first stage sample at h0
+can be torn, and only if h0 falls within 1 ns of t. At h1 (at most 4 ns after
+t) every first stage holds the new values: Gray 0 and mark 0, because the
+mark stays low for the reset's minimum length (4 cycles) plus 8 cycles, at
+least 12 ns. The torn sample reaches the second stage at h1 and the delayed
+register at h2, and the synchronized mark, which takes the same two edges,
+is 0 at h2 at the latest. BLOCKS in the hclk cycle after h2 is therefore 0,
+and the torn value is never decoded onto the bus. Before h2, BLOCKS shows
+samples taken before t, that is the count before the reset, or 0 if the mark
+has already fallen. From h2 on it reads 0 until the mark's rise has crossed,
+about 8 ns plus two to three hclk cycles after the reset ends; by then the
+delayed register holds samples taken after h1, which are 0 or counts made
+after the reset. The mark's own low time of at least 12 ns spans four hclk
+periods, so it is never missed.
+
+No hclk register of this path has a reset, so hresetn alone leaves BLOCKS
+reading the core's count as in release 1.2. With both resets together no
+transfer is taken while hresetn is low, and BLOCKS reads 0 after both end
+until the mark has crossed, then the new count. BLOCKS now lags the core
+count by three to four hclk cycles, one more than before. A bench run that
+resolves every changing synchronizer bit one hclk cycle late at random checks
+the scheme, and fails on release 1.2 (design review, case E2).
 
 TAP
 ~~~
