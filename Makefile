@@ -499,3 +499,4 @@ include checks/layout.mk
 include checks/testability.mk
 include checks/handoff.mk
 include checks/ir.mk
+include checks/power.mk
