@@ -48,20 +48,29 @@ def main():
     lines = text.split("\n")
     start = lines.index(next(line for line in lines if line.startswith("SPECIALNETS")))
     landings = {}
+    net = None
     for number in range(start, len(lines)):
+        words = lines[number].split()
+        if words[:1] == ["-"]:
+            net = words[1]
         match = LANDING.match(lines[number])
         if match and match.group(6).startswith("via6_7"):
             x, y = int(match.group(4)), int(match.group(5))
             if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
-                landings[number] = x
+                landings[number] = (net, x)
         if lines[number].startswith("END SPECIALNETS"):
             break
-    columns = sorted(set(landings.values()), key=lambda x: abs(x - centre))
-    kept = set(columns[:2 * options.keep])
+
+    # the M7 bands lay several columns of one net side by side, so each net
+    # keeps its own nearest columns
+    kept = set()
+    for net in {net for net, _ in landings.values()}:
+        columns = sorted({x for owner, x in landings.values() if owner == net}, key=lambda x: abs(x - centre))
+        kept |= {(net, x) for x in columns[:options.keep]}
     dropped = 0
-    promote = None
-    for number, x in landings.items():
-        if x in kept:
+    promote = []
+    for number, landing in landings.items():
+        if landing in kept:
             continue
         match = LANDING.match(lines[number])
         if match.group(7):
@@ -69,10 +78,10 @@ def main():
         else:
             lines[number] = None
         if match.group(2) == "+ ROUTED":
-            promote = number
+            promote.append(number)
         dropped += 1
-    if promote is not None:
-        following = next(number for number in range(promote + 1, len(lines)) if lines[number] is not None)
+    for first in promote:
+        following = next(number for number in range(first + 1, len(lines)) if lines[number] is not None)
         lines[following] = lines[following].replace("NEW ", "+ ROUTED ", 1)
     output = [line for line in lines if line is not None]
     open(options.out, "w").write("\n".join(output))
