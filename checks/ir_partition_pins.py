@@ -137,19 +137,21 @@ def placed(box, origin, orientation, size, units):
 # supply wiring and block placements
 
 VIA_RULE = re.compile(r"- (\S+) \+ VIARULE \S+ \+ CUTSIZE (\d+) (\d+) \+ LAYERS (\S+) (\S+) (\S+) "
-                      r"\+ CUTSPACING \d+ \d+ \+ ENCLOSURE \d+ \d+ \d+ \d+(?: \+ ROWCOL (\d+) (\d+))? ;")
+                      r"\+ CUTSPACING (\d+) (\d+) \+ ENCLOSURE \d+ \d+ \d+ \d+(?: \+ ROWCOL (\d+) (\d+))? ;")
 VIA_RECTS = re.compile(r"- (\S+)((?: \+ RECT \S+ \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+) ;")
 RECT = re.compile(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 NET_START = re.compile(r"- (\S+)(?: \( [^)]* \))* \+ USE (\S+)")
 SEGMENT = re.compile(r"(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (\d+) (\d+) \) "
                      r"(?:\( (\d+|\*) (\d+|\*) \)|(\S+))( ;)?")
-COMPONENT = re.compile(r"- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
+COMPONENT = re.compile(r"- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
-def read_def(path, master, classes):
+def read_def(path, master, classes, wanted):
     units = None
     vias = {}
     blocks = []
+    cells = {}
+    components = 0
     wires = {net: [] for net in NETS}
     points = {net: [] for net in NETS}
     section = None
@@ -175,10 +177,11 @@ def read_def(path, master, classes):
             if section == "VIAS":
                 match = VIA_RULE.fullmatch(text)
                 if match:
-                    name, width, length, bottom, cut, top, rows, columns = match.groups()
-                    count = int(rows or 1) * int(columns or 1)
-                    vias[name] = (bottom, cut, top, count * cuts_of(classes, cut, int(width) / units,
-                                                                    int(length) / units))
+                    name, width, length, bottom, cut, top, space_x, space_y, rows, columns = match.groups()
+                    width, length, rows, columns = int(width), int(length), int(rows or 1), int(columns or 1)
+                    span = (columns * width + (columns - 1) * int(space_x), rows * length + (rows - 1) * int(space_y))
+                    vias[name] = (bottom, cut, top, rows * columns * cuts_of(classes, cut, width / units,
+                                                                             length / units), span)
                     continue
                 match = VIA_RECTS.fullmatch(text)
                 if not match:
@@ -190,15 +193,23 @@ def read_def(path, master, classes):
                 cut_layers = [layer for layer in layers if layer.startswith("V")]
                 if len(metals) != 2 or len(cut_layers) != 1:
                     raise Unreadable(f"{path}:{number}: via {match.group(1)} is not one cut between two metals")
-                vias[match.group(1)] = (metals[0], cut_layers[0], metals[1], layers[cut_layers[0]])
+                vias[match.group(1)] = (metals[0], cut_layers[0], metals[1], layers[cut_layers[0]], None)
             elif section == "COMPONENTS":
-                if f" {master} " not in text:
+                words = text.split(" ", 3)
+                if words[0] != "-" or len(words) < 3:
+                    continue
+                components += 1
+                name = words[1].replace("\\", "")
+                if words[2] != master and name not in wanted:
                     continue
                 match = COMPONENT.match(text)
-                if not match or match.group(2) != master:
-                    raise Unreadable(f"{path}:{number}: unparsed placement of {master}: {text}")
-                blocks.append((match.group(1).replace("\\", ""), (int(match.group(3)), int(match.group(4))),
-                               match.group(5)))
+                if not match:
+                    raise Unreadable(f"{path}:{number}: unparsed placement: {text}")
+                place = (int(match.group(3)), int(match.group(4)))
+                if words[2] == master:
+                    blocks.append((name, place, match.group(5)))
+                else:
+                    cells[name] = (words[2], place, match.group(5))
             elif section == "SPECIALNETS":
                 match = NET_START.match(text)
                 if match and text.startswith("- "):
@@ -236,7 +247,7 @@ def read_def(path, master, classes):
         raise Unreadable(f"{path}: no placement of {master}")
     if not any(wires.values()):
         raise Unreadable(f"{path}: no supply wire")
-    return units, vias, blocks, wires, points
+    return units, vias, blocks, cells, components, wires, points
 
 
 # bump feed points
@@ -255,32 +266,137 @@ def read_sources(path, units):
     return found
 
 
-# The top's own cells hang below M5, which this network leaves out. They draw the
-# current that the sign-off's analysis puts down each M4-to-M5 via stack.
+# the top's own cells, drawing their sign-off power at the supply
 
-def read_stack_currents(path, units):
-    sinks = []
+def read_cell_power(path, block):
+    cells = {}
+    rows = 0
     try:
         handle = open(path)
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
     with handle:
-        header = handle.readline().strip()
-        if not header.startswith("Node0 Layer,"):
-            raise Unreadable(f"{path}: not a current file")
+        header = handle.readline().rstrip("\n").split("\t")
+        columns = ("instance", "cell", "total_w")
+        if any(column not in header for column in columns):
+            raise Unreadable(f"{path}: not a power file with the columns {', '.join(columns)}")
+        name_at, master_at, power_at = (header.index(column) for column in columns)
         for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split(",")
-            if len(fields) != 7:
-                raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
-            if fields[0] != "M4" or fields[3] != "M5":
-                continue
+            fields = line.rstrip("\n").split("\t")
             try:
-                sinks.append((round(float(fields[4]) * units), round(float(fields[5]) * units), float(fields[6])))
+                if len(fields) != len(header):
+                    raise ValueError
+                watts = float(fields[power_at])
+                if not watts >= 0:
+                    raise ValueError
             except ValueError:
-                raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
-    if not sinks:
-        raise Unreadable(f"{path}: no M4-to-M5 via current")
-    return sinks
+                raise Unreadable(f"{path}:{number}: unparsed row: {line.strip()}")
+            rows += 1
+            if watts > 0 and fields[master_at] != block:
+                cells[fields[name_at]] = (fields[master_at], watts)
+    if not cells:
+        raise Unreadable(f"{path}: no cell draws power")
+    return cells, rows
+
+
+def read_cell_pins(paths):
+    masters = {}
+    for path in paths:
+        master = pin = layer = None
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+                masters[master] = [None, {net: [] for net in NETS}]
+            elif master is None:
+                continue
+            elif words[0] == "END" and words[1:2] == [master]:
+                master = None
+            elif words[0] == "SIZE" and pin is None:
+                masters[master][0] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1] if words[1] in NETS else None
+            elif words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT" and layer == "M1":
+                try:
+                    masters[master][1][pin].append(tuple(float(value) for value in words[1:5]))
+                except ValueError:
+                    raise Unreadable(f"{path}:{number}: unreadable pin shape: {line.strip()}")
+    if not masters:
+        raise Unreadable(f"{' '.join(paths)}: no cell")
+    return masters
+
+
+def cell_taps(cells, placements, masters, units, volts):
+    taps = {net: [] for net in NETS}
+    for name, (master, watts) in cells.items():
+        if name not in placements:
+            raise Unreadable(f"{name} draws {1e6 * watts:.3f} uW and is not placed in the DEF")
+        placed_master, origin, orientation = placements[name]
+        if placed_master != master:
+            raise Unreadable(f"{name} is a {placed_master} in the DEF and a {master} in the power file")
+        if master not in masters or masters[master][0] is None:
+            raise Unreadable(f"no cell LEF gives {master}")
+        size, pins = masters[master]
+        for net in NETS:
+            if not pins[net]:
+                raise Unreadable(f"{master} has no {net} pin on M1")
+            for rect in pins[net]:
+                box = placed(rect, origin, orientation, size, units)
+                taps[net].append((name, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2,
+                                  watts / volts / len(pins[net])))
+    return taps
+
+
+# M1 followpins are joined to the M2 followpins over them by one cut array
+# along their whole length, so each pair is laid as one M2 wire of both
+# layers' conductance.
+
+def lay_wires(wires, points, vias, ohms):
+    arrays = defaultdict(list)
+    rest = []
+    for name, x, y in points:
+        bottom, cut, top, _, span = vias[name]
+        if (bottom, top) == ("M1", "M2"):
+            if span is None:
+                raise Unreadable(f"the M1-to-M2 via {name} at ({x}, {y}) is not a cut array")
+            arrays[y].append((x, y, span))
+        else:
+            rest.append((name, x, y))
+    upper = {box for layer, box in wires if layer == "M2"}
+    paired = set()
+    joined = set()
+    for layer, box in wires:
+        if layer != "M1":
+            continue
+        middle = (box[1] + box[3]) // 2
+        found = None
+        for x, y, span in arrays.get(middle, []) if axis(box) == 0 else []:
+            if min(x + span[0] / 2, box[2]) - max(x - span[0] / 2, box[0]) >= 0.99 * (box[2] - box[0]):
+                found = (x, y)
+        if box not in upper or found is None:
+            raise Unreadable(f"the M1 wire {box} is not joined to an M2 wire over its whole length")
+        paired.add(box)
+        joined.add(found)
+    for row in arrays.values():
+        for x, y, _ in row:
+            if (x, y) not in joined:
+                raise Unreadable(f"the M1-to-M2 array at ({x}, {y}) joins no M1 wire")
+    shapes = []
+    for layer, box in wires:
+        if layer == "M1":
+            continue
+        width = box[3] - box[1] if axis(box) == 0 else box[2] - box[0]
+        conductance = width / ohms[layer]
+        if layer == "M2" and box in paired:
+            conductance += width / ohms["M1"]
+        shapes.append((layer, box, conductance))
+    return shapes, rest
 
 
 # The block's own analysis feeds it at its M6 pins, so its M5-to-M6 via currents
@@ -365,10 +481,12 @@ class Shapes:
         self.boxes = []
         self.buckets = defaultdict(list)
         self.points = []
+        self.conductance = []
 
-    def add(self, layer, box):
+    def add(self, layer, box, conductance):
         number = len(self.boxes)
         self.boxes.append((layer, box))
+        self.conductance.append(conductance)
         self.points.append([])
         for column in range(box[0] // BUCKET, box[2] // BUCKET + 1):
             for row in range(box[1] // BUCKET, box[3] // BUCKET + 1):
@@ -384,15 +502,14 @@ class Shapes:
         return found
 
 
-def build(net, wires, points, vias, pins, sources, stacks, ohms, extra):
+def build(net, wires, points, vias, pins, sources, taps, ohms, extra):
     network = Network()
     shapes = Shapes()
-    for layer, box in wires:
-        if level(layer) >= 5:
-            shapes.add(layer, box)
+    for layer, box, conductance in wires:
+        shapes.add(layer, box, conductance)
     pin_shapes = defaultdict(list)
     for block, layer, box in pins:
-        pin_shapes[block].append(shapes.add(layer, box))
+        pin_shapes[block].append(shapes.add(layer, box, min(box[2] - box[0], box[3] - box[1]) / ohms[layer]))
 
     def attach(layer, x, y, required=None):
         node = network.node((layer, x, y))
@@ -403,16 +520,17 @@ def build(net, wires, points, vias, pins, sources, stacks, ohms, extra):
             shapes.points[number].append((x, y, node))
         return node, found
 
-    # vias from M5 up
+    # vias
     landings = defaultdict(list)
+    stack_tops = []
     pin_owner = {number: block for block, numbers in pin_shapes.items() for number in numbers}
     for name, x, y in points:
-        bottom, cut, top, cuts = vias[name]
-        if level(bottom) < 5:
-            continue
+        bottom, cut, top, cuts, _ = vias[name]
         lower, found = attach(bottom, x, y)
         upper, _ = attach(top, x, y)
         network.resistor(lower, upper, ohms[cut] / cuts)
+        if (bottom, top) == ("M4", "M5"):
+            stack_tops.append(upper)
         for number in found:
             if number in pin_owner:
                 landings[pin_owner[number]].append((number, x, y, lower))
@@ -430,21 +548,20 @@ def build(net, wires, points, vias, pins, sources, stacks, ohms, extra):
                 attach(layer, (low_x + high_x) // 2, (low_y + high_y) // 2)
 
     source_nodes = [attach(layer, x, y, "feed point")[0] for layer, x, y in sources]
-    stack_sinks = [(attach("M5", x, y, "via stack")[0], amps) for x, y, amps in stacks]
+    cell_sinks = [(attach("M2", x, y, f"the {net} pin of {name}")[0], amps) for name, x, y, amps in taps]
     extra_nodes = [attach(layer, x, y, "pin point")[0] for layer, x, y in extra]
 
     # wire pieces between points
     for number, (layer, box) in enumerate(shapes.boxes):
         along = axis(box)
-        width = box[3 - along] - box[1 - along]
         ordered = sorted(shapes.points[number], key=lambda point: point[along])
         for first, second in zip(ordered, ordered[1:]):
             length = second[along] - first[along]
             if length == 0:
                 network.join(first[2], second[2])
             else:
-                network.resistor(first[2], second[2], ohms[layer] * length / width)
-    return network, shapes, landings, pin_shapes, source_nodes, stack_sinks, extra_nodes
+                network.resistor(first[2], second[2], length / shapes.conductance[number])
+    return network, shapes, landings, pin_shapes, source_nodes, cell_sinks, stack_tops, extra_nodes
 
 
 def axis(box):
@@ -557,8 +674,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--block-lef", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", nargs="+", required=True, help="LEFs of the top's standard cells")
     parser.add_argument("--config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--analysis", required=True, help="the top's sign-off ir folder")
+    parser.add_argument("--cell-power", required=True, help="the top's sign-off power of each instance")
     parser.add_argument("--block-signoff", required=True, help="the block's sign-off folder")
     parser.add_argument("--master", default="tmc_partition")
     parser.add_argument("--block-power-mw", type=float, help="in place of the block's sign-off power")
@@ -569,39 +688,52 @@ def main():
     try:
         classes = read_cut_classes(options.tech_lef)
         size, block_pins = read_block_pins(options.block_lef, options.master)
-        units, vias, blocks, wires, points = read_def(options.def_file, options.master, classes)
+        cells, power_rows = read_cell_power(options.cell_power, options.master)
+        units, vias, blocks, placements, components, wires, points = read_def(
+            options.def_file, options.master, classes, cells)
+        if components != power_rows:
+            raise Unreadable(f"the DEF places {components} instances and the power file lists {power_rows}, "
+                             f"so they are not of one layout")
+        masters = read_cell_pins(options.cell_lef)
         sources = read_sources(options.config, units)
         power_mw, block_drops = read_block_report(Path(options.block_signoff) / "report.json", NETS)
         inputs = {}
         for net in NETS:
             ohms, volts = read_analysis_script(Path(options.analysis) / f"{net}.tcl")
-            stacks = read_stack_currents(Path(options.analysis) / f"{net}.current.csv", units)
             taps = read_block_map(Path(options.block_signoff) / "ir" / f"{net}.current.csv")
-            inputs[net] = (ohms, volts, stacks, taps)
+            inputs[net] = (ohms, volts, taps)
+        supply = inputs["VDD"][1]
+        cell_currents = cell_taps(cells, placements, masters, units, supply)
     except Unreadable as error:
         print(f"CHECK-FAIL supply drop check: {error}")
         return 2
 
-    supply = inputs["VDD"][1]
     if options.block_power_mw is not None:
         if not options.block_power_mw > 0:
             raise SystemExit("CHECK-FAIL supply drop check: --block-power-mw must be above 0")
         power_mw = options.block_power_mw
     block_amps = power_mw / 1000 / supply
+    cell_mw = 1000 * sum(watts for _, watts in cells.values())
     print(f"top {options.def_file}: {len(blocks)} x {options.master}, {power_mw:.2f} mW each, "
           f"{1000 * block_amps:.2f} mA at {supply} V, "
           f"{'lumped at the strap middles' if options.lumped else 'spread over the landings'}")
+    print(f"top cells: {len(cells)} of {options.cell_power}, {cell_mw:.2f} mW, "
+          f"{cell_mw / supply:.2f} mA at their M1 rails")
     rows = []
+    cell_rows = []
     for net in NETS:
-        ohms, _, stacks, taps = inputs[net]
+        ohms, _, taps = inputs[net]
         pins = [(name, layer, placed(box, origin, orientation, size, units))
                 for name, origin, orientation in blocks for layer, *box in block_pins[net]]
         middles = [(layer, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2) for _, layer, box in pins]
         try:
-            network, shapes, landings, straps, source_nodes, stack_sinks, middle_nodes = build(
-                net, wires[net], points[net], vias, pins, sources[net], stacks, ohms,
+            shapes_in, via_points = lay_wires(wires[net], points[net], vias, ohms)
+            network, shapes, landings, straps, source_nodes, cell_sinks, stack_tops, middle_nodes = build(
+                net, shapes_in, via_points, vias, pins, sources[net], cell_currents[net], ohms,
                 middles if options.lumped else [])
-            sinks = list(stack_sinks)
+            if not stack_tops:
+                raise Unreadable("no M4-to-M5 via")
+            sinks = list(cell_sinks)
             probes = {}
             for name, origin, orientation in blocks:
                 if not landings[name]:
@@ -622,10 +754,18 @@ def main():
             print(f"CHECK-FAIL supply drop check: {net}: {error}")
             return 2
 
-        own = max(drop(node) for node, _ in stack_sinks)
+        stacks = max(drop(node) for node in stack_tops)
+        values = [drop(node) for node, _ in cell_sinks]
+        worst = max(range(len(values)), key=values.__getitem__)
         print(f"{net}: {len(source_nodes)} feed points, {len(network.edges)} resistors, "
-              f"{1000 * sum(amps for _, amps in sinks):.1f} mA drawn; the top's own via stacks at most "
-              f"{1000 * own:.2f} mV ({100 * own / supply:.3f} %)")
+              f"{1000 * sum(amps for _, amps in sinks):.1f} mA drawn; the top's own M4-to-M5 vias at most "
+              f"{1000 * stacks:.2f} mV ({100 * stacks / supply:.3f} %), its cells at most "
+              f"{1000 * values[worst]:.2f} mV ({100 * values[worst] / supply:.3f} %)")
+        name, x, y, _ = cell_currents[net][worst]
+        over = len({cell_currents[net][number][0] for number, value in enumerate(values)
+                    if 100 * value / supply > TOP_LIMIT_PCT})
+        cell_rows.append((net, name, x / units, y / units, over, 1000 * sum(values) / len(values),
+                          1000 * values[worst]))
         for name, _, _ in blocks:
             values = [1000 * drop(node) for node in probes[name]]
             rows.append((net, name, len(values), min(values), sum(values) / len(values), max(values)))
@@ -644,11 +784,21 @@ def main():
         if total_pct > TOTAL_LIMIT_PCT:
             faults.append(f"{net} drop at the pins of {name} with the block's own {block_drops[net]} % "
                           f"is {total_pct:.3f} %, over {TOTAL_LIMIT_PCT} %")
-    print(f"limits: {TOP_LIMIT_PCT} % at the pins, {TOTAL_LIMIT_PCT} % with the block's own worst drop")
+    print()
+    print(f"{'net':4} {'worst top cell':44} {'x_um':>8} {'y_um':>8} {'mean_mV':>7} {'max_mV':>7} "
+          f"{'cell_%':>7} {'over':>5}")
+    for net, name, x, y, over, mean, high in cell_rows:
+        cell_pct = 100 * high / 1000 / supply
+        print(f"{net:4} {name:44} {x:8.3f} {y:8.3f} {mean:7.2f} {high:7.2f} {cell_pct:7.3f} {over:5d}")
+        if cell_pct > TOP_LIMIT_PCT:
+            faults.append(f"{net} drop at the top's cell {name} at ({x:.3f}, {y:.3f}) is {cell_pct:.3f} % "
+                          f"({high:.2f} mV), over {TOP_LIMIT_PCT} %")
+    print(f"limits: {TOP_LIMIT_PCT} % at the pins and at the top's cells (over: cells above it), "
+          f"{TOTAL_LIMIT_PCT} % at the pins with the block's own worst drop")
     print()
     for fault in faults:
         print(f"CHECK-FAIL {fault}")
-    print(f"{len(rows)} block rails, {len(faults)} faults")
+    print(f"{len(rows)} block rails, {len(cell_rows)} top cell rails, {len(faults)} faults")
     return 1 if faults else 0
 
 
