@@ -241,18 +241,37 @@ partition and cause, and the partition runs the block anyway.
 Power
 -----
 
-Power is given at TT for the benches' sustained workload (``test=workload``).
+Power is given at TT for the benches' sustained workload (``test=workload``)
+of the sign-off runs of release 1.2 (run 34). Two counts of the macros are
+in use. The sign-off adds the specification's count (Tarazona-MC
+specification, Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for
+the ``fakeregfile_64x64`` to each macro's Liberty power, which already holds
+the macro's access energy (2.69 pJ a cycle for a bank and 5.38 pJ for the
+matte store, with leakage). The workload power at the specification's count
+replaces each macro's Liberty power by the count, so that the macros are
+counted once. A chip budget should take the second figure. Taken from the
+sign-off's figure, it would be about 226 mW high for the top.
 
-===============  =========  ======================  ===========================
-Level            Power      Current at 0.70 V       Run
-===============  =========  ======================  ===========================
-each partition   61.60 mW   about 88 mA             partition sign-off, run 34
-top in all       509.6 mW   about 729 mA            top sign-off, run 34
-===============  =========  ======================  ===========================
+================  =========  ==============  ===============  =========  ============
+Level             Logic      Macros,         Specification's  Sign-off   Workload at
+                             Liberty power   count                       the count
+================  =========  ==============  ===============  =========  ============
+each partition    7.86 mW    28.24 mW        25.50 mW         61.60 mW   33.36 mW
+top's own cells   16.81 mW   none            none             16.81 mW   16.81 mW
+top in all        79.70 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
+================  =========  ==============  ===============  =========  ============
 
-The eight partitions take about 496 mW of the total. The macros count
-3.0 mW each for the banks and 1.5 mW for the matte store, 25.5 mW a
-partition. The top draws about 3.4 W/mm2 over its die.
+The sign-off's figure is logic, Liberty power and count added, and the
+workload at the count is logic and count. The top in all holds eight
+partitions and the top's own cells. The table is written by ``make
+power-counts`` from each level's power file and report of its sign-off run,
+and it fails when a level's sum differs from the report's power by more than
+0.5%. At 0.70 V a partition draws 88.0 mA as signed off and 47.7 mA at the
+count, and the top 728 mA and 405 mA. Over the top's die that is 3.2 W/mm2 as
+signed off and 1.8 W/mm2 at the count.
+
+The static drop is judged at the sign-off's count, the higher of the two, by
+the sign-off and by ``make ir-pins`` alike.
 
 Supply and IR drop
 ------------------
@@ -267,29 +286,49 @@ rails at 1 um spacing: M7 in bands of five 608 nm straps at a 10.8 um pitch,
 landing on the partitions' M6 pin straps, and M8 and M9 in 2 um straps over
 the whole core. The supply
 analysis feeds each bump as five points along each of the three straps of its
-rail under its pad of about 20 um.
+rail under its pad of about 20 um. Below M6 the top's own cells sit on M1 and
+M2 followpins, which reach M5 through via stacks at every M5 strap of their
+rail (5.4 um pitch).
 
 The static drop budget of 2.4% at the workload is shared as 1.6% for the
-top (bumps to partition pins) and 0.8% for the partition (pins to cells).
+top (bumps to the partitions' pins and to the top's own cells) and 0.8% for
+the partition (pins to cells).
 
 ============================  ===============  ===============  ==========  ===============
 Where                         VDD              VSS              Limit       Run
 ============================  ===============  ===============  ==========  ===============
 partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 34
-top, partitions' pin          1.59% (11.2 mV)  1.41% (9.9 mV)   1.6%        release, run 34
+top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 34
 landings (``make ir-pins``)
-the same with the             2.17%            1.96%            2.4%        release, run 34
+the same with the             2.16%            1.95%            2.4%        release, run 34
 partition's own
-top's own via stacks          1.41%            1.26%            1.6%        release, run 34
+top's own cells, M1 rails     1.88% (13.1 mV)  0.86% (6.0 mV)   1.6%        release, run 34
+(``make ir-pins``)
+top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 34
 top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 34
 ============================  ===============  ===============  ==========  ===============
 
 The sign-off's analysis puts each partition's whole current at one node on
 M1 at the centre of its pin straps and judges that node, whose figure does
 not follow a change to the grid over the partitions (see the record of the
-top's IR drop). ``make ir-pins`` stands in for it: it draws each partition's current
-through its own M6 pin landings, in the shape of the partition's own
-analysis, and passes.
+top's IR drop). ``make ir-pins`` stands in for it. It draws each partition's
+current through its own M6 pin landings, in the shape of the partition's own
+analysis, and each of the top's cells at its place on its rails, with the
+power of the top's sign-off. It meets both limits at every partition's pins
+and fails at the top's own cells on VDD. There 13 cells read above 1.6%, up
+to 1.88%. They are clock buffers and their neighbours at x = 33.0 to 34.8 um
+on the VDD rails at y = 481.41 and 654.21 um, at the spine's east edge. The
+spine's VDD rails run 5.4 um past their last M5 strap (x = 29.622 um),
+because the VDD strap at x = 35.022 um is laid only in the north strip and
+below partition 0, while the VSS strap at x = 34.830 um runs the whole
+height. The sign-off's analysis
+also reads its worst top cell on VDD there (``clkbuf_leaf_7_core_clk``,
+1.23%).
+
+At the specification's count (33.36 mW a partition, the top's cells as
+above) the check reads the pins at 0.86% on VDD and 0.76% on VSS, and the
+top's cells at 1.68% and 0.67% (``make ir-pins IR_OPTIONS="--block-power-mw
+33.361"`` on the layouts of run 34). This is given as information only.
 
 Test
 ----

@@ -296,3 +296,102 @@ and that node read exactly what it read in run 31::
 ``ir/VDD.voltage.csv`` lists the node as ``g_partition\[0\].u_partition``
 on M1 at 0.672086 V, as before. The ``tool:`` row stands, and ``make
 ir-pins`` stands in.
+
+
+Drop at the top's own cells
+---------------------------
+
+``make ir-pins`` now reaches the top's own cells on release 1.2's layout
+(the final DEF and sign-off of run 34). Below M5 it lays the M1 and M2
+followpins of each rail, which one V1 array joins along their whole length,
+as one wire of both layers' conductance (M1 1.268 and M2 0.832 Ohm a square,
+18 nm each). The M2-to-M5 stacks at each M5 strap of the rail have 3, 2 and
+2 cuts (V2 and V3 17.2, V4 11.8 Ohm a cut). Each of the 33,330 top cells that
+draw power takes its ``total_w`` from the top's sign-off power file at 0.7 V
+(16.81 mW, 24.0 mA in all) at the centre of its VDD and VSS pins, in place of
+the currents that the analysis put down each M4-to-M5 stack before. The
+partitions draw through their landings as before. The cell figure of each
+rail is judged against 1.6%.
+
+::
+
+   VDD: 450 feed points, 164943 resistors, 728.0 mA drawn; the top's own M4-to-M5 vias at most 9.68 mV (1.383 %), its cells at most 13.12 mV (1.875 %)
+   VSS: 490 feed points, 170876 resistors, 728.0 mA drawn; the top's own M4-to-M5 vias at most 8.47 mV (1.210 %), its cells at most 6.04 mV (0.863 %)
+   CHECK-FAIL VDD drop at the top's cell load_slew40824 at (34.776, 481.410) is 1.875 % (13.12 mV), over 1.6 %
+
+==========================================  ==================  ==================
+Worst of each rail, run 34's layout         Via currents of     Cells at their
+                                            the analysis        places
+==========================================  ==================  ==================
+pin landings, VDD (partition 0)             1.593%              1.583%
+pin landings, VSS (partition 0)             1.410%              1.399%
+with the partition's own drop, VDD          2.169%              2.160%
+top's own M4-to-M5 vias, VDD                1.406%              1.383%
+top's own M4-to-M5 vias, VSS                1.260%              1.210%
+top's cells, VDD                            not read            1.875% (13.12 mV)
+top's cells, VSS                            not read            0.863% (6.04 mV)
+run time, 2 threads                         8 s                 19 s
+==========================================  ==================  ==================
+
+The worst VDD cell is ``load_slew40824`` at (34.776, 481.410), and the worst
+VSS cell ``rebuffer33473`` at (26.784, 308.880). The pin landings move by
+0.01%. The VDD rails fail at 13 cells between x = 33.0 and 34.8 um, nine on
+the rail at y = 481.41 um and four at y = 654.21 um. Each rail of the spine
+ends at x = 35.046 um, the edge of the partitions' halo, and its last VDD M5
+strap stands at x = 29.622 um, because the strap at x = 35.022 um is laid
+only in the north strip and below partition 0. The VSS strap at x = 34.830
+um runs the whole height, so VSS has no such stub. On the rail at y = 481.41
+um the stub carries 79 uA, 54.5 uA of it into three clock buffers
+(``clkbuf_2_3_0_core_clk``, ``clkbuf_2_2_0_core_clk`` and
+``clkbuf_leaf_7_core_clk``, 15.8, 26.6 and 12.1 uA):
+
+========================================  =======
+Path to ``load_slew40824``, VDD            mV
+========================================  =======
+bumps to M5 at the stack (x = 29.622 um)  4.25
+V4                                        0.51
+V3 and V2                                 1.25
+M1 and M2 over 5.15 um                    7.11
+total                                     13.12
+========================================  =======
+
+The sign-off's analysis reads its worst top cell on VDD at the same place
+(``clkbuf_leaf_7_core_clk``, 8.59 mV or 1.23%, with the partitions at their
+lumped nodes). Along the stub it reads 5.1 mV where the check reads 7.1 mV.
+Its current file shows the V1 links between M1 and M2 nodes 0.05 to 0.15 um
+apart carrying part of the rail's current, while the check counts the metal
+of M1 and M2 alone.
+
+At the specification's count (``--block-power-mw 33.361``, the top's cells
+unchanged, 22 s) the pins read 0.858% on VDD and 0.758% on VSS and the cells
+1.680% and 0.673%, with seven VDD cells over 1.6%, so the stub fails at
+either count.
+
+The failure needs a change of the top's floorplan, which this release does
+not take. Either a VDD M5 strap at the spine's east edge that clears the
+halo, a shifted M5 offset, or the clock buffers kept off the last 5 um of
+the spine's rails would serve, and none was built or judged.
+
+``make ir-pins-bad`` now runs its control with the top's cells at half their
+power (the control's cells read 0.863% at most), then the thin and removed
+landings of partition 3, then ``u_test_ctrl.u_core_reset_sync.u_bypass`` at
+0.5 mW, which must fail on both rails at that cell alone (4.84% and 4.79%),
+and then the same cell renamed in the power file, which must stop the check.
+Since the M7 bands, the thin case's two kept columns had both been VSS and
+had stopped the check rather than failed it. It now keeps the nearest
+column of each net, and partition 3 fails at 2.04% and 1.97%. The whole
+target takes 91 s.
+
+The check stops when the DEF and the power file list different instance
+counts, a cell is missing from the DEF or placed as another master, no cell
+LEF gives a master, a pin lies on no rail, or an M1 wire is not joined to M2
+over its length. Another layout, such as an ECO of the top, is checked with
+``IR_DEF`` and ``IR_TOP_SIGNOFF`` naming its DEF and its own sign-off run,
+whose power file the cells then take (``IR_CELL_POWER``).
+
+Not checked: the cells' own pins and internal wiring, each pin's current
+spread along its length rather than at its centre, the resistance of the V1
+arrays along the rails, and any dynamic drop or decap. The cells draw their
+mean power on the sign-off's workload. At the specification's count the
+partitions' current maps are the sign-off's, scaled, and the partition's own
+drop is still that of its sign-off run.
