@@ -247,7 +247,7 @@ in use. The sign-off adds the specification's count (Tarazona-MC
 specification, Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for
 the ``fakeregfile_64x64`` to each macro's Liberty power, which already holds
 the macro's access energy (2.69 pJ a cycle for a bank and 5.38 pJ for the
-matte store, with leakage). The workload power at the specification's count
+matte store) and its leakage. The workload power at the specification's count
 replaces each macro's Liberty power by the count, so that the macros are
 counted once. A chip budget should take the second figure. Taken from the
 sign-off's figure, it would be about 226 mW high for the top.
