@@ -455,8 +455,10 @@ $(S_eco1_synth): | $(S_eco1_source)
 
 # The ECO round on release 1.2's final top: the new cones are taken from the
 # copy's synthesis, placed in a window beside u_cdc, joined to the trees and
-# chains, routed, timed and filled; then the GDS, the picture and the list of
-# every cell and wire that differs from the start.
+# chains, routed, timed and filled; then the GDS, the list of every cell and
+# wire that differs from the start, the top's abstract and timing views (one
+# corner a session, from the constraints without port drivers or case
+# analysis, as the partition's) and the picture.
 
 ECO1_PORTS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,hrdata[$(bit)])
 ECO1_SCRIPTS := flow/functional_eco.tcl flow/eco_cones.py flow/eco_changes.py flow/$(TOP)/eco1.tcl
@@ -483,8 +485,43 @@ $(S_eco1): | $(S_eco1_synth) $(S_final_$(TOP))
 	  || { tail -20 $(ECO1)/logs/6_final_gds.log; exit 1; }
 	python3 flow/eco_changes.py --before $(BUILD)/$(TOP)/6_final.def --after $(ECO1)/6_final.def \
 	  --out $(ECO1)/reports/eco1_changes.txt
+	@mkdir -p $(ECO1)/views
+	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e $(command)) constraints/$(TOP)/func.sdc > $(ECO1)/views/views.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(LIBS_SLOW) $(ROUTED_LIBS_SLOW)"; tag=ss;; \
+	    typical) libs="$(LIBS_TYPICAL) $(ROUTED_VIEWS)/$(PARTITION)_tt.lib"; tag=tt;; \
+	    fast) libs="$(LIBS_FAST) $(ROUTED_LIBS_FAST)"; tag=ff;; esac; \
+	  DESIGN=$(TOP) BUILD_DIR=$(ECO1) VIEW_LIBS="$$libs" VIEW_TAG=$$tag VIEW_SDC=$(ECO1)/views/views.sdc \
+	  VIEW_DIR=$(ECO1)/views VIEW_STAGE=6_final LEF_FILES="$(LEF_FILES) $(ROUTED_LEF)" \
+	  $(PLACE_AND_ROUTE) flow/views.tcl > $(ECO1)/logs/views_$$tag.log 2>&1 \
+	    || { tail -20 $(ECO1)/logs/views_$$tag.log; exit 1; }; \
+	  $(LOG_CHECK) $(ECO1)/logs/views_$$tag.log || exit 1; \
+	done
 	$(TOP_ROUTED_VIEWS) $(call image,eco1,6_final,0.25)
 	@$(call stamp,eco1)
+
+# the frozen comparison of the ECO's sign-off, generated from the round's
+# list of cells and committed beside its configuration
+ECO1_FROZEN := signoff/$(TOP)_eco1.frozen.toml
+.PHONY: eco1-frozen
+
+eco1-frozen: $(S_eco1)
+	python3 flow/eco_frozen.py --cells $(ECO1)/reports/eco1_cells.txt --start $(BUILD)/$(TOP)/6_final.def \
+	  --prefix eco1_ --out $(ECO1_FROZEN)
+
+# the ECO's window and its surroundings in release 1.2 and after ECO 1,
+# for the documents
+ECO1_IMAGE_AREA = $(shell awk '/^window/ { printf "%.2f %.2f %.2f %.2f", $$2 - 20, $$3 - 12, $$4 + 20, $$5 + 1 }' \
+  $(ECO1)/reports/eco1_cells.txt)
+eco1_image = QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(ROUTED_LEF)" IMAGE_DEF=$(1) IMAGE_FILE=$(2) \
+  IMAGE_AREA="$(ECO1_IMAGE_AREA)" IMAGE_WIDTH=600 \
+  openroad -threads $(THREADS) -exit -no_init flow/window_image.tcl > $(ECO1)/logs/$(notdir $(2)).log 2>&1
+.PHONY: eco1-images
+
+eco1-images: $(S_eco1)
+	@mkdir -p doc/images
+	$(call eco1_image,$(BUILD)/$(TOP)/6_final.def,doc/images/$(TOP)_window_release12.png)
+	$(call eco1_image,$(ECO1)/6_final.def,doc/images/$(TOP)_window_eco1.png)
 
 # sign-off runs; each has its own output folder, since a run empties it
 
