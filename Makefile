@@ -507,7 +507,7 @@ ECO1_FROZEN := signoff/$(TOP)_eco1.frozen.toml
 
 eco1-frozen: $(S_eco1)
 	python3 flow/eco_frozen.py --cells $(ECO1)/reports/eco1_cells.txt --start $(BUILD)/$(TOP)/6_final.def \
-	  --prefix eco1_ --out $(ECO1_FROZEN)
+	  --final $(ECO1)/6_final.def --prefix eco1_ --out $(ECO1_FROZEN)
 
 # the ECO's window and its surroundings in release 1.2 and after ECO 1,
 # for the documents
