@@ -241,12 +241,25 @@ def read_def(path, master, classes):
 
 # bump feed points
 
-def read_sources(path, units):
+# The feed points may stand in a file that the configuration includes, as the
+# sign-off reads it, with paths from the project's root.
+def config_sources(path):
     try:
         config = tomllib.loads(read_text(path))
     except tomllib.TOMLDecodeError as error:
         raise Unreadable(f"{path}: {error}")
-    sources = config.get("power", {}).get("sources", {})
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for child in [included] if isinstance(included, str) else included:
+        for net, points in config_sources(child).items():
+            if net in sources:
+                raise Unreadable(f"{path}: power.sources.{net} is set twice")
+            sources[net] = points
+    return sources
+
+
+def read_sources(path, units):
+    sources = config_sources(path)
     found = {}
     for net in NETS:
         if not sources.get(net):

@@ -1,388 +1,7 @@
-include = "signoff/tarazona_mc.limits.toml"
+include = ["signoff/tarazona_mc.limits.toml", "signoff/tarazona_mc.common.toml"]
 design = "designs/tarazona_mc.json"
 
 [files]
 synth = "build/tarazona_mc/1_synth.v"
 def = "build/tarazona_mc/6_final.def"
 gds = "build/tarazona_mc/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tarazona_mc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tarazona_mc/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/tarazona_mc/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/tarazona_mc/mbist.sdc"]
-
-[[macro]]
-name = "tmc_partition"
-lef = "build/tmc_partition/views/tmc_partition.lef"
-gds = "build/tmc_partition/6_final.gds"
-lib = { slow = "build/tmc_partition/views/tmc_partition_ss.lib", typical = "build/tmc_partition/views/tmc_partition_tt.lib", fast = "build/tmc_partition/views/tmc_partition_ff.lib" }
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.request"]
-reason = "configuration request, a level held until the acknowledge returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.held_enable", "u_cdc.held_out_mode", "u_cdc.held_clear"]
-reason = "held configuration word, loaded only while the handshake is idle and taken on the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.acknowledge"]
-reason = "configuration acknowledge, a level held until the request falls"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.resend"]
-reason = "resend flag after a core reset, a level held until the next word arrives"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.sticky_error"]
-reason = "sticky error bits, each an independent level that only a cleared word lowers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.block_gray"]
-reason = "block count in Gray code, so one bit changes for each counted START"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.mbist_request"]
-reason = "memory test request level written by the TAP"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_test_ctrl.mbist_finished"]
-reason = "memory test done flag, a level held until the next run starts"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_test_ctrl.mbist_results"]
-reason = "memory test results, stable while the synchronized done flag is high"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func", "mbist"]
-reason = "core reset, asserted at once and released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizer, and the tester drives the core reset in step with core_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "the TAP is reset asynchronously, and with tms high at the release, as IEEE 1149.1 expects, Test-Logic-Reset holds whichever tck edge meets it"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["g_partition[*].u_partition.scan_in"]
-modes = ["func", "capture", "mbist"]
-reason = "the partitions' scan inputs reach only scan inputs of flops, which scan_en holds deselected in these modes, so the constraints time these ports for hold alone; they are timed as core_clk inputs in shift"
-
-[[allow]]
-what = "latch"
-names = ["lockup_*"]
-reason = "a lockup latch follows the change from hclk to core_clk in the top chain"
-
-[[allow]]
-what = "constant_output"
-names = ["hreadyout", "hresp"]
-reason = "the registers take every transfer at once with an OKAY response"
-
-[[allow]]
-what = "unread_input"
-names = [
-  "fill_data[511]", "fill_data[510]", "fill_data[509]", "fill_data[508]", "fill_data[507]",
-  "fill_data[506]", "fill_data[505]", "fill_data[504]", "fill_data[503]", "fill_data[502]",
-  "fill_data[501]", "fill_data[500]", "fill_data[499]", "fill_data[495]", "fill_data[494]",
-  "fill_data[493]", "fill_data[492]", "fill_data[491]", "fill_data[490]", "fill_data[489]",
-  "fill_data[487]", "fill_data[486]", "side_data[123]", "side_data[119]", "side_data[118]",
-  "side_data[117]", "side_data[115]", "side_data[114]", "side_data[113]", "side_data[111]",
-  "side_data[110]", "side_data[109]", "side_data[108]", "side_data[107]", "side_data[106]",
-  "side_data[105]", "side_data[104]", "side_data[103]", "side_data[102]", "side_data[101]",
-]
-reason = "reserved bits of the fill tag and the side header"
-
-[[allow]]
-what = "unread_input"
-names = ["haddr[1]", "haddr[0]", "hsize", "htrans[0]"]
-reason = "every access acts on a whole 32-bit register, so the byte lanes and the size are not decoded, and NONSEQ and SEQ differ only in htrans[0]"
-
-[power]
-workload = "test=workload"
-# feed points of the 50 um bump array, whose nets alternate by row and by
-# column, five along each M9 strap of the bump's net under its 20 um pad,
-# generated by
-# python3 flow/bump_sources.py build/tarazona_mc/bumps.csv
-sources.VDD = [
-  ["M9", 22.080, 1.080], ["M9", 22.080, 6.080], ["M9", 22.080, 11.080], ["M9", 22.080, 16.080],
-  ["M9", 22.080, 21.080], ["M9", 28.080, 1.080], ["M9", 28.080, 6.080], ["M9", 28.080, 11.080],
-  ["M9", 28.080, 16.080], ["M9", 28.080, 21.080], ["M9", 34.080, 1.080], ["M9", 34.080, 6.080],
-  ["M9", 34.080, 11.080], ["M9", 34.080, 16.080], ["M9", 34.080, 21.080], ["M9", 22.080, 101.080],
-  ["M9", 22.080, 106.080], ["M9", 22.080, 111.080], ["M9", 22.080, 116.080], ["M9", 22.080, 121.080],
-  ["M9", 28.080, 101.080], ["M9", 28.080, 106.080], ["M9", 28.080, 111.080], ["M9", 28.080, 116.080],
-  ["M9", 28.080, 121.080], ["M9", 34.080, 101.080], ["M9", 34.080, 106.080], ["M9", 34.080, 111.080],
-  ["M9", 34.080, 116.080], ["M9", 34.080, 121.080], ["M9", 22.080, 201.080], ["M9", 22.080, 206.080],
-  ["M9", 22.080, 211.080], ["M9", 22.080, 216.080], ["M9", 22.080, 221.080], ["M9", 28.080, 201.080],
-  ["M9", 28.080, 206.080], ["M9", 28.080, 211.080], ["M9", 28.080, 216.080], ["M9", 28.080, 221.080],
-  ["M9", 34.080, 201.080], ["M9", 34.080, 206.080], ["M9", 34.080, 211.080], ["M9", 34.080, 216.080],
-  ["M9", 34.080, 221.080], ["M9", 22.080, 301.080], ["M9", 22.080, 306.080], ["M9", 22.080, 311.080],
-  ["M9", 22.080, 316.080], ["M9", 22.080, 321.080], ["M9", 28.080, 301.080], ["M9", 28.080, 306.080],
-  ["M9", 28.080, 311.080], ["M9", 28.080, 316.080], ["M9", 28.080, 321.080], ["M9", 34.080, 301.080],
-  ["M9", 34.080, 306.080], ["M9", 34.080, 311.080], ["M9", 34.080, 316.080], ["M9", 34.080, 321.080],
-  ["M9", 22.080, 401.080], ["M9", 22.080, 406.080], ["M9", 22.080, 411.080], ["M9", 22.080, 416.080],
-  ["M9", 22.080, 421.080], ["M9", 28.080, 401.080], ["M9", 28.080, 406.080], ["M9", 28.080, 411.080],
-  ["M9", 28.080, 416.080], ["M9", 28.080, 421.080], ["M9", 34.080, 401.080], ["M9", 34.080, 406.080],
-  ["M9", 34.080, 411.080], ["M9", 34.080, 416.080], ["M9", 34.080, 421.080], ["M9", 22.080, 501.080],
-  ["M9", 22.080, 506.080], ["M9", 22.080, 511.080], ["M9", 22.080, 516.080], ["M9", 22.080, 521.080],
-  ["M9", 28.080, 501.080], ["M9", 28.080, 506.080], ["M9", 28.080, 511.080], ["M9", 28.080, 516.080],
-  ["M9", 28.080, 521.080], ["M9", 34.080, 501.080], ["M9", 34.080, 506.080], ["M9", 34.080, 511.080],
-  ["M9", 34.080, 516.080], ["M9", 34.080, 521.080], ["M9", 22.080, 601.080], ["M9", 22.080, 606.080],
-  ["M9", 22.080, 611.080], ["M9", 22.080, 616.080], ["M9", 22.080, 621.080], ["M9", 28.080, 601.080],
-  ["M9", 28.080, 606.080], ["M9", 28.080, 611.080], ["M9", 28.080, 616.080], ["M9", 28.080, 621.080],
-  ["M9", 34.080, 601.080], ["M9", 34.080, 606.080], ["M9", 34.080, 611.080], ["M9", 34.080, 616.080],
-  ["M9", 34.080, 621.080], ["M9", 22.080, 701.080], ["M9", 22.080, 706.080], ["M9", 22.080, 711.080],
-  ["M9", 22.080, 716.080], ["M9", 22.080, 721.080], ["M9", 28.080, 701.080], ["M9", 28.080, 706.080],
-  ["M9", 28.080, 711.080], ["M9", 28.080, 716.080], ["M9", 28.080, 721.080], ["M9", 34.080, 701.080],
-  ["M9", 34.080, 706.080], ["M9", 34.080, 711.080], ["M9", 34.080, 716.080], ["M9", 34.080, 721.080],
-  ["M9", 70.080, 51.080], ["M9", 70.080, 56.080], ["M9", 70.080, 61.080], ["M9", 70.080, 66.080],
-  ["M9", 70.080, 71.080], ["M9", 76.080, 51.080], ["M9", 76.080, 56.080], ["M9", 76.080, 61.080],
-  ["M9", 76.080, 66.080], ["M9", 76.080, 71.080], ["M9", 82.080, 51.080], ["M9", 82.080, 56.080],
-  ["M9", 82.080, 61.080], ["M9", 82.080, 66.080], ["M9", 82.080, 71.080], ["M9", 70.080, 151.080],
-  ["M9", 70.080, 156.080], ["M9", 70.080, 161.080], ["M9", 70.080, 166.080], ["M9", 70.080, 171.080],
-  ["M9", 76.080, 151.080], ["M9", 76.080, 156.080], ["M9", 76.080, 161.080], ["M9", 76.080, 166.080],
-  ["M9", 76.080, 171.080], ["M9", 82.080, 151.080], ["M9", 82.080, 156.080], ["M9", 82.080, 161.080],
-  ["M9", 82.080, 166.080], ["M9", 82.080, 171.080], ["M9", 70.080, 251.080], ["M9", 70.080, 256.080],
-  ["M9", 70.080, 261.080], ["M9", 70.080, 266.080], ["M9", 70.080, 271.080], ["M9", 76.080, 251.080],
-  ["M9", 76.080, 256.080], ["M9", 76.080, 261.080], ["M9", 76.080, 266.080], ["M9", 76.080, 271.080],
-  ["M9", 82.080, 251.080], ["M9", 82.080, 256.080], ["M9", 82.080, 261.080], ["M9", 82.080, 266.080],
-  ["M9", 82.080, 271.080], ["M9", 70.080, 351.080], ["M9", 70.080, 356.080], ["M9", 70.080, 361.080],
-  ["M9", 70.080, 366.080], ["M9", 70.080, 371.080], ["M9", 76.080, 351.080], ["M9", 76.080, 356.080],
-  ["M9", 76.080, 361.080], ["M9", 76.080, 366.080], ["M9", 76.080, 371.080], ["M9", 82.080, 351.080],
-  ["M9", 82.080, 356.080], ["M9", 82.080, 361.080], ["M9", 82.080, 366.080], ["M9", 82.080, 371.080],
-  ["M9", 70.080, 451.080], ["M9", 70.080, 456.080], ["M9", 70.080, 461.080], ["M9", 70.080, 466.080],
-  ["M9", 70.080, 471.080], ["M9", 76.080, 451.080], ["M9", 76.080, 456.080], ["M9", 76.080, 461.080],
-  ["M9", 76.080, 466.080], ["M9", 76.080, 471.080], ["M9", 82.080, 451.080], ["M9", 82.080, 456.080],
-  ["M9", 82.080, 461.080], ["M9", 82.080, 466.080], ["M9", 82.080, 471.080], ["M9", 70.080, 551.080],
-  ["M9", 70.080, 556.080], ["M9", 70.080, 561.080], ["M9", 70.080, 566.080], ["M9", 70.080, 571.080],
-  ["M9", 76.080, 551.080], ["M9", 76.080, 556.080], ["M9", 76.080, 561.080], ["M9", 76.080, 566.080],
-  ["M9", 76.080, 571.080], ["M9", 82.080, 551.080], ["M9", 82.080, 556.080], ["M9", 82.080, 561.080],
-  ["M9", 82.080, 566.080], ["M9", 82.080, 571.080], ["M9", 70.080, 651.080], ["M9", 70.080, 656.080],
-  ["M9", 70.080, 661.080], ["M9", 70.080, 666.080], ["M9", 70.080, 671.080], ["M9", 76.080, 651.080],
-  ["M9", 76.080, 656.080], ["M9", 76.080, 661.080], ["M9", 76.080, 666.080], ["M9", 76.080, 671.080],
-  ["M9", 82.080, 651.080], ["M9", 82.080, 656.080], ["M9", 82.080, 661.080], ["M9", 82.080, 666.080],
-  ["M9", 82.080, 671.080], ["M9", 118.080, 1.080], ["M9", 118.080, 6.080], ["M9", 118.080, 11.080],
-  ["M9", 118.080, 16.080], ["M9", 118.080, 21.080], ["M9", 124.080, 1.080], ["M9", 124.080, 6.080],
-  ["M9", 124.080, 11.080], ["M9", 124.080, 16.080], ["M9", 124.080, 21.080], ["M9", 130.080, 1.080],
-  ["M9", 130.080, 6.080], ["M9", 130.080, 11.080], ["M9", 130.080, 16.080], ["M9", 130.080, 21.080],
-  ["M9", 118.080, 101.080], ["M9", 118.080, 106.080], ["M9", 118.080, 111.080], ["M9", 118.080, 116.080],
-  ["M9", 118.080, 121.080], ["M9", 124.080, 101.080], ["M9", 124.080, 106.080], ["M9", 124.080, 111.080],
-  ["M9", 124.080, 116.080], ["M9", 124.080, 121.080], ["M9", 130.080, 101.080], ["M9", 130.080, 106.080],
-  ["M9", 130.080, 111.080], ["M9", 130.080, 116.080], ["M9", 130.080, 121.080], ["M9", 118.080, 201.080],
-  ["M9", 118.080, 206.080], ["M9", 118.080, 211.080], ["M9", 118.080, 216.080], ["M9", 118.080, 221.080],
-  ["M9", 124.080, 201.080], ["M9", 124.080, 206.080], ["M9", 124.080, 211.080], ["M9", 124.080, 216.080],
-  ["M9", 124.080, 221.080], ["M9", 130.080, 201.080], ["M9", 130.080, 206.080], ["M9", 130.080, 211.080],
-  ["M9", 130.080, 216.080], ["M9", 130.080, 221.080], ["M9", 118.080, 301.080], ["M9", 118.080, 306.080],
-  ["M9", 118.080, 311.080], ["M9", 118.080, 316.080], ["M9", 118.080, 321.080], ["M9", 124.080, 301.080],
-  ["M9", 124.080, 306.080], ["M9", 124.080, 311.080], ["M9", 124.080, 316.080], ["M9", 124.080, 321.080],
-  ["M9", 130.080, 301.080], ["M9", 130.080, 306.080], ["M9", 130.080, 311.080], ["M9", 130.080, 316.080],
-  ["M9", 130.080, 321.080], ["M9", 118.080, 401.080], ["M9", 118.080, 406.080], ["M9", 118.080, 411.080],
-  ["M9", 118.080, 416.080], ["M9", 118.080, 421.080], ["M9", 124.080, 401.080], ["M9", 124.080, 406.080],
-  ["M9", 124.080, 411.080], ["M9", 124.080, 416.080], ["M9", 124.080, 421.080], ["M9", 130.080, 401.080],
-  ["M9", 130.080, 406.080], ["M9", 130.080, 411.080], ["M9", 130.080, 416.080], ["M9", 130.080, 421.080],
-  ["M9", 118.080, 501.080], ["M9", 118.080, 506.080], ["M9", 118.080, 511.080], ["M9", 118.080, 516.080],
-  ["M9", 118.080, 521.080], ["M9", 124.080, 501.080], ["M9", 124.080, 506.080], ["M9", 124.080, 511.080],
-  ["M9", 124.080, 516.080], ["M9", 124.080, 521.080], ["M9", 130.080, 501.080], ["M9", 130.080, 506.080],
-  ["M9", 130.080, 511.080], ["M9", 130.080, 516.080], ["M9", 130.080, 521.080], ["M9", 118.080, 601.080],
-  ["M9", 118.080, 606.080], ["M9", 118.080, 611.080], ["M9", 118.080, 616.080], ["M9", 118.080, 621.080],
-  ["M9", 124.080, 601.080], ["M9", 124.080, 606.080], ["M9", 124.080, 611.080], ["M9", 124.080, 616.080],
-  ["M9", 124.080, 621.080], ["M9", 130.080, 601.080], ["M9", 130.080, 606.080], ["M9", 130.080, 611.080],
-  ["M9", 130.080, 616.080], ["M9", 130.080, 621.080], ["M9", 118.080, 701.080], ["M9", 118.080, 706.080],
-  ["M9", 118.080, 711.080], ["M9", 118.080, 716.080], ["M9", 118.080, 721.080], ["M9", 124.080, 701.080],
-  ["M9", 124.080, 706.080], ["M9", 124.080, 711.080], ["M9", 124.080, 716.080], ["M9", 124.080, 721.080],
-  ["M9", 130.080, 701.080], ["M9", 130.080, 706.080], ["M9", 130.080, 711.080], ["M9", 130.080, 716.080],
-  ["M9", 130.080, 721.080], ["M9", 172.080, 51.080], ["M9", 172.080, 56.080], ["M9", 172.080, 61.080],
-  ["M9", 172.080, 66.080], ["M9", 172.080, 71.080], ["M9", 178.080, 51.080], ["M9", 178.080, 56.080],
-  ["M9", 178.080, 61.080], ["M9", 178.080, 66.080], ["M9", 178.080, 71.080], ["M9", 184.080, 51.080],
-  ["M9", 184.080, 56.080], ["M9", 184.080, 61.080], ["M9", 184.080, 66.080], ["M9", 184.080, 71.080],
-  ["M9", 172.080, 151.080], ["M9", 172.080, 156.080], ["M9", 172.080, 161.080], ["M9", 172.080, 166.080],
-  ["M9", 172.080, 171.080], ["M9", 178.080, 151.080], ["M9", 178.080, 156.080], ["M9", 178.080, 161.080],
-  ["M9", 178.080, 166.080], ["M9", 178.080, 171.080], ["M9", 184.080, 151.080], ["M9", 184.080, 156.080],
-  ["M9", 184.080, 161.080], ["M9", 184.080, 166.080], ["M9", 184.080, 171.080], ["M9", 172.080, 251.080],
-  ["M9", 172.080, 256.080], ["M9", 172.080, 261.080], ["M9", 172.080, 266.080], ["M9", 172.080, 271.080],
-  ["M9", 178.080, 251.080], ["M9", 178.080, 256.080], ["M9", 178.080, 261.080], ["M9", 178.080, 266.080],
-  ["M9", 178.080, 271.080], ["M9", 184.080, 251.080], ["M9", 184.080, 256.080], ["M9", 184.080, 261.080],
-  ["M9", 184.080, 266.080], ["M9", 184.080, 271.080], ["M9", 172.080, 351.080], ["M9", 172.080, 356.080],
-  ["M9", 172.080, 361.080], ["M9", 172.080, 366.080], ["M9", 172.080, 371.080], ["M9", 178.080, 351.080],
-  ["M9", 178.080, 356.080], ["M9", 178.080, 361.080], ["M9", 178.080, 366.080], ["M9", 178.080, 371.080],
-  ["M9", 184.080, 351.080], ["M9", 184.080, 356.080], ["M9", 184.080, 361.080], ["M9", 184.080, 366.080],
-  ["M9", 184.080, 371.080], ["M9", 172.080, 451.080], ["M9", 172.080, 456.080], ["M9", 172.080, 461.080],
-  ["M9", 172.080, 466.080], ["M9", 172.080, 471.080], ["M9", 178.080, 451.080], ["M9", 178.080, 456.080],
-  ["M9", 178.080, 461.080], ["M9", 178.080, 466.080], ["M9", 178.080, 471.080], ["M9", 184.080, 451.080],
-  ["M9", 184.080, 456.080], ["M9", 184.080, 461.080], ["M9", 184.080, 466.080], ["M9", 184.080, 471.080],
-  ["M9", 172.080, 551.080], ["M9", 172.080, 556.080], ["M9", 172.080, 561.080], ["M9", 172.080, 566.080],
-  ["M9", 172.080, 571.080], ["M9", 178.080, 551.080], ["M9", 178.080, 556.080], ["M9", 178.080, 561.080],
-  ["M9", 178.080, 566.080], ["M9", 178.080, 571.080], ["M9", 184.080, 551.080], ["M9", 184.080, 556.080],
-  ["M9", 184.080, 561.080], ["M9", 184.080, 566.080], ["M9", 184.080, 571.080], ["M9", 172.080, 651.080],
-  ["M9", 172.080, 656.080], ["M9", 172.080, 661.080], ["M9", 172.080, 666.080], ["M9", 172.080, 671.080],
-  ["M9", 178.080, 651.080], ["M9", 178.080, 656.080], ["M9", 178.080, 661.080], ["M9", 178.080, 666.080],
-  ["M9", 178.080, 671.080], ["M9", 184.080, 651.080], ["M9", 184.080, 656.080], ["M9", 184.080, 661.080],
-  ["M9", 184.080, 666.080], ["M9", 184.080, 671.080],
-]
-sources.VSS = [
-  ["M9", 19.080, 51.080], ["M9", 19.080, 56.080], ["M9", 19.080, 61.080], ["M9", 19.080, 66.080],
-  ["M9", 19.080, 71.080], ["M9", 25.080, 51.080], ["M9", 25.080, 56.080], ["M9", 25.080, 61.080],
-  ["M9", 25.080, 66.080], ["M9", 25.080, 71.080], ["M9", 31.080, 51.080], ["M9", 31.080, 56.080],
-  ["M9", 31.080, 61.080], ["M9", 31.080, 66.080], ["M9", 31.080, 71.080], ["M9", 19.080, 151.080],
-  ["M9", 19.080, 156.080], ["M9", 19.080, 161.080], ["M9", 19.080, 166.080], ["M9", 19.080, 171.080],
-  ["M9", 25.080, 151.080], ["M9", 25.080, 156.080], ["M9", 25.080, 161.080], ["M9", 25.080, 166.080],
-  ["M9", 25.080, 171.080], ["M9", 31.080, 151.080], ["M9", 31.080, 156.080], ["M9", 31.080, 161.080],
-  ["M9", 31.080, 166.080], ["M9", 31.080, 171.080], ["M9", 19.080, 251.080], ["M9", 19.080, 256.080],
-  ["M9", 19.080, 261.080], ["M9", 19.080, 266.080], ["M9", 19.080, 271.080], ["M9", 25.080, 251.080],
-  ["M9", 25.080, 256.080], ["M9", 25.080, 261.080], ["M9", 25.080, 266.080], ["M9", 25.080, 271.080],
-  ["M9", 31.080, 251.080], ["M9", 31.080, 256.080], ["M9", 31.080, 261.080], ["M9", 31.080, 266.080],
-  ["M9", 31.080, 271.080], ["M9", 19.080, 351.080], ["M9", 19.080, 356.080], ["M9", 19.080, 361.080],
-  ["M9", 19.080, 366.080], ["M9", 19.080, 371.080], ["M9", 25.080, 351.080], ["M9", 25.080, 356.080],
-  ["M9", 25.080, 361.080], ["M9", 25.080, 366.080], ["M9", 25.080, 371.080], ["M9", 31.080, 351.080],
-  ["M9", 31.080, 356.080], ["M9", 31.080, 361.080], ["M9", 31.080, 366.080], ["M9", 31.080, 371.080],
-  ["M9", 19.080, 451.080], ["M9", 19.080, 456.080], ["M9", 19.080, 461.080], ["M9", 19.080, 466.080],
-  ["M9", 19.080, 471.080], ["M9", 25.080, 451.080], ["M9", 25.080, 456.080], ["M9", 25.080, 461.080],
-  ["M9", 25.080, 466.080], ["M9", 25.080, 471.080], ["M9", 31.080, 451.080], ["M9", 31.080, 456.080],
-  ["M9", 31.080, 461.080], ["M9", 31.080, 466.080], ["M9", 31.080, 471.080], ["M9", 19.080, 551.080],
-  ["M9", 19.080, 556.080], ["M9", 19.080, 561.080], ["M9", 19.080, 566.080], ["M9", 19.080, 571.080],
-  ["M9", 25.080, 551.080], ["M9", 25.080, 556.080], ["M9", 25.080, 561.080], ["M9", 25.080, 566.080],
-  ["M9", 25.080, 571.080], ["M9", 31.080, 551.080], ["M9", 31.080, 556.080], ["M9", 31.080, 561.080],
-  ["M9", 31.080, 566.080], ["M9", 31.080, 571.080], ["M9", 19.080, 651.080], ["M9", 19.080, 656.080],
-  ["M9", 19.080, 661.080], ["M9", 19.080, 666.080], ["M9", 19.080, 671.080], ["M9", 25.080, 651.080],
-  ["M9", 25.080, 656.080], ["M9", 25.080, 661.080], ["M9", 25.080, 666.080], ["M9", 25.080, 671.080],
-  ["M9", 31.080, 651.080], ["M9", 31.080, 656.080], ["M9", 31.080, 661.080], ["M9", 31.080, 666.080],
-  ["M9", 31.080, 671.080], ["M9", 67.080, 1.080], ["M9", 67.080, 6.080], ["M9", 67.080, 11.080],
-  ["M9", 67.080, 16.080], ["M9", 67.080, 21.080], ["M9", 73.080, 1.080], ["M9", 73.080, 6.080],
-  ["M9", 73.080, 11.080], ["M9", 73.080, 16.080], ["M9", 73.080, 21.080], ["M9", 79.080, 1.080],
-  ["M9", 79.080, 6.080], ["M9", 79.080, 11.080], ["M9", 79.080, 16.080], ["M9", 79.080, 21.080],
-  ["M9", 85.080, 1.080], ["M9", 85.080, 6.080], ["M9", 85.080, 11.080], ["M9", 85.080, 16.080],
-  ["M9", 85.080, 21.080], ["M9", 67.080, 101.080], ["M9", 67.080, 106.080], ["M9", 67.080, 111.080],
-  ["M9", 67.080, 116.080], ["M9", 67.080, 121.080], ["M9", 73.080, 101.080], ["M9", 73.080, 106.080],
-  ["M9", 73.080, 111.080], ["M9", 73.080, 116.080], ["M9", 73.080, 121.080], ["M9", 79.080, 101.080],
-  ["M9", 79.080, 106.080], ["M9", 79.080, 111.080], ["M9", 79.080, 116.080], ["M9", 79.080, 121.080],
-  ["M9", 85.080, 101.080], ["M9", 85.080, 106.080], ["M9", 85.080, 111.080], ["M9", 85.080, 116.080],
-  ["M9", 85.080, 121.080], ["M9", 67.080, 201.080], ["M9", 67.080, 206.080], ["M9", 67.080, 211.080],
-  ["M9", 67.080, 216.080], ["M9", 67.080, 221.080], ["M9", 73.080, 201.080], ["M9", 73.080, 206.080],
-  ["M9", 73.080, 211.080], ["M9", 73.080, 216.080], ["M9", 73.080, 221.080], ["M9", 79.080, 201.080],
-  ["M9", 79.080, 206.080], ["M9", 79.080, 211.080], ["M9", 79.080, 216.080], ["M9", 79.080, 221.080],
-  ["M9", 85.080, 201.080], ["M9", 85.080, 206.080], ["M9", 85.080, 211.080], ["M9", 85.080, 216.080],
-  ["M9", 85.080, 221.080], ["M9", 67.080, 301.080], ["M9", 67.080, 306.080], ["M9", 67.080, 311.080],
-  ["M9", 67.080, 316.080], ["M9", 67.080, 321.080], ["M9", 73.080, 301.080], ["M9", 73.080, 306.080],
-  ["M9", 73.080, 311.080], ["M9", 73.080, 316.080], ["M9", 73.080, 321.080], ["M9", 79.080, 301.080],
-  ["M9", 79.080, 306.080], ["M9", 79.080, 311.080], ["M9", 79.080, 316.080], ["M9", 79.080, 321.080],
-  ["M9", 85.080, 301.080], ["M9", 85.080, 306.080], ["M9", 85.080, 311.080], ["M9", 85.080, 316.080],
-  ["M9", 85.080, 321.080], ["M9", 67.080, 401.080], ["M9", 67.080, 406.080], ["M9", 67.080, 411.080],
-  ["M9", 67.080, 416.080], ["M9", 67.080, 421.080], ["M9", 73.080, 401.080], ["M9", 73.080, 406.080],
-  ["M9", 73.080, 411.080], ["M9", 73.080, 416.080], ["M9", 73.080, 421.080], ["M9", 79.080, 401.080],
-  ["M9", 79.080, 406.080], ["M9", 79.080, 411.080], ["M9", 79.080, 416.080], ["M9", 79.080, 421.080],
-  ["M9", 85.080, 401.080], ["M9", 85.080, 406.080], ["M9", 85.080, 411.080], ["M9", 85.080, 416.080],
-  ["M9", 85.080, 421.080], ["M9", 67.080, 501.080], ["M9", 67.080, 506.080], ["M9", 67.080, 511.080],
-  ["M9", 67.080, 516.080], ["M9", 67.080, 521.080], ["M9", 73.080, 501.080], ["M9", 73.080, 506.080],
-  ["M9", 73.080, 511.080], ["M9", 73.080, 516.080], ["M9", 73.080, 521.080], ["M9", 79.080, 501.080],
-  ["M9", 79.080, 506.080], ["M9", 79.080, 511.080], ["M9", 79.080, 516.080], ["M9", 79.080, 521.080],
-  ["M9", 85.080, 501.080], ["M9", 85.080, 506.080], ["M9", 85.080, 511.080], ["M9", 85.080, 516.080],
-  ["M9", 85.080, 521.080], ["M9", 67.080, 601.080], ["M9", 67.080, 606.080], ["M9", 67.080, 611.080],
-  ["M9", 67.080, 616.080], ["M9", 67.080, 621.080], ["M9", 73.080, 601.080], ["M9", 73.080, 606.080],
-  ["M9", 73.080, 611.080], ["M9", 73.080, 616.080], ["M9", 73.080, 621.080], ["M9", 79.080, 601.080],
-  ["M9", 79.080, 606.080], ["M9", 79.080, 611.080], ["M9", 79.080, 616.080], ["M9", 79.080, 621.080],
-  ["M9", 85.080, 601.080], ["M9", 85.080, 606.080], ["M9", 85.080, 611.080], ["M9", 85.080, 616.080],
-  ["M9", 85.080, 621.080], ["M9", 67.080, 701.080], ["M9", 67.080, 706.080], ["M9", 67.080, 711.080],
-  ["M9", 67.080, 716.080], ["M9", 67.080, 721.080], ["M9", 73.080, 701.080], ["M9", 73.080, 706.080],
-  ["M9", 73.080, 711.080], ["M9", 73.080, 716.080], ["M9", 73.080, 721.080], ["M9", 79.080, 701.080],
-  ["M9", 79.080, 706.080], ["M9", 79.080, 711.080], ["M9", 79.080, 716.080], ["M9", 79.080, 721.080],
-  ["M9", 85.080, 701.080], ["M9", 85.080, 706.080], ["M9", 85.080, 711.080], ["M9", 85.080, 716.080],
-  ["M9", 85.080, 721.080], ["M9", 121.080, 51.080], ["M9", 121.080, 56.080], ["M9", 121.080, 61.080],
-  ["M9", 121.080, 66.080], ["M9", 121.080, 71.080], ["M9", 127.080, 51.080], ["M9", 127.080, 56.080],
-  ["M9", 127.080, 61.080], ["M9", 127.080, 66.080], ["M9", 127.080, 71.080], ["M9", 133.080, 51.080],
-  ["M9", 133.080, 56.080], ["M9", 133.080, 61.080], ["M9", 133.080, 66.080], ["M9", 133.080, 71.080],
-  ["M9", 121.080, 151.080], ["M9", 121.080, 156.080], ["M9", 121.080, 161.080], ["M9", 121.080, 166.080],
-  ["M9", 121.080, 171.080], ["M9", 127.080, 151.080], ["M9", 127.080, 156.080], ["M9", 127.080, 161.080],
-  ["M9", 127.080, 166.080], ["M9", 127.080, 171.080], ["M9", 133.080, 151.080], ["M9", 133.080, 156.080],
-  ["M9", 133.080, 161.080], ["M9", 133.080, 166.080], ["M9", 133.080, 171.080], ["M9", 121.080, 251.080],
-  ["M9", 121.080, 256.080], ["M9", 121.080, 261.080], ["M9", 121.080, 266.080], ["M9", 121.080, 271.080],
-  ["M9", 127.080, 251.080], ["M9", 127.080, 256.080], ["M9", 127.080, 261.080], ["M9", 127.080, 266.080],
-  ["M9", 127.080, 271.080], ["M9", 133.080, 251.080], ["M9", 133.080, 256.080], ["M9", 133.080, 261.080],
-  ["M9", 133.080, 266.080], ["M9", 133.080, 271.080], ["M9", 121.080, 351.080], ["M9", 121.080, 356.080],
-  ["M9", 121.080, 361.080], ["M9", 121.080, 366.080], ["M9", 121.080, 371.080], ["M9", 127.080, 351.080],
-  ["M9", 127.080, 356.080], ["M9", 127.080, 361.080], ["M9", 127.080, 366.080], ["M9", 127.080, 371.080],
-  ["M9", 133.080, 351.080], ["M9", 133.080, 356.080], ["M9", 133.080, 361.080], ["M9", 133.080, 366.080],
-  ["M9", 133.080, 371.080], ["M9", 121.080, 451.080], ["M9", 121.080, 456.080], ["M9", 121.080, 461.080],
-  ["M9", 121.080, 466.080], ["M9", 121.080, 471.080], ["M9", 127.080, 451.080], ["M9", 127.080, 456.080],
-  ["M9", 127.080, 461.080], ["M9", 127.080, 466.080], ["M9", 127.080, 471.080], ["M9", 133.080, 451.080],
-  ["M9", 133.080, 456.080], ["M9", 133.080, 461.080], ["M9", 133.080, 466.080], ["M9", 133.080, 471.080],
-  ["M9", 121.080, 551.080], ["M9", 121.080, 556.080], ["M9", 121.080, 561.080], ["M9", 121.080, 566.080],
-  ["M9", 121.080, 571.080], ["M9", 127.080, 551.080], ["M9", 127.080, 556.080], ["M9", 127.080, 561.080],
-  ["M9", 127.080, 566.080], ["M9", 127.080, 571.080], ["M9", 133.080, 551.080], ["M9", 133.080, 556.080],
-  ["M9", 133.080, 561.080], ["M9", 133.080, 566.080], ["M9", 133.080, 571.080], ["M9", 121.080, 651.080],
-  ["M9", 121.080, 656.080], ["M9", 121.080, 661.080], ["M9", 121.080, 666.080], ["M9", 121.080, 671.080],
-  ["M9", 127.080, 651.080], ["M9", 127.080, 656.080], ["M9", 127.080, 661.080], ["M9", 127.080, 666.080],
-  ["M9", 127.080, 671.080], ["M9", 133.080, 651.080], ["M9", 133.080, 656.080], ["M9", 133.080, 661.080],
-  ["M9", 133.080, 666.080], ["M9", 133.080, 671.080], ["M9", 169.080, 1.080], ["M9", 169.080, 6.080],
-  ["M9", 169.080, 11.080], ["M9", 169.080, 16.080], ["M9", 169.080, 21.080], ["M9", 175.080, 1.080],
-  ["M9", 175.080, 6.080], ["M9", 175.080, 11.080], ["M9", 175.080, 16.080], ["M9", 175.080, 21.080],
-  ["M9", 181.080, 1.080], ["M9", 181.080, 6.080], ["M9", 181.080, 11.080], ["M9", 181.080, 16.080],
-  ["M9", 181.080, 21.080], ["M9", 169.080, 101.080], ["M9", 169.080, 106.080], ["M9", 169.080, 111.080],
-  ["M9", 169.080, 116.080], ["M9", 169.080, 121.080], ["M9", 175.080, 101.080], ["M9", 175.080, 106.080],
-  ["M9", 175.080, 111.080], ["M9", 175.080, 116.080], ["M9", 175.080, 121.080], ["M9", 181.080, 101.080],
-  ["M9", 181.080, 106.080], ["M9", 181.080, 111.080], ["M9", 181.080, 116.080], ["M9", 181.080, 121.080],
-  ["M9", 169.080, 201.080], ["M9", 169.080, 206.080], ["M9", 169.080, 211.080], ["M9", 169.080, 216.080],
-  ["M9", 169.080, 221.080], ["M9", 175.080, 201.080], ["M9", 175.080, 206.080], ["M9", 175.080, 211.080],
-  ["M9", 175.080, 216.080], ["M9", 175.080, 221.080], ["M9", 181.080, 201.080], ["M9", 181.080, 206.080],
-  ["M9", 181.080, 211.080], ["M9", 181.080, 216.080], ["M9", 181.080, 221.080], ["M9", 169.080, 301.080],
-  ["M9", 169.080, 306.080], ["M9", 169.080, 311.080], ["M9", 169.080, 316.080], ["M9", 169.080, 321.080],
-  ["M9", 175.080, 301.080], ["M9", 175.080, 306.080], ["M9", 175.080, 311.080], ["M9", 175.080, 316.080],
-  ["M9", 175.080, 321.080], ["M9", 181.080, 301.080], ["M9", 181.080, 306.080], ["M9", 181.080, 311.080],
-  ["M9", 181.080, 316.080], ["M9", 181.080, 321.080], ["M9", 169.080, 401.080], ["M9", 169.080, 406.080],
-  ["M9", 169.080, 411.080], ["M9", 169.080, 416.080], ["M9", 169.080, 421.080], ["M9", 175.080, 401.080],
-  ["M9", 175.080, 406.080], ["M9", 175.080, 411.080], ["M9", 175.080, 416.080], ["M9", 175.080, 421.080],
-  ["M9", 181.080, 401.080], ["M9", 181.080, 406.080], ["M9", 181.080, 411.080], ["M9", 181.080, 416.080],
-  ["M9", 181.080, 421.080], ["M9", 169.080, 501.080], ["M9", 169.080, 506.080], ["M9", 169.080, 511.080],
-  ["M9", 169.080, 516.080], ["M9", 169.080, 521.080], ["M9", 175.080, 501.080], ["M9", 175.080, 506.080],
-  ["M9", 175.080, 511.080], ["M9", 175.080, 516.080], ["M9", 175.080, 521.080], ["M9", 181.080, 501.080],
-  ["M9", 181.080, 506.080], ["M9", 181.080, 511.080], ["M9", 181.080, 516.080], ["M9", 181.080, 521.080],
-  ["M9", 169.080, 601.080], ["M9", 169.080, 606.080], ["M9", 169.080, 611.080], ["M9", 169.080, 616.080],
-  ["M9", 169.080, 621.080], ["M9", 175.080, 601.080], ["M9", 175.080, 606.080], ["M9", 175.080, 611.080],
-  ["M9", 175.080, 616.080], ["M9", 175.080, 621.080], ["M9", 181.080, 601.080], ["M9", 181.080, 606.080],
-  ["M9", 181.080, 611.080], ["M9", 181.080, 616.080], ["M9", 181.080, 621.080], ["M9", 169.080, 701.080],
-  ["M9", 169.080, 706.080], ["M9", 169.080, 711.080], ["M9", 169.080, 716.080], ["M9", 169.080, 721.080],
-  ["M9", 175.080, 701.080], ["M9", 175.080, 706.080], ["M9", 175.080, 711.080], ["M9", 175.080, 716.080],
-  ["M9", 175.080, 721.080], ["M9", 181.080, 701.080], ["M9", 181.080, 706.080], ["M9", 181.080, 711.080],
-  ["M9", 181.080, 716.080], ["M9", 181.080, 721.080],
-]
