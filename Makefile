@@ -468,6 +468,19 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: place-%
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record
 
+# ECO 1's top, signed off from the patched copy and the ECO's database. Its
+# runs are named after the top, so they get folders of their own here.
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco1
+ECO1_FUNCTION := lock,design,bench
+.PHONY: function-eco1 signoff-eco1
+
+function-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only $(ECO1_FUNCTION) -j $(THREADS) --out $(ECO1_SIGNOFF).function
+
+signoff-eco1: eco1-synth
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF) --record
+
 # both levels to GDS from the checkout, the whole sign-off of the partition
 # and then of the top (whose levels check reads the partition's run), then the
 # project's own checks on the same databases. Each step runs even when one
