@@ -481,11 +481,22 @@ function-eco1: eco1-source
 signoff-eco1: eco1-synth
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF) --record
 
+# the project's checks of the top, on release 1.2's databases by default
+SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-state mbist-netlist testability
+
+# The same checks on the ECO's top, with their results in its folder. The
+# partition's parts read the partition as released.
+ECO1_CHECK_SETTINGS := TOP_DIR=$(ECO1) TOP_CONFIG=$(ECO1_CONFIG) TOP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_RESULTS=$(ECO1)
+ECO1_CHECKS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
+.PHONY: $(ECO1_CHECKS)
+
+$(ECO1_CHECKS): eco1-%:
+	$(MAKE) --no-print-directory $* $(ECO1_CHECK_SETTINGS)
+
 # both levels to GDS from the checkout, the whole sign-off of the partition
 # and then of the top (whose levels check reads the partition's run), then the
 # project's own checks on the same databases. Each step runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-state mbist-netlist testability
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:

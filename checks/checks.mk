@@ -5,18 +5,26 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_THREADS ?= 4
 FOUR_STATE_SIMULATOR ?= tools/sim4.sh
 
-CHECK_DIR := $(BUILD)/checks
 CHECK_CASES := tests/cases
+
+# the top's database and sign-off, and the folder that takes the results of
+# the checks, which an ECO points at its own
+TOP_DIR ?= $(BUILD)/$(TOP)
+TOP_CONFIG ?= signoff/$(TOP).toml
+TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CHECK_RESULTS ?= $(BUILD)
+CHECK_DIR := $(CHECK_RESULTS)/checks
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad mbist-netlist mbist-netlist-bad
 
 # latest netlist of a level, from the last stage that wrote one
-netlist_of = $(or $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_groute.v $(BUILD)/$(1)/3_place.v)),\
-  $(BUILD)/$(1)/3_place.v)
+level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),$(BUILD)/$(1))
+netlist_of = $(or $(firstword $(wildcard $(addprefix $(call level_dir,$(1))/,6_final.v 3_groute.v 3_place.v))),\
+  $(call level_dir,$(1))/3_place.v)
 
 # cell models
 
-CHECK_CELL_DIR := $(CHECK_DIR)/cells
+CHECK_CELL_DIR := $(BUILD)/checks/cells
 LIBERTY_CELLS := $(CHECK_CELL_DIR)/liberty_cells.v
 KIT_CELLS := $(CHECK_CELL_DIR)/kit_cells.v
 MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv
@@ -54,7 +62,7 @@ $(KIT_CELLS): checks/checks.mk
 
 .PHONY: chain-definition chain-definition-bad
 
-CHAIN_DIR := $(BUILD)/test
+CHAIN_DIR := $(CHECK_RESULTS)/test
 TRACE_CHAINS := python3 checks/chain_definition.py --liberty $(CHECK_LIBERTY)
 
 chain-definition:

@@ -1,9 +1,9 @@
 IR_TIME_LIMIT ?= 600
 IR_THREADS ?= 2
-IR_DIR := $(BUILD)/ir_pins
-IR_DEF ?= $(BUILD)/$(TOP)/6_final.def
-IR_CONFIG ?= signoff/$(TOP).toml
-IR_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+IR_DIR := $(CHECK_RESULTS)/ir_pins
+IR_DEF ?= $(TOP_DIR)/6_final.def
+IR_CONFIG ?= $(TOP_CONFIG)
+IR_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 IR_PARTITION_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
 IR_PARTITION_LEF ?= $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 IR_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

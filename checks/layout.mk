@@ -8,13 +8,13 @@ LAYOUT_BAD := $(BUILD)/$(PARTITION)/bad_layout
 # flat timing of the routed top with every partition copy linked from its
 # netlist, one session a mode and corner
 
-FLAT_DIR := $(BUILD)/flat_timing
+FLAT_DIR := $(CHECK_RESULTS)/flat_timing
 FLAT_MODES := func shift capture mbist
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(mode)_slow $(mode)_fast)
 FLAT_STATUS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).status)
 FLAT_THREADS ?= 2
-FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/$(TOP)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
 FLAT_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/6_final.v
 FLAT_PARTITION_SPEF ?= $(BUILD)/$(PARTITION)/6_final.spef
 
@@ -77,17 +77,18 @@ flat-timing-bad:
 
 # clock arrival at the registers of each level's final database
 
-clock_check = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(2) \
+clock_check = DESIGN=$(1) BUILD_DIR=$(call level_dir,$(1)) SDC_DIR=constraints/$(1) $(2) \
   timeout $(CHECK_TIME_LIMIT) $(PLACE_AND_ROUTE) flow/clock_check.tcl > $(3) 2>&1
 clock_views = $(if $(filter $(TOP),$*),$(TOP_ROUTED_VIEWS))
+clock_dir = $(call level_dir,$*)
 
 clock-check-$(PARTITION) clock-check-$(TOP): clock-check-%:
-	@mkdir -p $(BUILD)/$*/logs
-	@$(call clock_check,$*,$(clock_views),$(BUILD)/$*/logs/clock_check.log) \
-	  || { grep '^FLOW-FAIL' $(BUILD)/$*/logs/clock_check.log \
-	    || echo "FLOW-FAIL: the clock check of $* stopped, see $(BUILD)/$*/logs/clock_check.log"; exit 1; }
-	@$(LOG_CHECK) $(BUILD)/$*/logs/clock_check.log
-	@cat $(BUILD)/$*/reports/clock_check.txt
+	@mkdir -p $(clock_dir)/logs
+	@$(call clock_check,$*,$(clock_views),$(clock_dir)/logs/clock_check.log) \
+	  || { grep '^FLOW-FAIL' $(clock_dir)/logs/clock_check.log \
+	    || echo "FLOW-FAIL: the clock check of $* stopped, see $(clock_dir)/logs/clock_check.log"; exit 1; }
+	@$(LOG_CHECK) $(clock_dir)/logs/clock_check.log
+	@cat $(clock_dir)/reports/clock_check.txt
 
 clock-check: clock-check-$(PARTITION) clock-check-$(TOP)
 
@@ -110,11 +111,12 @@ layout_check = ( timeout $(CHECK_TIME_LIMIT) python3 checks/layout_check.py --le
     echo "CHECK-FAIL layout check ended with status $$status"; fi; \
   exit $$status )
 layout_level = $(if $(filter $(TOP),$*),top,partition)
+layout_dir = $(call level_dir,$*)
 layout_lefs = $(LEF_FILES) $(if $(filter $(TOP),$*),$(ROUTED_LEF))
 
 layout-check-$(PARTITION) layout-check-$(TOP): layout-check-%:
-	@mkdir -p $(BUILD)/$*/reports
-	@$(call layout_check,$(layout_level),$(BUILD)/$*/6_final.def,$(layout_lefs),$(BUILD)/$*/reports/layout_check.txt)
+	@mkdir -p $(layout_dir)/reports
+	@$(call layout_check,$(layout_level),$(layout_dir)/6_final.def,$(layout_lefs),$(layout_dir)/reports/layout_check.txt)
 
 layout-check: layout-check-$(PARTITION) layout-check-$(TOP)
 

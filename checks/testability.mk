@@ -4,7 +4,7 @@ CHECK_CASES ?= tests/cases
 
 # controllability and observability of the routed partition in scan mode
 
-TESTABILITY_DIR := $(BUILD)/test/testability
+TESTABILITY_DIR := $(CHECK_RESULTS)/test/testability
 TESTABILITY_BAD := $(BUILD)/test/testability_bad
 TESTABILITY_LIBERTY = $(CHECK_LIBERTY) $(MACRO_LIB_FILES)
 TESTABILITY_MODES := --mode capture test_mode=1 scan_en=0 mbist_run=0 --mode shift test_mode=1 scan_en=1
