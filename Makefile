@@ -493,16 +493,19 @@ ECO1_CHECKS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
 $(ECO1_CHECKS): eco1-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_SETTINGS)
 
-# both levels to GDS from the checkout, the whole sign-off of the partition
-# and then of the top (whose levels check reads the partition's run), then the
-# project's own checks on the same databases. Each step runs even when one
-# before it fails, and the target fails if any did.
+# release 1.3 from the checkout: release 1.2's levels to GDS, ECO 1 on its
+# top, the whole sign-off of the partition and then of the ECO's top (whose
+# levels check reads the partition's run), then the project's own checks on
+# the ECO's databases. Each step runs even when one before it fails, and the
+# target fails if any did. Release 1.2's top is still signed off by
+# signoff-$(TOP) and checked by the plain check targets.
+SIGNOFF_STEPS := final eco1 signoff-$(PARTITION) signoff-eco1 $(addprefix eco1-,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_LOG)
-	@for step in final signoff-$(PARTITION) signoff-$(TOP) $(SIGNOFF_CHECKS); do \
+	@for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then status=pass; else status=FAIL; fi; \
 	  printf '%-22s %-5s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOG); \
