@@ -5,39 +5,45 @@ HANDOFF_MODES := func shift capture mbist
 
 .PHONY: handoff handoff-release manifest-bad
 
-# sources
+# sources: the partition as released, and the top as ECO 1 left it, with
+# the chain definition and MBIST simulation of the ECO's netlists
 
+HANDOFF_TOP_DIR ?= $(ECO1)
 HANDOFF_LEF ?= $(ROUTED_VIEWS)/$(PARTITION).lef
 HANDOFF_LIB_ss ?= $(ROUTED_VIEWS)/$(PARTITION)_ss.lib
 HANDOFF_LIB_tt ?= $(ROUTED_VIEWS)/$(PARTITION)_tt.lib
 HANDOFF_LIB_ff ?= $(ROUTED_VIEWS)/$(PARTITION)_ff.lib
-HANDOFF_CHAINS ?= $(BUILD)/test/$(TOP)_chains.txt
-HANDOFF_MBIST_DIR ?= $(BUILD)/checks/mbist_netlist
+HANDOFF_CHAINS ?= $(HANDOFF_TOP_DIR)/test/$(TOP)_chains.txt
+HANDOFF_MBIST_DIR ?= $(HANDOFF_TOP_DIR)/checks/mbist_netlist
+HANDOFF_TOP_VIEWS ?= $(wildcard $(HANDOFF_TOP_DIR)/views/$(TOP).lef $(HANDOFF_TOP_DIR)/views/$(TOP)_*.lib)
 
 # The kit has one extraction rule file, so one SPEF of each level serves
 # every corner.
 HANDOFF_SPEF_$(PARTITION) ?= $(BUILD)/$(PARTITION)/6_final.spef
-HANDOFF_SPEF_$(TOP) ?= $(BUILD)/$(TOP)/6_final.spef
+HANDOFF_SPEF_$(TOP) ?= $(HANDOFF_TOP_DIR)/6_final.spef
 
 # source:destination pairs, the destination relative to the hand-off folder
 
-handoff_level = $(BUILD)/$(1)/6_final.gds:$(1)/$(1).gds \
-  $(BUILD)/$(1)/6_final.v:$(1)/$(1).v \
+handoff_dir = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
+handoff_level = $(call handoff_dir,$(1))/6_final.gds:$(1)/$(1).gds \
+  $(call handoff_dir,$(1))/6_final.v:$(1)/$(1).v \
   $(HANDOFF_SPEF_$(1)):$(1)/$(1).spef \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc:$(1)/sdc/$(mode).sdc)
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) \
   $(HANDOFF_LEF):$(PARTITION)/$(PARTITION).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB_$(corner)):$(PARTITION)/$(PARTITION)_$(corner).lib) \
+  $(foreach view,$(HANDOFF_TOP_VIEWS),$(view):$(TOP)/$(notdir $(view))) \
   $(HANDOFF_CHAINS):test/$(TOP)_chains.txt
 HANDOFF_EXPECTED := $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 
 # the netlist simulations read the final netlists, so the prerequisites are
 # made one after the other even under -j. GNU make before 4.4 ignores the
-# prerequisites of .NOTPARALLEL and runs the whole call serially.
+# prerequisites of .NOTPARALLEL and runs the whole call serially. The ECO's
+# database is not built here, and the copy below fails while it is missing.
 .NOTPARALLEL: handoff
 
-handoff: $(S_final_$(PARTITION)) $(S_final_$(TOP)) $(S_routed_views) chain-definition mbist-netlist
+handoff: $(S_final_$(PARTITION)) $(S_routed_views) eco1-chain-definition eco1-mbist-netlist
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=0; for pair in $(HANDOFF_FILES); do \
@@ -49,7 +55,7 @@ handoff: $(S_final_$(PARTITION)) $(S_final_$(TOP)) $(S_routed_views) chain-defin
 	@mkdir -p $(HANDOFF_DIR)/test/mbist_netlist
 	@logs=$$(find $(HANDOFF_MBIST_DIR) -maxdepth 1 -name '*.log' 2>/dev/null | sort); \
 	stale=$$(find $(HANDOFF_MBIST_DIR) -maxdepth 1 -name '*.log' \
-	  \( ! -newer $(BUILD)/$(PARTITION)/6_final.v -o ! -newer $(BUILD)/$(TOP)/6_final.v \) 2>/dev/null); \
+	  \( ! -newer $(BUILD)/$(PARTITION)/6_final.v -o ! -newer $(HANDOFF_TOP_DIR)/6_final.v \) 2>/dev/null); \
 	if [ -z "$$logs" ]; then echo "handoff: FAIL, $(HANDOFF_MBIST_DIR) holds no MBIST simulation log"; exit 1; fi; \
 	if [ -n "$$stale" ]; then echo "handoff: FAIL, MBIST logs older than the final netlists:" $$stale; exit 1; fi; \
 	cp $$logs $(HANDOFF_DIR)/test/mbist_netlist/
