@@ -514,7 +514,7 @@ signoff:
 	@! grep -q ' FAIL ' $(SIGNOFF_LOG)
 
 # continuous integration: each step passes only on exit status 0
-CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
+CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad four-state mbist-netlist scan-shift
 
