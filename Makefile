@@ -487,10 +487,10 @@ SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-s
 # The same checks on the ECO's top, with their results in its folder. The
 # partition's parts read the partition as released.
 ECO1_CHECK_SETTINGS := TOP_DIR=$(ECO1) TOP_CONFIG=$(ECO1_CONFIG) TOP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_RESULTS=$(ECO1)
-ECO1_CHECKS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
-.PHONY: $(ECO1_CHECKS)
+ECO1_CHECK_TARGETS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
+.PHONY: $(ECO1_CHECK_TARGETS)
 
-$(ECO1_CHECKS): eco1-%:
+$(ECO1_CHECK_TARGETS): eco1-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_SETTINGS)
 
 # release 1.3 from the checkout: release 1.2's levels to GDS, ECO 1 on its
