@@ -15,7 +15,8 @@ HANDOFF_LIB_tt ?= $(ROUTED_VIEWS)/$(PARTITION)_tt.lib
 HANDOFF_LIB_ff ?= $(ROUTED_VIEWS)/$(PARTITION)_ff.lib
 HANDOFF_CHAINS ?= $(HANDOFF_TOP_DIR)/test/$(TOP)_chains.txt
 HANDOFF_MBIST_DIR ?= $(HANDOFF_TOP_DIR)/checks/mbist_netlist
-HANDOFF_TOP_VIEWS ?= $(wildcard $(HANDOFF_TOP_DIR)/views/$(TOP).lef $(HANDOFF_TOP_DIR)/views/$(TOP)_*.lib)
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_DIR)/views/$(TOP).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/views/$(TOP)_$(corner).lib)
 
 # The kit has one extraction rule file, so one SPEF of each level serves
 # every corner.
@@ -39,11 +40,10 @@ HANDOFF_EXPECTED := $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pai
 
 # the netlist simulations read the final netlists, so the prerequisites are
 # made one after the other even under -j. GNU make before 4.4 ignores the
-# prerequisites of .NOTPARALLEL and runs the whole call serially. The ECO's
-# database is not built here, and the copy below fails while it is missing.
+# prerequisites of .NOTPARALLEL and runs the whole call serially.
 .NOTPARALLEL: handoff
 
-handoff: $(S_final_$(PARTITION)) $(S_routed_views) eco1-chain-definition eco1-mbist-netlist
+handoff: $(S_final_$(PARTITION)) $(S_eco1) $(S_routed_views) eco1-chain-definition eco1-mbist-netlist
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=0; for pair in $(HANDOFF_FILES); do \
