@@ -65,3 +65,49 @@ Once the ECO has run, the goals are set again from its change list, and the
 configuration's ``frozen.except`` gets the removed cells and the fill of
 the window by name. If the change list shows that the comparison leaves
 fill out, the fill rows leave the estimate.
+
+Checks on a stand-in
+--------------------
+
+Before the ECO round existed, the configuration and the project's checks
+were run on a stand-in: ``build/eco1`` holding copies of release 1.2's
+final top (``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``), with
+the patched copy from ``make eco1-source`` and its synthesis from
+``make eco1-synth``. Each check ran with 4 threads.
+
+=========================  ======  ======  ==========================================
+Step                       Result  Time    Note
+=========================  ======  ======  ==========================================
+function-eco1              fail    96 s    lock and design pass, every bench run reads
+                                           IDENT 7ac00208 against 7ac00108
+eco1-layout-check          pass    25 s    SLVT 4.4%, utilization 65.4%
+eco1-clock-check           pass    23 s    core_clk skew 68.1 ps at SS
+eco1-flat-timing           pass    180 s   setup +135.3 ps, hold +8.1 ps
+eco1-chain-definition      pass    37 s    traced from ``build/eco1/6_final.v``
+eco1-scan-shift            pass    492 s   34 chains
+eco1-four-state            pass    6 s
+eco1-mbist-netlist         pass    9 s     7 runs, 33 planted faults
+eco1-testability           pass    12 s    the partition's netlist
+ir, sign-off only          open    900 s   3.9877% (VDD), 2.849% (VSS) at the
+                                           nodes, under the top's ``tool:`` row
+eco1-ir-pins               pass    10 s    1.593% (VDD), 1.410% (VSS) at the pins
+handoff                    pass    42 s    without the top's views, which the
+                                           stand-in lacks
+=========================  ======  ======  ==========================================
+
+The figures are those of release 1.2, as the stand-in is its layout. The
+bench fails only because the bench patch was not yet applied. With the
+bench patch of ECO 1 added to a copy of the checkout, the lock, design and
+bench checks passed in 72 s. The frozen check could not judge the stand-in,
+since its start and final layouts are the same file:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 39 s
+           error run: frozen.start is the final layout itself
+
+On a copy of the final DEF with one comment line added, the kept pins, pin
+order, outline and placement passed with no change, and the four names of
+the new flip-flops failed as names that match no change, as they must
+before the ECO adds them. The whole sign-off of the ECO's top was not run on
+the stand-in.
