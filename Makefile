@@ -538,17 +538,44 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: place-%
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record
 
-# both levels to GDS from the checkout, the whole sign-off of the partition
-# and then of the top (whose levels check reads the partition's run), then the
-# project's own checks on the same databases. Each step runs even when one
-# before it fails, and the target fails if any did.
+# ECO 1's top, signed off from the patched copy and the ECO's database. Its
+# runs are named after the top, so they get folders of their own here.
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco1
+ECO1_FUNCTION := lock,design,bench
+.PHONY: function-eco1 signoff-eco1
+
+function-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only $(ECO1_FUNCTION) -j $(THREADS) --out $(ECO1_SIGNOFF).function
+
+signoff-eco1: eco1-synth
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF) --record
+
+# the project's checks of the top, on release 1.2's databases by default
 SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-state mbist-netlist testability
+
+# The same checks on the ECO's top, with their results in its folder. The
+# partition's parts read the partition as released.
+ECO1_CHECK_SETTINGS := TOP_DIR=$(ECO1) TOP_CONFIG=$(ECO1_CONFIG) TOP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_RESULTS=$(ECO1)
+ECO1_CHECK_TARGETS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
+.PHONY: $(ECO1_CHECK_TARGETS)
+
+$(ECO1_CHECK_TARGETS): eco1-%:
+	$(MAKE) --no-print-directory $* $(ECO1_CHECK_SETTINGS)
+
+# release 1.3 from the checkout: release 1.2's levels to GDS, ECO 1 on its
+# top, the whole sign-off of the partition and then of the ECO's top (whose
+# levels check reads the partition's run), then the project's own checks on
+# the ECO's databases. Each step runs even when one before it fails, and the
+# target fails if any did. Release 1.2's top is still signed off by
+# signoff-$(TOP) and checked by the plain check targets.
+SIGNOFF_STEPS := final eco1 signoff-$(PARTITION) signoff-eco1 $(addprefix eco1-,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_LOG)
-	@for step in final signoff-$(PARTITION) signoff-$(TOP) $(SIGNOFF_CHECKS); do \
+	@for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then status=pass; else status=FAIL; fi; \
 	  printf '%-22s %-5s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOG); \
@@ -557,7 +584,7 @@ signoff:
 	@! grep -q ' FAIL ' $(SIGNOFF_LOG)
 
 # continuous integration: each step passes only on exit status 0
-CI_STEPS := function-$(PARTITION) function-$(TOP) ci-flow early-$(PARTITION) early-$(TOP) \
+CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad four-state mbist-netlist scan-shift
 
