@@ -552,7 +552,8 @@ signoff-eco1: eco1-synth
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF) --record
 
 # the project's checks of the top, on release 1.2's databases by default
-SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins scan-shift four-state mbist-netlist testability
+SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins power-counts scan-shift four-state mbist-netlist \
+  testability
 
 # The same checks on the ECO's top, with their results in its folder. The
 # partition's parts read the partition as released.
@@ -569,7 +570,7 @@ $(ECO1_CHECK_TARGETS): eco1-%:
 # the ECO's databases. Each step runs even when one before it fails, and the
 # target fails if any did. Release 1.2's top is still signed off by
 # signoff-$(TOP) and checked by the plain check targets.
-SIGNOFF_STEPS := final eco1 signoff-$(PARTITION) signoff-eco1 $(addprefix eco1-,$(SIGNOFF_CHECKS))
+SIGNOFF_STEPS := final eco1 eco1-frozen signoff-$(PARTITION) signoff-eco1 $(addprefix eco1-,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:
@@ -586,7 +587,8 @@ signoff:
 # continuous integration: each step passes only on exit status 0
 CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
-  layout-check-bad testability-bad manifest-bad chain-definition-bad four-state mbist-netlist scan-shift
+  layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
+  scan-shift
 
 ci:
 	checks/ci.sh $(CI_STEPS)

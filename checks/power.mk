@@ -1,5 +1,5 @@
 POWER_BLOCK_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
-POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+POWER_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 POWER_COUNT_CONFIG ?= signoff/$(PARTITION).limits.toml
 POWER_COUNTS_OUT ?= checks/power_counts.txt
 POWER_DIR := $(BUILD)/power_counts

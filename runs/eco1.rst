@@ -38,16 +38,17 @@ buffers (BUFx2, 5 sites) are allowed for each new flip-flop, since the
 late gray sample and the synchronizer are short hclk paths and release
 1.2's hold margin was trimmed to 15 ps.
 
-Fill is counted in both directions. The top's fill is 98% two-site cells,
-so a filler stands for 1.99 sites. The new cells take fill from 1,284
-sites (410 + 550 + 104 + 220 for the hold buffers), and the removed read
-logic and decode leave 532 sites to be filled again.
+The frozen check's figures leave fill out: on the first round's layout it
+counted 106 cells added and 54 removed, while 1,889 fill cells had left the
+window and 1,586 had been laid again. Fill therefore has no row in the
+estimate, and the window's fill is bounded by the frozen comparison itself,
+which lists by name each fill cell whose site changed.
 
 =================  ========================================  ========  =====
 Figure             Estimate                                  Value     Bound
 =================  ========================================  ========  =====
-cells_added        99 logic, 44 hold buffers, 267 fill       410       500
-cells_removed      65 logic, 645 fill                        710       800
+cells_added        99 logic, 44 hold buffers                 143       200
+cells_removed      65 logic                                  65        100
 cells_moved        unchanged cells stay locked               0         0
 nets_rerouted      194 with changed pins, half again for     291       400
                    the router's neighbours
@@ -61,10 +62,8 @@ the new flip-flops other than the synchronizer join the chains. The detailed
 router also moves wires of neighbouring nets, for which half as many again
 is allowed.
 
-Once the ECO has run, the goals are set again from its change list, and the
-configuration's ``frozen.except`` gets the removed cells and the fill of
-the window by name. If the change list shows that the comparison leaves
-fill out, the fill rows leave the estimate.
+The configuration's ``frozen.except`` comes from the round's own list of
+cells (``make eco1-frozen``, ``signoff/tarazona_mc_eco1.frozen.toml``).
 
 Checks on a stand-in
 --------------------

@@ -1,4 +1,8 @@
-include = ["signoff/tarazona_mc.limits.toml", "signoff/tarazona_mc.common.toml"]
+include = [
+  "signoff/tarazona_mc.limits.toml",
+  "signoff/tarazona_mc.common.toml",
+  "signoff/tarazona_mc_eco1.frozen.toml",
+]
 
 # The run takes the top's name, not the file's. The lock checks the locked
 # limits of the run's name alone, and a pending row covers a run by its name
@@ -19,30 +23,14 @@ scheme = "synchroniser"
 from = ["u_cdc.count_live"]
 reason = "block count live mark, a core_clk level that rises 8 cycles after a core reset ends and falls with the next, into u_cdc.u_live_sync"
 
-[frozen]
-start = "build/tarazona_mc/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 patches the crossing unit and the AHB read data of release 1.2's routed top, and every other cell keeps its place"
-except = [
-  # live mark and late gray sample
-  "u_cdc.live_delay*",
-  "u_cdc.count_live*",
-  "u_cdc.u_live_sync.stage*",
-  "u_cdc.block_gray_late*",
-
-  # old hrdata[15:0] read logic
-
-  # fill under the new cells
-]
-
 # bounds from the change estimate of the ECO 1 record
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 800
+max = 100
 
 [[goal]]
 figure = "cells_moved"
