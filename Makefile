@@ -599,3 +599,4 @@ include checks/testability.mk
 include checks/handoff.mk
 include checks/ir.mk
 include checks/power.mk
+include checks/eco1.mk
