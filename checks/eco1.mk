@@ -1,9 +1,4 @@
-# ECO 1: the block count across a core reset. The metastability run builds
-# the top bench of the patched copy with the synchronizer model of
-# tb/tmc_sync_metastable.sv in place of rtl/common/tmc_sync.sv, and runs
-# test=count_resets at each seed, on the release RTL of the checkout (which
-# must fail) and on the ECO's (which must pass). Each seed is another phase
-# of hclk against core_clk.
+# ECO 1, the block count across a core reset, on the patched copy
 
 ECO1_CHECKS := $(ECO1)/checks
 ECO1_SEEDS := 1 2 3 4 5 6 7
@@ -17,6 +12,10 @@ ECO1_BENCH_ARGS = --design $(ECO1_SOURCE)/designs/$(TOP).json --bench $(ECO1_SOU
 eco1-bench-patch:
 	python3 checks/eco1_bench_patch.py --edited $(ECO1_SOURCE) --out $(ECO1_BENCH_PATCH)
 
+# the top bench with tb/tmc_sync_metastable.sv in place of
+# rtl/common/tmc_sync.sv runs test=count_resets at each seed, each a phase of
+# hclk against core_clk of its own; the release RTL of the checkout must fail
+# and the ECO's must pass
 eco1-metastable: $(S_eco1_source)
 	python3 checks/eco1_metastable.py $(ECO1_BENCH_ARGS) --release . --eco $(ECO1_SOURCE) \
 	  --seeds $(ECO1_SEEDS) --out $(ECO1_CHECKS)/metastable
@@ -39,5 +38,30 @@ eco1-metastable-bad: $(S_eco1_source)
 	@grep -q 'eco1-metastable: FAIL, ECO RTL seed 1 failed: BLOCKS reads [0-9]* (0x[0-9a-f]*) [0-9] hclk cycles into the core reset, count before the reset 682' \
 	  $(ECO1_METASTABLE_BAD)/check.log
 	@echo "eco1-metastable-bad: refused as expected"
+
+# mutants over the lines that the ECO changed, each planted behind a
+# selector in one copy, run in every sign-off run and in the metastability
+# run at three seeds; a survivor must be argued in the script
+ECO1_MUTANTS := python3 checks/eco1_mutants.py $(ECO1_BENCH_ARGS) --eco $(ECO1_SOURCE)
+
+.PHONY: eco1-mutants eco1-mutants-bad
+
+eco1-mutants: $(S_eco1_source)
+	$(ECO1_MUTANTS) --out $(ECO1_CHECKS)/mutants
+
+# an expectation file that argues a caught mutant and expects a survivor caught
+ECO1_MUTANTS_BAD := $(ECO1_CHECKS)/mutants_bad
+
+eco1-mutants-bad: $(S_eco1_source)
+	@mkdir -p $(ECO1_MUTANTS_BAD)
+	@if $(ECO1_MUTANTS) --out $(ECO1_MUTANTS_BAD) --expect $(CHECK_CASES)/eco1_mutants_bad/expect.txt \
+	  --only '&& to ||' 'live_delay reset value bit 2 inverted' > $(ECO1_MUTANTS_BAD)/check.log 2>&1; then \
+	  cat $(ECO1_MUTANTS_BAD)/check.log; echo "eco1-mutants-bad: the script passed wrong expectations"; exit 1; fi
+	@cat $(ECO1_MUTANTS_BAD)/check.log
+	@grep -q "eco1-mutants: FAIL, mutant [0-9]* (&& to ||) is caught by test=[a-z_]*, though argued as unobservable" \
+	  $(ECO1_MUTANTS_BAD)/check.log
+	@grep -q "eco1-mutants: FAIL, mutant [0-9]* (live_delay reset value bit 2 inverted) survived" \
+	  $(ECO1_MUTANTS_BAD)/check.log
+	@echo "eco1-mutants-bad: refused as expected"
 
 CI_STEPS += eco1-metastable eco1-metastable-bad

@@ -48,8 +48,9 @@ def build_folder(files, top, cache):
     digest = hashlib.sha256(version.encode())
     for part in OPTIONS + [top]:
         digest.update(part.encode())
+    # names and contents, not folders, so that a copy of the same sources shares the build
     for path in files:
-        digest.update(str(path).encode())
+        digest.update(Path(path).name.encode())
         digest.update(Path(path).read_bytes())
     return Path(cache) / digest.hexdigest()[:16], version
 
