@@ -86,6 +86,12 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# The database keeps the brackets of an escaped Verilog name escaped, so that
+# they are not read as a bus index, and a new register must be named alike.
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="new synthesized netlist")
@@ -170,20 +176,20 @@ def main():
         handle.write("set eco_registers {\n")
         for name in new_registers:
             master, pins = cells[name]
-            handle.write(f"  {{{tcl_word(name)} {master}}}\n")
+            handle.write(f"  {{{tcl_word(database_name(name))} {master}}}\n")
         handle.write("}\nset eco_cells {\n")
         for name in sorted(copied, key=lambda n: int(n.strip("_"))):
             handle.write(f"  {{{tcl_word(args.prefix + name.strip('_'))} {cells[name][0]}}}\n")
         handle.write("}\n# instance pin net: the net is the new netlist's, mapped by the ECO script\n")
         handle.write("set eco_pins {\n")
         for name in new_registers + sorted(copied):
-            target = name if name in new_registers else args.prefix + name.strip("_")
+            target = database_name(name) if name in new_registers else args.prefix + name.strip("_")
             for pin, net in sorted(cells[name][1].items()):
                 handle.write(f"  {{{tcl_word(target)} {pin} {tcl_word(net)}}}\n")
         handle.write("}\n# net kind object pin: nets that exist in the database to change\n")
         handle.write("set eco_leaves {\n")
         for net, (kind, name, pin) in sorted(leaves.items()):
-            handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(name)} {pin}}}\n")
+            handle.write(f"  {{{tcl_word(net)} {kind} {tcl_word(database_name(name) if kind == 'inst' else name)} {pin}}}\n")
         handle.write("}\n# ports whose driver changes, with the new netlist's net\n")
         handle.write("set eco_ports {\n")
         for port in args.ports:

@@ -9,8 +9,9 @@ from eco_changes import read_def
 LINE = re.compile(r"^(added|removed|fill|chain|window)\s+(\S+)(?:\s+(\S+))?")
 
 
+# literal strings, since the database's names escape their brackets
 def toml_list(names, indent="  "):
-    return "\n".join(f'{indent}"{name}",' for name in names)
+    return "\n".join(f"{indent}'{name}'," for name in names)
 
 
 def main():
@@ -67,7 +68,7 @@ except = [
 # new registers of the cones (live mark, its delay count and synchronizer, delayed gray sample), new sinks of their trees
 {toml_list(added_registers)}
 # the cones' gates and the fill laid after routing, in the window and where removed cells stood
-  "{prefix}*",
+  '{prefix}*',
 # fill of the window {' '.join(window)} um whose site the new cells took
 {toml_list(fill)}
 ]
