@@ -31,6 +31,8 @@ File                                             Contents
 ``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist
 ``tmc_partition/tmc_partition.lef``              abstract of the routed partition
 ``tmc_partition/tmc_partition_ss.lib`` (tt, ff)  timing view of the routed partition at each corner
+``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (release 1.3)
+``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner (release 1.3)
 ``test/tarazona_mc_chains.txt``                  scan chain definition of the top
 ``test/mbist_netlist/*.log``                     MBIST through the TAP on the final netlists, clean and with
                                                  planted faults
@@ -200,6 +202,54 @@ core_clk edge on. The four-state simulation of both routed netlists (``make
 four-state``) shows no unknown on a control output after these minimum
 resets. The release of ``core_rst_n`` is bounded to 1 ns from the pin and
 that of ``trst_n`` to 10 ns. Hold is not checked on either.
+
+Registers
+---------
+
+The AHB-Lite registers, as the interface description gives them. Software
+tells release 1.3 (ECO 1) from release 1.2 by IDENT's revision field.
+
+======  ===========  ======  =====  ===============================================================
+Offset  Name         Access  Reset  Fields
+======  ===========  ======  =====  ===============================================================
+0x000   CTRL         RW      0      0 enable
+0x004   OUTMODE      RW      0      1:0 output mode (0 blend, 1 background, 2 foreground, 3 alpha)
+0x008   ERROR        RO      0      4 sticky error bits a partition
+0x00C   ERROR_CLEAR  WO      0      a 1 clears the same bit of ERROR
+0x010   BLOCKS       RO      0      15:0 count of START beats received while enabled
+0x014   IDENT        RO      const  31:16 part 0x7AC0, 15:8 revision, 7:0 PARTITIONS (8):
+                                    0x7AC0_02_08 in release 1.3, 0x7AC0_01_08 in release 1.2
+0x018   STATUS       RO      0      0 a configuration write not yet acknowledged
+======  ===========  ======  =====  ===============================================================
+
+In release 1.2 a read of BLOCKS while a core reset alone clears the count
+can return a value that the count never held. From release 1.3 it returns
+the count before the reset or 0, and 0 once the reset has crossed, and
+BLOCKS lags the core's count by three to four hclk cycles (Tarazona-MC
+specification, Block count across a core reset).
+
+ECO 1
+-----
+
+Release 1.3 is release 1.2 with ECO 1 on the top. The frozen RTL and flow
+rebuild release 1.2's databases unchanged (``make final``), and the partition
+is the same. The RTL and bench changes stand as patches in ``eco/``, which
+``make eco1-source`` applies to a copy that ``make eco1-synth`` synthesizes.
+``make eco1`` then takes the fan-in cones of the new registers and of
+``hrdata[15:0]`` from that synthesis into release 1.2's final top: it removes
+the fill of a window beside ``u_cdc`` alone, places the new cells there with
+every other cell locked, joins the new flops to the nearest leaf of their
+clock and to a top chain right after a scan flop of their own clock, routes
+the touched nets, times the four modes at SS, TT and FF, refills the window
+and writes ``build/eco1/6_final`` (database, DEF, netlist, SPEF), the GDS and
+the top's views. ``build/eco1/reports/eco1_changes.txt`` lists every cell
+and wire that differs from release 1.2.
+
+The ECO's own sign-off configuration (``signoff/tarazona_mc_eco1.toml``)
+keeps the top's locked limits and compares the final layout with release
+1.2's in a ``[frozen]`` table that keeps pins, pin order, outline, placement,
+clock tree and base layers, with the removed cells, the new registers and
+the window's changed fill listed by name.
 
 Port budgets
 ------------
