@@ -65,6 +65,82 @@ is allowed.
 The configuration's ``frozen.except`` comes from the round's own list of
 cells (``make eco1-frozen``, ``signoff/tarazona_mc_eco1.frozen.toml``).
 
+The round
+---------
+
+``make eco1`` (run 35) took the cones from the patched synthesis: 22 new
+registers and 84 gates, read from 42 nets that release 1.2's top already
+has (the synchronizers' second stages, the AHB registers' own flops, the
+core reset after its test bypass), and 16 ports. Each leaf is tapped where
+its buffer tree comes nearest the window. Driving ``hrdata[15:0]``'s output
+buffers from the new cones left 54 cells of release 1.2 without a load, and
+they went. The window was grown around the centre of the cells that the
+cones read and drive until it held three times the new cells' area in fill:
+
+::
+
+   eco: 106 cells added, 54 removed
+   eco: window 129.243 716.580 143.283 723.600, 53.8 um2 of fill for 15.9 um2 of cells
+   [WARNING DPL-9537] On the routed layout 29 cell(s) moved over 12 rows, u_cdc.block_gray_late\[10\]$_DFF_P_ by 7.2 um, since no place was free nearer.
+       Completing 100% with 91 violations.
+       Completing 100% with 0 violations.
+
+The 16 delayed gray flops joined top chain 1 in its hclk stretch, each
+right after one of six ``held_clear`` flops, and the live mark and its delay
+count joined the core_clk stretch after ``block_gray`` and ``block_binary``
+flops, so no chain changes clock anywhere new and no latch was added. The
+synchronizer's two flops stay off the chains. Every new flop takes the
+clock net of the nearest register of its clock. No repair was needed:
+
+=====================  =======================  =======================
+Figure                 Release 1.2 (run 34)     After the round
+=====================  =======================  =======================
+setup, SS, every mode  +135.3 ps (flow)         +135.3 ps (flow)
+hold, FF               +7.5 ps (flow)           +10.6 ps (flow)
+cells added, removed   -                        106, 54 (none moved or
+                                                resized)
+nets                   -                        107 new, 54 gone, 83
+                                                rerouted
+utilization            65.4%                    65.4%
+run time               -                        2 min 16 s, 8 threads
+=====================  =======================  =======================
+
+The worst hold path is the same in both, ``hwdata[4]`` into
+``u_cdc.clear_mask[4]``, whose arrival moved from 313.9 to 317.7 ps. The
+input budget counts from the mean arrival of hclk at its registers, and the
+18 new hclk flops, on leaves of the north strip, move that mean.
+
+The round writes the views of the top (``build/eco1/views``) one corner a
+session, from the functional constraints without port drivers or case
+analysis, as the partition's are written. ``doc/images`` holds the window's
+area with cells alone, before (``tarazona_mc_window_release12.png``) and
+after (``tarazona_mc_window_eco1.png``).
+
+Trials of the sign-off
+----------------------
+
+Parts of the ECO's sign-off were run on the round's layout with a scratch
+configuration that named the patched copy and the round's files, before the
+ECO's own configuration and bench patch were merged:
+
+* equiv, rtl, structure and crossings passed, and the frozen check's
+  figures were 106 cells added, 54 removed, none moved or resized, 243 nets
+  rerouted.
+* The frozen check failed on its except list twice. Names that match no
+  change fail it, and with pins, pin order, outline and placement kept the
+  new registers and the window's fill are no change. With the clock tree
+  and base layers kept as well, the new registers count as new sinks and the
+  window's fill as changed cells where a new fill cell is not of the same
+  kind and place. 574 of the 1,889 fill cells taken from the window are such
+  changes, and ``flow/eco_frozen.py`` lists exactly those. The check then
+  passed, 7 of 7 items.
+* parasitics failed: 52 nets of the new registers had no or partial
+  parasitics. The registers had been created with bare brackets in their
+  names, which the DEF and SPEF then read as bus bits, while the database
+  escapes the brackets of every register that synthesis named. The cone
+  extraction now escapes them too, and the round is otherwise unchanged
+  (the same cells, places and wires).
+
 Checks on a stand-in
 --------------------
 
