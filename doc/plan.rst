@@ -794,12 +794,18 @@ and not limited.
 Power
 -----
 
-Macros count 3.0 mW (256 x 32) and 1.5 mW (64 x 64). A partition draws about
-25 mW in macros and a similar amount in logic, so the die runs near
-2.5 W/mm2. The requirement of 3% static drop at 1.25 times the sustained
-workload's power is 2.4% at the workload's own power. It is shared as 1.6%
-for the top (bumps to partition pins) and 0.8% for the partition (its pins to
-the cells), since the two drops add.
+Macros count 3.0 mW (256 x 32) and 1.5 mW (64 x 64), 25.5 mW a partition,
+and the partition's logic draws about 8 mW on the workload, so a partition
+is about 33 mW at the specification's count. The sign-off adds that count to
+each macro's Liberty power, which already holds 2.69 pJ a clock cycle for a
+bank and 5.38 pJ for the matte store, so it counts 53.7 mW a partition in
+macros and 61.6 mW in all. The static drop is judged at the sign-off's
+count, the higher one, and power figures handed to the chip state which
+count they use. The requirement of 3% static drop at 1.25 times the
+sustained workload's power is 2.4% at the workload's own power. It is shared
+as 1.6% for the top (bumps to the partitions' pins and to the top's own
+cells) and 0.8% for the partition (its pins to the cells), since the two
+drops add.
 
 The bumps of the 50 um array alternate between VDD and VSS by row and by
 column, so every bump has four of the other rail 50 um away and its own
