@@ -359,3 +359,13 @@ router's own marker count.
      - 0
      - 65.4%
      - closure
+   * - 35
+     - top
+     - ECO 1 round on release 1.2's final top (make eco1), flow timing
+     - +135.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 65.4%
+     - eco1

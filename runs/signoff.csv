@@ -2,19 +2,19 @@ name,figure,value
 tarazona_mc,bench_cycles,3939
 tarazona_mc,bench_gpix_per_s,4
 tarazona_mc,bench_latency_cycles,18
-tarazona_mc,cell_area_um2,3565.52
+tarazona_mc,cell_area_um2,3574.45
 tarazona_mc,core_area_um2,155284
 tarazona_mc,die_area_um2,157314
-tarazona_mc,excepted_endpoints,1599
+tarazona_mc,excepted_endpoints,1605
 tarazona_mc,exceptions,60
-tarazona_mc,hold_slack_ns,0.008049
+tarazona_mc,hold_slack_ns,0.008693
 tarazona_mc,max_delays_ns,11
 tarazona_mc,period_ns,1
-tarazona_mc,power_mw,509.585
+tarazona_mc,power_mw,509.602
 tarazona_mc,setup_slack_ns,0.140172
-tarazona_mc,synth_cells,8545
-tarazona_mc,timed_endpoints,52442
-tarazona_mc,wire_length_um,824387
+tarazona_mc,synth_cells,8589
+tarazona_mc,timed_endpoints,52610
+tarazona_mc,wire_length_um,825448
 tmc_partition,bench_latency_cycles,13
 tmc_partition,cell_area_um2,3051.99
 tmc_partition,core_area_um2,11710
