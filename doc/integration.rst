@@ -8,9 +8,10 @@ specification (Tarazona-MC specification) and the interface description
 (Tarazona-MC interface), which define the ports, registers and stream
 timing.
 
-Figures name the run that made them (see the run table, Runs). The partition's
-layouts are those of the release run (run 34), which built both levels and
-signed them off from a clean checkout of commit ``b74f502``.
+Figures name the run that made them (see the run table, Runs). The layouts
+are those of release 1.3's run (run 36), which built both levels of release
+1.2, applied ECO 1 to the top and signed both off from a clean checkout of
+commit ``c137748``. The partition is the same as in release 1.2 (run 34).
 
 Hand-off
 --------
@@ -292,7 +293,7 @@ Power
 -----
 
 Power is given at TT for the benches' sustained workload (``test=workload``)
-of the sign-off runs of release 1.2 (run 34). Two counts of the macros are
+of the sign-off runs of release 1.3 (run 36). Two counts of the macros are
 in use. The sign-off adds the specification's count (Tarazona-MC
 specification, Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for
 the ``fakeregfile_64x64`` to each macro's Liberty power, which already holds
@@ -307,8 +308,8 @@ Level             Logic      Macros,         Specification's  Sign-off   Workloa
                              Liberty power   count                       the count
 ================  =========  ==============  ===============  =========  ============
 each partition    7.86 mW    28.24 mW        25.50 mW         61.60 mW   33.36 mW
-top's own cells   16.81 mW   none            none             16.81 mW   16.81 mW
-top in all        79.70 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
+top's own cells   16.83 mW   none            none             16.83 mW   16.83 mW
+top in all        79.71 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
 ================  =========  ==============  ===============  =========  ============
 
 The sign-off's figure is logic, Liberty power and count added, and the
@@ -347,15 +348,15 @@ the partition (pins to cells).
 ============================  ===============  ===============  ==========  ===============
 Where                         VDD              VSS              Limit       Run
 ============================  ===============  ===============  ==========  ===============
-partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 34
-top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 34
+partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 36
+top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 36
 landings (``make ir-pins``)
-the same with the             2.16%            1.95%            2.4%        release, run 34
+the same with the             2.16%            1.95%            2.4%        release, run 36
 partition's own
-top's own cells, M1 rails     1.88% (13.1 mV)  0.86% (6.0 mV)   1.6%        release, run 34
+top's own cells, M1 rails     1.88% (13.1 mV)  0.86% (6.0 mV)   1.6%        release, run 36
 (``make ir-pins``)
-top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 34
-top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 34
+top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 36
+top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 36
 ============================  ===============  ===============  ==========  ===============
 
 The sign-off's analysis puts each partition's whole current at one node on
@@ -378,14 +379,16 @@ also reads its worst top cell on VDD there (``clkbuf_leaf_7_core_clk``,
 At the specification's count (33.36 mW a partition, the top's cells as
 above) the check reads the pins at 0.86% on VDD and 0.76% on VSS, and the
 top's cells at 1.68% and 0.67% (``make ir-pins IR_OPTIONS="--block-power-mw
-33.361"`` on the layouts of run 34). This is given as information only.
+33.361"`` on release 1.2's layouts of run 34, which the ECO leaves the same
+at the pins). This is given as information only.
 
 Test
 ----
 
 Scan uses 34 chains: four in every partition and two at the top, on
 ``scan_in`` and ``scan_out`` as the interface description numbers them. The
-partition chains hold 1,049 flops each and the top chains 1,942 each.
+partition chains hold 1,049 flops each and the top chains 1,942 and 1,962
+(ECO 1 added 20 flops to the second).
 ``test_mode`` must be 1 and ``scan_en`` 1 while shifting at 100 MHz, and
 ``test_mode`` 1 with ``scan_en`` 0 for an at-speed capture, in which
 ``core_rst_n`` is held high. The chains invert at every scan flop in the
@@ -552,8 +555,10 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release, run 34
+top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release 1.3, run 36
 (sign-off's model, ``tool:`` row)            lumped node a partition
-drop at the partitions' M6 pin landings      VDD 1.59%, VSS 1.41%, 2.17%  1.6%, 2.4%      release, run 34
+drop at the top's own cells                  VDD 1.88% (13 cells over),   1.6%            release 1.3, run 36
+(``make ir-pins``, fails)                    VSS 0.86%
+drop at the partitions' M6 pin landings      VDD 1.58%, VSS 1.40%, 2.16%  1.6%, 2.4%      release 1.3, run 36
 (``make ir-pins``, stands in, passes)        with the partition's own     in all
 ===========================================  ===========================  ==============  ====================

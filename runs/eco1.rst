@@ -186,3 +186,70 @@ order, outline and placement passed with no change, and the four names of
 the new flip-flops failed as names that match no change, as they must
 before the ECO adds them. The whole sign-off of the ECO's top was not run on
 the stand-in.
+
+Release run 1.3
+---------------
+
+Run 36 is ``make signoff`` in a clean checkout of commit ``c137748`` on 8
+threads, 75 minutes in all. It built release 1.2's two levels to GDS again,
+and the ECO round wrote the same DEF as run 35 (the same file, byte for
+byte), so ``make eco1-frozen`` left the committed list unchanged.
+
+::
+
+   final                  pass     714 s
+   eco1                   pass     137 s
+   eco1-frozen            pass      20 s
+   signoff-tmc_partition  pass     693 s
+   signoff-eco1           pass    2344 s
+   eco1-flat-timing       pass     116 s
+   eco1-layout-check      pass      17 s
+   eco1-clock-check       pass      13 s
+   eco1-ir-pins           FAIL      23 s
+   eco1-power-counts      pass       2 s
+   eco1-scan-shift        pass     385 s
+   eco1-four-state        pass       5 s
+   eco1-mbist-netlist     pass       7 s
+   eco1-testability       pass      10 s
+
+The partition signed off as in release 1.2 (SIGNOFF PASS, 28 checks). The
+ECO's top read ``SIGNOFF OPEN tarazona_mc (not signed off): 29 passed; open:
+ir``, with the frozen comparison at 7 of 7 items and its goals met:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 369 s
+   OPEN  ir           0 of 2 items passed, 1886 s
+   goals: cells_added 106 (at most 200), cells_removed 54 (at most 100),
+          cells_moved 0 (at most 0), nets_rerouted 243 (at most 400)
+
+==================================  ======================  ======================
+Figure                              Release 1.2 (run 34)    Release 1.3 (run 36)
+==================================  ======================  ======================
+top setup, SS, sign-off             +140.2 ps               +140.2 ps
+top hold, sign-off                  +8.0 ps                 +8.7 ps
+flat setup, SS                      +135.3 ps               +135.3 ps
+flat hold, FF                       +8.1 ps                 +8.8 ps
+top power, sign-off's count         509.6 mW                509.6 mW
+top power, specification's count    283.7 mW                283.7 mW
+synthesized cells of the top        8,545                   8,589
+placed cells of the top             33,330                  33,382 (106 added, 54
+                                                            removed)
+wire length                         824,387 um              825,448 um
+top chains                          1,942 and 1,942         1,942 and 1,962
+coverage, lines and branches        99.6%, 94.8%            99.6%, 94.9%
+mutants caught, all and control     93.3%, 90%              96.7%, 90%
+drop at the partitions' pins (VDD)  1.59%                   1.58%
+drop at the top's own cells (VDD)   not read                1.88% (over 1.6%)
+==================================  ======================  ======================
+
+The margins of release 1.2 are kept. Hold rose by 0.7 ps at the sign-off
+and flat, on the same hclk input paths as in the flow's timing, whose budget
+counts from the mean hclk arrival that the new flops move. The supply-drop
+check's new reach to the top's own cells is the one project check that
+fails; its cause lies in release 1.2's grid (see the record of the top's IR
+drop), and it stands in ``signoff/pending``.
+
+Not run in the release run: the ECO's mutants over its changed lines and
+its metastability run (both in CI or on demand, see the record "ECO 1
+bench"), and gate-level runs of the metastability test.

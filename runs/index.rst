@@ -369,3 +369,13 @@ router's own marker count.
      - 0
      - 65.4%
      - eco1
+   * - 36
+     - both
+     - release 1.3: make signoff in a clean checkout, ECO 1 on the top
+     - +140.2 top (flat +135.3)
+     - 0
+     - +8.7 top (flat +8.8)
+     - 0
+     - 0
+     - 65.4%
+     - eco1
