@@ -81,9 +81,11 @@ cones read and drive until it held three times the new cells' area in fill:
 
    eco: 106 cells added, 54 removed
    eco: window 129.243 716.580 143.283 723.600, 53.8 um2 of fill for 15.9 um2 of cells
-   [WARNING DPL-9537] On the routed layout 29 cell(s) moved over 12 rows, u_cdc.block_gray_late\[10\]$_DFF_P_ by 7.2 um, since no place was free nearer.
-       Completing 100% with 91 violations.
-       Completing 100% with 0 violations.
+
+The legalizer carried 29 of the new cells across up to 12 rows to the
+window's free sites (7.2 um at most), and the router's first pass left 91
+violations on the touched nets, which its later passes cleared (the
+messages are quoted in the tools notes).
 
 The 16 delayed gray flops joined top chain 1 in its hclk stretch, each
 right after one of six ``held_clear`` flops, and the live mark and its delay
