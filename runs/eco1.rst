@@ -255,3 +255,11 @@ drop), and it stands in ``signoff/pending``.
 Not run in the release run: the ECO's mutants over its changed lines and
 its metastability run (both in CI or on demand, see the record "ECO 1
 bench"), and gate-level runs of the metastability test.
+
+The release bars then ran on the same build at commit ``832542f``, which
+changes records only: the partition read ``SIGNOFF PASS tmc_partition: 29
+passed``, and the ECO's top ``SIGNOFF FAIL tarazona_mc (not signed off): 30
+passed; failed: ir``, since the bars allow no open row (44 minutes for
+both). ``make handoff-release`` wrote ``doc/release/MANIFEST.txt``: 30
+files, the ECO's top with its new LEF and Liberty views and the unchanged
+partition, from a clean tree.

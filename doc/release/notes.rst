@@ -1,8 +1,10 @@
 Tarazona-MC release 1.3
 =======================
 
-Release 1.3 is built from commit ``c137748`` by ``make signoff`` and ``make
-handoff-release`` in a clean checkout (run 36 of the run table). It is
+Release 1.3 is built from commit ``c137748`` by ``make signoff`` in a clean
+checkout (run 36 of the run table), followed by the release bars of both
+levels and ``make handoff-release`` on the same build at commit ``832542f``,
+which changes records only. It is
 release 1.2 with ECO 1 on the top, and it is not signed off: the partition
 passes its whole sign-off and its release bars, the ECO's top passes every
 check of its sign-off but the static IR drop, which stays open on a
@@ -61,9 +63,9 @@ each macro's Liberty power is replaced by the count (``make power-counts``,
 =================  ==================  ========================
 Level              Sign-off's count    Specification's count
 =================  ==================  ========================
-each partition     61.6 mW          33.4 mW
-top's own cells    16.8 mW           16.8 mW
-whole top          509.6 mW           283.7 mW
+each partition     61.6 mW             33.4 mW
+top's own cells    16.8 mW             16.8 mW
+whole top          509.6 mW            283.7 mW
 =================  ==================  ========================
 
 The static drop is judged at the sign-off's count, the higher one.
@@ -113,10 +115,11 @@ Verdicts
 Run                                         Verdict
 ==========================================  ====================================================
 ``signoff run`` of ``tmc_partition``        SIGNOFF PASS, 28 checks
-``signoff run --release`` of the partition  @PREL@
+``signoff run --release`` of the partition  SIGNOFF PASS, 29 checks
 ``signoff run`` of the ECO's top            SIGNOFF OPEN, 29 checks pass (frozen comparison
 (``signoff/tarazona_mc_eco1.toml``)         with release 1.2 among them), ir open (``tool:``)
-``signoff run --release`` of the ECO's top  @TREL@
+``signoff run --release`` of the ECO's top  SIGNOFF FAIL, 30 checks pass, ir fails (the release
+                                            bars allow no open row)
 project's own checks on the ECO's top       all pass but the supply drop at the top's own
                                             cells (flat timing, layout, clock, supply drop
                                             at the partition pins, power counts, scan shift,
