@@ -523,6 +523,72 @@ eco1-images: $(S_eco1)
 	$(call eco1_image,$(BUILD)/$(TOP)/6_final.def,doc/images/$(TOP)_window_release12.png)
 	$(call eco1_image,$(ECO1)/6_final.def,doc/images/$(TOP)_window_eco1.png)
 
+# ECO 2, a VDD strap of M5 in the spine beside the partitions, in metal
+# alone. The plan is found from release 1.3's final DEF (the broken strap,
+# the VSS strap beside it, the followpins, the clock wires to keep clear of)
+# and lists every strap piece and via; the supply check predicts the drop
+# with it; the round lays it on release 1.3's database, lets the router move
+# the wires in the way, times every mode and writes the results.
+
+ECO2 := $(BUILD)/eco2
+ECO2_PLAN := $(ECO2)/eco2_plan.txt
+ECO2_PLAN_OPTIONS :=
+H_eco2_plan := $(call hash,flow/eco2_plan.py,$(H_eco1) $(ECO2_PLAN_OPTIONS))
+S_eco2_plan := $(ECO2)/stamps/plan.$(H_eco2_plan)
+ECO2_SCRIPTS := flow/metal_eco.tcl flow/eco_changes.py flow/eco_lengths.py flow/$(TOP)/eco2.tcl
+H_eco2 := $(call hash,$(FLOW_COMMON) $(HOOKS) $(ECO2_SCRIPTS) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl,\
+  $(H_eco2_plan) $(LIBS_TYPICAL))
+S_eco2 := $(ECO2)/stamps/eco2.$(H_eco2)
+.PHONY: eco2-plan eco2-predict eco2
+
+eco2-plan: $(S_eco2_plan)
+
+$(S_eco2_plan): | $(S_eco1)
+	@mkdir -p $(@D) $(ECO2)/reports
+	python3 flow/eco2_plan.py --def $(ECO1)/6_final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(ECO2_PLAN_OPTIONS) --out $(ECO2_PLAN) --estimate $(ECO2)/reports/eco2_estimate.txt
+	@$(call stamp,plan)
+
+# the drop of release 1.3's layout with the planned metal, from the figures
+# of ECO 1's sign-off
+eco2-predict: $(S_eco2_plan)
+	$(MAKE) --no-print-directory ir-pins TOP_DIR=$(ECO1) TOP_CONFIG=$(ECO1_CONFIG) TOP_SIGNOFF=$(ECO1_SIGNOFF) \
+	  CHECK_RESULTS=$(ECO2)/predict IR_OPTIONS="--what-if $(ECO2_PLAN)"
+
+eco2: $(S_eco2)
+
+$(S_eco2): | $(S_eco2_plan)
+	@mkdir -p $(@D) $(ECO2)/reports $(ECO2)/logs $(ECO2)/images
+	DESIGN=$(TOP) BUILD_DIR=$(ECO2) SDC_DIR=constraints/$(TOP) ECO_START=$(ECO1)/6_final.odb \
+	ECO_PLAN=$(ECO2_PLAN) ECO_SETTINGS=flow/$(TOP)/eco2.tcl $(ECO1_VIEWS) \
+	$(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO2)/logs/eco2.log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|Error' $(ECO2)/logs/eco2.log | tail -20; exit 1; }
+	$(LOG_CHECK) $(ECO2)/logs/eco2.log
+	python3 flow/gds.py --def $(ECO2)/6_final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) $(ROUTED_LEF) --cells $(GDS_CELLS) --blocks $(BUILD)/$(PARTITION)/6_final.gds \
+	  --allow-empty '$(GDS_EMPTY_CELLS)' --out $(ECO2)/6_final.gds > $(ECO2)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO2)/logs/6_final_gds.log; exit 1; }
+	python3 flow/eco_changes.py --before $(ECO1)/6_final.def --after $(ECO2)/6_final.def \
+	  --out $(ECO2)/reports/eco2_changes.txt
+	python3 flow/eco_lengths.py --changes $(ECO2)/reports/eco2_changes.txt \
+	  --before $(ECO2)/reports/eco2_lengths_before.txt --after $(ECO2)/reports/eco2_lengths_after.txt \
+	  --out $(ECO2)/reports/eco2_rerouted.txt
+	diff -q $(ECO1)/6_final.v $(ECO2)/6_final.v
+	@mkdir -p $(ECO2)/views
+	grep -v $(foreach command,$(VIEW_SDC_DROPS),-e $(command)) constraints/$(TOP)/func.sdc > $(ECO2)/views/views.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(LIBS_SLOW) $(ROUTED_LIBS_SLOW)"; tag=ss;; \
+	    typical) libs="$(LIBS_TYPICAL) $(ROUTED_VIEWS)/$(PARTITION)_tt.lib"; tag=tt;; \
+	    fast) libs="$(LIBS_FAST) $(ROUTED_LIBS_FAST)"; tag=ff;; esac; \
+	  DESIGN=$(TOP) BUILD_DIR=$(ECO2) VIEW_LIBS="$$libs" VIEW_TAG=$$tag VIEW_SDC=$(ECO2)/views/views.sdc \
+	  VIEW_DIR=$(ECO2)/views VIEW_STAGE=6_final LEF_FILES="$(LEF_FILES) $(ROUTED_LEF)" \
+	  $(PLACE_AND_ROUTE) flow/views.tcl > $(ECO2)/logs/views_$$tag.log 2>&1 \
+	    || { tail -20 $(ECO2)/logs/views_$$tag.log; exit 1; }; \
+	  $(LOG_CHECK) $(ECO2)/logs/views_$$tag.log || exit 1; \
+	done
+	$(TOP_ROUTED_VIEWS) $(call image,eco2,6_final,0.25)
+	@$(call stamp,eco2)
+
 # sign-off runs; each has its own output folder, since a run empties it
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants

@@ -250,6 +250,49 @@ def read_def(path, master, classes, wanted):
     return units, vias, blocks, cells, components, wires, points
 
 
+# planned supply metal, laid over the DEF's before the analysis
+
+def read_what_if(path, units, vias, wires, points):
+    counts = defaultdict(int)
+    scale = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "units":
+                scale = units / int(words[1])
+            elif words[0] in ("strap", "wire") and len(words) in (7, 8, 9) and scale:
+                net, layer, width = words[1], words[2], int(words[3])
+                if words[0] == "strap":
+                    x, low, high = (round(int(value) * scale) for value in words[4:7])
+                    box = (x - width // 2, low, x + width // 2, high)
+                else:
+                    x0, y0, x1, y1 = (round(int(value) * scale) for value in words[4:8])
+                    if words[8:] not in ([], ["DRCFILL"], ["STRIPE"]):
+                        raise ValueError
+                    if y0 != y1:
+                        raise ValueError
+                    box = (min(x0, x1), y0 - width // 2, max(x0, x1), y0 + width // 2)
+                wires[net].append((layer, box))
+                counts[f"{net} {layer} wires"] += 1
+            elif words[0] == "via" and len(words) == 5 and scale:
+                net, name = words[1], words[2]
+                if name not in vias:
+                    raise Unreadable(f"{path}:{number}: via {name} is not defined in the DEF")
+                points[net].append((name, round(int(words[3]) * scale), round(int(words[4]) * scale)))
+                counts[f"{net} {name}"] += 1
+            elif words[0] == "skipped":
+                counts["left out"] += 1
+            else:
+                raise ValueError
+        except (ValueError, KeyError):
+            raise Unreadable(f"{path}:{number}: unparsed planned shape: {line.strip()}")
+    if not counts:
+        raise Unreadable(f"{path}: no planned shape")
+    return dict(counts)
+
+
 # bump feed points
 
 # The feed points may stand in a file that the configuration includes, as the
@@ -694,6 +737,7 @@ def main():
     parser.add_argument("--block-signoff", required=True, help="the block's sign-off folder")
     parser.add_argument("--master", default="tmc_partition")
     parser.add_argument("--block-power-mw", type=float, help="in place of the block's sign-off power")
+    parser.add_argument("--what-if", help="planned supply straps and vias, added to the DEF's")
     parser.add_argument("--lumped", action="store_true",
                         help="draw each block's current at the middle of its pin straps, joined in one node")
     options = parser.parse_args()
@@ -704,6 +748,8 @@ def main():
         cells, power_rows = read_cell_power(options.cell_power, options.master)
         units, vias, blocks, placements, components, wires, points = read_def(
             options.def_file, options.master, classes, cells)
+        if options.what_if:
+            planned = read_what_if(options.what_if, units, vias, wires, points)
         if components != power_rows:
             raise Unreadable(f"the DEF places {components} instances and the power file lists {power_rows}, "
                              f"so they are not of one layout")
@@ -730,6 +776,8 @@ def main():
     print(f"top {options.def_file}: {len(blocks)} x {options.master}, {power_mw:.2f} mW each, "
           f"{1000 * block_amps:.2f} mA at {supply} V, "
           f"{'lumped at the strap middles' if options.lumped else 'spread over the landings'}")
+    if options.what_if:
+        print(f"what-if {options.what_if}: " + ", ".join(f"{count} {kind}" for kind, count in planned.items()))
     print(f"top cells: {len(cells)} of {options.cell_power}, {cell_mw:.2f} mW, "
           f"{cell_mw / supply:.2f} mA at their M1 rails")
     rows = []
