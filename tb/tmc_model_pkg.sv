@@ -26,6 +26,24 @@ package tmc_model_pkg;
   // causes of one error bit closer than this would make pulses ambiguous
   localparam int ERROR_LATENCY_MAX = 4;
 
+  // Macro enables, counted in the cycle in which the enable pin holds them, one cycle before the SRAM edge.
+  // A block that starts in S reads at edges S + 5 to S + 516, and a tile taken in c is written at c + 2 to c + 5.
+  localparam int READ_FIRST_ENABLE = 4;
+  localparam int READ_ENABLE_CYCLES = 512;
+  localparam int WRITE_FIRST_ENABLE = 1;
+  localparam int MATTE_WORDS = 64;
+  localparam int MARCH_WORDS = 256;
+  localparam int MARCH_CYCLES = 10 * MARCH_WORDS;
+
+  // The cycles below are not given by the specification, so the bench bounds them. A MATTE beat is written
+  // within four cycles of its arrival, as a tile is. Accesses scheduled before a reset may still be made up to
+  // three cycles after the reset pin falls, which allows one register of the reset between the west input
+  // register and the macros. The march must start within six cycles of the rise of mbist_run, or its last read
+  // could not reach mbist_done in time.
+  localparam int MATTE_WRITE_LATEST = 4;
+  localparam int RESET_SETTLE_CYCLES = 3;
+  localparam int MARCH_START_LATEST = 6;
+
   // error bits
   localparam int START_INCOMPLETE = 0;
   localparam int HOLD_OVERFLOW = 1;
@@ -403,6 +421,70 @@ package tmc_model_pkg;
 
   typedef enum int {DONE_UNCHECKED, DONE_LOW, DONE_RUNNING, DONE_HIGH} done_state_e;
 
+  // macro pins as the macros sample them at one clock edge
+  typedef struct {
+    logic [7:0] bank_enable;
+    logic [7:0] bank_write;
+    logic       matte_read;
+    logic       matte_write;
+    logic [5:0] matte_read_address;
+    logic [5:0] matte_write_address;
+  } macro_pins_t;
+
+  typedef struct {
+    longint arrival;
+    longint latest;
+    bit [5:0] address;
+    bit optional;
+  } matte_write_t;
+
+  // a block's reads of its side buffer's matte words
+  typedef struct {
+    longint start;
+    longint last;
+    bit buffer;
+    bit needed;
+    bit [31:0] read;
+    int next_word;
+  } matte_window_t;
+
+  function automatic bit name_contains(string name, string text);
+    if (text.len() == 0 || text.len() > name.len()) return 1'b0;
+    for (int first = 0; first + text.len() <= name.len(); first++) begin
+      if (name.substr(first, first + text.len() - 1) == text) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // macro index from a hierarchical name inside the macro, -1 for none
+  function automatic int macro_index(string name);
+    if (name_contains(name, "u_matte_store")) return 8;
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (name_contains(name, $sformatf("g_set[%0d]", s)) && name_contains(name, $sformatf("g_bank[%0d]", b))) begin
+          return 4 * s + b;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // March C- at offset n of the run: the op's address and whether it writes
+  function automatic void march_op(int n, output int address, output bit write);
+    int element;
+    int first [7] = '{0, 1, 3, 5, 7, 9, 10};
+    element = 0;
+    while (n >= first[element + 1] * MARCH_WORDS) element++;
+    n -= first[element] * MARCH_WORDS;
+    if (element == 0 || element == 5) begin
+      address = n;
+      write = (element == 0);
+    end else begin
+      address = (element == 3 || element == 4) ? MARCH_WORDS - 1 - n / 2 : n / 2;
+      write = n % 2;
+    end
+  endfunction
+
   // what mbist_fail and mbist_fail_macro must show: 0 and 0, the run's result, anything, or a held value
   typedef enum int {RESULTS_CLEAR, RESULTS_FINAL, RESULTS_FREE, RESULTS_HELD} results_rule_e;
 
@@ -471,6 +553,21 @@ package tmc_model_pkg;
     bit fault_planted;
     logic [3:0] expected_macro;
 
+    // macro enables, by the cycle in which the pins hold them
+    bit [7:0] bank_reads [longint];
+    bit [7:0] bank_writes [longint];
+    matte_write_t matte_writes [$];
+    matte_window_t matte_windows [$];
+    longint enables_from;
+    longint reset_fall;
+    longint march_rise;
+    longint march_end;
+    longint march_first;
+    int march_offset;
+    bit [2:0] test_history;
+    int enable_cycles;
+    int enables_seen [4];
+
     function new(string name);
       this.name = name;
       report_limit = 5;
@@ -513,6 +610,15 @@ package tmc_model_pkg;
       foreach (macro_faulty[m]) macro_faulty[m] = 1'b0;
       fault_planted = 1'b0;
       expected_macro = '0;
+      enables_from = 64'h7fffffffffffffff;
+      reset_fall = NEVER;
+      march_rise = NEVER;
+      march_end = NEVER;
+      march_first = NEVER;
+      march_offset = -1;
+      test_history = '0;
+      enable_cycles = 0;
+      foreach (enables_seen[n]) enables_seen[n] = 0;
       clear_state();
       forget_data();
     endfunction
@@ -632,6 +738,8 @@ package tmc_model_pkg;
       longint arrival;
       arrival = cycle + 1;
 
+      test_history = {test_history[1:0], test_mode};
+
       // test_mode replaces the banks' read data, so pixel values in flight are not compared
       if (test_mode != test_level) begin
         foreach (expected_pixel[k]) expected_pixel[k].known = 1'b0;
@@ -649,6 +757,7 @@ package tmc_model_pkg;
           done_from = cycle + 2;
           results_rule = RESULTS_CLEAR;
           results_reason = "reset values";
+          enables_reset(cycle);
           count("reset");
         end
         in_reset = 1'b1;
@@ -681,6 +790,7 @@ package tmc_model_pkg;
         clear_until = cycle + MBIST_FIRST_READ;
         results_rule = fault_planted ? RESULTS_FREE : RESULTS_CLEAR;
         results_reason = fault_planted ? "cleared by the rise, before any read" : "run with no planted fault";
+        enables_mbist_rise(cycle);
         count("mbist run");
       end
 
@@ -699,6 +809,7 @@ package tmc_model_pkg;
         end
         count("mbist abort");
       end
+      if (!mbist_run && mbist_level && march_end > cycle) march_end = cycle;
       mbist_level = mbist_run;
       if (fill_valid || side_valid) last_beat_cycle = cycle;
       if (mbist_run) return;
@@ -732,6 +843,10 @@ package tmc_model_pkg;
       if (word < WORD_FLAGS) vertex_known[buffer][word] = 1'b1;
       else if (word == WORD_FLAGS) flags_known[buffer] = 1'b1;
       else if (!matte_word_faulty(buffer, word - WORD_MATTE)) matte_known[buffer][word - WORD_MATTE] = 1'b1;
+      if (word >= WORD_MATTE) begin
+        matte_writes.push_back('{arrival: arrival, latest: arrival + MATTE_WRITE_LATEST,
+                                 address: {buffer, 5'(word - WORD_MATTE)}, optional: 1'b0});
+      end
     endfunction
 
     function void start_block(longint cycle, longint arrival, bit set, bit buffer, bit enable, bit [1:0] mode);
@@ -758,6 +873,11 @@ package tmc_model_pkg;
       end
       set_start[set] = arrival;
       buffer_start[buffer] = arrival;
+      for (longint t = arrival + READ_FIRST_ENABLE; t < arrival + READ_FIRST_ENABLE + READ_ENABLE_CYCLES; t++) begin
+        bank_reads[t] = (bank_reads.exists(t) ? bank_reads[t] : 8'h00) | (8'hf << (4 * set));
+      end
+      matte_windows.push_back('{start: arrival, last: arrival + BUFFER_BUSY_CYCLES - 2, buffer: buffer,
+                                needed: !test_level && (mode == 2'd0 || mode == 2'd3), read: '0, next_word: 0});
 
       snapshot = new();
       snapshot.copy_window(set_content[set]);
@@ -838,10 +958,228 @@ package tmc_model_pkg;
       tile = fill_tile(beat);
       set = fill_set(beat);
       writer_take = arrival;
+      for (longint t = arrival + WRITE_FIRST_ENABLE; t < arrival + WRITE_FIRST_ENABLE + WRITER_CYCLES; t++) begin
+        bank_writes[t] = (bank_writes.exists(t) ? bank_writes[t] : 8'h00) | (8'hf << (4 * set));
+      end
       set_content[set].write_tile(beat);
       apply_bank_faults(set);
       tile_mask[set][tile] = 1'b1;
       /*verilator unroll_disable*/ for (int k = 0; k < 16; k++) window_known[set][4 * (tile / 8) + k / 4][4 * (tile % 8) + k % 4] = 1'b1;
+    endfunction
+
+    // macro enables
+
+    // A reset that falls in cycle k leaves the requests of cycle k in force. Later ones may be cut at once or
+    // up to the end of the settling cycles, and none is made after that while the reset lasts.
+    function void enables_reset(longint cycle);
+      longint scheduled [$];
+      if (enables_from > cycle + RESET_SETTLE_CYCLES) enables_from = cycle + RESET_SETTLE_CYCLES + 1;
+      reset_fall = cycle;
+      foreach (bank_reads[t]) if (t > cycle + RESET_SETTLE_CYCLES) scheduled.push_back(t);
+      foreach (scheduled[n]) bank_reads.delete(scheduled[n]);
+      scheduled.delete();
+      foreach (bank_writes[t]) if (t > cycle + RESET_SETTLE_CYCLES) scheduled.push_back(t);
+      foreach (scheduled[n]) bank_writes.delete(scheduled[n]);
+      foreach (matte_writes[n]) begin
+        matte_writes[n].optional = 1'b1;
+        if (matte_writes[n].latest > cycle + RESET_SETTLE_CYCLES) matte_writes[n].latest = cycle + RESET_SETTLE_CYCLES;
+      end
+      foreach (matte_windows[n]) begin
+        matte_windows[n].needed = 1'b0;
+        if (matte_windows[n].last > cycle + RESET_SETTLE_CYCLES) matte_windows[n].last = cycle + RESET_SETTLE_CYCLES;
+      end
+      if (march_end > cycle + RESET_SETTLE_CYCLES) march_end = cycle + RESET_SETTLE_CYCLES;
+    endfunction
+
+    // mbist_run drives the macro multiplexers, so from the cycle after its rise the enables are the march's alone
+    function void enables_mbist_rise(longint cycle);
+      longint scheduled [$];
+      foreach (bank_reads[t]) if (t > cycle) scheduled.push_back(t);
+      foreach (scheduled[n]) bank_reads.delete(scheduled[n]);
+      scheduled.delete();
+      foreach (bank_writes[t]) if (t > cycle) scheduled.push_back(t);
+      foreach (scheduled[n]) bank_writes.delete(scheduled[n]);
+      foreach (matte_writes[n]) begin
+        matte_writes[n].optional = 1'b1;
+        if (matte_writes[n].latest > cycle) matte_writes[n].latest = cycle;
+      end
+      foreach (matte_windows[n]) begin
+        matte_windows[n].needed = 1'b0;
+        if (matte_windows[n].last > cycle) matte_windows[n].last = cycle;
+      end
+      march_rise = cycle;
+      march_end = 64'h7fffffffffffffff;
+      march_first = NEVER;
+    endfunction
+
+    // The march starts in the first cycle after the rise in which a window bank is enabled.
+    function void march_expect(longint cycle, logic [7:0] bank_enable, output bit [7:0] reads,
+                               output bit [7:0] writes, output bit matte_read, output bit matte_write);
+      int address;
+      bit write;
+      reads = '0;
+      writes = '0;
+      matte_read = 1'b0;
+      matte_write = 1'b0;
+      if (march_first == NEVER) begin
+        bit enabled;
+        enabled = 1'b0;
+        for (int m = 0; m < 8; m++) if (bank_enable[m] === 1'b1) enabled = 1'b1;
+        if (!enabled && cycle < march_rise + MARCH_START_LATEST) return;
+        if (!enabled) fail(cycle, $sformatf("macro enable: no window bank enabled in the %0d cycles after mbist_run rose",
+                                           MARCH_START_LATEST));
+        march_first = cycle;
+        march_offset = int'(cycle - march_rise);
+      end
+      if (cycle - march_first >= MARCH_CYCLES) return;
+      march_op(int'(cycle - march_first), address, write);
+      if (write) writes = '1;
+      else reads = '1;
+      if (address < MATTE_WORDS) begin
+        matte_read = !write;
+        matte_write = write;
+      end
+    endfunction
+
+    function string request_name(bit read, bit write);
+      if (read && write) return "read and write";
+      if (write) return "write";
+      return "read";
+    endfunction
+
+    function void check_enables(longint cycle, macro_pins_t pins);
+      bit [7:0] reads;
+      bit [7:0] writes;
+      bit settling;
+      bit marching;
+      bit exempt;
+      bit march_read;
+      bit march_write;
+
+      if (cycle < enables_from) return;
+      reads = bank_reads.exists(cycle) ? bank_reads[cycle] : '0;
+      writes = bank_writes.exists(cycle) ? bank_writes[cycle] : '0;
+      bank_reads.delete(cycle);
+      bank_writes.delete(cycle);
+      settling = cycle >= reset_fall + 2 && cycle <= reset_fall + RESET_SETTLE_CYCLES;
+      marching = cycle > march_rise && cycle <= march_end;
+      march_read = 1'b0;
+      march_write = 1'b0;
+      if (marching) march_expect(cycle, pins.bank_enable, reads, writes, march_read, march_write);
+
+      // The enables are scan bits in test mode. A write there is taken as made, and no matte read is required.
+      exempt = test_history[1] || test_history[2];
+      if (exempt) begin
+        foreach (matte_writes[n]) matte_writes[n].optional = 1'b1;
+        foreach (matte_windows[n]) matte_windows[n].needed = 1'b0;
+      end
+      check_matte_rows(cycle);
+      if (exempt) return;
+      enable_cycles++;
+
+      // window banks
+      for (int m = 0; m < 8; m++) begin
+        string macro;
+        macro = macro_instance(m);
+        if (pins.bank_enable[m] === 1'b1) begin
+          if (!reads[m] && !writes[m]) begin
+            fail(cycle, $sformatf("macro enable: %s ce is 1 with no read or write requested", macro));
+          end else if (!settling && pins.bank_write[m] !== writes[m]) begin
+            fail(cycle, $sformatf("macro enable: %s we is %b for a requested %s", macro, pins.bank_write[m],
+                                  request_name(reads[m], writes[m])));
+          end
+          if (writes[m]) enables_seen[1]++;
+          else enables_seen[0]++;
+        end else if (pins.bank_enable[m] !== 1'b0) begin
+          fail(cycle, $sformatf("macro enable: %s ce is %b", macro, pins.bank_enable[m]));
+        end else if ((reads[m] || writes[m]) && !settling) begin
+          fail(cycle, $sformatf("macro enable: %s ce is 0 for a requested %s", macro, request_name(reads[m], writes[m])));
+        end
+      end
+
+      // matte store
+      if (marching) begin
+        check_matte_pin(cycle, "ren", pins.matte_read, march_read, settling);
+        check_matte_pin(cycle, "wen", pins.matte_write, march_write, settling);
+        return;
+      end
+      while (matte_writes.size() > 0 && matte_writes[0].latest < cycle) begin
+        if (!matte_writes[0].optional) begin
+          fail(cycle, $sformatf("macro enable: the MATTE beat of cycle %0d was not written to word %0d by cycle %0d",
+                                matte_writes[0].arrival, matte_writes[0].address, cycle - 1));
+        end
+        void'(matte_writes.pop_front());
+      end
+      if (pins.matte_write === 1'b1) begin
+        if (matte_writes.size() == 0 || matte_writes[0].arrival >= cycle) begin
+          fail(cycle, $sformatf("macro enable: %s wen is 1 with no MATTE beat to store", macro_instance(8)));
+        end else begin
+          if (pins.matte_write_address !== matte_writes[0].address) begin
+            fail(cycle, $sformatf("macro enable: %s writes word %0d for the MATTE beat of word %0d", macro_instance(8),
+                                  pins.matte_write_address, matte_writes[0].address));
+          end
+          void'(matte_writes.pop_front());
+          enables_seen[3]++;
+        end
+      end else if (pins.matte_write !== 1'b0) begin
+        fail(cycle, $sformatf("macro enable: %s wen is %b", macro_instance(8), pins.matte_write));
+      end
+      if (pins.matte_read === 1'b1) begin
+        int window;
+        window = -1;
+        foreach (matte_windows[n]) begin
+          if (window < 0 && cycle > matte_windows[n].start && cycle <= matte_windows[n].last &&
+              pins.matte_read_address[5] === matte_windows[n].buffer) window = n;
+        end
+        if (window < 0) begin
+          fail(cycle, $sformatf("macro enable: %s ren is 1 for word %0d with no block using its buffer",
+                                macro_instance(8), pins.matte_read_address));
+        end else begin
+          matte_windows[window].read[pins.matte_read_address[4:0]] = 1'b1;
+          enables_seen[2]++;
+        end
+      end else if (pins.matte_read !== 1'b0) begin
+        fail(cycle, $sformatf("macro enable: %s ren is %b", macro_instance(8), pins.matte_read));
+      end
+    endfunction
+
+    function void check_matte_pin(longint cycle, string pin, logic value, bit requested, bit settling);
+      if (value === 1'b1) begin
+        if (!requested) fail(cycle, $sformatf("macro enable: %s %s is 1 with no MBIST access", macro_instance(8), pin));
+        else enables_seen[(pin == "wen") ? 3 : 2]++;
+      end else if (value !== 1'b0) begin
+        fail(cycle, $sformatf("macro enable: %s %s is %b", macro_instance(8), pin, value));
+      end else if (requested && !settling) begin
+        fail(cycle, $sformatf("macro enable: %s %s is 0 for an MBIST access", macro_instance(8), pin));
+      end
+    endfunction
+
+    // In a block whose mode shows the matte, half row h of row j must be read before the first pixel that
+    // feathers over it leaves: pixel (0, j) for h = 0 and pixel (7, j) for h = 1.
+    function void check_matte_rows(longint cycle);
+      int n;
+      foreach (matte_windows[w]) begin
+        while (matte_windows[w].next_word < 2 * BLOCK_SIZE) begin
+          int word;
+          int column;
+          word = matte_windows[w].next_word;
+          column = (word % 2 == 1) ? 7 : 0;
+          if (cycle < matte_windows[w].start + FIRST_PIXEL_CYCLE + 2 * (BLOCK_SIZE * (word / 2) + column)) break;
+          if (matte_windows[w].needed && !matte_windows[w].read[word]) begin
+            fail(cycle, $sformatf("macro enable: %s did not read word %0d of buffer %0d before pixel (%0d, %0d) of the block started in cycle %0d",
+                                  macro_instance(8), word, matte_windows[w].buffer, column, word / 2, matte_windows[w].start));
+          end
+          matte_windows[w].next_word++;
+        end
+      end
+      n = 0;
+      while (n < matte_windows.size()) begin
+        if (cycle > matte_windows[n].last && (matte_windows[n].next_word == 2 * BLOCK_SIZE || !matte_windows[n].needed)) begin
+          matte_windows.delete(n);
+        end else begin
+          n++;
+        end
+      end
     endfunction
 
     // outputs

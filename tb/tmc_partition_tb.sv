@@ -11,6 +11,31 @@ package tmc_partition_tb_pkg;
   localparam longint FIRST_START = 300;
   localparam longint DRAIN_CYCLES = 24;
 
+  // macro pins from the probes bound into the macros, and which probes have sampled since the last cycle
+  macro_pins_t macro_pins;
+  bit [MACRO_COUNT-1:0] probe_sampled;
+  int probe_index [$];
+
+  function void probe_found(string name);
+    probe_index.push_back(macro_index(name));
+  endfunction
+
+  function void bank_sample(int index, logic enable, logic write);
+    if (index < 0 || index > 7) return;
+    macro_pins.bank_enable[index] = enable;
+    macro_pins.bank_write[index] = write;
+    probe_sampled[index] = 1'b1;
+  endfunction
+
+  function void matte_sample(int index, logic read, logic write, logic [5:0] read_address, logic [5:0] write_address);
+    if (index != 8) return;
+    macro_pins.matte_read = read;
+    macro_pins.matte_write = write;
+    macro_pins.matte_read_address = read_address;
+    macro_pins.matte_write_address = write_address;
+    probe_sampled[index] = 1'b1;
+  endfunction
+
   // plan, model and pin values of one run
   class tmc_partition_runs;
     string test_name;
@@ -21,6 +46,7 @@ package tmc_partition_tb_pkg;
     int intended_blocks;
     int intended_compared;
     int intent_faults;
+    bit probes_counted;
 
     bit rst_n;
     bit fill_valid;
@@ -42,6 +68,7 @@ package tmc_partition_tb_pkg;
       intended_blocks = -1;
       intended_compared = 0;
       intent_faults = 0;
+      probes_counted = 1'b0;
       rst_n = 1'b0;
       fill_valid = 1'b0;
       fill_data = '0;
@@ -117,6 +144,38 @@ package tmc_partition_tb_pkg;
 
       model.step(k, rst_n, fill_valid, fill_data, side_valid, side_data, enable, mode, mbist_run, test_mode);
       model.check(k, observed_valid, observed_data, observed_error, observed_done, observed_fail, observed_macro);
+
+      // the probes sampled the pins of cycle k - 1 at the edge that began cycle k
+      check_probes(k - 1);
+      model.check_enables(k - 1, macro_pins);
+      probe_sampled = '0;
+    endfunction
+
+    // each macro has one probe, which samples its pins once a cycle
+    function void check_probes(longint cycle);
+      int found [MACRO_COUNT];
+      if (cycle < model.enables_from) return;
+      if (!probes_counted) begin
+        probes_counted = 1'b1;
+        foreach (found[m]) found[m] = 0;
+        foreach (probe_index[n]) begin
+          if (probe_index[n] < 0) begin
+            intent_faults++;
+            $display("FAIL run set-up: a macro probe finds no macro index in its instance name");
+          end else begin
+            found[probe_index[n]]++;
+          end
+        end
+        foreach (found[m]) begin
+          if (found[m] != 1) begin
+            intent_faults++;
+            $display("FAIL run set-up: %0d probes in %s, expected 1", found[m], model.macro_instance(m));
+          end
+        end
+      end
+      for (int m = 0; m < MACRO_COUNT; m++) begin
+        if (!probe_sampled[m]) model.fail(cycle, $sformatf("macro enable: no sample of the pins of %s", model.macro_instance(m)));
+      end
     endfunction
 
     function void finish(longint cycle, string reason);
@@ -132,6 +191,10 @@ package tmc_partition_tb_pkg;
                model.errors_seen[0], model.errors_seen[1], model.errors_seen[2], model.errors_seen[3],
                model.mbist_runs_done);
       if (model.mbist_latency >= 0) $display("last mbist run done %0d cycles after mbist_run rose", model.mbist_latency);
+      $display("macro enables checked in %0d cycles: bank reads %0d, bank writes %0d, matte reads %0d, matte writes %0d",
+               model.enable_cycles, model.enables_seen[0], model.enables_seen[1], model.enables_seen[2],
+               model.enables_seen[3]);
+      if (model.march_offset >= 0) $display("last march enabled the banks %0d cycles after mbist_run rose", model.march_offset);
       if (reason != "") $display("stopped at cycle %0d: %s", cycle, reason);
       if (model.failures == 0 && intent_faults == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -164,6 +227,10 @@ package tmc_partition_tb_pkg;
       if (intended_blocks >= 0 && model.blocks_started != intended_blocks) begin
         intent_faults++;
         $display("FAIL run set-up: %0d blocks started, expected %0d", model.blocks_started, intended_blocks);
+      end
+      if (model.enable_cycles == 0) begin
+        intent_faults++;
+        $display("FAIL run set-up: no cycle of macro enables was checked");
       end
       if (model.pixels_compared < intended_compared) begin
         intent_faults++;
@@ -921,6 +988,48 @@ package tmc_partition_tb_pkg;
   endclass
 
 endpackage
+
+// pins of each macro at its own clock edge, for the enable check
+module tmc_bank_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  int index;
+
+  initial begin
+    index = tmc_model_pkg::macro_index($sformatf("%m"));
+    tmc_partition_tb_pkg::probe_found($sformatf("%m"));
+  end
+
+  always @(posedge clk) tmc_partition_tb_pkg::bank_sample(index, ce_in, we_in);
+
+endmodule
+
+module tmc_matte_probe (
+  input logic       clk,
+  input logic       ren_in,
+  input logic       wen_in,
+  input logic [5:0] raddr_in,
+  input logic [5:0] waddr_in
+);
+
+  int index;
+
+  initial begin
+    index = tmc_model_pkg::macro_index($sformatf("%m"));
+    tmc_partition_tb_pkg::probe_found($sformatf("%m"));
+  end
+
+  always @(posedge clk) tmc_partition_tb_pkg::matte_sample(index, ren_in, wen_in, raddr_in, waddr_in);
+
+endmodule
+
+// The probes go into the macro models, so the names hold in the RTL and in flat netlists alike.
+bind fakeram7_256x32 tmc_bank_probe u_enable_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeregfile_64x64 tmc_matte_probe u_enable_probe (.clk(wclk), .ren_in(ren_in), .wen_in(wen_in),
+                                                       .raddr_in(raddr_in), .waddr_in(waddr_in));
 
 module tmc_partition_tb;
 
