@@ -600,3 +600,4 @@ include checks/handoff.mk
 include checks/ir.mk
 include checks/power.mk
 include checks/eco1.mk
+include checks/bench.mk
