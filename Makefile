@@ -588,7 +588,7 @@ signoff:
 CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
-  scan-shift
+  scan-shift bench-enables bench-enables-bad
 
 ci:
 	checks/ci.sh $(CI_STEPS)
