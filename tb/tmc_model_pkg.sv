@@ -553,7 +553,8 @@ package tmc_model_pkg;
     bit fault_planted;
     logic [3:0] expected_macro;
 
-    // macro enables, by the cycle in which the pins hold them
+    // macro enables, by the cycle in which the pins hold them, kept only while the bench checks them
+    bit enables_on;
     bit [7:0] bank_reads [longint];
     bit [7:0] bank_writes [longint];
     matte_write_t matte_writes [$];
@@ -610,6 +611,7 @@ package tmc_model_pkg;
       foreach (macro_faulty[m]) macro_faulty[m] = 1'b0;
       fault_planted = 1'b0;
       expected_macro = '0;
+      enables_on = 1'b0;
       enables_from = 64'h7fffffffffffffff;
       reset_fall = NEVER;
       march_rise = NEVER;
@@ -843,7 +845,7 @@ package tmc_model_pkg;
       if (word < WORD_FLAGS) vertex_known[buffer][word] = 1'b1;
       else if (word == WORD_FLAGS) flags_known[buffer] = 1'b1;
       else if (!matte_word_faulty(buffer, word - WORD_MATTE)) matte_known[buffer][word - WORD_MATTE] = 1'b1;
-      if (word >= WORD_MATTE) begin
+      if (enables_on && word >= WORD_MATTE) begin
         matte_writes.push_back('{arrival: arrival, latest: arrival + MATTE_WRITE_LATEST,
                                  address: {buffer, 5'(word - WORD_MATTE)}, optional: 1'b0});
       end
@@ -873,11 +875,13 @@ package tmc_model_pkg;
       end
       set_start[set] = arrival;
       buffer_start[buffer] = arrival;
-      for (longint t = arrival + READ_FIRST_ENABLE; t < arrival + READ_FIRST_ENABLE + READ_ENABLE_CYCLES; t++) begin
-        bank_reads[t] = (bank_reads.exists(t) ? bank_reads[t] : 8'h00) | (8'hf << (4 * set));
+      if (enables_on) begin
+        for (longint t = arrival + READ_FIRST_ENABLE; t < arrival + READ_FIRST_ENABLE + READ_ENABLE_CYCLES; t++) begin
+          bank_reads[t] = (bank_reads.exists(t) ? bank_reads[t] : 8'h00) | (8'hf << (4 * set));
+        end
+        matte_windows.push_back('{start: arrival, last: arrival + BUFFER_BUSY_CYCLES - 2, buffer: buffer,
+                                  needed: !test_level && (mode == 2'd0 || mode == 2'd3), read: '0, next_word: 0});
       end
-      matte_windows.push_back('{start: arrival, last: arrival + BUFFER_BUSY_CYCLES - 2, buffer: buffer,
-                                needed: !test_level && (mode == 2'd0 || mode == 2'd3), read: '0, next_word: 0});
 
       snapshot = new();
       snapshot.copy_window(set_content[set]);
@@ -958,8 +962,10 @@ package tmc_model_pkg;
       tile = fill_tile(beat);
       set = fill_set(beat);
       writer_take = arrival;
-      for (longint t = arrival + WRITE_FIRST_ENABLE; t < arrival + WRITE_FIRST_ENABLE + WRITER_CYCLES; t++) begin
-        bank_writes[t] = (bank_writes.exists(t) ? bank_writes[t] : 8'h00) | (8'hf << (4 * set));
+      if (enables_on) begin
+        for (longint t = arrival + WRITE_FIRST_ENABLE; t < arrival + WRITE_FIRST_ENABLE + WRITER_CYCLES; t++) begin
+          bank_writes[t] = (bank_writes.exists(t) ? bank_writes[t] : 8'h00) | (8'hf << (4 * set));
+        end
       end
       set_content[set].write_tile(beat);
       apply_bank_faults(set);

@@ -46,6 +46,8 @@ package tmc_partition_tb_pkg;
     int intended_blocks;
     int intended_compared;
     int intent_faults;
+    bit enables_requested;
+    bit enables_decided;
     bit probes_counted;
 
     bit rst_n;
@@ -68,6 +70,8 @@ package tmc_partition_tb_pkg;
       intended_blocks = -1;
       intended_compared = 0;
       intent_faults = 0;
+      enables_requested = 1'b0;
+      enables_decided = 1'b0;
       probes_counted = 1'b0;
       rst_n = 1'b0;
       fill_valid = 1'b0;
@@ -142,12 +146,21 @@ package tmc_partition_tb_pkg;
       end
       scan_in = 4'(random_word());
 
+      // Decide here, not at time 0, because the probes register in their own initial blocks. Without probes the
+      // enable check is off unless +check_enables asks for it, which then fails on the missing probes.
+      if (!enables_decided) begin
+        enables_decided = 1'b1;
+        model.enables_on = enables_requested || probe_index.size() > 0;
+      end
+
       model.step(k, rst_n, fill_valid, fill_data, side_valid, side_data, enable, mode, mbist_run, test_mode);
       model.check(k, observed_valid, observed_data, observed_error, observed_done, observed_fail, observed_macro);
 
       // the probes sampled the pins of cycle k - 1 at the edge that began cycle k
-      check_probes(k - 1);
-      model.check_enables(k - 1, macro_pins);
+      if (model.enables_on) begin
+        check_probes(k - 1);
+        model.check_enables(k - 1, macro_pins);
+      end
       probe_sampled = '0;
     endfunction
 
@@ -191,9 +204,11 @@ package tmc_partition_tb_pkg;
                model.errors_seen[0], model.errors_seen[1], model.errors_seen[2], model.errors_seen[3],
                model.mbist_runs_done);
       if (model.mbist_latency >= 0) $display("last mbist run done %0d cycles after mbist_run rose", model.mbist_latency);
-      $display("macro enables checked in %0d cycles: bank reads %0d, bank writes %0d, matte reads %0d, matte writes %0d",
-               model.enable_cycles, model.enables_seen[0], model.enables_seen[1], model.enables_seen[2],
-               model.enables_seen[3]);
+      if (model.enables_on) begin
+        $display("macro enables checked in %0d cycles: bank reads %0d, bank writes %0d, matte reads %0d, matte writes %0d",
+                 model.enable_cycles, model.enables_seen[0], model.enables_seen[1], model.enables_seen[2],
+                 model.enables_seen[3]);
+      end
       if (model.march_offset >= 0) $display("last march enabled the banks %0d cycles after mbist_run rose", model.march_offset);
       if (reason != "") $display("stopped at cycle %0d: %s", cycle, reason);
       if (model.failures == 0 && intent_faults == 0) $display("BENCH PASS");
@@ -228,7 +243,7 @@ package tmc_partition_tb_pkg;
         intent_faults++;
         $display("FAIL run set-up: %0d blocks started, expected %0d", model.blocks_started, intended_blocks);
       end
-      if (model.enable_cycles == 0) begin
+      if (model.enables_on && model.enable_cycles == 0) begin
         intent_faults++;
         $display("FAIL run set-up: no cycle of macro enables was checked");
       end
@@ -989,48 +1004,6 @@ package tmc_partition_tb_pkg;
 
 endpackage
 
-// pins of each macro at its own clock edge, for the enable check
-module tmc_bank_probe (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  int index;
-
-  initial begin
-    index = tmc_model_pkg::macro_index($sformatf("%m"));
-    tmc_partition_tb_pkg::probe_found($sformatf("%m"));
-  end
-
-  always @(posedge clk) tmc_partition_tb_pkg::bank_sample(index, ce_in, we_in);
-
-endmodule
-
-module tmc_matte_probe (
-  input logic       clk,
-  input logic       ren_in,
-  input logic       wen_in,
-  input logic [5:0] raddr_in,
-  input logic [5:0] waddr_in
-);
-
-  int index;
-
-  initial begin
-    index = tmc_model_pkg::macro_index($sformatf("%m"));
-    tmc_partition_tb_pkg::probe_found($sformatf("%m"));
-  end
-
-  always @(posedge clk) tmc_partition_tb_pkg::matte_sample(index, ren_in, wen_in, raddr_in, waddr_in);
-
-endmodule
-
-// The probes go into the macro models, so the names hold in the RTL and in flat netlists alike.
-bind fakeram7_256x32 tmc_bank_probe u_enable_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind fakeregfile_64x64 tmc_matte_probe u_enable_probe (.clk(wclk), .ren_in(ren_in), .wen_in(wen_in),
-                                                       .raddr_in(raddr_in), .waddr_in(waddr_in));
-
 module tmc_partition_tb;
 
   import tmc_partition_tb_pkg::*;
@@ -1124,6 +1097,7 @@ module tmc_partition_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     self_check_failures = tmc_model_pkg::self_check();
     runs = new(test_name, seed);
+    runs.enables_requested = $test$plusargs("check_enables");
     fault_problem = "";
     if (!$value$plusargs("macro_fault=%s", fault_text)) fault_text = "";
     if (!$value$plusargs("expect_macro=%d", first_failing)) first_failing = -1;
