@@ -14,14 +14,22 @@ the register file takes the low six address bits.
 Check
 -----
 
-The partition bench now checks the enable pins of all nine macros in every
-cycle against its model. A probe is bound into each ``fakeram7_256x32`` and
-``fakeregfile_64x64`` and samples ``ce_in`` and ``we_in``, or ``ren_in``,
-``wen_in`` and both addresses, at the macro's own clock edge. It finds its
-macro from its instance name, so the same bench runs on the RTL and on the
-flat netlists, whose macro names are escaped. The bench requires one probe
-for each of the nine macros, a sample from each in every cycle, and at least
-one checked cycle in every run.
+The check compares the enable pins of all nine macros in every cycle against
+the partition model. The probes ``tmc_bank_probe`` and ``tmc_matte_probe`` are
+bound into each ``fakeram7_256x32`` and ``fakeregfile_64x64`` and sample
+``ce_in`` and ``we_in``, or ``ren_in``, ``wen_in`` and both addresses, at the
+macro's own clock edge. A probe finds its macro from its instance name, so the
+same probes serve the RTL and the flat netlists, whose macro names are
+escaped.
+
+The probes and both ``bind`` lines are placed in ``tb/tmc_macro_probes.sv``,
+which the design's bench list does not name, and the sign-off bench stays
+black-box. The check is on when a probe registers or when ``+check_enables``
+is given. It then requires exactly one probe for each of the nine macros, a
+sample from each in every cycle, and at least one checked cycle in every run.
+``+check_enables`` without the probes therefore fails on nine missing probes.
+With neither, the model keeps no enable schedule and the listed runs print
+what they printed before.
 
 The model schedules the pins from the Tarazona-MC specification and counts
 each in the cycle in which the pin holds it, one cycle before the SRAM edge:
@@ -48,44 +56,67 @@ k leaves the requests of cycle k in force, allows those of cycles k + 2 and
 k + 3, and allows none after. Cycles with ``test_mode`` high, or high in the
 cycle before, are not checked.
 
+``make bench-enables`` compiles the bench with ``tb/tmc_macro_probes.sv`` and
+runs each of the 12 listed runs with ``+check_enables``. The RTL runs start the
+partition from random two-state values. The same runs then go on the
+synthesized and final netlists (``build/tmc_partition/1_synth.v`` and
+``6_final.v``) from X, with the kit's cell models as in the four-state and
+MBIST netlist checks. A missing netlist fails the step. In CI it runs after
+the partition's route to GDS, which leaves both netlists. ``make
+bench-enables-bad`` plants four changes in a copy of the RTL and runs them with
+``+check_enables``. Each must fail its runs first on the check's own message,
+and the same runs must pass on the unchanged copy.
+
 Results
 -------
 
-Before is the partition's last whole sign-off (signoff 1.6d, SIGNOFF PASS)
-and its release bars run. After is this branch, each part run with
-``--only`` and four threads into a folder of its own.
+Before is main, with the partition's last whole sign-off (signoff 1.6d,
+SIGNOFF PASS) and its release bars run. Binds in bench is commit ``dbb43dd``,
+in which the listed bench held the probes. After is this branch with the
+probes in their own file. Every sign-off part was run with ``--only`` and four
+threads into a folder of its own, after the move only lock, design and bench.
 
-==============================  ===============================  ===============================
-Check                           Before                           After
-==============================  ===============================  ===============================
-bench, RTL (Verilator)          12 of 12 runs, 0.67 s            12 of 12 runs, 1.05 s
-gatesim, synthesized and final  24 of 24 items                   24 of 24 items (96 runs), 94 s
-mutants, all                    96.7% (29 of 30), 18 set aside   100% (30 of 30), 18 caught
-mutants, control                100% (20 of 20)                  100% (20 of 20)
-coverage, lock                  pass                             pass
-design                          14 of 14 items                   13 of 14 items, bench/inside
-top bench (``tarazona_mc``)     pass                             pass
-``make bench-enables``          -                                12 of 12 runs, 2 s
-``make bench-enables-bad``      -                                4 of 4 cases refused, 1 s
-==============================  ===============================  ===============================
+==============================  ==============================  ==============================  ==============================
+Check                           Before                          Binds in bench                  After
+==============================  ==============================  ==============================  ==============================
+lock                            pass                            pass                            2 of 2 items
+design                          14 of 14 items                  13 of 14 items, bench/inside    14 of 14 items, 17 s
+bench, RTL (sign-off)           12 of 12 runs, 0.67 s           12 of 12 runs, 1.05 s           12 of 12 runs, 0.83 s
+gatesim, synthesized and final  24 of 24 items                  24 of 24 items (96 runs), 94 s  not run
+mutants, all                    96.7% (29 of 30), 18 set aside  100% (30 of 30), 18 caught      not run
+mutants, control                100% (20 of 20)                 100% (20 of 20)                 not run
+top bench (``tarazona_mc``)     pass                            pass                            not run
+``make bench-enables``          -                               12 runs on the RTL, 2 s         36 runs, 24 s
+``make bench-enables-bad``      -                               4 of 4 cases refused, 1 s       4 of 4 cases refused, 1.5 s
+==============================  ==============================  ==============================  ==============================
 
-The mutant run names the run and the check's first message::
+The sign-off run of lock, design and bench took 36 s and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        15 of 15 items passed, 34 s
+
+The design check's item now reads ``0 places where the bench reaches inside
+the design``. ``make bench-enables`` passed every run on each of the three
+designs::
+
+   bench-enables: RTL, 12 of 12 runs pass in 2.8 s
+   bench-enables: build/tmc_partition/1_synth.v, 12 of 12 runs pass in 7.7 s
+   bench-enables: build/tmc_partition/6_final.v, 12 of 12 runs pass in 12.7 s
+
+Each run prints the check's count, the same on all three, for example the
+random run::
+
+   macro enables checked in 14628 cycles: bank reads 40960, bank writes 20416, matte reads 10240, matte writes 635
+
+With binds in the bench, the sign-off's mutant run named the run and the
+check's first message for mutant 18::
 
    18,all,caught,test=side_reuse,"rtl/partition/tmc_window_bank.sv:35: g_set[0].g_bank[3].u_bank.read_enable stuck at 1 ..."
    FAIL partition cycle 10: macro enable: g_set[0].g_bank[3].u_bank.u_sram.u_macro ce is 1 with no read or write requested
 
-Mutant 32, which replaced 18 in the ordinary run and survived there
-(run record "Surviving mutants"), is no longer drawn. Every netlist run
-printed the check's count, for example on the synthesized netlist from a
-random start::
-
-   macro enables checked in 14628 cycles: bank reads 40960, bank writes 20416, matte reads 10240, matte writes 635
-
-``make bench-enables`` runs the 12 listed runs in the simulator with the
-partition started from random two-state values, and ``make
-bench-enables-bad`` plants four changes in a copy of the RTL. Each must fail
-its runs first on the check's own message, and the same runs must pass on
-the unchanged copy. Both are CI steps.
+``make bench-enables-bad`` refuses the same change, and three more, with the
+check's own message:
 
 ==========================  ================  ============================  ===========
 Planted change              Runs              First message                 Old bench
@@ -99,11 +130,12 @@ march matte quarter 192+    mbist             wen is 0 for an MBIST access  pass
 Open and unchecked
 ------------------
 
-The sign-off's design check refuses both ``bind`` lines as reaching inside
-the design (``bench/inside``), so the partition's whole sign-off and the CI
-step ``function-tmc_partition`` fail on that item. No row is put in the
-pending list for it. The release bars (``--release``) and the rest of the
-sign-off were not run on this branch.
+The sign-off's mutant check runs the listed bench, which has no probes, so
+mutant 18 survives there as it did before (partition 96.7%, 29 of 30 under
+``--release``). It stands in ``tb/pending``, and ``make bench-enables-bad``
+catches the same change. The sign-off's mutants, gatesim, coverage, top bench
+and release bars were not run again after the move, nor was the whole
+sign-off or the CI step ``function-tmc_partition``.
 
 The specification gives no cycle for the matte store's writes and reads,
 for how soon a reset stops accesses already scheduled, or for the first
