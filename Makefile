@@ -654,7 +654,7 @@ signoff:
 CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
-  scan-shift
+  scan-shift bench-enables bench-enables-bad
 
 ci:
 	checks/ci.sh $(CI_STEPS)
@@ -666,3 +666,4 @@ include checks/handoff.mk
 include checks/ir.mk
 include checks/power.mk
 include checks/eco1.mk
+include checks/bench.mk

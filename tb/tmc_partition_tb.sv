@@ -11,6 +11,31 @@ package tmc_partition_tb_pkg;
   localparam longint FIRST_START = 300;
   localparam longint DRAIN_CYCLES = 24;
 
+  // macro pins from the probes bound into the macros, and which probes have sampled since the last cycle
+  macro_pins_t macro_pins;
+  bit [MACRO_COUNT-1:0] probe_sampled;
+  int probe_index [$];
+
+  function void probe_found(string name);
+    probe_index.push_back(macro_index(name));
+  endfunction
+
+  function void bank_sample(int index, logic enable, logic write);
+    if (index < 0 || index > 7) return;
+    macro_pins.bank_enable[index] = enable;
+    macro_pins.bank_write[index] = write;
+    probe_sampled[index] = 1'b1;
+  endfunction
+
+  function void matte_sample(int index, logic read, logic write, logic [5:0] read_address, logic [5:0] write_address);
+    if (index != 8) return;
+    macro_pins.matte_read = read;
+    macro_pins.matte_write = write;
+    macro_pins.matte_read_address = read_address;
+    macro_pins.matte_write_address = write_address;
+    probe_sampled[index] = 1'b1;
+  endfunction
+
   // plan, model and pin values of one run
   class tmc_partition_runs;
     string test_name;
@@ -21,6 +46,9 @@ package tmc_partition_tb_pkg;
     int intended_blocks;
     int intended_compared;
     int intent_faults;
+    bit enables_requested;
+    bit enables_decided;
+    bit probes_counted;
 
     bit rst_n;
     bit fill_valid;
@@ -42,6 +70,9 @@ package tmc_partition_tb_pkg;
       intended_blocks = -1;
       intended_compared = 0;
       intent_faults = 0;
+      enables_requested = 1'b0;
+      enables_decided = 1'b0;
+      probes_counted = 1'b0;
       rst_n = 1'b0;
       fill_valid = 1'b0;
       fill_data = '0;
@@ -115,8 +146,49 @@ package tmc_partition_tb_pkg;
       end
       scan_in = 4'(random_word());
 
+      // Decide here, not at time 0, because the probes register in their own initial blocks. Without probes the
+      // enable check is off unless +check_enables asks for it, which then fails on the missing probes.
+      if (!enables_decided) begin
+        enables_decided = 1'b1;
+        model.enables_on = enables_requested || probe_index.size() > 0;
+      end
+
       model.step(k, rst_n, fill_valid, fill_data, side_valid, side_data, enable, mode, mbist_run, test_mode);
       model.check(k, observed_valid, observed_data, observed_error, observed_done, observed_fail, observed_macro);
+
+      // the probes sampled the pins of cycle k - 1 at the edge that began cycle k
+      if (model.enables_on) begin
+        check_probes(k - 1);
+        model.check_enables(k - 1, macro_pins);
+      end
+      probe_sampled = '0;
+    endfunction
+
+    // each macro has one probe, which samples its pins once a cycle
+    function void check_probes(longint cycle);
+      int found [MACRO_COUNT];
+      if (cycle < model.enables_from) return;
+      if (!probes_counted) begin
+        probes_counted = 1'b1;
+        foreach (found[m]) found[m] = 0;
+        foreach (probe_index[n]) begin
+          if (probe_index[n] < 0) begin
+            intent_faults++;
+            $display("FAIL run set-up: a macro probe finds no macro index in its instance name");
+          end else begin
+            found[probe_index[n]]++;
+          end
+        end
+        foreach (found[m]) begin
+          if (found[m] != 1) begin
+            intent_faults++;
+            $display("FAIL run set-up: %0d probes in %s, expected 1", found[m], model.macro_instance(m));
+          end
+        end
+      end
+      for (int m = 0; m < MACRO_COUNT; m++) begin
+        if (!probe_sampled[m]) model.fail(cycle, $sformatf("macro enable: no sample of the pins of %s", model.macro_instance(m)));
+      end
     endfunction
 
     function void finish(longint cycle, string reason);
@@ -132,6 +204,12 @@ package tmc_partition_tb_pkg;
                model.errors_seen[0], model.errors_seen[1], model.errors_seen[2], model.errors_seen[3],
                model.mbist_runs_done);
       if (model.mbist_latency >= 0) $display("last mbist run done %0d cycles after mbist_run rose", model.mbist_latency);
+      if (model.enables_on) begin
+        $display("macro enables checked in %0d cycles: bank reads %0d, bank writes %0d, matte reads %0d, matte writes %0d",
+                 model.enable_cycles, model.enables_seen[0], model.enables_seen[1], model.enables_seen[2],
+                 model.enables_seen[3]);
+      end
+      if (model.march_offset >= 0) $display("last march enabled the banks %0d cycles after mbist_run rose", model.march_offset);
       if (reason != "") $display("stopped at cycle %0d: %s", cycle, reason);
       if (model.failures == 0 && intent_faults == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
@@ -164,6 +242,10 @@ package tmc_partition_tb_pkg;
       if (intended_blocks >= 0 && model.blocks_started != intended_blocks) begin
         intent_faults++;
         $display("FAIL run set-up: %0d blocks started, expected %0d", model.blocks_started, intended_blocks);
+      end
+      if (model.enables_on && model.enable_cycles == 0) begin
+        intent_faults++;
+        $display("FAIL run set-up: no cycle of macro enables was checked");
       end
       if (model.pixels_compared < intended_compared) begin
         intent_faults++;
@@ -1015,6 +1097,7 @@ module tmc_partition_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     self_check_failures = tmc_model_pkg::self_check();
     runs = new(test_name, seed);
+    runs.enables_requested = $test$plusargs("check_enables");
     fault_problem = "";
     if (!$value$plusargs("macro_fault=%s", fault_text)) fault_text = "";
     if (!$value$plusargs("expect_macro=%d", first_failing)) first_failing = -1;
