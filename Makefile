@@ -589,6 +589,16 @@ $(S_eco2): | $(S_eco2_plan)
 	$(TOP_ROUTED_VIEWS) $(call image,eco2,6_final,0.25)
 	@$(call stamp,eco2)
 
+# the frozen comparison of ECO 2's sign-off, with the layers that the round
+# left alone, generated from both DEFs and committed beside its configuration
+ECO2_FROZEN := signoff/$(TOP)_eco2.frozen.toml
+.PHONY: eco2-frozen
+
+eco2-frozen: $(S_eco2)
+	python3 flow/eco2_frozen.py --start $(ECO1)/6_final.def --final $(ECO2)/6_final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO2_FROZEN)
+	git diff --exit-code $(ECO2_FROZEN)
+
 # sign-off runs; each has its own output folder, since a run empties it
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
@@ -617,6 +627,14 @@ function-eco1: eco1-source
 signoff-eco1: eco1-synth
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF) --record
 
+# ECO 2's top, from ECO 1's patched copy and ECO 2's database
+ECO2_CONFIG := signoff/$(TOP)_eco2.toml
+ECO2_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco2
+.PHONY: signoff-eco2
+
+signoff-eco2: eco1-synth
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF) --record
+
 # the project's checks of the top, on release 1.2's databases by default
 SIGNOFF_CHECKS := flat-timing layout-check clock-check ir-pins power-counts scan-shift four-state mbist-netlist \
   testability
@@ -630,13 +648,21 @@ ECO1_CHECK_TARGETS := $(addprefix eco1-,$(SIGNOFF_CHECKS) chain-definition)
 $(ECO1_CHECK_TARGETS): eco1-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_SETTINGS)
 
-# release 1.3 from the checkout: release 1.2's levels to GDS, ECO 1 on its
-# top, the whole sign-off of the partition and then of the ECO's top (whose
-# levels check reads the partition's run), then the project's own checks on
-# the ECO's databases. Each step runs even when one before it fails, and the
-# target fails if any did. Release 1.2's top is still signed off by
-# signoff-$(TOP) and checked by the plain check targets.
-SIGNOFF_STEPS := final eco1 eco1-frozen signoff-$(PARTITION) signoff-eco1 $(addprefix eco1-,$(SIGNOFF_CHECKS))
+ECO2_CHECK_SETTINGS := TOP_DIR=$(ECO2) TOP_CONFIG=$(ECO2_CONFIG) TOP_SIGNOFF=$(ECO2_SIGNOFF) CHECK_RESULTS=$(ECO2)
+ECO2_CHECK_TARGETS := $(addprefix eco2-,$(SIGNOFF_CHECKS) chain-definition)
+.PHONY: $(ECO2_CHECK_TARGETS)
+
+$(ECO2_CHECK_TARGETS): eco2-%:
+	$(MAKE) --no-print-directory $* $(ECO2_CHECK_SETTINGS)
+
+# release 1.4 from the checkout: release 1.2's levels to GDS, ECO 1 and
+# ECO 2 on its top, the whole sign-off of the partition and then of ECO 2's
+# top (whose levels check reads the partition's run), then the project's own
+# checks on ECO 2's databases. Each step runs even when one before it fails,
+# and the target fails if any did. ECO 1's top keeps signoff-eco1 and the
+# eco1- check targets, and release 1.2's top signoff-$(TOP) and the plain ones.
+SIGNOFF_STEPS := final eco1 eco1-frozen eco2 eco2-frozen bench-enables signoff-$(PARTITION) signoff-eco2 \
+  $(addprefix eco2-,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff:

@@ -15,6 +15,7 @@ TOTAL_LIMIT_PCT = 2.4
 NETS = ("VDD", "VSS")
 BUCKET = 20000
 TERMINAL_OHMS = 0.001
+WORST_CELLS = 10
 
 
 class Unreadable(Exception):
@@ -75,6 +76,31 @@ def cuts_of(classes, layer, width, length):
             if abs(side - class_width) < 1e-6 and (class_length is None or abs(other - class_length) < 1e-6):
                 return cuts
     return 1
+
+
+# the technology's own vias, which a DEF names without defining them
+
+def read_tech_vias(path):
+    vias = {}
+    name = layer = None
+    layers = defaultdict(int)
+    for line in read_text(path).splitlines():
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if words[:1] == ["VIA"] and len(words) > 1:
+            name, layers = words[1], defaultdict(int)
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            metals = sorted((key for key in layers if key.startswith("M")), key=level)
+            cuts = [key for key in layers if key.startswith("V")]
+            if len(metals) == 2 and len(cuts) == 1:
+                vias[name] = (metals[0], cuts[0], metals[1], layers[cuts[0]], None)
+            name = None
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif name and words[:1] == ["RECT"]:
+            layers[layer] += 1
+    if not vias:
+        raise Unreadable(f"{path}: no via")
+    return vias
 
 
 # block pin straps
@@ -146,9 +172,9 @@ SEGMENT = re.compile(r"(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (\d+) (\d
 COMPONENT = re.compile(r"- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
-def read_def(path, master, classes, wanted):
+def read_def(path, master, classes, wanted, known):
     units = None
-    vias = {}
+    vias = dict(known)
     blocks = []
     cells = {}
     components = 0
@@ -271,9 +297,12 @@ def read_what_if(path, units, vias, wires, points):
                     x0, y0, x1, y1 = (round(int(value) * scale) for value in words[4:8])
                     if words[8:] not in ([], ["DRCFILL"], ["STRIPE"]):
                         raise ValueError
-                    if y0 != y1:
+                    if y0 == y1:
+                        box = (min(x0, x1), y0 - width // 2, max(x0, x1), y0 + width // 2)
+                    elif x0 == x1:
+                        box = (x0 - width // 2, min(y0, y1) - width // 2, x0 + width // 2, max(y0, y1) + width // 2)
+                    else:
                         raise ValueError
-                    box = (min(x0, x1), y0 - width // 2, max(x0, x1), y0 + width // 2)
                 wires[net].append((layer, box))
                 counts[f"{net} {layer} wires"] += 1
             elif words[0] == "via" and len(words) == 5 and scale:
@@ -747,7 +776,7 @@ def main():
         size, block_pins = read_block_pins(options.block_lef, options.master)
         cells, power_rows = read_cell_power(options.cell_power, options.master)
         units, vias, blocks, placements, components, wires, points = read_def(
-            options.def_file, options.master, classes, cells)
+            options.def_file, options.master, classes, cells, read_tech_vias(options.tech_lef))
         if options.what_if:
             planned = read_what_if(options.what_if, units, vias, wires, points)
         if components != power_rows:
@@ -782,6 +811,7 @@ def main():
           f"{cell_mw / supply:.2f} mA at their M1 rails")
     rows = []
     cell_rows = []
+    worst_lists = []
     for net in NETS:
         ohms, _, taps = inputs[net]
         pins = [(name, layer, placed(box, origin, orientation, size, units))
@@ -822,6 +852,14 @@ def main():
               f"{1000 * sum(amps for _, amps in sinks):.1f} mA drawn; the top's own M4-to-M5 vias at most "
               f"{1000 * stacks:.2f} mV ({100 * stacks / supply:.3f} %), its cells at most "
               f"{1000 * values[worst]:.2f} mV ({100 * values[worst] / supply:.3f} %)")
+        ranked = {}
+        for number in sorted(range(len(values)), key=values.__getitem__, reverse=True):
+            name, x, y, _ = cell_currents[net][number]
+            if name not in ranked:
+                ranked[name] = (x, y, values[number])
+            if len(ranked) == WORST_CELLS:
+                break
+        worst_lists.append((net, ranked))
         name, x, y, _ = cell_currents[net][worst]
         over = len({cell_currents[net][number][0] for number, value in enumerate(values)
                     if 100 * value / supply > TOP_LIMIT_PCT})
@@ -854,6 +892,12 @@ def main():
         if cell_pct > TOP_LIMIT_PCT:
             faults.append(f"{net} drop at the top's cell {name} at ({x:.3f}, {y:.3f}) is {cell_pct:.3f} % "
                           f"({high:.2f} mV), over {TOP_LIMIT_PCT} %")
+    print()
+    print(f"{'net':4} {'top cell':44} {'x_um':>8} {'y_um':>8} {'mV':>7} {'%':>7}")
+    for net, ranked in worst_lists:
+        for name, (x, y, value) in ranked.items():
+            print(f"{net:4} {name:44} {x / units:8.3f} {y / units:8.3f} {1000 * value:7.2f} "
+                  f"{100 * value / supply:7.3f}")
     print(f"limits: {TOP_LIMIT_PCT} % at the pins and at the top's cells (over: cells above it), "
           f"{TOTAL_LIMIT_PCT} % at the pins with the block's own worst drop")
     print()

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clocks, power and the design's own
-hazards. A second round added cases C1 to C4, and a review of the release 1.3
-ECO plan cases E1 to E4. Each row gives the failing
+hazards. A second round added cases C1 to C4, a review of the release 1.3
+ECO plan cases E1 to E4, and a review of the release 1.4 plan cases G1 to
+G5. Each row gives the failing
 case, its severity, the fix that is now in the specification and the test or
 run that covers it. Bench runs are named by their plusargs (partition bench
 ``tmc_partition_tb``, top bench ``tarazona_mc_tb``).
@@ -193,3 +194,62 @@ run that covers it. Bench runs are named by their plusargs (partition bench
        and any latch that the ECO adds is listed in the frozen comparison.
      - scan shift through the chain definition traced from the ECO's
        netlists; shift hold at FF in the ECO's sign-off
+   * - G1
+     - ``make signoff`` signed off ECO 1's top and ran the project's checks
+       on its layout, which keeps the 5.4 um VDD stub, so the supply check
+       would still fail and ECO 2's rerouted nets would never be timed flat.
+       Both top configurations run under the top's name and overwrite each
+       other's records.
+     - high
+     - ``make signoff`` builds ECO 2 and signs off its configuration in place
+       of ECO 1's, and every project check of the top reads ECO 2's
+       databases. ECO 1 keeps ``signoff-eco1`` and its own check targets.
+     - the step list of ``make signoff``; ``make eco2-ir-pins`` on ECO 2's DEF
+   * - G2
+     - The frozen check records a via on every layer from its bottom metal
+       to its top, so the strap's stacks change M2 to M6 and a rerouted net
+       is rewritten whole. A ``layers`` list taken from the plan's wording
+       would fail.
+     - medium
+     - ``layers`` names only the layers that the round left alone, generated
+       from both DEFs (``make eco2-frozen``), and the estimate counts the
+       supply net.
+     - ``[frozen]`` of ECO 2's sign-off configuration
+   * - G3
+     - A bench rule of "enable only with a request" is false at the RTL. The
+       enable follows the request by one cycle, holds random values until the
+       first reset edge, keeps a registered functional request for one cycle
+       at MBIST entry, reaches the matte store only at addresses 0 to 63 of a
+       pass, and is a chain bit in shift and capture.
+     - medium
+     - The rule is stated at the macro pins one cycle after the request, in
+       functional and MBIST modes, from the first reset on, with shift and
+       capture exempt (specification, Macro enables), and checked at each
+       macro instance's pins on the RTL and both netlists.
+     - ``make bench-enables`` (36 runs) and ``make bench-enables-bad``, which
+       is refused on partition mutant 18 and three planted cases
+   * - G4
+     - A bench check kept as an ECO patch leaves the partition's sign-off on
+       the released bench, so mutant 18 survives its release run.
+     - medium
+     - The model of the enables lands in the partition bench. The sign-off's
+       design check refuses a bench that reaches inside the design under
+       test, so the probes at the macro pins stand in a file of their own
+       that the sign-off's bench does not list, and the sign-off's mutant 18
+       still survives (``signoff/pending``, a ``tool:`` row).
+     - ``make bench-enables-bad`` on mutant 18; the partition's sign-off
+       design check
+   * - G5
+     - The estimate of rerouted nets counted only wires under the strap, but
+       each of about 1,284 stacks puts pads on M3 and M4 across the tracks to
+       the partitions' west pins, and a rerouted core_clk net would pass the
+       frozen clock tree check while shifting a partition's clock arrival
+       against a hold margin of 8.7 ps.
+     - medium
+     - The estimate is built from the DEF (nets under the strap on M5 and
+       under the pads on M3 and M4, the supply net, half again), clock nets
+       are held during the reroute, and a stack that would touch a clock
+       wire is left out or jogged clear of it.
+     - ``nets_rerouted`` of ECO 2's sign-off against the bound, the clock
+       check, flat hold at FF
+

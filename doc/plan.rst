@@ -440,6 +440,41 @@ writer and the hold without an error. Window and matte contents are lost, so
 the received masks are cleared when the run starts and the fetcher must send
 two windows and their side data again.
 
+Macro enables
+~~~~~~~~~~~~~
+
+A macro's enable is the registered enable beside it, so it follows a request
+by one cycle. In functional and MBIST modes, from four cycles after the first
+reset edge at the pins, an enable is active only in the cycle after that
+macro's access was requested, and every requested access enables its macro.
+The testbench checks this in every cycle at each macro instance's pins
+against its model, on the RTL and the synthesized and final netlists
+(``make bench-enables``), with the following schedule.
+
+* A block whose START is in the west input register in cycle S enables all
+  four banks of its set, for reads, in cycles S + 4 to S + 515.
+* A tile that the fill writer takes in cycle c enables the same four banks,
+  for writes, in one of cycles c + 1 to c + 4.
+* A MATTE beat accepted in cycle c enables the matte store's write port
+  exactly once, in cycles c + 1 to c + 4, at word address {buffer, w}. The
+  read port is enabled only in cycles S + 1 to S + 522 of a block whose side
+  buffer matches the read address's top bit.
+* In the cycle in which ``mbist_run`` rises, a registered functional request
+  still takes effect. From the next cycle the march alone drives the macros:
+  within six cycles it enables all eight banks in each of 2,560 consecutive
+  cycles, and the matte store only at addresses 0 to 63 of each pass. The
+  enables follow functional requests again from the cycle after
+  ``mbist_run`` falls.
+* If the reset falls in cycle k, requests of cycle k take effect, those of
+  k + 2 and k + 3 may, and no macro is enabled after that until requests
+  follow the reset's release.
+
+Before the first reset the enables hold any value. In scan shift and
+capture (``test_mode`` or ``scan_en`` high in the cycle or the one before)
+they are chain bits and the rule does not hold. The write cycle within its
+window, how soon a reset stops accesses already scheduled, and the march's
+start after ``mbist_run`` are bounds of the testbench, not fixed cycles.
+
 Test mode
 ~~~~~~~~~
 
@@ -831,3 +866,20 @@ and halve the distance to a bump of each rail. Partition 0 stands 8.64 um
 (one pin grid) off the south edge, so that the grid and the first bump row
 reach below its macro row as they do for the others. The drop at each
 partition's pin landings is measured by ``make ir-pins``.
+
+Straps beside the partitions
+----------------------------
+
+The grid generator lays no M5 strap that touches a partition's halo, so the
+VDD strap of x = 35.022 um, whose west edge lies 0.084 um inside the halo at
+x = 35.046 um, stands only in the north strip and below partition 0. Release
+1.3 has it so, and the spine's VDD followpins then run 5.4 um past their last
+M5 strap (x = 29.622 um). ECO 2 of release 1.4 adds the missing strap in
+metal alone (see the ECO 2 record). In the next full build of the top the
+last strap of each rail beside a partition column must stand clear of the
+halo by at least the wide-metal spacing, its whole width inside the spine,
+and reach every followpin beside the partitions through the grid's stack.
+Where the grid's pitch would put it into the halo, it moves west by the
+strap pair's pitch (0.192 um) until it is clear. The supply check
+(``make ir-pins``) lists the worst top cells of each rail, so that such a
+stub shows as a cluster of cells at a column's edge.

@@ -406,6 +406,46 @@ def plan(options):
         else:
             stacks.append(y)
 
+    # A rail whose stack is left out gets a jogged one where a place is
+    # free of clock wires: single-cut vias off the strap's centre, with an M3
+    # jog to an M4 track above or below the rail.
+    jogs = []
+    still_skipped = []
+    pitch_m3 = options.jog_step_x * units
+    pitch_m4 = options.jog_step_y * units
+    for y, nets in skipped:
+        if nets == ["strap break"]:
+            still_skipped.append((y, nets))
+            continue
+        found = None
+        for rows in (0, 1, -1, 2, -2, 3, -3):
+            for columns in (0, -1, 1, -2, 2):
+                x = strap_x + round(columns * pitch_m3)
+                landing = y + round(rows * pitch_m4)
+                # the M4 landing is as large as the grid's own, for the minimum area
+                grid_m4 = [box for name in rail_names for layer, box in pads_of(name, x, landing) if layer == "M4"]
+                widest = max(grid_m4, key=lambda box: box[2] - box[0])
+                shapes = pads_of("VIA23", x, y) + pads_of("VIA34", x, landing) + pads_of("VIA45", x, landing) + \
+                    [("M4", widest)]
+                if landing != y:
+                    half = layers["M3"]["width"] // 2
+                    shapes.append(("M3", [x - half, min(y, landing) - half, x + half, max(y, landing) + half]))
+                top = [box for layer, box in shapes if layer == "M5"]
+                if not all(any(low <= box[1] and box[3] <= high and strap_box[0] <= box[0] and box[2] <= strap_box[2]
+                               for _, low, _, high in strap_boxes) for box in top):
+                    continue
+                if clock_hits([shape for shape in shapes if shape[0] in PAD_LAYERS], PAD_LAYERS)[0]:
+                    continue
+                found = (x, landing, shapes)
+                break
+            if found:
+                break
+        if found:
+            jogs.append((y,) + found)
+        else:
+            still_skipped.append((y, nets))
+    skipped = still_skipped
+
     kept_extensions = []
     for box in extensions:
         touched = clock_hits([("M6", box)], ("M6",))[0]
@@ -433,6 +473,7 @@ def plan(options):
     under_strap = hits(strap_shapes, ("M5",))
     pad_shapes = [pad for y in stacks for name in rail_names + ["patches"] for pad in pads_of(name, strap_x, y)
                   if pad[0] in PAD_LAYERS]
+    pad_shapes += [shape for _, _, _, shapes in jogs for shape in shapes if shape[0] in PAD_LAYERS]
     under_pads = hits(pad_shapes, PAD_LAYERS)
     m6_shapes = [("M6", box) for box in extensions] + \
         [("M6", box) for y in upper for layer, box in pads_of(upper_name, strap_x, y) if layer == "M6"]
@@ -456,6 +497,14 @@ def plan(options):
             for layer, box in pads_of("patches", strap_x, y):
                 middle = (box[1] + box[3]) // 2
                 handle.write(f"wire {POWER} {layer} {box[3] - box[1]} {box[0]} {middle} {box[2]} {middle} DRCFILL\n")
+        for y, x, landing, shapes in jogs:
+            handle.write(f"via {POWER} VIA23 {x} {y}\n")
+            if landing != y:
+                handle.write(f"wire {POWER} M3 {layers['M3']['width']} {x} {y} {x} {landing}\n")
+            handle.write(f"via {POWER} VIA34 {x} {landing}\n")
+            patch = max((box for layer, box in shapes if layer == "M4"), key=lambda box: box[2] - box[0])
+            handle.write(f"wire {POWER} M4 {patch[3] - patch[1]} {patch[0]} {landing} {patch[2]} {landing} DRCFILL\n")
+            handle.write(f"via {POWER} VIA45 {x} {landing}\n")
         for y in upper:
             handle.write(f"via {POWER} {upper_name} {strap_x} {y}\n")
         for y, nets in skipped:
@@ -473,12 +522,15 @@ def plan(options):
                          f"clear of a clock net\n")
         handle.write(f"stacks: {len(stacks)} of {len(followpins)} followpins ({' '.join(rail_names)}, "
                      f"{len(patches)} patch of the grid's), "
-                     f"{len(skipped)} left out beside clock nets\n")
+                     f"{len(jogs)} jogged beside clock nets, {len(skipped)} left out\n")
         handle.write(f"M6 {POWER} straps crossed: {len(crossing) - len(short) * options.extend_m6}, ending short "
                      f"of the strap: {len(short)}, extended: {len(extensions)}, joined by V5: {len(upper)}\n")
         handle.write(f"nets in the way: {len(under_strap)} under the strap on M5, {len(under_pads)} under the "
                      f"pads on M3 and M4, {len(under_m6)} under the M6 metal, {len(in_way)} in all\n")
         handle.write(f"bound: 1.5 x ({len(in_way)} + the supply net) = {bound} nets rerouted\n")
+        for y, x, landing, _ in jogs:
+            handle.write(f"jogged stack: rail at y = {microns(y):.3f} um, single-cut vias at x = {microns(x):.3f} um, "
+                         f"M4 and M5 landing at y = {microns(landing):.3f} um\n")
         for y, nets in skipped:
             handle.write(f"left out: stack at y = {microns(y):.3f} um beside {' '.join(nets)}\n")
         for net in sorted(in_way):
@@ -497,6 +549,8 @@ def main():
     parser.add_argument("--wide-width", type=float, default=0.072, help="um from which the wide spacing holds")
     parser.add_argument("--wide-spacing", type=float, default=0.04, help="um beside a wide shape")
     parser.add_argument("--shortest-piece", type=float, default=1.0, help="um of the shortest strap piece kept")
+    parser.add_argument("--jog-step-x", type=float, default=0.018, help="um between trial places of a jogged stack")
+    parser.add_argument("--jog-step-y", type=float, default=0.048, help="um between trial landings, the M4 pitch")
     parser.add_argument("--extend-m6", action="store_true", help="extend the M6 straps that end short of the strap")
     parser.add_argument("--out", required=True)
     parser.add_argument("--estimate", required=True)

@@ -115,9 +115,15 @@ foreach line $plan_lines {
       lappend new_wires [list $net_name $layer_name [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1 STRIPE]
     }
     wire {
-      lassign $words kind net_name layer_name width x0 y x1 y1 shape
-      lappend new_wires [list $net_name $layer_name [expr {min($x0, $x1)}] [expr {$y - $width / 2}] \
-        [expr {max($x0, $x1)}] [expr {$y + $width / 2}] [expr {$shape eq "" ? "STRIPE" : $shape}]]
+      lassign $words kind net_name layer_name width x0 y0 x1 y1 shape
+      set half [expr {$width / 2}]
+      if {$y0 == $y1} {
+        set box [list [expr {min($x0, $x1)}] [expr {$y0 - $half}] [expr {max($x0, $x1)}] [expr {$y0 + $half}]]
+      } else {
+        set box [list [expr {$x0 - $half}] [expr {min($y0, $y1) - $half}] [expr {$x0 + $half}] \
+          [expr {max($y0, $y1) + $half}]]
+      }
+      lappend new_wires [list $net_name $layer_name {*}$box [expr {$shape eq "" ? "STRIPE" : $shape}]]
     }
     via {
       lappend new_vias [lrange $words 1 end]
@@ -169,6 +175,9 @@ set followpins [dict create]
 foreach entry $new_vias {
   lassign $entry net_name via_name x y
   set via [$block findVia $via_name]
+  if {$via eq "NULL"} {
+    set via [$tech findVia $via_name]
+  }
   if {$via eq "NULL"} {
     flow::fail "via $via_name is not in the database"
     continue

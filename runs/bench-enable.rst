@@ -132,7 +132,7 @@ Open and unchecked
 
 The sign-off's mutant check runs the listed bench, which has no probes, so
 mutant 18 survives there as it did before (partition 96.7%, 29 of 30 under
-``--release``). It stands in ``tb/pending``, and ``make bench-enables-bad``
+``--release``). It stands in ``signoff/pending``, and ``make bench-enables-bad``
 catches the same change. The sign-off's mutants, gatesim, coverage, top bench
 and release bars were not run again after the move, nor was the whole
 sign-off or the CI step ``function-tmc_partition``.
