@@ -1,0 +1,148 @@
+ECO 2
+=====
+
+Release 1.3's top fails the project's supply check at its own cells: VDD
+reads 1.875% (13.12 mV) at ``load_slew40824`` (34.776, 481.410) against
+1.6%, 13 cells between x = 33.0 and 34.8 um, because the spine's VDD
+followpins run 5.4 um past their last M5 strap (x = 29.622 um). ECO 2 adds
+the missing strap in metal alone on release 1.3's final top database
+(``make eco2``). The plan is found from release 1.3's DEF by
+``flow/eco2_plan.py`` (``make eco2-plan``): the VDD strap of M5 that the
+grid broke off (x = 35.022 um, missing from y = 4.613 to 698.467 um), the
+VSS strap beside it (x = 34.830 um), the followpins that the new strap
+crosses, the grid's own stack on the last whole VDD strap (x = 29.622 um),
+and the clock wires that the new metal must keep clear of.
+
+Plan and change estimate
+------------------------
+
+The new strap is the broken one mirrored about the VSS strap: centre
+x = 34.638 um, 0.120 um wide, 0.072 um from the VSS strap and 0.348 um
+from the halo. A clock via of ``clknet_4_7__f_core_clk`` lies under it at
+y = 481.14 to 481.23 um, so the strap stops from 481.101 to 481.265 um
+(the wide-metal spacing of 0.040 um each side) and stands in two pieces.
+The VDD M6 straps of the spine end at x = 32.160 um and cross the new strap
+nowhere beside the partitions, so no V5 is laid. An extension of all 128 of
+them over the strap was tried in the prediction (``--extend-m6``) and gained
+0.002 percentage points, for 340 more nets in the way, so it was left out.
+
+Each of the 1,284 followpins crossed gets the grid's stack (VIA23, VIA34 and
+VIA45 arrays with the grid's M3 patch) but one: at y = 654.210 um an M4 wire
+of ``clknet_leaf_5_core_clk`` runs on the rail's track and an M3 wire of
+``clknet_6_4_0_core_clk`` passes beside it. That rail gets a jogged stack,
+single-cut vias with an M3 jog to the next M4 track (y = 654.258 um) and an
+M4 patch of the grid's landing size, placed where no clock wire is within
+spacing.
+
+================================  =======  ========================================
+Figure                            Value    Source
+================================  =======  ========================================
+nets under the strap on M5        498      release 1.3's DEF, with spacing
+nets under the pads on M3, M4     1,072    the same
+nets in the way                   1,336    either
+bound on rerouted nets            2,006    1.5 x (1,336 + the supply net)
+================================  =======  ========================================
+
+Prediction
+----------
+
+``make eco2-predict`` lays the plan over release 1.3's DEF as a what-if input
+of the supply check (``--what-if``), with the power of ECO 1's sign-off
+(run 36), before the round.
+
+==================================  ==============  =============  ==============  ==============
+Rail, worst point                   Release 1.3     Strap, stack   Strap, all      Built (ECO 2)
+                                                    left out       stacks, jog
+==================================  ==============  =============  ==============  ==============
+VDD, top cells                      1.875%          1.608%         0.893%          0.893%
+VDD, cells over 1.6%                13              3              0               0
+VSS, top cells                      0.863%          0.863%         0.863%          0.863%
+VDD, pin landings                   1.583%          1.583%         1.583%          1.583%
+VDD, pin landings with partition    2.160%          2.160%         2.160%          2.160%
+==================================  ==============  =============  ==============  ==============
+
+With the one stack left out, as the plan first had it, the rail at
+y = 654.210 um hangs from x = 29.622 um alone and its three cells at
+x = 34.8 um read 1.608%, so the jogged stack followed. The built layout
+reads exactly the prediction. The ten worst top cells of each rail
+(``build/eco2/ir_pins/ir_pins.txt``):
+
+=====  ==========================  ========  ========  =======
+Rail   Cell                        x (um)    y (um)    Drop
+=====  ==========================  ========  ========  =======
+VDD    clkbuf_2_3_0_core_clk       32.994    481.410   0.893%
+VDD    rebuffer33402               33.075    481.410   0.890%
+VDD    load_slew37666              32.346    481.410   0.874%
+VDD    rebuffer5727                33.723    481.410   0.867%
+VDD    load_slew17325              31.995    481.410   0.864%
+VDD    clkbuf_2_2_0_core_clk       33.858    481.410   0.863%
+VDD    load_slew29494              31.887    481.410   0.860%
+VDD    rebuffer8123                31.779    481.410   0.856%
+VDD    load_slew37679              31.617    481.410   0.849%
+VDD    load_slew28375              33.993    481.410   0.844%
+VSS    rebuffer33473               26.784    308.880   0.863%
+VSS    rebuffer1156                26.946    308.880   0.863%
+VSS    rebuffer41994               26.757    308.880   0.863%
+VSS    load_slew39561              27.162    308.880   0.862%
+VSS    rebuffer24556               26.541    308.880   0.862%
+VSS    rebuffer41899               27.216    308.880   0.861%
+VSS    rebuffer41024               26.298    308.880   0.858%
+VSS    load_slew37687              26.271    308.880   0.858%
+VSS    rebuffer41218               27.459    308.880   0.854%
+VSS    rebuffer33646               25.947    308.880   0.852%
+=====  ==========================  ========  ========  =======
+
+The worst VDD cells are now the clock buffers of one row west of the strap
+(y = 481.41 um, next to the strap's break), and no other stub shows: the
+merge column's and the north strip's cells lie below these. At the
+specification's count (``--block-power-mw 33.4``, the top's own cells at
+their sign-off power) the top's cells read 0.718% (VDD) and 0.673% (VSS),
+and the worst pin landing 0.859%.
+
+The round
+---------
+
+``flow/metal_eco.tcl`` reads release 1.3's final database, checks each
+planned object against it (the net and layers, every stack on a VDD
+followpin, every strap piece beside the VSS strap at the grid's spacing),
+adds 1,287 supply wires and 3,852 supply vias, holds the 345 clock nets and
+lets the router load every sound wire and move those in the way. The
+router reached 0 violations, and the rule check of the routed database reads
+0. The first round stopped on 2,566 markers of "rect only" on M3, because
+the grid lays an M3 patch over each stack's two M3 pads and the plan had
+left it out; the second on one M4 minimum-area marker at the jogged stack,
+whose single-cut M4 pad was too small. Both went into the plan.
+
+No cell was added, removed, moved or resized, the fill stays, and the
+netlist written is byte for byte release 1.3's (``diff`` in ``make eco2``).
+The DEF comparison counts 5,862 nets whose wiring statements changed, of
+which 4,641 changed length, for 3,187.5 um more wire (216,876.4 um before,
+220,063.9 um after, ``build/eco2/reports/eco2_rerouted.txt``). That is
+almost three times the estimate's bound: the router rewrites a net whole
+once it moves any of its wires, and it moved neighbours of neighbours. Six
+clock nets held by the round still changed by a few tens of nanometres,
+where the router rewrote their pin access beside the new metal:
+
+===========================  ===========  ==========
+Clock net                    Before (um)  After (um)
+===========================  ===========  ==========
+clknet_2_2_0_core_clk        167.840      167.918
+clknet_4_7__f_core_clk       104.832      104.835
+clknet_6_4_0_core_clk        1.905        1.869
+clknet_leaf_12__04388_       48.927       49.269
+clknet_leaf_14__04386_       49.914       50.391
+clknet_leaf_5_core_clk       2.715        2.679
+===========================  ===========  ==========
+
+The round's own timing of the four modes at SS, TT and FF, against release
+1.3's final timing of the same script set:
+
+====================  ===============  ==============
+Figure                Release 1.3      ECO 2
+====================  ===============  ==============
+setup, func, SS       +135.3 ps        +135.5 ps
+hold, func, FF        +10.6 ps         +8.2 ps
+hold, shift, FF       +10.6 ps         +8.2 ps
+cells changed         -                0
+run time              -                about 6 min, 8 threads
+====================  ===============  ==============
