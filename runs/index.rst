@@ -379,3 +379,23 @@ router's own marker count.
      - 0
      - 65.4%
      - eco1
+   * - 37
+     - top
+     - ECO 2 round on release 1.3's final top (make eco2), flow timing
+     - +135.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 65.4%
+     - eco2
+   * - 38
+     - top
+     - ECO 2's sign-off on the development build (make signoff-eco2)
+     - +140.0 top (flat +135.5)
+     - 0
+     - +8.7 top (flat +8.8)
+     - 0
+     - 0
+     - 65.4%
+     - eco2
