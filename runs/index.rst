@@ -399,3 +399,13 @@ router's own marker count.
      - 0
      - 65.4%
      - eco2
+   * - 39
+     - partition
+     - sign-off again with the enable model in the bench, development build
+     - +152.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 52.3%
+     - eco2
