@@ -168,6 +168,10 @@ MBIST netlist          pass    11 s    7 runs, 33 planted faults
 testability            pass    19 s    as release 1.3
 =====================  ======  ======  ==================================================
 
+The supply check's bad cases (``make ir-pins-bad``) are still refused on ECO
+2's DEF, and a what-if input naming an undefined via stops the check
+("via NOSUCHVIA is not defined in the DEF").
+
 The partitions' core_clk pin arrivals (eight pins, from the clock check)
 moved by 0.2 ps at most:
 
