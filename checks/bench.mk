@@ -1,12 +1,12 @@
-# the partition bench's macro enable check, with the probes compiled in and
-# +check_enables on every run: the listed runs on the RTL from random starts
-# and on the synthesized and final netlists from X, and planted changes of the
+# the partition bench's macro enable check, with +check_enables on every run:
+# the listed runs on the RTL from random starts and on the synthesized and
+# final netlists from X, and planted changes of the
 # RTL in a copy, each of which must fail first on the enable check's own message
 
 RANDOM_START_SIMULATOR ?= tools/sim_random.sh
 BENCH_NETLISTS := $(BUILD)/$(PARTITION)/1_synth.v $(BUILD)/$(PARTITION)/6_final.v
 BENCH_ENABLES := python3 checks/bench_enables.py --design designs/$(PARTITION).json \
-  --probes tb/tmc_macro_probes.sv --models $(MACRO_MODELS) \
+  --models $(MACRO_MODELS) \
   --rtl-cells sim/ICGx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv \
   --simulator $(RANDOM_START_SIMULATOR) --dut $(PARTITION)
 

@@ -29,12 +29,12 @@ def sources(args, rtl_root):
     description = json.loads(Path(args.design).read_text())
     files = [*args.models, *args.rtl_cells]
     files += [str(Path(rtl_root) / name) for name in description["files"]]
-    files += [*description["bench"]["files"], args.probes]
+    files += description["bench"]["files"]
     return description, check_files(files)
 
 
 def netlist_sources(args, description, netlist):
-    files = [*args.netlist_cells, *args.models, netlist, *description["bench"]["files"], args.probes]
+    files = [*args.netlist_cells, *args.models, netlist, *description["bench"]["files"]]
     return check_files(files)
 
 
@@ -122,7 +122,6 @@ def planted(args, description, cases):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
-    parser.add_argument("--probes", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--rtl-cells", nargs="+", default=[])
     parser.add_argument("--simulator", required=True)

@@ -234,11 +234,10 @@ run that covers it. Bench runs are named by their plusargs (partition bench
      - medium
      - The model of the enables lands in the partition bench. The sign-off's
        design check refuses a bench that reaches inside the design under
-       test, so the probes at the macro pins stand in a file of their own
-       that the sign-off's bench does not list, and the sign-off's mutant 18
-       still survives (``signoff/pending``, a ``tool:`` row).
+       test, so the macro models record their own pins in a package that the
+       bench reads, and the sign-off's mutant run catches mutant 18.
      - ``make bench-enables-bad`` on mutant 18; the partition's sign-off
-       design check
+       design check and mutants
    * - G5
      - The estimate of rerouted nets counted only wires under the strap, but
        each of about 1,284 stacks puts pads on M3 and M4 across the tracks to

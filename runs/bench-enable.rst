@@ -22,14 +22,14 @@ macro's own clock edge. A probe finds its macro from its instance name, so the
 same probes serve the RTL and the flat netlists, whose macro names are
 escaped.
 
-The probes and both ``bind`` lines are placed in ``tb/tmc_macro_probes.sv``,
-which the design's bench list does not name, and the sign-off bench stays
-black-box. The check is on when a probe registers or when ``+check_enables``
-is given. It then requires exactly one probe for each of the nine macros, a
-sample from each in every cycle, and at least one checked cycle in every run.
-``+check_enables`` without the probes therefore fails on nine missing probes.
-With neither, the model keeps no enable schedule and the listed runs print
-what they printed before.
+The probes and both ``bind`` lines were first placed in
+``tb/tmc_macro_probes.sv``, which the design's bench list did not name, so the
+sign-off bench stayed black-box and the sign-off's mutant 18 still survived.
+They are now part of the macro models themselves (section "Pins recorded by
+the macro models" below). The check is on when a macro model registers or
+when ``+check_enables`` is given. It then requires exactly one model instance
+for each of the nine macros, a sample from each in every cycle, and at least
+one checked cycle in every run.
 
 The model schedules the pins from the Tarazona-MC specification and counts
 each in the cycle in which the pin holds it, one cycle before the SRAM edge:
@@ -56,8 +56,7 @@ k leaves the requests of cycle k in force, allows those of cycles k + 2 and
 k + 3, and allows none after. Cycles with ``test_mode`` high, or high in the
 cycle before, are not checked.
 
-``make bench-enables`` compiles the bench with ``tb/tmc_macro_probes.sv`` and
-runs each of the 12 listed runs with ``+check_enables``. The RTL runs start the
+``make bench-enables`` compiles the bench with the macro models and runs each of the 12 listed runs with ``+check_enables``. The RTL runs start the
 partition from random two-state values. The same runs then go on the
 synthesized and final netlists (``build/tmc_partition/1_synth.v`` and
 ``6_final.v``) from X, with the kit's cell models as in the four-state and
@@ -127,15 +126,47 @@ matte store reads always    workload          ren is 1 with no block        pass
 march matte quarter 192+    mbist             wen is 0 for an MBIST access  passes
 ==========================  ================  ============================  ===========
 
+Pins recorded by the macro models
+---------------------------------
+
+The sign-off's design check refuses a bench that reaches inside the design
+under test, so the bound probes could not join the listed bench. The
+project's own models of both macros (``sim/fakeram7_256x32.sv`` and
+``sim/fakeregfile_64x64.sv``, the sign-off's ``[[macro]]`` models) now record
+their enable and address pins at their own clock edge in the package
+``tmc_macro_pins_pkg`` (``sim/tmc_macro_pins_pkg.sv``), under their instance
+names. The bench reads that package once a cycle and finds each macro's
+index from the name as before. Nothing in the bench names a signal inside the
+partition, and the probes' file is gone. Every simulation that uses the
+models, the sign-off's bench, gate-level and mutant runs included, now runs
+the enable check.
+
+Runs after the move, on this build (sign-off parts with ``--only`` and four
+threads, each into a folder of its own):
+
+==============================  ==========================================
+Check                           Result
+==============================  ==========================================
+design                          14 of 14 items, 17 s
+bench (12 runs, enable check)   15 of 15 items, 36 s
+coverage                        3 of 3 items, lines and branches 100%
+gatesim, synthesized and final  24 of 24 items, 188 s
+mutants, all                    100% (30 of 30), 18 caught
+mutants, control                100% (20 of 20)
+``make bench-enables``          36 runs pass, 17.8 s on the final netlist
+``make bench-enables-bad``      4 of 4 cases refused
+==============================  ==========================================
+
+The sign-off's mutant list names the run that caught mutant 18::
+
+   18,all,caught,test=resets,"rtl/partition/tmc_window_bank.sv:35: g_set[0].g_bank[3].u_bank.read_enable stuck at 1 in 'read_enable | write_enable', in the logic of g_set[0].g_bank[3].u_bank.enable_next"
+
 Open and unchecked
 ------------------
 
-The sign-off's mutant check runs the listed bench, which has no probes, so
-mutant 18 survives there as it did before (partition 96.7%, 29 of 30 under
-``--release``). It stands in ``signoff/pending``, and ``make bench-enables-bad``
-catches the same change. The sign-off's mutants, gatesim, coverage, top bench
-and release bars were not run again after the move, nor was the whole
-sign-off or the CI step ``function-tmc_partition``.
+The partition's whole sign-off and its ``--release`` bars are run again in
+the release run, not here. The top bench, which uses the same models, was not
+run by itself after the move.
 
 The specification gives no cycle for the matte store's writes and reads,
 for how soon a reset stops accesses already scheduled, or for the first

@@ -240,6 +240,8 @@ enable model, and the ``--release`` bars of both levels, are still to come.
 The partition's whole sign-off was run again on that bench on this build
 (run 39, 8 threads, 10 min): SIGNOFF PASS, 29 checks, design 14 of 14,
 bench 15 of 15, mutants 96.7% and 100% in control, setup +152.7 ps and hold
-+11.3 ps as in release 1.3. Its mutant 18 is set aside by the ordinary run's
-rule, and under ``--release`` it survives, since the enable check's probes
-stay outside the sign-off's bench (``signoff/pending``).
++11.3 ps as in release 1.3. Its mutant 18 was set aside there by the
+ordinary run's rule, since the enable check's probes then stood outside the
+sign-off's bench. The macro models now record their pins for the check, and
+the sign-off's mutant run catches mutant 18 (run record "Bench: macro
+enables").

@@ -1,3 +1,5 @@
+`include "sim/tmc_macro_pins_pkg.sv"
+
 // simulation model of the kit's 256x32 single-port SRAM
 module fakeram7_256x32 (
   input  logic        clk,
@@ -53,6 +55,13 @@ module fakeram7_256x32 (
     if (faulty && address == fault_word) word[fault_bit] = fault_value;
     return word;
   endfunction
+
+  // pins at each edge, for the partition bench's enable check
+  int pins_id;
+
+  initial pins_id = tmc_macro_pins_pkg::register($sformatf("%m"));
+
+  always @(posedge clk) tmc_macro_pins_pkg::sample(pins_id, ce_in, we_in, 6'd0, 6'd0);
 
   // a write replaces the word; every access returns the old word; idle holds the output
   always_ff @(posedge clk) begin

@@ -1,3 +1,5 @@
+`include "sim/tmc_macro_pins_pkg.sv"
+
 // simulation model of the kit's 64x64 register file, one read and one write port
 module fakeregfile_64x64 (
   input  logic        wclk,
@@ -56,6 +58,13 @@ module fakeregfile_64x64 (
     if (faulty && address == fault_word) word[fault_bit] = fault_value;
     return word;
   endfunction
+
+  // pins at each write-clock edge, for the partition bench's enable check
+  int pins_id;
+
+  initial pins_id = tmc_macro_pins_pkg::register($sformatf("%m"));
+
+  always @(posedge wclk) tmc_macro_pins_pkg::sample(pins_id, ren_in, wen_in, raddr_in, waddr_in);
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin

@@ -11,29 +11,28 @@ package tmc_partition_tb_pkg;
   localparam longint FIRST_START = 300;
   localparam longint DRAIN_CYCLES = 24;
 
-  // macro pins from the probes bound into the macros, and which probes have sampled since the last cycle
+  // macro pins that the macro models record at their own clock edges, and which macros have sampled since the
+  // last cycle
   macro_pins_t macro_pins;
-  bit [MACRO_COUNT-1:0] probe_sampled;
-  int probe_index [$];
+  bit [MACRO_COUNT-1:0] pins_sampled;
 
-  function void probe_found(string name);
-    probe_index.push_back(macro_index(name));
-  endfunction
-
-  function void bank_sample(int index, logic enable, logic write);
-    if (index < 0 || index > 7) return;
-    macro_pins.bank_enable[index] = enable;
-    macro_pins.bank_write[index] = write;
-    probe_sampled[index] = 1'b1;
-  endfunction
-
-  function void matte_sample(int index, logic read, logic write, logic [5:0] read_address, logic [5:0] write_address);
-    if (index != 8) return;
-    macro_pins.matte_read = read;
-    macro_pins.matte_write = write;
-    macro_pins.matte_read_address = read_address;
-    macro_pins.matte_write_address = write_address;
-    probe_sampled[index] = 1'b1;
+  function void collect_pins();
+    foreach (tmc_macro_pins_pkg::macros[id]) begin
+      int index;
+      if (!tmc_macro_pins_pkg::macros[id].sampled) continue;
+      tmc_macro_pins_pkg::macros[id].sampled = 1'b0;
+      index = macro_index(tmc_macro_pins_pkg::macros[id].name);
+      if (index >= 0 && index < 8) begin
+        macro_pins.bank_enable[index] = tmc_macro_pins_pkg::macros[id].enable;
+        macro_pins.bank_write[index] = tmc_macro_pins_pkg::macros[id].write;
+      end else if (index == 8) begin
+        macro_pins.matte_read = tmc_macro_pins_pkg::macros[id].enable;
+        macro_pins.matte_write = tmc_macro_pins_pkg::macros[id].write;
+        macro_pins.matte_read_address = tmc_macro_pins_pkg::macros[id].read_address;
+        macro_pins.matte_write_address = tmc_macro_pins_pkg::macros[id].write_address;
+      end
+      if (index >= 0) pins_sampled[index] = 1'b1;
+    end
   endfunction
 
   // plan, model and pin values of one run
@@ -48,7 +47,7 @@ package tmc_partition_tb_pkg;
     int intent_faults;
     bit enables_requested;
     bit enables_decided;
-    bit probes_counted;
+    bit models_counted;
 
     bit rst_n;
     bit fill_valid;
@@ -72,7 +71,7 @@ package tmc_partition_tb_pkg;
       intent_faults = 0;
       enables_requested = 1'b0;
       enables_decided = 1'b0;
-      probes_counted = 1'b0;
+      models_counted = 1'b0;
       rst_n = 1'b0;
       fill_valid = 1'b0;
       fill_data = '0;
@@ -146,48 +145,53 @@ package tmc_partition_tb_pkg;
       end
       scan_in = 4'(random_word());
 
-      // Decide here, not at time 0, because the probes register in their own initial blocks. Without probes the
-      // enable check is off unless +check_enables asks for it, which then fails on the missing probes.
+      // Decide here, not at time 0, because the macro models register in their own initial blocks. Without
+      // the models' records the enable check is off unless +check_enables asks for it, which then fails on the
+      // missing macros.
       if (!enables_decided) begin
         enables_decided = 1'b1;
-        model.enables_on = enables_requested || probe_index.size() > 0;
+        model.enables_on = enables_requested || tmc_macro_pins_pkg::macros.size() > 0;
       end
 
       model.step(k, rst_n, fill_valid, fill_data, side_valid, side_data, enable, mode, mbist_run, test_mode);
       model.check(k, observed_valid, observed_data, observed_error, observed_done, observed_fail, observed_macro);
 
-      // the probes sampled the pins of cycle k - 1 at the edge that began cycle k
+      // the models sampled the pins of cycle k - 1 at the edge that began cycle k
       if (model.enables_on) begin
-        check_probes(k - 1);
+        collect_pins();
+        check_models(k - 1);
         model.check_enables(k - 1, macro_pins);
       end
-      probe_sampled = '0;
+      pins_sampled = '0;
     endfunction
 
-    // each macro has one probe, which samples its pins once a cycle
-    function void check_probes(longint cycle);
+    // each macro has one model instance, which samples its pins once a cycle
+    function void check_models(longint cycle);
       int found [MACRO_COUNT];
       if (cycle < model.enables_from) return;
-      if (!probes_counted) begin
-        probes_counted = 1'b1;
+      if (!models_counted) begin
+        models_counted = 1'b1;
         foreach (found[m]) found[m] = 0;
-        foreach (probe_index[n]) begin
-          if (probe_index[n] < 0) begin
+        foreach (tmc_macro_pins_pkg::macros[id]) begin
+          int index;
+          index = macro_index(tmc_macro_pins_pkg::macros[id].name);
+          if (index < 0) begin
             intent_faults++;
-            $display("FAIL run set-up: a macro probe finds no macro index in its instance name");
+            $display("FAIL run set-up: macro %s has no macro index in its instance name",
+                     tmc_macro_pins_pkg::macros[id].name);
           end else begin
-            found[probe_index[n]]++;
+            found[index]++;
           end
         end
         foreach (found[m]) begin
           if (found[m] != 1) begin
             intent_faults++;
-            $display("FAIL run set-up: %0d probes in %s, expected 1", found[m], model.macro_instance(m));
+            $display("FAIL run set-up: %0d macro models in %s, expected 1", found[m], model.macro_instance(m));
           end
         end
       end
       for (int m = 0; m < MACRO_COUNT; m++) begin
-        if (!probe_sampled[m]) model.fail(cycle, $sformatf("macro enable: no sample of the pins of %s", model.macro_instance(m)));
+        if (!pins_sampled[m]) model.fail(cycle, $sformatf("macro enable: no sample of the pins of %s", model.macro_instance(m)));
       end
     endfunction
 
