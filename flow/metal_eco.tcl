@@ -196,26 +196,235 @@ foreach entry $new_vias {
 puts [format "eco: %d supply wires and %d supply vias added" [llength $new_wires] [llength $new_vias]]
 flow::finish
 
-# The router loads the sound wires and moves those in the way of the new
-# metal. Clock nets are held as they are, since their wires set the trees'
-# arrivals, which the partitions' hold margins rest on.
-set held 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-    incr held
+# signal nets that the router's rule check names, and the count of its
+# violations; a violation without its sources fails
+proc violation_nets {report} {
+  file delete $report
+  drt::check_drc -output_file $report
+  if {![file exists $report]} {
+    flow::fail "the rule check wrote no report to $report"
+    flow::finish
+  }
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  set sources 0
+  set nets [dict create]
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      incr count
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line unused names]} {
+      continue
+    }
+    incr sources
+    foreach word [regexp -all -inline {\S+} $names] {
+      if {![regexp {^net:(.+)$} $word unused net_name]} {
+        continue
+      }
+      set net [[flow::block] findNet $net_name]
+      if {$net eq "NULL"} {
+        flow::fail "the rule check names net $net_name, which is not in the database"
+      } elseif {![$net isSpecial]} {
+        dict set nets $net_name 1
+      }
+    }
+  }
+  if {$sources != $count} {
+    flow::fail "the rule check found $count violations with $sources source lines in $report"
+  }
+  flow::finish
+  return [list $count $nets]
+}
+
+# The router's rule check on the layout with the new metal names the nets in
+# its way. A clock net among them is held, not rerouted, since clock wires
+# set the trees' arrivals, which the partitions' hold margins rest on.
+lassign [violation_nets $flow::reports/${eco_name}_conflicts.rpt] conflict_count conflict_nets
+if {$conflict_count == 0} {
+  flow::fail "the rule check finds nothing in the way of the new metal"
+}
+flow::finish
+set in_the_way [dict create]
+set clock_conflicts [dict create]
+dict for {net_name unused} $conflict_nets {
+  if {[[$block findNet $net_name] getSigType] eq "CLOCK"} {
+    dict set clock_conflicts $net_name 1
+  } else {
+    dict set in_the_way $net_name 1
   }
 }
-puts "eco: $held clock nets held"
+set channel [open $flow::reports/${eco_name}_in_the_way.txt w]
+foreach net_name [lsort [dict keys $in_the_way]] {
+  puts $channel "net $net_name"
+}
+foreach net_name [lsort [dict keys $clock_conflicts]] {
+  puts $channel "clock $net_name"
+}
+close $channel
+puts [format "eco: %d violations against the new metal, %d signal nets in the way, %d clock nets beside it held" \
+  $conflict_count [dict size $in_the_way] [dict size $clock_conflicts]]
+
+# wires of the nets near the new metal, read before the route: the raw
+# codes compare, and the decoded steps lay a wire again
+proc wire_raw {wire} {
+  set raw {}
+  set count [$wire count]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend raw [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $raw
+}
+
+proc wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend ops [list point {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getTechVia]] }
+      8 { lappend ops [list rect {*}[$decoder getRect]] }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      12 { return $ops }
+      default { return "" }
+    }
+  }
+}
+
+proc encode_wire {net ops} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set count [llength $ops]
+  for {set index 0} {$index < $count} {incr index} {
+    set step [lindex $ops $index]
+    switch -- [lindex $step 0] {
+      path {
+        set next [lindex $ops [expr {$index + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          $encoder newPath [lindex $step 1] [lindex $step 2] [lindex $next 1]
+          incr index
+        } else {
+          $encoder newPath [lindex $step 1] [lindex $step 2]
+        }
+      }
+      point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
+      point_ext { $encoder addPoint [lindex $step 1] [lindex $step 2] [lindex $step 3] }
+      via { $encoder addVia [lindex $step 1] }
+      tech_via { $encoder addTechVia [lindex $step 1] }
+      rect { $encoder addRect {*}[lrange $step 1 4] }
+      iterm { $encoder addITerm [lindex $step 1] }
+      bterm { $encoder addBTerm [lindex $step 1] }
+    }
+  }
+  $encoder end
+}
+
+set near_left [expr {[lindex [lsort -real [lmap entry $new_wires {lindex $entry 2}]] 0] - [flow::dbu $eco_restore_reach]}]
+set near_right [expr {[lindex [lsort -real -decreasing [lmap entry $new_wires {lindex $entry 4}]] 0] + [flow::dbu $eco_restore_reach]}]
+set near_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $in_the_way [$net getName]]} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {[$box xMax] < $near_left || [$box xMin] > $near_right} {
+    continue
+  }
+  dict set near_wires [$net getName] raw [wire_raw $wire]
+  dict set near_wires [$net getName] ops [wire_ops $wire]
+}
+puts "eco: [dict size $near_wires] wires within $eco_restore_reach um of the new metal kept for comparison"
+
+# Every other net goes first, so that it gives way last and the router's
+# repair moves the nets in the way rather than their neighbours.
+# Clock nets are also held.
+set held_nets {}
+set first_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $in_the_way [$net getName]]} {
+    continue
+  }
+  lappend first_nets [$net getName]
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $first_nets] nets give way last, [llength $held_nets] clock nets held"
 flow::hook before_route
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets $first_nets \
   -output_drc $flow::reports/${eco_name}_route_drc.rpt -verbose 1 {*}$flow::route_options
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 0
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Neighbours that the repair moved get their old wires back wherever the
+# rerouted nets leave room: each round puts back every moved neighbour, and
+# those that the rule check then names keep the router's wires.
+set moved {}
+foreach name [dict keys $near_wires] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_raw $wire] ne [dict get $near_wires $name raw]} {
+    lappend moved $name
   }
 }
+set routed_wires [dict create]
+set unrestorable 0
+foreach name $moved {
+  set net [$block findNet $name]
+  set ops [expr {[$net getWire] eq "NULL" ? "" : [wire_ops [$net getWire]]}]
+  if {$ops eq "" || [dict get $near_wires $name ops] eq ""} {
+    incr unrestorable
+    continue
+  }
+  dict set routed_wires $name $ops
+}
+set restored [dict create]
+set kept [dict create]
+for {set round 1} {$round <= $eco_restore_rounds} {incr round} {
+  dict for {name ops} $routed_wires {
+    if {[dict exists $restored $name] || [dict exists $kept $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    encode_wire $net [dict get $near_wires $name ops]
+    if {[wire_raw [$net getWire]] ne [dict get $near_wires $name raw]} {
+      flow::fail "the old wire of $name was not laid again exactly"
+    }
+    dict set restored $name 1
+  }
+  flow::finish
+  lassign [violation_nets $flow::reports/${eco_name}_restore_$round.rpt] count named
+  set reverted 0
+  dict for {name unused} $named {
+    if {[dict exists $restored $name]} {
+      encode_wire [$block findNet $name] [dict get $routed_wires $name]
+      dict unset restored $name
+      dict set kept $name 1
+      incr reverted
+    }
+  }
+  puts "eco: restore round $round, [dict size $restored] neighbours back as they were, $reverted keep the router's wires, $count violations"
+  if {$count == 0 || $reverted == 0} {
+    break
+  }
+}
+puts [format "eco: %d neighbours moved by the repair, %d back as they were, %d not restorable" \
+  [llength $moved] [dict size $restored] $unrestorable]
 set violations [flow::drc_count $flow::reports/${eco_name}_route_drc.rpt]
 dict set flow::figures drc $violations
 if {$violations > 0} {

@@ -6,6 +6,11 @@ set eco_strap_layer M5
 set eco_strap_neighbour VSS
 set eco_strap_spacing 0.072
 
+# the neighbours that the router's repair moves within reach get their old
+# wires back
+set eco_restore_reach 30
+set eco_restore_rounds 20
+
 # timing of every mode at the three corners; a real miss is a negative slack
 set eco_corners {slow typical fast}
 set eco_library_names {slow {*_SS_* *_ss} typical {*_TT_* *_tt} fast {*_FF_* *_ff}}
