@@ -5,10 +5,10 @@ HANDOFF_MODES := func shift capture mbist
 
 .PHONY: handoff handoff-release manifest-bad
 
-# sources: the partition as released, and the top as ECO 1 left it, with
-# the chain definition and MBIST simulation of the ECO's netlists
+# sources: the partition as released, and the top as ECO 2 left it, with
+# the chain definition and MBIST simulation of its netlists
 
-HANDOFF_TOP_DIR ?= $(ECO1)
+HANDOFF_TOP_DIR ?= $(ECO2)
 HANDOFF_LEF ?= $(ROUTED_VIEWS)/$(PARTITION).lef
 HANDOFF_LIB_ss ?= $(ROUTED_VIEWS)/$(PARTITION)_ss.lib
 HANDOFF_LIB_tt ?= $(ROUTED_VIEWS)/$(PARTITION)_tt.lib
@@ -43,7 +43,7 @@ HANDOFF_EXPECTED := $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pai
 # prerequisites of .NOTPARALLEL and runs the whole call serially.
 .NOTPARALLEL: handoff
 
-handoff: $(S_final_$(PARTITION)) $(S_eco1) $(S_routed_views) eco1-chain-definition eco1-mbist-netlist
+handoff: $(S_final_$(PARTITION)) $(S_eco2) $(S_routed_views) eco2-chain-definition eco2-mbist-netlist
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=0; for pair in $(HANDOFF_FILES); do \
