@@ -104,34 +104,58 @@ The round
 
 ``flow/metal_eco.tcl`` reads release 1.3's final database, checks each
 planned object against it (the net and layers, every stack on a VDD
-followpin, every strap piece beside the VSS strap at the grid's spacing),
-adds 1,287 supply wires and 3,852 supply vias, holds the 345 clock nets and
-lets the router load every sound wire and move those in the way. The
-router reached 0 violations, and the rule check of the routed database reads
-0. The first round stopped on 2,566 markers of "rect only" on M3, because
-the grid lays an M3 patch over each stack's two M3 pads and the plan had
-left it out; the second on one M4 minimum-area marker at the jogged stack,
-whose single-cut M4 pad was too small. Both went into the plan.
+followpin, every strap piece beside the VSS strap at the grid's spacing) and
+adds 1,287 supply wires and 3,852 supply vias. The router's rule check of
+the layout with the new metal then names the nets in its way: 6,042
+markers, 1,409 signal nets and one clock net (``clknet_4_7__f_core_clk``,
+beside the strap's break), listed in ``build/eco2/reports/eco2_in_the_way.txt``.
+The clock net is held. Every other net is given to the router as a net that
+goes first and gives way last, and the router's repair moves the nets in the
+way. It still moved 898 neighbours, all within 20 um of the strap, so the
+round reads every wire within 30 um of the new metal before the route and
+lays the moved ones again as they were. Each round of that puts back every
+moved neighbour, and those that the rule check then names keep the router's
+wires. Nine rounds ended with 0 markers, 370 neighbours back as they were
+and 528 kept as routed. The router reached 0 violations, and the rule check
+of the written database reads 0.
+
+The first two rounds of release 1.4's development stopped on 2,566
+markers of "rect only" on M3, because the grid lays an M3 patch over each
+stack's two M3 pads and the plan had left it out, and on one M4
+minimum-area marker at the jogged stack, whose single-cut M4 pad was too
+small. Both went into the plan. The rounds after them tried to keep the
+reroute within the estimate's bound of 2,006 nets:
+
+===========================================================  ============  ==========
+Round                                                        Nets changed  Clock nets
+===========================================================  ============  ==========
+repair, every sound wire loaded, clock nets held (run 37)    5,862         6
+nets in the way lose their wires, incremental global routes  7,116         8
+the same, with every other net marked do-not-touch           7,116         8
+nets in the way lose their wires, every other net first      2,284         10
+nets in the way keep their wires, every other net first      2,312         7
+the same, moved neighbours laid again (this round)           1,942         2
+===========================================================  ============  ==========
+
+The router's repair works over regions around each marker and rewrites the
+nets that cross them, so wires removed ahead of the route gained nothing,
+and the do-not-touch mark did not hold a signal net. Routing the other nets
+first held more of them, and laying the rest again brought the count under
+the bound.
 
 No cell was added, removed, moved or resized, the fill stays, and the
 netlist written is byte for byte release 1.3's (``diff`` in ``make eco2``).
-The DEF comparison counts 5,862 nets whose wiring statements changed, of
-which 4,641 changed length, for 3,187.5 um more wire (216,876.4 um before,
-220,063.9 um after, ``build/eco2/reports/eco2_rerouted.txt``). That is
-almost three times the estimate's bound: the router rewrites a net whole
-once it moves any of its wires, and it moved neighbours of neighbours. Six
-clock nets held by the round still changed by a few tens of nanometres,
-where the router rewrote their pin access beside the new metal:
+The DEF comparison counts 1,942 nets whose wiring statements changed, 1,410
+of them in the way and 532 others, for 3,378.4 um more wire (72,986.2 um
+before, 76,364.6 um after, ``build/eco2/reports/eco2_rerouted.txt``). Two
+clock nets changed, by tens of nanometres where the router rewrote their
+pin access beside the new metal:
 
 ===========================  ===========  ==========
 Clock net                    Before (um)  After (um)
 ===========================  ===========  ==========
-clknet_2_2_0_core_clk        167.840      167.918
-clknet_4_7__f_core_clk       104.832      104.835
-clknet_6_4_0_core_clk        1.905        1.869
-clknet_leaf_12__04388_       48.927       49.269
-clknet_leaf_14__04386_       49.914       50.391
-clknet_leaf_5_core_clk       2.715        2.679
+clknet_4_7__f_core_clk       104.832      104.876
+clknet_leaf_88_core_clk      34.680       34.641
 ===========================  ===========  ==========
 
 The round's own timing of the four modes at SS, TT and FF, against release
@@ -140,11 +164,11 @@ The round's own timing of the four modes at SS, TT and FF, against release
 ====================  ===============  ==============
 Figure                Release 1.3      ECO 2
 ====================  ===============  ==============
-setup, func, SS       +135.3 ps        +135.5 ps
+setup, func, SS       +135.3 ps        +135.8 ps
 hold, func, FF        +10.6 ps         +8.2 ps
 hold, shift, FF       +10.6 ps         +8.2 ps
 cells changed         -                0
-run time              -                about 6 min, 8 threads
+run time              -                about 8 min, 8 threads
 ====================  ===============  ==============
 
 Project checks on ECO 2's databases
