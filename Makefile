@@ -599,6 +599,19 @@ eco2-frozen: $(S_eco2)
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO2_FROZEN)
 	git diff --exit-code $(ECO2_FROZEN)
 
+# the spine's east edge around the strap's break, in release 1.3 and after
+# ECO 2, for the documents
+ECO2_IMAGE_AREA := 31 478 37 484
+eco2_image = QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(ROUTED_LEF)" IMAGE_DEF=$(1) IMAGE_FILE=$(2) \
+  IMAGE_AREA="$(ECO2_IMAGE_AREA)" IMAGE_WIDTH=600 \
+  openroad -threads $(THREADS) -exit -no_init flow/strap_image.tcl > $(ECO2)/logs/$(notdir $(2)).log 2>&1
+.PHONY: eco2-images
+
+eco2-images: $(S_eco2)
+	@mkdir -p doc/images
+	$(call eco2_image,$(ECO1)/6_final.def,doc/images/$(TOP)_strap_release13.png)
+	$(call eco2_image,$(ECO2)/6_final.def,doc/images/$(TOP)_strap_eco2.png)
+
 # sign-off runs; each has its own output folder, since a run empties it
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
