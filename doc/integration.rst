@@ -9,9 +9,11 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). The layouts
-are those of release 1.3's run (run 36), which built both levels of release
-1.2, applied ECO 1 to the top and signed both off from a clean checkout of
-commit ``c137748``. The partition is the same as in release 1.2 (run 34).
+are those of release 1.4's run (run 41), which built both levels of release
+1.2, applied ECO 1 and then ECO 2 to the top and signed the partition and
+ECO 2's top off from a clean checkout of commit ``06786ab``. The partition
+is the same as in release 1.2 (run 34), and the top's cells and netlist are
+those of release 1.3 (run 36).
 
 Hand-off
 --------
@@ -32,8 +34,8 @@ File                                             Contents
 ``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist
 ``tmc_partition/tmc_partition.lef``              abstract of the routed partition
 ``tmc_partition/tmc_partition_ss.lib`` (tt, ff)  timing view of the routed partition at each corner
-``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (release 1.3)
-``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner (release 1.3)
+``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (ECO 2)
+``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner (ECO 2)
 ``test/tarazona_mc_chains.txt``                  scan chain definition of the top
 ``test/mbist_netlist/*.log``                     MBIST through the TAP on the final netlists, clean and with
                                                  planted faults
@@ -208,7 +210,8 @@ Registers
 ---------
 
 The AHB-Lite registers, as the interface description gives them. Software
-tells release 1.3 (ECO 1) from release 1.2 by IDENT's revision field.
+tells release 1.3 and later (ECO 1) from release 1.2 by IDENT's revision
+field. ECO 2 changes no register, so releases 1.3 and 1.4 read the same.
 
 ======  ===========  ======  =====  ===============================================================
 Offset  Name         Access  Reset  Fields
@@ -252,6 +255,26 @@ keeps the top's locked limits and compares the final layout with release
 clock tree and base layers, with the removed cells, the new registers and
 the window's changed fill listed by name.
 
+ECO 2
+-----
+
+Release 1.4 is release 1.3 with ECO 2 on the top, in metal alone. ``make
+eco2`` adds the spine's missing VDD strap of M5 at x = 34.638 um (0.12 um
+wide, 0.072 um west of the VSS strap at x = 34.830 um) beside the partition
+rows, broken at y = 481.101 to 481.265 um around a clock via, with the
+grid's M2-to-M5 stack on each of the 1,284 VDD followpins that it crosses.
+No cell is added, removed, moved or resized, the fill stays, and the
+netlist is release 1.3's. The router moves the 1,409 signal nets in the
+new metal's way, and 532 other nets changed where the router made room
+(``build/eco2/reports/eco2_rerouted.txt`` lists every rerouted net with its
+length before and after). Two clock nets changed by under 0.05 um.
+
+ECO 2's sign-off configuration (``signoff/tarazona_mc_eco2.toml``) keeps
+the top's locked limits and compares the final layout with release 1.3's in
+a ``[frozen]`` table that keeps netlist, pins, pin order, outline,
+placement, clock tree and base layers with no exception, and the layers
+that the round leaves alone (V0, V7, M8, V8, M9 and V9).
+
 Port budgets
 ------------
 
@@ -293,7 +316,7 @@ Power
 -----
 
 Power is given at TT for the benches' sustained workload (``test=workload``)
-of the sign-off runs of release 1.3 (run 36). Two counts of the macros are
+of the sign-off runs of release 1.4 (run 41), the same as release 1.3's. Two counts of the macros are
 in use. The sign-off adds the specification's count (Tarazona-MC
 specification, Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for
 the ``fakeregfile_64x64`` to each macro's Liberty power, which already holds
@@ -308,8 +331,8 @@ Level             Logic      Macros,         Specification's  Sign-off   Workloa
                              Liberty power   count                       the count
 ================  =========  ==============  ===============  =========  ============
 each partition    7.86 mW    28.24 mW        25.50 mW         61.60 mW   33.36 mW
-top's own cells   16.83 mW   none            none             16.83 mW   16.83 mW
-top in all        79.71 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
+top's own cells   16.86 mW   none            none             16.86 mW   16.86 mW
+top in all        79.74 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
 ================  =========  ==============  ===============  =========  ============
 
 The sign-off's figure is logic, Liberty power and count added, and the
@@ -348,15 +371,15 @@ the partition (pins to cells).
 ============================  ===============  ===============  ==========  ===============
 Where                         VDD              VSS              Limit       Run
 ============================  ===============  ===============  ==========  ===============
-partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 36
-top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 36
+partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 41
+top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 41
 landings (``make ir-pins``)
-the same with the             2.16%            1.95%            2.4%        release, run 36
+the same with the             2.16%            1.95%            2.4%        release, run 41
 partition's own
-top's own cells, M1 rails     1.88% (13.1 mV)  0.86% (6.0 mV)   1.6%        release, run 36
+top's own cells, M1 rails     0.90% (6.3 mV)   0.86% (6.1 mV)   1.6%        release, run 41
 (``make ir-pins``)
-top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 36
-top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 36
+top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 41
+top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 41
 ============================  ===============  ===============  ==========  ===============
 
 The sign-off's analysis puts each partition's whole current at one node on
@@ -366,21 +389,20 @@ top's IR drop). ``make ir-pins`` stands in for it. It draws each partition's
 current through its own M6 pin landings, in the shape of the partition's own
 analysis, and each of the top's cells at its place on its rails, with the
 power of the top's sign-off. It meets both limits at every partition's pins
-and fails at the top's own cells on VDD. There 13 cells read above 1.6%, up
-to 1.88%. They are clock buffers and their neighbours at x = 33.0 to 34.8 um
-on the VDD rails at y = 481.41 and 654.21 um, at the spine's east edge. The
-spine's VDD rails run 5.4 um past their last M5 strap (x = 29.622 um),
-because the VDD strap at x = 35.022 um is laid only in the north strip and
-below partition 0, while the VSS strap at x = 34.830 um runs the whole
-height. The sign-off's analysis
-also reads its worst top cell on VDD there (``clkbuf_leaf_7_core_clk``,
-1.23%).
+and at every top cell. In release 1.3 the spine's VDD rails ran 5.4 um past
+their last M5 strap (x = 29.622 um), because the floorplan's VDD strap at
+x = 35.022 um is laid only in the north strip and below partition 0, and
+13 cells at the spine's east edge read up to 1.88%. ECO 2 adds a VDD strap
+at x = 34.638 um beside the partition rows, with a stack on every VDD
+followpin that it crosses, and the worst top cell on VDD now reads 0.90%
+(``clkbuf_2_3_0_core_clk`` at x = 32.994 um, y = 481.410 um, beside the
+strap's break around a clock via).
 
-At the specification's count (33.36 mW a partition, the top's cells as
-above) the check reads the pins at 0.86% on VDD and 0.76% on VSS, and the
-top's cells at 1.68% and 0.67% (``make ir-pins IR_OPTIONS="--block-power-mw
-33.361"`` on release 1.2's layouts of run 34, which the ECO leaves the same
-at the pins). This is given as information only.
+At the specification's count (33.4 mW a partition, the top's cells as
+above) the check reads the worst pin landing at 0.86% and the top's cells at
+0.72% on VDD and 0.67% on VSS (``make eco2-ir-pins
+IR_OPTIONS="--block-power-mw 33.4"`` on ECO 2's supply metal, development
+build). This is given as information only.
 
 Test
 ----
@@ -421,7 +443,11 @@ to pick a partition. ``make mbist-netlist`` runs a campaign of such faults on
 the final netlists: stuck-at 0 and 1 at the first and last word and the lowest
 and highest bit of every kind of macro, every macro index and every partition
 named by identity, and one run with faults in two partitions. Its logs are
-part of the hand-off.
+part of the hand-off. The models also record their enable and address pins
+at each clock edge in the package ``tmc_macro_pins_pkg``
+(``sim/tmc_macro_pins_pkg.sv``), which the partition bench reads to check
+every macro's enable, so a simulation that uses the models must compile
+that file, which the models include.
 
 Test conditions
 ~~~~~~~~~~~~~~~
@@ -555,10 +581,10 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release 1.3, run 36
+top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%, a      1.6%            release 1.4, run 41
 (sign-off's model, ``tool:`` row)            lumped node a partition
-drop at the top's own cells                  VDD 1.88% (13 cells over),   1.6%            release 1.3, run 36
-(``make ir-pins``, fails)                    VSS 0.86%
-drop at the partitions' M6 pin landings      VDD 1.58%, VSS 1.40%, 2.16%  1.6%, 2.4%      release 1.3, run 36
+drop at the partitions' M6 pin landings      VDD 1.58%, VSS 1.40%, 2.16%  1.6%, 2.4%      release 1.4, run 41
 (``make ir-pins``, stands in, passes)        with the partition's own     in all
+drop at the top's own cells                  VDD 0.90%, VSS 0.86%         1.6%            release 1.4, run 41
+(``make ir-pins``, stands in, passes)
 ===========================================  ===========================  ==============  ====================

@@ -409,3 +409,25 @@ router's own marker count.
      - 0
      - 52.3%
      - eco2
+   * - 40
+     - top
+     - ECO 2 round again: nets in the way from the rule check, the rest
+       first, moved neighbours laid again (make eco2), flow timing
+     - +135.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 65.4%
+     - eco2
+   * - 41
+     - both
+     - release 1.4: make signoff in a clean checkout, ECO 2 on the top,
+       then the release bars of both levels
+     - +152.7 partition, +140.5 top (flat +135.8)
+     - 0
+     - +11.3 partition, +8.7 top (flat +8.8)
+     - 0
+     - 0
+     - 65.4%
+     - eco2

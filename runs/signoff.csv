@@ -10,11 +10,11 @@ tarazona_mc,exceptions,60
 tarazona_mc,hold_slack_ns,0.008693
 tarazona_mc,max_delays_ns,11
 tarazona_mc,period_ns,1
-tarazona_mc,power_mw,509.602
-tarazona_mc,setup_slack_ns,0.140172
+tarazona_mc,power_mw,509.632
+tarazona_mc,setup_slack_ns,0.140503
 tarazona_mc,synth_cells,8589
 tarazona_mc,timed_endpoints,52610
-tarazona_mc,wire_length_um,825448
+tarazona_mc,wire_length_um,828812
 tmc_partition,bench_latency_cycles,13
 tmc_partition,cell_area_um2,3051.99
 tmc_partition,core_area_um2,11710
