@@ -109,6 +109,8 @@ adds 1,287 supply wires and 3,852 supply vias. The router's rule check of
 the layout with the new metal then names the nets in its way: 6,042
 markers, 1,409 signal nets and one clock net (``clknet_4_7__f_core_clk``,
 beside the strap's break), listed in ``build/eco2/reports/eco2_in_the_way.txt``.
+That is 73 nets more than the estimate, which counted shapes under the new
+metal, while the rule check also names wires within spacing of it.
 The clock net is held. Every other net is given to the router as a net that
 goes first and gives way last, and the router's repair moves the nets in the
 way. It still moved 898 neighbours, all within 20 um of the strap, so the
@@ -171,101 +173,138 @@ cells changed         -                0
 run time              -                about 8 min, 8 threads
 ====================  ===============  ==============
 
-Project checks on ECO 2's databases
------------------------------------
+Sign-off of the first round (run 38)
+------------------------------------
 
-Each check ran on this build's ECO 2 databases (``make eco2-CHECK``, 4
-threads, beside ECO 2's sign-off). The partition's parts read the partition
-as released.
+The first round's layout, with 5,862 nets rewritten, was signed off on the
+development build (``make signoff-eco2``, 8 threads, 35 min). It read
+``SIGNOFF FAIL`` on the goal alone (``nets_rerouted: 5861 (at most
+2006)``), with ir open on its ``tool:`` row, frozen 13 of 13 and setup
++140.0 ps and hold +8.7 ps at the sign-off. That miss led to the rounds in
+the table above.
 
-=====================  ======  ======  ==================================================
-Check                  Result  Time    Figures
-=====================  ======  ======  ==================================================
-flat timing            pass    161 s   setup +135.5 ps (release 1.3 +135.3), hold +8.8 ps
-                                       at FF (+8.8), every mode, every loaded net annotated
-clock                  pass    27 s    top core_clk 604.9 and 68.1 ps at SS (as 1.3)
-layout                 pass    21 s    5 of 5 measures
-scan shift             pass    447 s   34 chains through the chain definition traced
-                                       from ECO 2's netlist (top chains 1,942 and 1,962)
-four-state             pass    5 s     control outputs known 700 core cycles after reset
-MBIST netlist          pass    11 s    7 runs, 33 planted faults
-testability            pass    19 s    as release 1.3
-=====================  ======  ======  ==================================================
+Release run 1.4 (run 41)
+------------------------
 
-The supply check's bad cases (``make ir-pins-bad``) are still refused on ECO
-2's DEF, and a what-if input naming an undefined via stops the check
-("via NOSUCHVIA is not defined in the DEF").
-
-The partitions' core_clk pin arrivals (eight pins, from the clock check)
-moved by 0.2 ps at most:
-
-===========  ==========================  ==========================
-Corner       Release 1.3 min/max/mean    ECO 2 min/max/mean
-===========  ==========================  ==========================
-SS           290.7 / 334.4 / 317.9 ps    290.8 / 334.4 / 318.0 ps
-FF           172.0 / 195.0 / 183.8 ps    172.1 / 195.2 / 183.9 ps
-===========  ==========================  ==========================
-
-Sign-off of ECO 2's top (run 38)
---------------------------------
-
-``make signoff-eco2`` on this build (8 threads, 35 min, beside CI and the
-checks above), from ECO 1's patched copy and synthesis and ECO 2's database,
-after the partition's sign-off of release 1.3. The ``--record`` figures
-were not committed to ``runs/signoff.csv``, which keeps release 1.3's
-release run.
+Run 41 is ``make signoff`` in a clean checkout of commit ``06786ab`` on 8
+threads, with ``build/`` linked to the build folder that this session's
+runs had filled. Every stage is found by the content of its inputs, so the
+levels of release 1.2, ECO 1 and ECO 2 were taken as built and the run spent
+its time on the sign-off and the checks:
 
 ::
 
-   OPEN  ir           0 of 2 items passed, 1905 s
+   final                  pass       0 s
+   eco1                   pass       0 s
+   eco1-frozen            pass      20 s
+   eco2                   pass       0 s
+   eco2-frozen            pass      24 s
+   bench-enables          pass      44 s
+   signoff-tmc_partition  pass     673 s
+   signoff-eco2           pass    2580 s
+   eco2-flat-timing       pass     183 s
+   eco2-layout-check      pass      24 s
+   eco2-clock-check       pass      18 s
+   eco2-ir-pins           pass      19 s
+   eco2-power-counts      pass       3 s
+   eco2-scan-shift        pass     471 s
+   eco2-four-state        pass       5 s
+   eco2-mbist-netlist     pass      11 s
+   eco2-testability       pass      12 s
+
+Every step passed, in 68 minutes. The scan shift passed all 34 chains
+through the chain definition traced from ECO 2's netlist (top chains 1,942
+and 1,962), the four-state check found every control output known 700 core
+cycles after the resets, the MBIST simulation of the final netlists passed
+7 runs with 33 planted faults, and the layout check passed 5 of 5 measures.
+
+A second clean checkout of the same commit built the same targets from an
+empty build folder (``make eco2``, 8 threads, 21 minutes beside run 41):
+release 1.2's partition and top, ECO 1 and ECO 2. Its final DEF and netlist
+of the partition, of release 1.2's top, of ECO 1 and of ECO 2, and ECO 2's
+SPEF, are byte for byte those of run 41, and its round rerouted the same
+1,942 nets.
+
+The partition signed off as in release 1.3 (``SIGNOFF PASS tmc_partition:
+28 passed``), now with the macro enable check in its bench and mutant 18
+caught. ECO 2's top read::
+
+   PASS  frozen       13 of 13 items passed, 372 s
+   OPEN  ir           0 of 2 items passed, 1785 s
            fail drop/VDD: 3.9877 % (at most 1.6), 27.9 mV at g_partition[0].u_partition (113.562, 47.634)
            fail drop/VSS: 2.849 % (at most 1.6), 19.9 mV at g_partition[3].u_partition (113.562, 306.45)
-   PASS  frozen       13 of 13 items passed, 378 s
-   FAIL  goals        6 of 7 items passed, 0 s
-           fail nets_rerouted: 5861 (at most 2006)
-   SIGNOFF FAIL tarazona_mc (not signed off): 28 passed; failed: goals; open: ir
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF OPEN tarazona_mc (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+with cells_added, cells_removed, cells_resized and cells_moved at 0 and
+nets_rerouted at 1,943 (at most 2,006). The sign-off counts one net more
+than the DEF comparison, since it counts both supply nets.
 
 ==================================  ====================  ====================
-Figure                              Release 1.3 (run 36)  ECO 2 (run 38)
+Figure                              Release 1.3 (run 36)  Release 1.4 (run 41)
 ==================================  ====================  ====================
-setup, every mode, SS               +140.2 ps             +140.0 ps
+setup, every mode, SS               +140.2 ps             +140.5 ps
 hold, every mode, FF                +8.7 ps               +8.7 ps
-port skew                           -                     35.4 ps
+flat setup, SS                      +135.3 ps             +135.8 ps
+flat hold, FF                       +8.8 ps               +8.8 ps
+port skew                           -                     35.1 ps
+top core_clk insertion and skew     604.9, 68.1 ps        605.1, 68.3 ps
+partitions' core_clk pins, SS       290.7 to 334.4 ps     290.7 to 334.5 ps
+partitions' core_clk pins, FF       172.0 to 195.0 ps     172.0 to 195.2 ps
 power, sign-off's count             509.6 mW              509.6 mW
 cells added, removed, moved         106, 54, 0            0, 0, 0
-nets rerouted (sign-off's count)    243                   5,861 (bound 2,006)
+nets rerouted (sign-off's count)    243                   1,943 (bound 2,006)
+wire length                         825,448 um            828,812 um
 drop at the lumped nodes            3.99% / 2.85%         3.99% / 2.85%
-drop at the top's cells (ir-pins)   1.875% / 0.863%       0.894% / 0.865%
+drop at the top's cells (ir-pins)   1.875% / 0.863%       0.895% / 0.864%
 drop at the pin landings            1.583% / 1.399%       1.583% / 1.399%
+the same with the partition's own   2.160% / 1.952%       2.160% / 1.952%
+top's own M4-to-M5 vias             1.383% / 1.210%       1.383% / 1.210%
 coverage, lines and branches        99.6% / 94.9%         99.6% / 94.9%
-mutants, all and control            96.7% / 90%           96.7% / 90%
+mutants, top, all and control       96.7% / 90%           96.7% / 90%
+mutants, partition                  96.7% / 100%          100% / 100%
 ==================================  ====================  ====================
 
-The frozen comparison passes with netlist, pins, pin order, outline,
-placement, clock tree and base layers kept and no exception, and with the
-layers that the round left alone (V0, V7, M8, V8, M9 and V9, generated by
-``make eco2-frozen``). The ir row is the top's ``tool:`` row of release 1.3:
-the lumped nodes do not move with the strap. The goal on rerouted nets fails
-by almost three times, for the reason given under "The round", and stands in
-``signoff/pending``. The next attempt keeps the router's repair to the 1,336
-nets in the way, with their wires removed and routed again on incremental
-global routes, so that their neighbours stay. With the sign-off's own power
-the project's supply check reads 0.894% (VDD) and 0.865% (VSS) at the top's
-cells and passes (``make eco2-ir-pins``), and the power counts give 509.6 mW
-at the sign-off's count and 283.7 mW at the specification's
-(``make eco2-power-counts``).
+The pictures show the spine's east edge around the strap's break
+(x = 31 to 37 um, y = 478 to 484 um), cells and supply metal up to M5, in
+release 1.3 and after ECO 2 (``make eco2-images``). The new VDD strap stands
+west of the VSS strap and stops at the break around the clock via. The
+whole top is in the README's picture, which looks the same at its scale.
+
+.. image:: ../doc/images/tarazona_mc_strap_release13.png
+   :alt: spine's east edge in release 1.3, the VSS strap alone beside the halo
+   :width: 300
+
+.. image:: ../doc/images/tarazona_mc_strap_eco2.png
+   :alt: the same area after ECO 2, the new VDD strap west of the VSS strap
+   :width: 300
+
+Setup at the sign-off rose by 0.3 ps and flat by 0.5 ps, and hold is
+unchanged. The partitions' clock pins moved by 0.2 ps at most. With the
+sign-off's power the project's supply check passes at every top cell and
+pin landing. The worst top cells on VDD now sit on the rail at y = 481.410
+um, at x = 31.6 to 34.0 um beside the strap's break (``clkbuf_2_3_0_core_clk``
+0.895%), and on VSS at y = 308.880 um, x = 25.9 to 27.5 um (``rebuffer33473``
+0.864%), so no other stub of the kind reads near the limit. The lumped
+nodes of the sign-off's analysis do not move, as the ``tool:`` row of
+release 1.3 says. At the specification's count the check reads 0.718%
+(VDD) and 0.673% (VSS) at the top's cells and 0.859% at the worst pin
+landing (``make eco2-ir-pins IR_OPTIONS="--block-power-mw 33.4"`` on the
+development build, whose supply metal is the same), as information.
+
+The release bars then ran on the same build and checkout (``--release``,
+8 threads, one after the other). The partition read ``SIGNOFF PASS
+tmc_partition: 29 passed``, with its mutants at 100% (30 of 30) and 100% in
+control (20 of 20), mutant 18 caught by the workload run, where release 1.3's
+bars had counted it a survivor. ECO 2's top read ``SIGNOFF FAIL tarazona_mc
+(not signed off): 30 passed; failed: ir``, since the bars allow no open row,
+with frozen 13 of 13 and goals 7 of 7 again (53 minutes for both).
 
 Not run
 -------
 
-No release run of release 1.4 was made: ``make signoff`` in a clean
-checkout, with the partition's sign-off on the bench that now carries the
-enable model, and the ``--release`` bars of both levels, are still to come.
-The partition's whole sign-off was run again on that bench on this build
-(run 39, 8 threads, 10 min): SIGNOFF PASS, 29 checks, design 14 of 14,
-bench 15 of 15, mutants 96.7% and 100% in control, setup +152.7 ps and hold
-+11.3 ps as in release 1.3. Its mutant 18 was set aside there by the
-ordinary run's rule, since the enable check's probes then stood outside the
-sign-off's bench. The macro models now record their pins for the check, and
-the sign-off's mutant run catches mutant 18 (run record "Bench: macro
-enables").
+The top's metastability run and the mutants of ECO 1's changed lines were
+not run again, since neither the RTL nor the bench of the top changed. The
+supply check's bad cases were last run on the first round's DEF, whose
+supply metal is the same. The top bench was run only in the sign-off runs
+above.
