@@ -298,7 +298,11 @@ tmc_partition: 29 passed``, with its mutants at 100% (30 of 30) and 100% in
 control (20 of 20), mutant 18 caught by the workload run, where release 1.3's
 bars had counted it a survivor. ECO 2's top read ``SIGNOFF FAIL tarazona_mc
 (not signed off): 30 passed; failed: ir``, since the bars allow no open row,
-with frozen 13 of 13 and goals 7 of 7 again (53 minutes for both).
+with frozen 13 of 13 and goals 7 of 7 again (53 minutes for both). ``make
+handoff-release`` on the same build at commit ``2ad0528``, which changes
+records only, wrote ``doc/release/MANIFEST.txt``: 30 files from a clean
+tree, ECO 2's top with its GDS, SPEF and views, its netlist the same as
+release 1.3's, and the unchanged partition.
 
 Not run
 -------
