@@ -689,14 +689,17 @@ signoff:
 	@cat $(SIGNOFF_LOG)
 	@! grep -q ' FAIL ' $(SIGNOFF_LOG)
 
-# continuous integration: each step passes only on exit status 0
-CI_STEPS := function-$(PARTITION) function-$(TOP) function-eco1 ci-flow early-$(PARTITION) early-$(TOP) \
+# continuous integration: each step passes only on exit status 0. The
+# function checks and ECO 1's bench runs form one lane and the flow with its
+# checks the other, and the two lanes run side by side.
+CI_FUNCTION_STEPS := function-$(PARTITION) function-$(TOP) function-eco1
+CI_STEPS := ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
   scan-shift bench-enables bench-enables-bad
 
 ci:
-	checks/ci.sh $(CI_STEPS)
+	checks/ci.sh $(CI_FUNCTION_STEPS) :: $(CI_STEPS)
 
 include checks/checks.mk
 include checks/layout.mk

@@ -64,4 +64,4 @@ eco1-mutants-bad: $(S_eco1_source)
 	  $(ECO1_MUTANTS_BAD)/check.log
 	@echo "eco1-mutants-bad: refused as expected"
 
-CI_STEPS += eco1-metastable eco1-metastable-bad
+CI_FUNCTION_STEPS += eco1-metastable eco1-metastable-bad
