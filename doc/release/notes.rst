@@ -153,6 +153,8 @@ and 15 are argued. ECO 2 held the clock nets but could not keep two of
 them from a change of pin access, and its 1,943 rerouted nets are 97% of
 the bound. The top's floorplan script still lays the strap as release 1.2
 did, and its next full build must follow the specification's strap rule.
-CI takes about 27 minutes against its aim of 20.
+
+CI now runs in two lanes side by side and passed in 16 minutes at commit
+``44d7693``, after release 1.4's run, within its aim of 20.
 
 The figures of every target are in the README's table, from the same run.
