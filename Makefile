@@ -1,9 +1,28 @@
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
-BUILD := build
 PARTITION := tmc_partition
 TOP := tarazona_mc
+
+# The 1.0 GHz grade builds in build/. The 1.2 GHz grade (GRADE=g12, core_clk
+# at 833 ps) is a second implementation of both levels from the same sources,
+# the top from ECO 1's patched copy, in a build folder of its own. Its flow
+# takes the levels' setup_g12.tcl files, and its constraints and sign-off the
+# period and the partition's port budget below.
+GRADE ?=
+GRADE_BUILD ?= build/$(GRADE)
+BUILD := $(if $(GRADE),$(GRADE_BUILD),build)
+ifeq ($(GRADE),g12)
+export GRADE
+export CORE_PERIOD_PS := 833
+export PORT_BUDGET_PS := 450
+else ifneq ($(GRADE),)
+$(error unknown grade $(GRADE))
+endif
+GRADE_SETTINGS := $(GRADE) $(CORE_PERIOD_PS) $(PORT_BUDGET_PS)
+CONFIG_SUFFIX := $(if $(GRADE),_$(GRADE))
+LEVEL_SETUP_tmc_partition := flow/tmc_partition/setup.tcl $(if $(GRADE),flow/tmc_partition/setup_$(GRADE).tcl)
+LEVEL_SETUP_tarazona_mc := flow/tarazona_mc/setup.tcl $(if $(GRADE),flow/tarazona_mc/setup_$(GRADE).tcl)
 
 include tools/tools.mk
 
@@ -61,8 +80,31 @@ export MACRO_LIBRARIES := $(MACROS)
 
 # designs
 
+# a stage's stamp is named by the hash of what it reads and of the stage
+# before it, so file dates never decide what is run again
+hash = $(shell { cat $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# ECO 1, the block count across a core reset. The frozen RTL and bench stay
+# as they are; a copy of them gets the patches of eco/ and a design
+# description that names the copy, and the copy is synthesized as the top.
+# The 1.2 GHz grade synthesizes its top from the same copy.
+
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_RTL_PATCH := eco/eco1-rtl.patch
+ECO1_BENCH_PATCH := eco/eco1-bench.patch
+ECO1_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv)) designs/$(TOP).json
+ECO1_DESIGN := $(ECO1)/$(TOP)_eco1.json
+H_eco1_source := $(call hash,$(ECO1_COPIED) $(wildcard $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH)),$(ECO1_SOURCE))
+S_eco1_source := $(ECO1)/stamps/source.$(H_eco1_source)
+
 SOURCES_$(PARTITION) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 SOURCES_$(TOP) := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
+HASHED_SOURCES_$(PARTITION) := $(SOURCES_$(PARTITION))
+HASHED_SOURCES_$(TOP) := $(SOURCES_$(TOP)) $(if $(GRADE),$(ECO1_RTL_PATCH))
+SYNTH_SOURCES_$(PARTITION) := $(SOURCES_$(PARTITION))
+SYNTH_SOURCES_$(TOP) := $(if $(GRADE),$(addprefix $(ECO1_SOURCE)/,$(SOURCES_$(TOP))),$(SOURCES_$(TOP)))
+SYNTH_NEEDS_$(TOP) := $(if $(GRADE),$(S_eco1_source))
 BLACKBOXES_$(TOP) := $(PARTITION)
 KEEP_CELLS_$(TOP) := u_test_ctrl.u_core_reset_sync.u_bypass u_test_ctrl.u_core_reset_sync.u_test_mode_inverter
 KEEP_NETS_$(TOP) := core_rst_n
@@ -80,37 +122,34 @@ ROUTED_LIBS_FAST := $(ROUTED_VIEWS)/$(PARTITION)_ff.lib
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl
 HOOKS := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-# a stage's stamp is named by the hash of what it reads and of the stage
-# before it, so file dates never decide what is run again
-hash = $(shell { cat $(sort $(1)) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
-SETTINGS := $(PLATFORM_DIR) $(DONT_USE) $(TAP_CELL) $(TOOL_VERSIONS)
+SETTINGS := $(PLATFORM_DIR) $(DONT_USE) $(TAP_CELL) $(TOOL_VERSIONS) $(GRADE_SETTINGS)
 
 define level
-H_synth_$(1) := $$(call hash,$$(SOURCES_$(1)) $$(SYNTH_SCRIPT) constraints/$(1)/func.sdc,\
+H_synth_$(1) := $$(call hash,$$(HASHED_SOURCES_$(1)) $$(SYNTH_SCRIPT) constraints/$(1)/func.sdc,\
   $$(SETTINGS) $$(SYNTH_LIBS) $$(BLACKBOXES_$(1)) $$(KEEP_CELLS_$(1)) $$(KEEP_NETS_$(1)))
-H_floorplan_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/floorplan.tcl flow/$(1)/setup.tcl \
+H_floorplan_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/floorplan.tcl $$(LEVEL_SETUP_$(1)) \
   flow/$(1)/floorplan.tcl constraints/$(1)/func.sdc constraints/$(1)/mbist.sdc,\
   $$(H_synth_$(1)) $$(H_views_$(1)) $$(LIBS_SLOW) $$(LIBS_FAST))
-H_place_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+H_place_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/place.tcl $$(LEVEL_SETUP_$(1)) flow/$(1)/clock.tcl \
   flow/$(1)/repair.tcl,$$(H_floorplan_$(1)))
 S_synth_$(1) := $(BUILD)/$(1)/stamps/synth.$$(H_synth_$(1))
 S_floorplan_$(1) := $(BUILD)/$(1)/stamps/floorplan.$$(H_floorplan_$(1))
 H_groute_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/groute.tcl flow/congestion_image.py \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_place_$(1)))
+  $$(LEVEL_SETUP_$(1)) flow/$(1)/clock.tcl,$$(H_place_$(1)))
 S_place_$(1) := $(BUILD)/$(1)/stamps/place.$$(H_place_$(1))
 S_groute_$(1) := $(BUILD)/$(1)/stamps/groute.$$(H_groute_$(1))
 endef
 
 # stages after the tree; the top's also follow the routed partition
 define late_level
-H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/macro_taps.tcl flow/$(1)/setup.tcl \
+H_cts_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/cts.tcl flow/macro_taps.tcl $$(LEVEL_SETUP_$(1)) \
   flow/$(1)/clock.tcl,\
   $$(H_groute_$(1)) $(2))
 H_route_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/route.tcl flow/congestion_image.py \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$$(H_cts_$(1)))
-H_eco_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  $$(LEVEL_SETUP_$(1)) flow/$(1)/clock.tcl,$$(H_cts_$(1)))
+H_eco_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/eco.tcl $$(LEVEL_SETUP_$(1)) flow/$(1)/clock.tcl \
   flow/$(1)/eco.tcl,$$(H_route_$(1)))
-H_final_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/final.tcl flow/gds.py flow/$(1)/setup.tcl \
+H_final_$(1) := $$(call hash,$$(FLOW_COMMON) $$(HOOKS) flow/final.tcl flow/gds.py $$(LEVEL_SETUP_$(1)) \
   flow/$(1)/clock.tcl,$$(H_eco_$(1)) $$(FILL_CELLS) $$(GDS_CELLS) $$(GDS_EMPTY_CELLS) $$(KLAYOUT_TECH) $(3))
 S_cts_$(1) := $(BUILD)/$(1)/stamps/cts.$$(H_cts_$(1))
 S_route_$(1) := $(BUILD)/$(1)/stamps/route.$$(H_route_$(1))
@@ -121,7 +160,8 @@ endef
 $(eval $(call level,$(PARTITION)))
 $(eval $(call late_level,$(PARTITION),,))
 VIEW_SDC_DROPS := set_driving_cell set_case_analysis
-view_hash = $(call hash,flow/views.tcl flow/lib.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc,\
+view_hash = $(call hash,flow/views.tcl $(FLOW_COMMON) $(HOOKS) $(LEVEL_SETUP_$(PARTITION)) flow/$(PARTITION)/clock.tcl \
+  constraints/$(PARTITION)/func.sdc,\
   $(1) $(2) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(VIEW_SDC_DROPS))
 H_views := $(call view_hash,$(H_place_$(PARTITION)),$(VIEWS))
 H_routed_views := $(call view_hash,$(H_final_$(PARTITION)),$(ROUTED_VIEWS))
@@ -147,9 +187,9 @@ summary = for stage in $(STAGES); do \
 define synth_rule
 synth-$(1): $$(S_synth_$(1))
 
-$$(S_synth_$(1)):
+$$(S_synth_$(1)): | $$(SYNTH_NEEDS_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	SYNTH_TOP=$(1) SYNTH_SOURCES="$$(SOURCES_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$$(SYNTH_SOURCES_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
 	SYNTH_KEEP_CELLS="$$(KEEP_CELLS_$(1))" SYNTH_KEEP_NETS="$$(KEEP_NETS_$(1))" \
 	SYNTH_LIBS="$$(SYNTH_LIBS)" SYNTH_LEFS="$$(LEF_FILES)" SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_RC=$$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(1)/func.sdc \
@@ -342,6 +382,42 @@ $(S_equivalence): | $(S_place_$(PARTITION))
 	$(EQUIVALENCE)
 	@$(call stamp,equivalence)
 
+# the flow's timing of a level's final database against its sign-off's, on
+# the sign-off's worst endpoints of each mode at SS and FF. correlation-release
+# times release 1.4's partition at its own period with the 1.2 GHz grade's
+# flow settings.
+
+CORRELATION_LIMIT_PCT := 1
+correlation = DESIGN=$(1) BUILD_DIR=$(2) SDC_DIR=constraints/$(1) CORRELATION_SIGNOFF=$(strip $(3)) \
+  CORRELATION_REPORT=$(strip $(4)).txt CORRELATION_LIMIT_PCT=$(CORRELATION_LIMIT_PCT) $(5) \
+  $(PLACE_AND_ROUTE) flow/correlation.tcl > $(strip $(4)).log 2>&1
+correlation_failures = { grep FLOW-FAIL $(strip $(1)).log || tail -20 $(strip $(1)).log; exit 1; }
+.PHONY: correlation-$(PARTITION) correlation-$(TOP) correlation-release correlation-bad
+
+correlation-$(PARTITION):
+	$(call correlation,$(PARTITION),$(BUILD)/$(PARTITION),$(BUILD)/signoff/$(PARTITION),\
+	  $(BUILD)/$(PARTITION)/reports/correlation) || $(call correlation_failures,$(BUILD)/$(PARTITION)/reports/correlation)
+
+correlation-$(TOP):
+	$(call correlation,$(TOP),$(BUILD)/$(TOP),$(BUILD)/signoff/$(TOP),$(BUILD)/$(TOP)/reports/correlation,\
+	  $(TOP_ROUTED_VIEWS)) || $(call correlation_failures,$(BUILD)/$(TOP)/reports/correlation)
+
+# the same partition with the 1.0 GHz grade's flow settings, whose timing
+# reads about 100 ps pessimistic, must be refused
+correlation-bad:
+	@mkdir -p build/g12/correlation
+	@if $(call correlation,$(PARTITION),build/$(PARTITION),build/signoff/$(PARTITION),\
+	  build/g12/correlation/bad_$(PARTITION),env -u CORE_PERIOD_PS -u PORT_BUDGET_PS -u GRADE); then \
+	  echo "correlation-bad: the comparison passed the 1.0 GHz grade's flow timing"; exit 1; fi
+	@grep -q '^FLOW-FAIL: func SS setup at .*: the flow reads' build/g12/correlation/bad_$(PARTITION).log
+	@echo "correlation-bad: refused as expected"
+
+correlation-release:
+	@mkdir -p build/g12/correlation
+	$(call correlation,$(PARTITION),build/$(PARTITION),build/signoff/$(PARTITION),\
+	  build/g12/correlation/release_$(PARTITION),env -u CORE_PERIOD_PS -u PORT_BUDGET_PS GRADE=g12) \
+	  || $(call correlation_failures,build/g12/correlation/release_$(PARTITION))
+
 # floorplan and scan targets of both placed levels, and bad cases that must
 # be refused
 
@@ -411,20 +487,8 @@ check-netlist-bad:
 ci-flow: place groute check-floorplan check-floorplan-bad check-flow-bad check-groute-bad check-netlist \
   check-netlist-bad equivalence-partition
 
-# ECO 1, the block count across a core reset. The frozen RTL and bench stay
-# as they are; a copy of them gets the patches of eco/ and a design
-# description that names the copy, and the copy is synthesized as the top.
-
-ECO1 := $(BUILD)/eco1
-ECO1_SOURCE := $(ECO1)/source
-ECO1_RTL_PATCH := eco/eco1-rtl.patch
-ECO1_BENCH_PATCH := eco/eco1-bench.patch
-ECO1_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv)) designs/$(TOP).json
-ECO1_DESIGN := $(ECO1)/$(TOP)_eco1.json
-H_eco1_source := $(call hash,$(ECO1_COPIED) $(wildcard $(ECO1_RTL_PATCH) $(ECO1_BENCH_PATCH)),$(ECO1_SOURCE))
 H_eco1_synth := $(call hash,$(SOURCES_$(TOP)) $(ECO1_RTL_PATCH) $(SYNTH_SCRIPT) constraints/$(TOP)/func.sdc,\
   $(SETTINGS) $(SYNTH_LIBS) $(BLACKBOXES_$(TOP)) $(KEEP_CELLS_$(TOP)) $(KEEP_NETS_$(TOP)))
-S_eco1_source := $(ECO1)/stamps/source.$(H_eco1_source)
 S_eco1_synth := $(ECO1)/stamps/synth.$(H_eco1_synth)
 .PHONY: eco1-source eco1-synth
 
@@ -612,20 +676,31 @@ eco2-images: $(S_eco2)
 	$(call eco2_image,$(ECO1)/6_final.def,doc/images/$(TOP)_strap_release13.png)
 	$(call eco2_image,$(ECO2)/6_final.def,doc/images/$(TOP)_strap_eco2.png)
 
-# sign-off runs; each has its own output folder, since a run empties it
+# sign-off runs; each has its own output folder, since a run empties it.
+# A grade's runs take its own configurations and design descriptions, the
+# top's from ECO 1's patched copy, each with core_clk at the grade's period.
+
+GRADE_DESIGNS := $(if $(GRADE),grade-designs)
+.PHONY: grade-designs
+
+grade-designs: $(S_eco1_source)
+	python3 flow/grade_design.py --design designs/$(PARTITION).json --period-ps $(CORE_PERIOD_PS) \
+	  --out $(BUILD)/$(PARTITION).json
+	python3 flow/grade_design.py --design $(ECO1_DESIGN) --period-ps $(CORE_PERIOD_PS) --out $(BUILD)/$(TOP).json
+
 
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 LEVELS := $(PARTITION) $(TOP)
 .PHONY: ci signoff $(foreach level,$(LEVELS),function-$(level) early-$(level) signoff-$(level))
 
-$(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/$*.function
+$(foreach level,$(LEVELS),function-$(level)): function-%: $(GRADE_DESIGNS)
+	signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/$*.function
 
-$(foreach level,$(LEVELS),early-$(level)): early-%: place-%
-	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
+$(foreach level,$(LEVELS),early-$(level)): early-%: place-% $(GRADE_DESIGNS)
+	signoff run signoff/$*$(CONFIG_SUFFIX).toml --early $(BUILD)/$*/3_place.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(GRADE_DESIGNS)
+	signoff run signoff/$*$(CONFIG_SUFFIX).toml -j $(THREADS) --out $(BUILD)/signoff/$* --record
 
 # ECO 1's top, signed off from the patched copy and the ECO's database. Its
 # runs are named after the top, so they get folders of their own here.
@@ -698,8 +773,17 @@ CI_STEPS := ci-flow early-$(PARTITION) early-$(TOP) \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
   scan-shift bench-enables bench-enables-bad
 
+# the 1.2 GHz grade's flow through global route of both levels, with the
+# floorplan, netlist, equivalence and early checks, in a lane of its own
+CI_GRADE_STEPS := $(addprefix g12-,place groute check-floorplan check-netlist equivalence-partition \
+  early-$(PARTITION) early-$(TOP))
+
 ci:
-	checks/ci.sh $(CI_FUNCTION_STEPS) :: $(CI_STEPS)
+	checks/ci.sh $(CI_FUNCTION_STEPS) :: $(CI_STEPS) :: $(CI_GRADE_STEPS)
+
+# g12-TARGET makes TARGET in the 1.2 GHz grade
+g12-%:
+	$(MAKE) --no-print-directory GRADE=g12 $*
 
 include checks/checks.mk
 include checks/layout.mk

@@ -10,7 +10,7 @@ CHECK_CASES := tests/cases
 # the top's database and sign-off, and the folder that takes the results of
 # the checks, which an ECO points at its own
 TOP_DIR ?= $(BUILD)/$(TOP)
-TOP_CONFIG ?= signoff/$(TOP).toml
+TOP_CONFIG ?= signoff/$(TOP)$(CONFIG_SUFFIX).toml
 TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 CHECK_RESULTS ?= $(BUILD)
 CHECK_DIR := $(CHECK_RESULTS)/checks

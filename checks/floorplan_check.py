@@ -402,14 +402,16 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--setup", required=True)
+    parser.add_argument("--setup", nargs="+", required=True, help="setup files, each over the one before")
     parser.add_argument("--chains", required=True)
     options = parser.parse_args()
     faults = []
     try:
         sizes, classes = read_lef_sizes(options.lef)
         design = read_def(options.def_file)
-        settings = read_setup(options.setup)
+        settings = {}
+        for path in options.setup:
+            settings.update(read_setup(path))
         chains = read_chains(options.chains)
         check_settings(settings, options.level, faults)
         check_supply_pins(design, options.level, faults)

@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/$::env(FLAT_PARTITION)/setup.tcl
 
 set start [clock milliseconds]
 set mode $::env(FLAT_MODE)
@@ -90,6 +91,7 @@ if {[llength $flow::failures] > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+flow::hook plain_timing
 
 # The top's constraints have no memory derate because the top holds no
 # memories itself. The partition's doubled derate for the memories'

@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/$::env(DESIGN)/setup.tcl
 
 set tag $::env(VIEW_TAG)
 set views $::env(VIEW_DIR)
@@ -13,6 +14,7 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(VIEW_SDC)
+flow::hook plain_timing
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/$::env(DESIGN)/clock.tcl
 if {$routed} {

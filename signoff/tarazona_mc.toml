@@ -1,4 +1,4 @@
-include = ["signoff/tarazona_mc.limits.toml", "signoff/tarazona_mc.common.toml"]
+include = ["signoff/tarazona_mc.limits.toml", "signoff/tarazona_mc.common.toml", "signoff/tarazona_mc.views.toml"]
 design = "designs/tarazona_mc.json"
 
 [files]

@@ -1,6 +1,7 @@
 include = [
   "signoff/tarazona_mc.limits.toml",
   "signoff/tarazona_mc.common.toml",
+  "signoff/tarazona_mc.views.toml",
   "signoff/tarazona_mc_eco2.frozen.toml",
 ]
 

@@ -1,5 +1,10 @@
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk period of the grade in ps, 1000 unless the build or the sign-off sets CORE_PERIOD_PS
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 3000 [get_ports hclk]
 create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -90,20 +95,20 @@ set_false_path -hold -from [get_ports trst_n]
 
 # hclk to core_clk
 # the configuration request enters its core_clk synchronizer, the held word it qualifies is stable while the request is high, and the top scan chain crosses here through its lockup latch
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk
 # the acknowledge, resend flag, sticky errors and gray block count enter hclk synchronizers, and one core_clk period keeps the gray bits within one count
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # tck to core_clk
 # the memory test request from the tap enters its core_clk synchronizer
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # core_clk to tck
 # the memory test done flag enters its tck synchronizer, and the results it qualifies are stable while it is high
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

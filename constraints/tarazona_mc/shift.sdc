@@ -62,11 +62,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_cdc.u_request_sync
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_cdc.u_acknowledge_sync.stage1*/D u_cdc.u_resend_sync.stage1*/D u_cdc.u_error_sync.stage1*/D u_cdc.u_block_sync.stage1*/D}]
 
 # tck to core_clk
+# the crossings keep the bounds of the functional core_clk period, in ps, 1000 unless CORE_PERIOD_PS sets the grade's
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 # the memory test request from the tap enters its core_clk synchronizer
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # core_clk to tck
 # the memory test done flag enters its tck synchronizer, and the results it qualifies are stable while it is high
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

@@ -1,5 +1,10 @@
 # clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk period of the grade in ps, 1000 unless the build or the sign-off sets CORE_PERIOD_PS
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -26,6 +31,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets
+# in ps, 500 unless the build or the sign-off sets PORT_BUDGET_PS for its grade
+set port_budget 500
+if {[info exists ::env(PORT_BUDGET_PS)]} {
+  set port_budget $::env(PORT_BUDGET_PS)
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
@@ -38,8 +48,8 @@ set launched [get_ports {core_rst_n fill_valid fill_data[*] side_valid side_data
   mbist_run}]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 
-set_input_delay {*}$outside -max 500 $inputs
+set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 25 $launched
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -18,3 +18,8 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 # repair
 set hold_margin 3
 set port_buffer BUFx4_ASAP7_75t_R
+
+# a grade other than the 1.0 GHz one sets its own values over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] setup_$::env(GRADE).tcl]
+}

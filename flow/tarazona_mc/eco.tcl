@@ -5,3 +5,8 @@ set eco_buffer_percent 5
 # to this hold slack, which leaves room for the wires that are laid again and
 # for flat timing across the partitions
 set eco_trim_margin 15
+
+# a grade other than the 1.0 GHz one sets its own values over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] setup_$::env(GRADE).tcl]
+}

@@ -82,3 +82,8 @@ set route_time_limit 3600
 # clock tree limits for the project's own check, derived in the specification
 set clock_insertion_limit_ps {core_clk 1000 hclk 1000 tck 1000}
 set clock_skew_limit_ps {core_clk 100 hclk 100 tck 100}
+
+# a grade other than the 1.0 GHz one sets its own values over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] setup_$::env(GRADE).tcl]
+}

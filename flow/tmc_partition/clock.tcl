@@ -19,3 +19,8 @@ set macro_tap_slope 0.7
 # a path inside the partition reads 4 to 6 ps worse in flat timing at the top
 set hold_margin 6
 set port_buffer BUFx4_ASAP7_75t_R
+
+# a grade other than the 1.0 GHz one sets its own values over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] setup_$::env(GRADE).tcl]
+}

@@ -56,3 +56,8 @@ set route_time_limit 3600
 # clock tree limits for the project's own check, derived in the specification
 set clock_insertion_limit_ps {core_clk 350}
 set clock_skew_limit_ps {core_clk 50}
+
+# a grade other than the 1.0 GHz one sets its own values over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] setup_$::env(GRADE).tcl]
+}
