@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import struct
 import sys
 import tempfile
 
@@ -36,6 +37,34 @@ def block_copy(path, library_cells, folder):
     copy = os.path.join(folder, os.path.basename(path))
     layout.write(copy)
     return copy
+
+
+# The library and cell headers carry the time that they were written, which
+# would make every GDS of the same layout differ. They are written at
+# 1970-01-01 00:00:00 instead, so a rebuild gives the same bytes.
+
+FIXED_DATE = struct.pack(">6h", 1970, 1, 1, 0, 0, 0) * 2
+BGNLIB = 0x0102
+BGNSTR = 0x0502
+
+
+def fix_dates(path):
+    with open(path, "r+b") as stream:
+        data = bytearray(stream.read())
+        offset = 0
+        while offset + 4 <= len(data):
+            length, kind = struct.unpack_from(">HH", data, offset)
+            if length < 4:
+                sys.exit(f"gds: {path}: a record of {length} bytes at {offset}")
+            if kind in (BGNLIB, BGNSTR):
+                if length != 28:
+                    sys.exit(f"gds: {path}: a header of {length} bytes at {offset}")
+                data[offset + 4:offset + 28] = FIXED_DATE
+            offset += length
+        if offset != len(data):
+            sys.exit(f"gds: {path}: the last record is cut short")
+        stream.seek(0)
+        stream.write(data)
 
 
 def main():
@@ -87,7 +116,11 @@ def main():
                 print(f"gds: {cell.name} has no layout")
                 errors += 1
 
-    final.write(args.out)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    final.write(args.out, options)
+    fix_dates(args.out)
     print(f"gds: {args.out}, {final.cells()} cells, top {args.top}")
     return 1 if errors else 0
 
