@@ -743,26 +743,58 @@ ECO2_CHECK_TARGETS := $(addprefix eco2-,$(SIGNOFF_CHECKS) chain-definition)
 $(ECO2_CHECK_TARGETS): eco2-%:
 	$(MAKE) --no-print-directory $* $(ECO2_CHECK_SETTINGS)
 
-# release 1.4 from the checkout: release 1.2's levels to GDS, ECO 1 and
-# ECO 2 on its top, the whole sign-off of the partition and then of ECO 2's
-# top (whose levels check reads the partition's run), then the project's own
-# checks on ECO 2's databases. Each step runs even when one before it fails,
-# and the target fails if any did. ECO 1's top keeps signoff-eco1 and the
-# eco1- check targets, and release 1.2's top signoff-$(TOP) and the plain ones.
-SIGNOFF_STEPS := final eco1 eco1-frozen eco2 eco2-frozen bench-enables signoff-$(PARTITION) signoff-eco2 \
-  $(addprefix eco2-,$(SIGNOFF_CHECKS))
-SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
+# release 1.4's layouts, rebuilt by the 1.0 GHz grade, against the checksums
+# of release run 41, and a list with one wrong sum that must be refused
+RELEASE_LAYOUTS := checks/release14_layouts.sha256
+release_layouts = grep -v '^\#' $(1) | sha256sum --strict --check -
+.PHONY: release-layouts release-layouts-bad
 
-signoff:
+release-layouts:
+	$(call release_layouts,$(RELEASE_LAYOUTS))
+
+release-layouts-bad:
+	@if $(call release_layouts,tests/cases/release_layouts_bad/wrong.sha256) > $(BUILD)/release_layouts_bad.log 2>&1; then \
+	  echo "release-layouts-bad: the check passed a wrong checksum"; exit 1; fi
+	@grep -q '^build/eco1/6_final.def: FAILED$$' $(BUILD)/release_layouts_bad.log
+	@echo "release-layouts-bad: refused as expected"
+
+# Both grades from the checkout. The 1.0 GHz grade is release 1.4: release
+# 1.2's levels to GDS, ECO 1 and ECO 2 on its top, its layouts against release
+# run 41's, the whole sign-off of the partition and then of ECO 2's top (whose
+# levels check reads the partition's run), then the project's own checks on
+# ECO 2's databases. The 1.2 GHz grade follows: both levels to GDS, the
+# sign-off of its partition and then its top, the comparison of the flow's
+# timing with each sign-off's, and the same checks on its databases. Each step
+# runs even when one before it fails, and the target fails if any did. ECO 1's
+# top keeps signoff-eco1 and the eco1- check targets, and release 1.2's top
+# signoff-$(TOP) and the plain ones.
+SIGNOFF_STEPS_g10 := final eco1 eco1-frozen eco2 eco2-frozen release-layouts bench-enables signoff-$(PARTITION) \
+  signoff-eco2 $(addprefix eco2-,$(SIGNOFF_CHECKS))
+SIGNOFF_STEPS_g12 := g12-final g12-signoff-$(PARTITION) g12-correlation-$(PARTITION) g12-signoff-$(TOP) \
+  g12-correlation-$(TOP) $(addprefix g12-,$(SIGNOFF_CHECKS))
+SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
+.PHONY: signoff-g10 signoff-g12
+
+define signoff_steps
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_LOG)
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then status=pass; else status=FAIL; fi; \
-	  printf '%-22s %-5s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOG); \
+	  printf '%-28s %-5s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_LOG); \
 	done
 	@cat $(SIGNOFF_LOG)
 	@! grep -q ' FAIL ' $(SIGNOFF_LOG)
+endef
+
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS_g10) $(SIGNOFF_STEPS_g12))
+
+signoff-g10:
+	$(call signoff_steps,$(SIGNOFF_STEPS_g10))
+
+signoff-g12:
+	$(call signoff_steps,$(SIGNOFF_STEPS_g12))
 
 # continuous integration: each step passes only on exit status 0. The
 # function checks and ECO 1's bench runs form one lane and the flow with its

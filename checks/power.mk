@@ -1,7 +1,9 @@
 POWER_BLOCK_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
 POWER_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 POWER_COUNT_CONFIG ?= signoff/$(PARTITION).limits.toml
-POWER_COUNTS_OUT ?= checks/power_counts.txt
+POWER_COUNTS_OUT ?= checks/power_counts$(if $(GRADE),_$(GRADE)).txt
+# the specification's count scales with the clock: 1.2 times at the 1.2 GHz grade
+POWER_COUNT_SCALE ?= $(if $(GRADE),1.2,1)
 POWER_DIR := $(BUILD)/power_counts
 POWER_BAD_CASE := tests/cases/power_counts_bad
 
@@ -11,7 +13,7 @@ POWER_BAD_CASE := tests/cases/power_counts_bad
 # from the power files and reports of both sign-off runs
 
 power_counts = python3 checks/power_counts.py --block-signoff $(1) --top-signoff $(2) \
-  --count $(POWER_COUNT_CONFIG) --block $(PARTITION) --top $(TOP) $(3)
+  --count $(POWER_COUNT_CONFIG) --count-scale $(POWER_COUNT_SCALE) --block $(PARTITION) --top $(TOP) $(3)
 
 power-counts:
 	@$(call power_counts,$(POWER_BLOCK_SIGNOFF),$(POWER_TOP_SIGNOFF),--out $(POWER_COUNTS_OUT))
