@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grades", nargs="+", required=True, help="grades, each a folder of --dir")
     parser.add_argument("--expect", nargs="*", default=[], help="files, relative to --dir, that must be there")
     args = parser.parse_args()
 
@@ -51,10 +52,26 @@ def main():
     files = sorted(path for path in folder.rglob("*")
                    if path.is_file() and path.resolve() != out.resolve())
     names = [path.relative_to(folder).as_posix() for path in files]
-    problems = [f"{name} is missing" for name in args.expect if name not in names]
-    problems += [f"{name} is empty" for name, path in zip(names, files) if path.stat().st_size == 0]
+    missing = {name: "" for name in args.expect if name not in names}
+    problems = [f"{name} is empty" for name, path in zip(names, files) if path.stat().st_size == 0]
     if not files:
         problems.append(f"{folder} holds no file")
+
+    # every file lies in the folder of its grade, and each grade hands over
+    # the same files as the others
+    grades = {name: name.split("/", 1)[0] for name in names}
+    problems += [f"{name} has no grade (outside {', '.join(f'{grade}/' for grade in args.grades)})"
+                 for name in names if "/" not in name or grades[name] not in args.grades]
+    held = {grade: {name.split("/", 1)[1] for name in names if grades[name] == grade and "/" in name}
+            for grade in args.grades}
+    for grade in args.grades:
+        if not held[grade]:
+            problems.append(f"grade {grade} holds no file")
+            continue
+        for other in args.grades:
+            for rest in held[other] - held[grade]:
+                missing.setdefault(f"{grade}/{rest}", f" ({other}/{rest} is there)")
+    problems = [f"{name} is missing{reason}" for name, reason in sorted(missing.items())] + problems
     if problems:
         fail(problems, out)
 
@@ -68,18 +85,20 @@ def main():
         fail([f"cannot read the commit: {error}"], out)
     tree = f"uncommitted changes in {len(changes)} paths" if changes else "clean"
 
-    rows = [(name, path.stat().st_size, sha256(path)) for name, path in zip(names, files)]
+    rows = [(grades[name], name, path.stat().st_size, sha256(path)) for name, path in zip(names, files)]
+    grade_width = max(len("grade"), *(len(grade) for grade in args.grades))
     width = max(len("file"), *(len(name) for name in names))
     lines = [
         FIRST_LINE,
         "",
         f"commit  {commit}",
         f"tree    {tree}",
-        f"files   {len(rows)}, {sum(size for _, size, _ in rows)} bytes",
+        f"grades  {' '.join(args.grades)}",
+        f"files   {len(rows)}, {sum(size for _, _, size, _ in rows)} bytes",
         "",
-        f"{'file':<{width}}  {'bytes':>12}  sha256",
+        f"{'grade':<{grade_width}}  {'file':<{width}}  {'bytes':>12}  sha256",
     ]
-    lines += [f"{name:<{width}}  {size:>12}  {digest}" for name, size, digest in rows]
+    lines += [f"{grade:<{grade_width}}  {name:<{width}}  {size:>12}  {digest}" for grade, name, size, digest in rows]
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
     print(f"manifest: {len(rows)} files, commit {commit[:12]}, tree {tree}, written to {out}")
