@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clocks, power and the design's own
 hazards. A second round added cases C1 to C4, a review of the release 1.3
-ECO plan cases E1 to E4, and a review of the release 1.4 plan cases G1 to
-G5. Each row gives the failing
+ECO plan cases E1 to E4, a review of the release 1.4 plan cases G1 to
+G5, and a review of the 1.2 GHz grade's plan cases H1 to H4. Each row gives the failing
 case, its severity, the fix that is now in the specification and the test or
 run that covers it. Bench runs are named by their plusargs (partition bench
 ``tmc_partition_tb``, top bench ``tarazona_mc_tb``).
@@ -251,4 +251,45 @@ run that covers it. Bench runs are named by their plusargs (partition bench
        wire is left out or jogged clear of it.
      - ``nets_rerouted`` of ECO 2's sign-off against the bound, the clock
        check, flat hold at FF
-
+   * - H1
+     - The plan accepted the corrected flow timing within 2% of the period
+       (16.7 ps at 833 ps), while the partition's whole shortfall at 833 ps
+       is 14.0 ps. A flow still 16 ps optimistic would pass, repair nothing,
+       and leave the sign-off at about -14 ps.
+     - high
+     - The gate is 1% of the period (8 ps) on the worst endpoints of every
+       mode at SS and FF, the flow's repair aims at margins no smaller than
+       the most optimistic gaps measured (10 ps setup, 6 ps hold), and
+       closure is judged by the sign-off and by flat timing.
+     - ``make correlation-release``, ``make g12-correlation-tmc_partition``
+       and ``make g12-correlation-tarazona_mc`` (both timers on the same
+       endpoints), ``make correlation-bad``, the grade's sign-off slack
+   * - H2
+     - Flat timing reads 4.7 ps below the top's own sign-off, so two levels
+       closed to exactly 0 ps leave flat timing at about -4.7 ps.
+     - medium
+     - Flat timing is the closure test for paths across the partition
+       boundary, the partition's port budgets at 833 ps are derived from
+       flat path reports (specification, Port budgets at 833 ps), and the
+       top's own sign-off keeps at least the measured level-to-flat gap.
+     - ``make g12-flat-timing`` in every mode and corner
+   * - H3
+     - The plan called two different figures the sign-off's count. With the
+       scaled count added to the scaled Liberty power a partition is
+       73.9 mW, not 69 mW, and the hand-off power would have no stated
+       basis.
+     - medium
+     - Two named counts: the specification's (3.6 and 1.8 mW a macro plus
+       logic), handed to the chip, and the sign-off's (Liberty at 833 ps plus
+       the locked 3.0 and 1.5 mW), which judges the drop.
+     - ``make g12-power-counts``, ``make g12-ir-pins``, the partition's
+       sign-off ir
+   * - H4
+     - The crossing bounds were written as 1,000 ps. At 833 ps the Gray
+       block count can step twice within that bound, and an hclk sample can
+       decode a count that was never held, the fault that ECO 1 removed.
+     - medium
+     - Every bound justified in core cycles is the grade's core_clk period
+       (specification, Bounds in core cycles).
+     - the grade's sign-off crossings and sdc checks, and the bounds as the
+       sign-off read them in each mode

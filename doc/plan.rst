@@ -883,3 +883,101 @@ Where the grid's pitch would put it into the halo, it moves west by the
 strap pair's pitch (0.192 um) until it is clear. The supply check
 (``make ir-pins``) lists the worst top cells of each rail, so that such a
 stub shows as a cluster of cells at a column's edge.
+
+The 1.2 GHz grade
+-----------------
+
+The block has a second grade for 7680 x 4320 at 144 Hz (4.78 Gpix/s), which
+eight partitions at one pixel every two cycles reach at 1.195 GHz. The grade
+runs core_clk at 833 ps (4.80 Gpix/s) and is a second implementation of both
+levels from the same sources: the frozen RTL with ECO 1's patch (IDENT
+0x7AC0_02_08) and the bench that judged release 1.4. It is built by
+``make GRADE=g12`` in a folder of its own (``build/g12``), and the 1.0 GHz
+grade stays as released. Every cycle of behaviour, including the 13-cycle
+partition latency and 18 cycles at the pins, is the same in both grades.
+
+=================================  =========================  =========================
+Item                               1.0 GHz grade              1.2 GHz grade
+=================================  =========================  =========================
+core_clk in func, capture, mbist   1.000 ns                   0.833 ns
+core_clk and hclk in shift         10 ns                      10 ns
+hclk, tck                          3 ns, 20 ns                3 ns, 20 ns
+uncertainty, derates, corners      as above                   as above
+top streams, pixels, AHB, TAP      0.45, 0.40, 1.5, 8 ns      0.45, 0.40, 1.5, 8 ns
+partition ports (max)              0.50 ns                    0.45 ns
+partition clock skew limit         50 ps                      41 ps
+top clock skew limit               100 ps                     83 ps
+throughput goal                    3.98 Gpix/s                4.78 Gpix/s
+=================================  =========================  =========================
+
+The constraints are the same files for both grades. Each reads the period
+from ``CORE_PERIOD_PS`` and the partition's port budget from
+``PORT_BUDGET_PS``, which the grade's build and its sign-off configurations
+set, with the 1.0 GHz values as defaults.
+
+Bounds in core cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bound that the constraints justify in core cycles is written as the
+core_clk period, so it follows the grade. The block count's Gray code moves
+one step at most within a bound of one period, which keeps the sample of an
+hclk first stage to one of two neighbouring counts (Block count across a
+core reset). At 833 ps a bound of 1,000 ps would let the count step twice
+within it.
+
+==================================  =================  ========================  ========================
+Bound                               Modes              1.0 GHz grade             1.2 GHz grade
+==================================  =================  ========================  ========================
+hclk to core_clk                    func, capture,     1,000 ps                  833 ps
+                                    mbist
+core_clk to hclk (Gray count)       func, capture,     1,000 ps                  833 ps
+                                    mbist
+tck to core_clk                     all four           1,000 ps                  833 ps
+core_clk to tck                     all four           1,000 ps                  833 ps
+``core_rst_n`` release              func, mbist        1,000 ps                  833 ps
+``trst_n`` release                  all four           10,000 ps (half tck)      10,000 ps (half tck)
+==================================  =================  ========================  ========================
+
+In shift the core_clk and tck crossings keep the functional period's bound,
+since the same synchronizers carry them.
+
+Flow timing against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow times every stage as the sign-off reads the layout, by the
+library tables alone. On release 1.4's partition the flow's own final timing
+had read about 100 ps pessimistic, which at 833 ps would have repaired paths
+that the sign-off does not see. With the grade's settings the two timers
+agree within 5.3 ps on the worst register endpoints of every mode at SS and
+FF (the limit is 1% of the period, 8 ps). On paths to output ports and into
+the chains' lockup latches the flow reads up to 44 ps pessimistic, and on
+one path from an input port 9.7 ps optimistic, for reasons given in the
+correlation record. The flow's setup and hold repair therefore aim at 10 ps
+and 6 ps of margin in every stage, no less than the most optimistic gaps
+measured, and closure is judged by the sign-off and by flat timing.
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing is the closure test for paths across a partition's boundary, and
+the partition's budgets are derived from its path reports. At 1.0 ns on
+release 1.4 the worst partition input path in flat timing had 224.7 ps of
+slack, of which the partition's own part from the pin to its register takes
+at most 305 ps of the period (``side_valid`` into the side clock gate's
+enable, with the uncertainty). The worst output path had 317.5 ps, of which
+the partition's part takes 193 ps. At 833 ps, 803 ps remain after the
+uncertainty. An input budget of 450 ps leaves the partition 353 ps against
+the 305 ps it needs, and the top 450 ps for its register, wire and the spine
+copies. An output budget of 450 ps leaves the partition 353 ps against
+193 ps. The minimum input delays stay as derived above (25 ps for the spine
+inputs, 0 for the test pins). The top's own sign-off keeps at least the
+level-to-flat gap measured at 1.0 ns (4.7 ps) as margin.
+
+Power at the grade
+~~~~~~~~~~~~~~~~~~
+
+Two counts are kept apart. The specification's count scales with the clock
+to 3.6 mW a bank and 1.8 mW the matte store, and with the logic it is the
+figure handed to the chip. The sign-off's count is what the sign-off
+computes, the macros' Liberty power at 833 ps plus the locked 3.0 and 1.5 mW,
+and the static drop is judged at it. ``make power-counts`` gives both.

@@ -34,6 +34,7 @@ vars = { CORE_PERIOD_PS = "833" }
 name = "tmc_partition"
 lef = "build/g12/tmc_partition/views/tmc_partition.lef"
 gds = "build/g12/tmc_partition/6_final.gds"
+report = "build/g12/signoff/tmc_partition/report.json"
 lib = { slow = "build/g12/tmc_partition/views/tmc_partition_ss.lib", typical = "build/g12/tmc_partition/views/tmc_partition_tt.lib", fast = "build/g12/tmc_partition/views/tmc_partition_ff.lib" }
 
 [[crossing]]
