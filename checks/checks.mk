@@ -154,7 +154,8 @@ four-state-bad: $(KIT_CELLS)
 # campaign that the script holds (--print-campaign shows it)
 
 MBIST_ARGS = --netlist $(call netlist_of,$(TOP)) --models $(FOUR_STATE_MODELS) \
-  --simulator $(FOUR_STATE_SIMULATOR) --jobs $(CHECK_THREADS)
+  --simulator $(FOUR_STATE_SIMULATOR) --jobs $(CHECK_THREADS) \
+  $(if $(CORE_PERIOD_PS),--core-period-ns $(shell awk "BEGIN { printf \"%.3f\", $(CORE_PERIOD_PS) / 1000 }"))
 
 mbist-netlist: $(KIT_CELLS)
 	SIM_THREADS=1 python3 checks/mbist_netlist.py $(MBIST_ARGS) --partition-netlist $(call netlist_of,$(PARTITION)) \

@@ -185,9 +185,11 @@ def report_text(reports):
     return " ".join("/".join(str(field) for field in report) for report in reports)
 
 
-def judge(run, output, returncode):
+def judge(run, output, returncode, period_ns):
     errors = []
     lines = output.splitlines()
+    if f"core_clk period {period_ns:.3f} ns" not in lines:
+        errors.append(f"the bench did not run core_clk at {period_ns:.3f} ns")
     if returncode != 0:
         errors.append(f"simulator exit {returncode}")
     errors += [line for line in lines if line.startswith("ERROR")]
@@ -239,7 +241,8 @@ def judge(run, output, returncode):
 
 def simulate(run, files, args, header):
     plusargs = plusargs_of(run)
-    command = [args.simulator, str(files), TESTBENCH, str(args.seed), *plusargs]
+    command = [args.simulator, str(files), TESTBENCH, str(args.seed), *plusargs,
+               f"+core_period_ns={args.core_period_ns:g}"]
     start = time.monotonic()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -250,7 +253,7 @@ def simulate(run, files, args, header):
         output += f"\nERROR timed out after {args.timeout} s\n"
         returncode = -1
     seconds = time.monotonic() - start
-    errors, reports = judge(run, output, returncode)
+    errors, reports = judge(run, output, returncode, args.core_period_ns)
 
     log = [f"run {run['name']}", *header, f"command {' '.join(command)}", "plusargs"]
     log += [f"  {plusarg}" for plusarg in plusargs] or ["  none"]
@@ -314,6 +317,7 @@ def main():
     parser.add_argument("--print-campaign", action="store_true")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--core-period-ns", type=float, default=1.0)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 

@@ -3,7 +3,6 @@
 module mbist_netlist_tb;
 
   localparam int PARTITIONS = 8;
-  localparam real CORE_PERIOD = 1.0;
   localparam real BUS_PERIOD = 3.0;
   localparam real TAP_PERIOD = 20.0;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
@@ -13,6 +12,7 @@ module mbist_netlist_tb;
   localparam int POLL_GAP = 40;
   localparam int POLL_LIMIT = 20;
 
+  real core_period = 1.0;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -25,7 +25,11 @@ module mbist_netlist_tb;
   wire tdo;
   wire tdo_en;
 
-  initial forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    $display("core_clk period %.3f ns", core_period);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
   initial begin
     #0.71;
     forever #(BUS_PERIOD / 2) hclk = ~hclk;
