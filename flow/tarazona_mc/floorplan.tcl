@@ -122,7 +122,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+set m5_width 0.12
+set m5_spacing 0.072
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 set m7_band [expr {$m7_straps * $m7_width + ($m7_straps - 1) * $m7_gap}]
 for {set strap 0} {$strap < $m7_straps} {incr strap} {
@@ -134,6 +136,65 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch [expr {2 * ($m9_width + $m9_spacing)}] -offset 3.0 -starts_with POWER
+
+# The grid drops each M5 strap that reaches into the partitions' halo or over
+# a partition, so a rail's followpins at a column's edge can hang from a strap
+# 5 um away. That rail's strap is laid again a strap pair's pitch at a time
+# away from the partitions until it clears the halo by the wide-metal spacing
+# and stands more than a pair's pitch from any other strap, since the
+# generator drops a later strap within about 0.15 um of another.
+set edge_laid {}
+if {$edge_straps} {
+  set pair [expr {$m5_width + $m5_spacing}]
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set reach [expr {[flow::microns [$m5 getSpacing [flow::dbu $m5_width]]] + $m5_width / 2}]
+  set halo_west Inf
+  set halo_east -Inf
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set halo_west [expr {min($halo_west, [flow::microns [expr {[$box xMin] - [$halo xMin]}]])}]
+    set halo_east [expr {max($halo_east, [flow::microns [expr {[$box xMax] + [$halo xMax]}]])}]
+  }
+
+  # the grid starts with the ground net
+  set origins [dict create VSS [expr {$margin_x + $strap_offset}] VDD [expr {$margin_x + $strap_offset + $pair}]]
+  set taken {}
+  foreach {edge direction} [list $halo_west -1 $halo_east 1] {
+    dict for {net origin} $origins {
+      # the rail's strap that falls short of clearing the halo by less than a pitch
+      for {set x $origin} {$x < $margin_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
+        set depth [expr {$direction * ($x - $edge)}]
+        if {$depth < $reach - 1e-6 && $depth >= $reach - $strap_pitch - 1e-6} {
+          break
+        }
+      }
+      if {$depth + $strap_pitch < $reach + $pair} {
+        continue
+      }
+      set free 0
+      while {!$free} {
+        set x [flow::microns [flow::dbu [expr {$x + $direction * $pair}]]]
+        set free [expr {$direction * ($x - $edge) >= $reach - 1e-6}]
+        foreach other [dict values $origins] {
+          set steps [expr {round(($x - $other) / $strap_pitch)}]
+          if {abs($x - $other - $steps * $strap_pitch) < $pair + 1e-6} {
+            set free 0
+          }
+        }
+        foreach other $taken {
+          if {abs($x - $other) < $pair + 1e-6} {
+            set free 0
+          }
+        }
+      }
+      lappend taken $x
+      lappend edge_laid $net $x
+      add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch \
+        -offset [expr {$x - $margin_x}] -number_of_straps 1 -nets $net
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -141,10 +202,44 @@ add_pdn_connect -grid core -layers {M5 M6}
 # kit's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.5 0.5}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $landing_cut_pitch
+
+# M7 bands of the partitions' own grid, where they are set, take the place of
+# the core grid's bands over the partitions, where the top routes next to
+# nothing on M7
+if {$partition_m7_straps > 0} {
+  for {set strap 0} {$strap < $partition_m7_straps} {incr strap} {
+    add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+      -pitch $m7_pitch -offset [expr {$m7_width / 2 + $strap * ($m7_width + $partition_m7_gap)}]
+  }
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
 pdngen
+
+# every followpin that an edge strap crosses has its stack on it
+foreach {net x} $edge_laid {
+  set centre [flow::dbu $x]
+  set rails 0
+  set stacks 0
+  foreach swire [[[flow::block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M4" && [$box xMin] + [$box xMax] == 2 * $centre} {
+          incr stacks
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box xMin] < $centre && [$box xMax] > $centre} {
+        incr rails
+      }
+    }
+  }
+  puts [format "edge strap %s at %.3f um: %d followpins, %d stacks" $net $x $rails $stacks]
+  if {$stacks < $rails} {
+    flow::fail [format "edge strap %s at %.3f um reaches %d of %d followpins" $net $x $stacks $rails]
+  }
+}
 
 # bumps in a checkerboard of the two nets, so that each lies 50 um from four
 # of the other net and 71 um from its own. Each lists the M9 straps of its

@@ -30,6 +30,9 @@ set strap_offset 1.35
 # 2 um straps (the widest that the grid generator takes). M7 is at most
 # 640 nm wide, so it alternates bands of 608 nm straps (an odd multiple of
 # the 32 nm track width) with 88 nm gaps, too narrow for a signal wire.
+# The generator drops a strap within about 0.15 um of another of its net in
+# the same grid, so of the five it keeps the first, third and fifth, with
+# 784 nm gaps that signals do use.
 set m7_straps 5
 set m7_width 0.608
 set m7_gap 0.088
@@ -43,6 +46,14 @@ set bump_pad 20.0
 set bump_pitch 50.0
 # the first bump row, from the core edge
 set bump_offset 10.0
+set landing_cut_pitch {0.34 0.08}
+set m9_cut_pitch {0.5 0.5}
+# straps a band of the partitions' own M7 grid, none leaving the core
+# grid's bands over them, and the gap that the generator keeps
+set partition_m7_straps 0
+set partition_m7_gap 0.16
+# extra M5 straps at the columns' edges beside the partitions
+set edge_straps 0
 
 # routing
 set signal_layers M2-M7

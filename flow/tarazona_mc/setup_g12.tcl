@@ -2,3 +2,25 @@
 
 # timing as the sign-off's timer reads the layout
 set timing_by_tables 1
+
+# power grid
+# the partitions draw about 69 mW each, so over them M7 is laid in bands of
+# six straps a net, each landing takes 3 x 7 cuts and each V8 array 8 x 8,
+# within the kit's cut spacing of 45 and 57 nm
+set partition_m7_straps 6
+set landing_cut_pitch {0.08 0.08}
+set m9_cut_pitch {0.25 0.25}
+set edge_straps 1
+
+# repair margins, no smaller than the most optimistic gaps between the
+# flow's timing and the sign-off's on the partition (9.7 ps of setup, 2.9 ps
+# of hold)
+set setup_margin 10
+set hold_margin 6
+set eco_setup_margin 10
+set eco_hold_margin 6
+
+# clock trees: the project's check at 10% of the period, and a tighter skew
+# target for the tree builder, whose 75 ps gave 93 ps at SS
+set clock_max_skew 55
+set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
