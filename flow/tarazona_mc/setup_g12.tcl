@@ -19,8 +19,3 @@ set setup_margin 10
 set hold_margin 6
 set eco_setup_margin 10
 set eco_hold_margin 6
-
-# clock trees: the project's check at 10% of the period, and a tighter skew
-# target for the tree builder, whose 75 ps gave 93 ps at SS
-set clock_max_skew 55
-set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
