@@ -330,7 +330,7 @@ final: final-$(PARTITION) final-$(TOP)
 
 H_images := $(call hash,flow/image.tcl,$(H_final_$(PARTITION)) $(H_final_$(TOP)))
 S_images := $(BUILD)/$(TOP)/stamps/images.$(H_images)
-doc_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)_route.png \
+doc_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)$(CONFIG_SUFFIX)_route.png \
   IMAGE_WIDTH=$(2) openroad -threads $(THREADS) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/logs/doc_image.log 2>&1
 
 images: $(S_images)

@@ -848,11 +848,12 @@ rail's nearest 71 um away. The first row stands 10 um from the core's south
 edge. Above M6 every layer alternates the two rails at the least spacing of
 1 um. M8 (horizontal) and M9 (vertical) are 2 um straps over the whole core,
 and the deck's 1 um spacing between long M8 or M9 edges keeps them from
-closing up. M7 may be at most 640 nm wide, so it alternates bands of five
-608 nm straps with 88 nm gaps (3.39 um a band) at a 10.8 um pitch, landing
-on the partitions' M6 pin straps through one via array a strap. The gaps are
-too narrow for a signal wire, so the router sees each band as one blockage,
-and 28% of M7 is left to signals. A bump feeds the M9 straps
+closing up. M7 may be at most 640 nm wide. The grid asks for bands of five
+608 nm straps with 88 nm gaps at a 10.8 um pitch, but the grid generator
+drops a strap within about 0.15 um of another of its net, so each band holds
+the first, third and fifth strap with 784 nm gaps that signals use, and
+about 59% of M7 in the spine column is left to signals. Each strap lands on
+the partitions' M6 pin straps through one via array. A bump feeds the M9 straps
 of its rail under its pad of about 20 um, three of them, which the supply
 analysis takes as five feed points along each.
 
@@ -987,3 +988,30 @@ to 3.6 mW a bank and 1.8 mW the matte store, and with the logic it is the
 figure handed to the chip. The sign-off's count is what the sign-off
 computes, the macros' Liberty power at 833 ps plus the locked 3.0 and 1.5 mW,
 and the static drop is judged at it. ``make power-counts`` gives both.
+
+Supply grid at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the sign-off's count a partition draws about 69 mW at 833 ps, and on
+release 1.4's grid partition 0's worst VDD pin landing would read 1.77%
+against 1.6%. Partition 0's macro row holds the checkerboard's VSS bump at
+(76, 11) um and has no bump row south of it, so its VDD current travels 40
+to 60 um in M8 and M9, which are at the kit's width and spacing limits. No
+shift of the bump array helps, since each puts one rail's gap deeper into the
+row. The grade's top therefore adds metal where the top routes next to
+nothing:
+
+* over each partition, its own grid lays M7 in bands of six 608 nm straps a
+  net with 0.16 um gaps (the two nets' bands 5.4 um apart at the 10.8 um
+  pitch), in place of the core grid's bands there, each landing on the
+  partition's M6 pins and meeting M8;
+* each landing on a partition pin takes 3 x 7 V6 cuts (3 x 2 before) and
+  each M8 to M9 array 8 x 8 V8 cuts (4 x 4 before);
+* the strap rule beside the partitions above, which lays VDD at
+  x = 34.446 um beside the spine and VSS at 193.158 um and VDD at
+  193.542 um beside the merge column, each reaching every followpin of its
+  rail beside the partitions.
+
+The bumps, M8, M9 and M7 in the spine and merge columns are unchanged. Over
+the partitions a third of the M7 track length remains for signals. The
+predicted and built drops are in the grade's supply record.
