@@ -431,3 +431,68 @@ router's own marker count.
      - 0
      - 65.4%
      - eco2
+   * - 42
+     - partition
+     - release 1.4's routed partition timed by the flow with the 1.2 GHz
+       grade's settings against its sign-off (make correlation-release)
+     - +148.9 flow against +152.7 sign-off
+     - 0
+     - +11.2 flow against +11.3 sign-off
+     - 0
+     - 0
+     - 52.3%
+     - correlation
+   * - 43
+     - partition
+     - 1.2 GHz grade at 833 ps, first build to GDS, sign-off
+     - +29.6 flow, +34.7 sign-off
+     - 0
+     - +8.2 flow, +8.1 sign-off
+     - 0
+     - 0
+     - 51.0%
+     - g12-closure
+   * - 44
+     - partition
+     - the same with the outline margin at 1.16 for 52%: the matte store's
+       clock led its registers by 32.3 ps, the stage failed
+     - +25.2 (tree)
+     - 0
+     - +7.5 (tree)
+     - 0
+     - 0
+     - 49.2% placed
+     - g12-closure
+   * - 45
+     - top
+     - 1.2 GHz grade on release 1.4's grid, to GDS at 4 and 8 threads, flat
+       timing
+     - +21.9 (flat +20.1)
+     - 0
+     - +4.3 (flat +4.3)
+     - 0
+     - 0
+     - 66.0%
+     - g12-closure
+   * - 46
+     - top
+     - 1.2 GHz grade with a 55 ps tree target: core_clk padded to 1.02 ns,
+       stopped after the tree
+     - -568.9 (tree)
+     - -2,919
+     - +3.3 (tree)
+     - 0
+     - -
+     - -
+     - g12-closure
+   * - 47
+     - top
+     - 1.2 GHz grade with its own grid (M7 bands of six over the partitions,
+       denser landings and V8, edge straps), to GDS, flat timing
+     - +26.0 (flat +5.5)
+     - 0
+     - +6.7 (flat +6.7)
+     - 0
+     - 0
+     - 66.0%
+     - g12-closure

@@ -28,3 +28,16 @@ tmc_partition,setup_slack_ns,0.152714
 tmc_partition,synth_cells,14212
 tmc_partition,timed_endpoints,35689
 tmc_partition,wire_length_um,158305
+tmc_partition-g12,bench_latency_cycles,13
+tmc_partition-g12,cell_area_um2,2969.17
+tmc_partition-g12,core_area_um2,11863.3
+tmc_partition-g12,die_area_um2,12366.6
+tmc_partition-g12,excepted_endpoints,0
+tmc_partition-g12,exceptions,11
+tmc_partition-g12,hold_slack_ns,0.008131
+tmc_partition-g12,period_ns,0.833
+tmc_partition-g12,power_mw,68.4556
+tmc_partition-g12,setup_slack_ns,0.034654
+tmc_partition-g12,synth_cells,14730
+tmc_partition-g12,timed_endpoints,35689
+tmc_partition-g12,wire_length_um,156450
