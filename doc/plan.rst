@@ -907,15 +907,14 @@ uncertainty, derates, corners      as above                   as above
 top streams, pixels, AHB, TAP      0.45, 0.40, 1.5, 8 ns      0.45, 0.40, 1.5, 8 ns
 partition ports (max)              0.50 ns                    0.45 ns
 partition clock skew limit         50 ps                      41 ps
-top clock skew limit               100 ps                     100 ps
+top clock skew limit               100 ps                     83 ps
 throughput goal                    3.98 Gpix/s                4.78 Gpix/s
 =================================  =========================  =========================
 
-The partition's skew limit stays 5% of the period. The top's stays 100 ps,
-because its spread comes from the column's length and not from the period:
-at a tree target of 55 ps, for 10% of 833 ps, the tree builder padded
-core_clk to about 1 ns of latency at the spine and the paths from the spine
-to the merge missed by up to 570 ps before repair.
+Both skew limits stay 5% (partition) and 10% (top) of the period. The
+top's tree keeps its 75 ps target: a target of 55 ps padded core_clk to about
+1 ns of latency at the spine, and the paths from the spine to the merge
+missed by up to 570 ps before repair.
 
 The constraints are the same files for both grades. Each reads the period
 from ``CORE_PERIOD_PS`` and the partition's port budget from

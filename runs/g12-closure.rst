@@ -42,7 +42,8 @@ through INVx1 rebuffers that drove 30 fF and slewed at 480 ps, -332 ps with
 took them to +5.5 ps and the ECO stage to +21.9 ps. A tree target of 55 ps,
 for a skew limit of 10% of the period, padded core_clk to about 1.02 ns of
 latency at the spine, and the same paths read -569 ps after the tree, so the
-target stays 75 ps and the top's skew limit 100 ps.
+target stays 75 ps. On the grade's grid the built tree then spreads core_clk
+over 71.6 ps at SS, within the grade's limit of 83 ps (10% of the period).
 
 With the grade's grid (M7 bands of six straps over the partitions):
 

@@ -21,3 +21,6 @@ name = "tmc_partition"
 lef = "build/tmc_partition/views/tmc_partition.lef"
 gds = "build/tmc_partition/6_final.gds"
 lib = { slow = "build/tmc_partition/views/tmc_partition_ss.lib", typical = "build/tmc_partition/views/tmc_partition_tt.lib", fast = "build/tmc_partition/views/tmc_partition_ff.lib" }
+
+[power]
+workload = "test=workload"

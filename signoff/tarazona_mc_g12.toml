@@ -42,6 +42,9 @@ scheme = "synchroniser"
 from = ["u_cdc.count_live"]
 reason = "block count live mark, a core_clk level that rises 8 cycles after a core reset ends and falls with the next, into u_cdc.u_live_sync"
 
+[power]
+workload = "test=workload,period_ns=0.833"
+
 # the grade's throughput and period
 [[goal]]
 figure = "bench_gpix_per_s"

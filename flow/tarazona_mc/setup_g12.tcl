@@ -19,3 +19,6 @@ set setup_margin 10
 set hold_margin 6
 set eco_setup_margin 10
 set eco_hold_margin 6
+
+# clock tree limits of the project's check, 10% of the period
+set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
