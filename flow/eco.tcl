@@ -166,12 +166,15 @@ proc eco_only_load {inst} {
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
+# A level that sets eco_trim_early prices a buffer by its early delay, the
+# hold slack that its removal costs, rather than by its late one.
 proc eco_stage_delay {inst} {
   set name [$inst getName]
   set delay 0.0
+  set side [expr {[info exists ::eco_trim_early] && $::eco_trim_early ? "min" : "max"}]
   foreach edge {rise fall} {
-    set out [get_property [get_pins $name/Y] arrival_max_$edge]
-    set in [get_property [get_pins $name/A] arrival_max_$edge]
+    set out [get_property [get_pins $name/Y] arrival_${side}_$edge]
+    set in [get_property [get_pins $name/A] arrival_${side}_$edge]
     if {$out ne "" && $in ne ""} {
       set delay [expr {max($delay, $out - $in)}]
     }

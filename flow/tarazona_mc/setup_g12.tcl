@@ -12,13 +12,20 @@ set landing_cut_pitch {0.08 0.08}
 set m9_cut_pitch {0.25 0.25}
 set edge_straps 1
 
-# repair margins, no smaller than the most optimistic gaps between the
-# flow's timing and the sign-off's on the partition (9.7 ps of setup, 2.9 ps
-# of hold)
-set setup_margin 10
+# Repair margins, no smaller than the most optimistic gaps between the
+# flow's timing and the sign-off's. The flow reads the stream inputs 29 ps
+# better than the sign-off, which gives no credit for the clock path that a
+# port's reference register and the capturing one share.
+set setup_margin 30
 set hold_margin 6
-set eco_setup_margin 10
+set eco_setup_margin 30
 set eco_hold_margin 6
+
+# The stream inputs' hold chains, laid on global-route estimates, are
+# trimmed by the early delay of each buffer, since its late one at SS is about
+# four times the hold slack that its removal costs.
+set eco_trim_early 1
 
 # clock tree limits of the project's check, 10% of the period
 set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
+
