@@ -15,13 +15,39 @@ ECO 2's top off from a clean checkout of commit ``06786ab``. The partition
 is the same as in release 1.2 (run 34), and the top's cells and netlist are
 those of release 1.3 (run 36).
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 adds a second grade of the same block, with core_clk at 833 ps
+(specification, The 1.2 GHz grade). Its ports, registers, stream timing,
+latency in cycles, scan chains and MBIST are those of the 1.0 GHz grade, and
+so are the top's port budgets (0.45 ns on the streams, 0.40 ns on the
+pixels, 1.5 ns on AHB-Lite, 8 ns on the TAP). What differs for the chip:
+
+* core_clk runs at 833 ps in func, capture and mbist. The grade's
+  constraints are written into the hand-off with that period as their
+  default, and the crossings inside the block are bounded to one core_clk
+  period (833 ps).
+* The partition is 155.79 x 79.38 um (1.0 GHz: 154.87 x 78.84 um) and the top
+  218.00 x 725.22 um (1.0 GHz: 217.08 x 724.68 um), with the same pin sides
+  and order.
+* The top's supply grid adds M7 over the partitions, denser landings on the
+  partitions' pins and between M8 and M9, and M5 straps at the column
+  edges (specification, Supply grid at the grade). The bump array is the
+  same.
+* Power is higher, as given under Power below.
+
 Hand-off
 --------
 
 ``make handoff`` builds whatever is out of date (the flow to its final stage
-at both levels, the partition's routed views, the chain definition and the
-MBIST simulation of the final netlists) and gathers the views into
-``build/handoff/``. A missing or empty input stops the target with its name.
+at both levels of both grades, the routed views, the chain definitions and
+the MBIST simulations of the final netlists) and gathers the views into
+``build/handoff/``, each grade in a folder of its own: ``g10`` holds the
+1.0 GHz grade (the partition and ECO 2's top) and ``g12`` the 1.2 GHz grade.
+The paths below are relative to a grade's folder. A missing or empty input
+stops the target with its name, and the manifest refuses a file that one
+grade holds and the other lacks.
 
 ===============================================  =============================================================
 File                                             Contents
@@ -31,20 +57,24 @@ File                                             Contents
 ``LEVEL/LEVEL.v``                                final netlist, with taps and fill cells
 ``LEVEL/LEVEL.spef``                             parasitics of the final layout, from the kit's one
                                                  extraction rule file, so they serve every corner
-``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist
+``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist;
+                                                 the 1.2 GHz grade's carry its period and budget as defaults
 ``tmc_partition/tmc_partition.lef``              abstract of the routed partition
 ``tmc_partition/tmc_partition_ss.lib`` (tt, ff)  timing view of the routed partition at each corner
-``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (ECO 2)
-``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner (ECO 2)
+``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (ECO 2's at 1.0 GHz)
+``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner
 ``test/tarazona_mc_chains.txt``                  scan chain definition of the top
 ``test/mbist_netlist/*.log``                     MBIST through the TAP on the final netlists, clean and with
                                                  planted faults
-``MANIFEST.txt``                                 size and SHA-256 of every file, the commit it was built from
-                                                 and whether the working tree held uncommitted changes
+``MANIFEST.txt``                                 (at the hand-off's root) grade, size and SHA-256 of every
+                                                 file, the commit it was built from and whether the working
+                                                 tree held uncommitted changes
 ===============================================  =============================================================
 
 LEVEL is ``tmc_partition`` or ``tarazona_mc``. The corners are those of the
-kit's libraries.
+kit's libraries. The GDS files carry 1970-01-01 00:00:00 in their library and
+cell headers, so a rebuild of the same commit gives every file of the
+manifest to the byte.
 
 ======  ======  ===========
 Corner  Supply  Temperature

@@ -166,12 +166,9 @@ proc eco_only_load {inst} {
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-# A level that sets eco_trim_early prices a buffer by its early delay, the
-# hold slack that its removal costs, rather than by its late one.
-proc eco_stage_delay {inst} {
+proc eco_stage_delay {inst {side max}} {
   set name [$inst getName]
   set delay 0.0
-  set side [expr {[info exists ::eco_trim_early] && $::eco_trim_early ? "min" : "max"}]
   foreach edge {rise fall} {
     set out [get_property [get_pins $name/Y] arrival_${side}_$edge]
     set in [get_property [get_pins $name/A] arrival_${side}_$edge]
@@ -215,10 +212,23 @@ proc eco_trim_hold {margin report} {
       continue
     }
     set start [get_property $pin slack_min]
+
+    # A chain fed from an input port that the level lists in
+    # eco_trim_early_ports is priced by each buffer's early delay, the hold
+    # slack that its removal costs, rather than by its late one.
+    set side max
+    if {[info exists ::eco_trim_early_ports]} {
+      set port [flow::source_port [[[lindex $chain 0] findITerm A] getNet]]
+      foreach pattern $::eco_trim_early_ports {
+        if {$port ne "" && [string match $pattern $port]} {
+          set side min
+        }
+      }
+    }
     set taken 0
     foreach inst $chain {
       set slack [get_property $pin slack_min]
-      if {$slack eq "" || $slack > 1e6 || $slack - [eco_stage_delay $inst] < $margin} {
+      if {$slack eq "" || $slack > 1e6 || $slack - [eco_stage_delay $inst $side] < $margin} {
         break
       }
       eco_bypass $inst

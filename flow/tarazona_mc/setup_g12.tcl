@@ -12,19 +12,22 @@ set landing_cut_pitch {0.08 0.08}
 set m9_cut_pitch {0.25 0.25}
 set edge_straps 1
 
-# Repair margins, no smaller than the most optimistic gaps between the
-# flow's timing and the sign-off's. The flow reads the stream inputs 29 ps
-# better than the sign-off, which gives no credit for the clock path that a
-# port's reference register and the capturing one share.
-set setup_margin 30
+# Repair margins. The last repair, on the extracted layout, aims at no less
+# than the most optimistic gap between the flow's timing and the sign-off's:
+# the flow reads the stream inputs 29 ps better than the sign-off, which
+# gives no credit for the clock path that a port's reference register and the
+# capturing one share. A 30 ps aim from placement on grew the stream inputs'
+# hold chains and missed by 14 ps in flat timing.
+set setup_margin 10
 set hold_margin 6
 set eco_setup_margin 30
 set eco_hold_margin 6
 
 # The stream inputs' hold chains, laid on global-route estimates, are
 # trimmed by the early delay of each buffer, since its late one at SS is about
-# four times the hold slack that its removal costs.
-set eco_trim_early 1
+# four times the hold slack that its removal costs. Priced so everywhere, the
+# trim took 5,991 buffers and the ECO's hold repair ran out of its share.
+set eco_trim_early_ports {fill_data* side_data* fill_valid side_valid}
 
 # clock tree limits of the project's check, 10% of the period
 set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
