@@ -79,9 +79,37 @@ delay on its input for hold (the spread of those arrivals was not measured).
 Layout pictures: ``doc/images/tmc_partition_g12_route.png`` and
 ``doc/images/tarazona_mc_g12_route.png``.
 
+The top's first sign-off (run 48) read -2.6 ps of setup on 84 of these
+stream inputs (``side_data[46]`` into ``u_spine.side_body_s1[46]``) and
+passed every other timing check. The comparison of both timers on the top
+(``make g12-correlation-tarazona_mc``) shows the flow reading these paths
+28.6 ps better than the sign-off, because it credits the clock path that the
+port's reference register and the capturing one share, while at FF the
+sign-off gives them 35 ps of hold to spare. The hold chains were laid at the
+route stage on global-route estimates, and the ECO's trim, which prices each
+buffer by its delay at SS, kept them.
+
+=====================================================  ==========  ==========  =============
+Attempt on the stream inputs                            Flat setup  Flat hold   Sign-off setup
+=====================================================  ==========  ==========  =============
+1: repair aims of 10 ps throughout                      +5.5        +6.7        -2.6
+2: 30 ps from placement on, trim priced by early delay  -14.1       -5.6        not run
+   everywhere (5,991 buffers trimmed; the ECO's hold
+   repair then ran out of its share)
+3: 10 ps to the route, 30 ps in the ECO, trim priced    +9.7        +7.1        release run
+   by early delay on the stream inputs' chains alone
+=====================================================  ==========  ==========  =============
+
+The third stands in the grade's setup file. Its flat margin of 9.7 ps is
+about the 8 ps by which flat timing read the stream inputs better than the
+sign-off in attempt 1, so its sign-off setup is expected near +1.6 ps.
+
 Not done
 --------
 
-The stream inputs' hold chains were not removed. Balancing the clock of the
-spine's first registers against their mean would free most of them and about
-200 ps of setup on those paths, which closure did not need.
+The cause of the hold chains is the top's clock tree: at FF the spine's
+first registers are clocked about 50 ps after the register at the mean
+arrival that the ports' budgets count from, since the tree pads the top's
+own registers with up to 12 levels of buffers to meet the partitions'
+insertion delay. Balancing those registers against the mean would free the
+chains and about 200 ps of setup on the stream inputs; it was not tried.

@@ -94,3 +94,35 @@ Over the partitions a third of the M7 track length stays free for signals
 (22.8% of the column halo to halo, from 56.3%); the spine and merge columns
 keep theirs. The grid has four times the V8 cuts and 3.5 times the cuts of
 each landing.
+
+Built
+-----
+
+On the first routed top of the grade (run 48), at the sign-off's power of
+that layout (68.46 mW a partition, 20.45 mW of the top's own cells),
+``make ir-pins`` passes:
+
+=================================  ==========  =============
+Worst of each rail                 Predicted   Built, run 48
+=================================  ==========  =============
+pin landings, VDD (partition 0)    1.465%      1.430%
+pin landings, VSS                  1.350% (6)  1.320% (6)
+with the partition's own drop      2.042%      2.095%
+top cells, VDD                     0.787%      0.867%
+top cells, VSS                     0.901%      0.979%
+=================================  ==========  =============
+
+The partition's own drop is its sign-off's, 0.665%, higher than release
+1.4's 0.577% that the prediction took. The sign-off's lumped nodes read
+4.07% (VDD) and 2.17% (VSS) on the same layout and stay a ``tool:`` row.
+The release run's figures are in its record.
+
+Not checked
+-----------
+
+The sign-off deck passes the new metal in the sign-off's drc check (run 48);
+detailed routing left no marker. The top cells' power in the prediction was
+an estimate by name and master. The check's model leaves out the resistance
+of V1 along the rails and takes pins at their centres, as recorded for
+release 1.3.
+

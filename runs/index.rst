@@ -496,3 +496,37 @@ router's own marker count.
      - 0
      - 66.0%
      - g12-closure
+   * - 48
+     - top
+     - 1.2 GHz grade, first layout with its own grid: whole sign-off on the
+       development build; power and ir again with the workload's name fixed
+     - -2.6 (84 stream inputs; flat +5.5)
+     - -80.8
+     - +6.7 flat
+     - 0
+     - 0
+     - 66.0%
+     - g12-closure
+   * - 49
+     - top
+     - 1.2 GHz grade, setup aim of 30 ps from placement on and every hold
+       chain trimmed by early delay: the ECO's hold repair ran out of its
+       share; flat timing of the layout before it
+     - -14.1 flat
+     - -1,169 flat
+     - -5.6 flat
+     - 0
+     - 0
+     - 66.0%
+     - g12-closure
+   * - 50
+     - top
+     - 1.2 GHz grade, 30 ps aim in the ECO alone and the stream inputs'
+       chains trimmed by early delay, flat timing
+     - +32.1 flow, +9.7 flat
+     - 0
+     - +7.1 flat
+     - 0
+     - 0
+     - 66.0%
+     - g12-closure
