@@ -266,6 +266,52 @@ foreach miss $misses {
   puts $changes "before: $miss"
 }
 
+# Registers on port paths must lie within a share of the period of their
+# mean clock arrival, which the port budgets count from. A level that sets
+# port_skew_aim_ps gives each such register of the clock that the extracted
+# layout shows earlier than the mean by more than the aim one delay buffer
+# on its clock pin. Before the wires are laid the tree's estimate puts them
+# all within 15 ps, so this is done here.
+proc eco_port_registers {clock} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set inst [[flow::block] findInst $cell]
+    if {$inst ne "NULL" && ![$inst isBlock]} {
+      dict set clock_pins $cell [get_full_name $pin]
+    }
+  }
+  set ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
+  set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+  set registers {}
+  foreach pin [concat $ends $starts] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [dict exists $clock_pins [get_full_name $cell]]} {
+      lappend registers [dict get $clock_pins [get_full_name $cell]]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc eco_delay_port_clocks {clock aim cell report} {
+  set pins [eco_port_registers $clock]
+  set arrivals [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+  set channel [open $report w]
+  set delayed 0
+  foreach name $pins arrival $arrivals {
+    if {$arrival < $mean - $aim} {
+      puts $channel [format "%-48s %8.1f ps, %6.1f ps ahead of the mean" $name $arrival [expr {$mean - $arrival}]]
+      insert_buffer -buffer_cell $cell -load_pins [list $name] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr delayed
+    }
+  }
+  puts $channel [format "%s: %d port registers, mean arrival %.1f ps, %d delayed" $clock [llength $pins] $mean $delayed]
+  close $channel
+  return $delayed
+}
+
 # only the nets whose cells were added, removed, resized or moved lack wires
 # after an edit
 proc eco_route {} {
@@ -287,6 +333,14 @@ if {[info exists eco_trim_margin]} {
   set trimmed [eco_trim_hold $eco_trim_margin $flow::reports/5_eco_trim.txt]
   puts "eco: removed $trimmed surplus hold buffers"
   dict set flow::figures eco_trimmed $trimmed
+  if {[info exists port_skew_aim_ps]} {
+    dict for {clock aim} $port_skew_aim_ps {
+      set delayed [eco_delay_port_clocks $clock $aim $clock_delay_buffer $flow::reports/5_eco_port_clocks.txt]
+      puts "eco: $delayed port registers of $clock delayed"
+      dict set flow::figures port_clock_delays.$clock $delayed
+    }
+    detailed_placement
+  }
   eco_route
   flow::extract 5_eco_trim
   flow::report_timing 5_eco_trim

@@ -32,3 +32,10 @@ set eco_trim_early_ports {fill_data* side_data* fill_valid side_valid}
 # clock tree limits of the project's check, 10% of the period
 set clock_skew_limit_ps {core_clk 83 hclk 83 tck 83}
 
+
+# Registers on port paths may lie 5% of the period (41.7 ps) from their mean
+# clock arrival. The routed tree left three of the merge's up to 45 ps early,
+# where the tree stage's estimate had every one within 15 ps, so the ECO
+# delays the clock of each that the extracted layout shows more than 30 ps
+# ahead.
+set port_skew_aim_ps {core_clk 30}
