@@ -979,6 +979,22 @@ copies. An output budget of 450 ps leaves the partition 353 ps against
 inputs, 0 for the test pins). The top's own sign-off keeps at least the
 level-to-flat gap measured at 1.0 ns (4.7 ps) as margin.
 
+Stream inputs and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps the top's closest paths are the stream inputs, from the ports
+into the spine's first registers. At FF those registers are clocked about
+50 ps after the register at the mean arrival from which the ports' budgets
+count, so their inputs carry chains of hold buffers, laid at the route stage
+on global-route estimates. The grade's ECO trims these chains on the
+extracted layout by each buffer's early delay, the hold slack that its
+removal costs, down to 15 ps of hold. Registers on port paths must lie
+within 5% of the period (41.7 ps) of their mean clock arrival. The routed
+tree leaves a few of the merge's output registers further ahead than the
+estimate before routing shows, so the ECO gives each port register that the
+extracted layout shows more than 30 ps ahead of the mean one delay buffer on
+its clock pin.
+
 Power at the grade
 ~~~~~~~~~~~~~~~~~~
 

@@ -89,20 +89,26 @@ sign-off gives them 35 ps of hold to spare. The hold chains were laid at the
 route stage on global-route estimates, and the ECO's trim, which prices each
 buffer by its delay at SS, kept them.
 
-=====================================================  ==========  ==========  =============
-Attempt on the stream inputs                            Flat setup  Flat hold   Sign-off setup
-=====================================================  ==========  ==========  =============
-1: repair aims of 10 ps throughout                      +5.5        +6.7        -2.6
-2: 30 ps from placement on, trim priced by early delay  -14.1       -5.6        not run
-   everywhere (5,991 buffers trimmed; the ECO's hold
-   repair then ran out of its share)
-3: 10 ps to the route, 30 ps in the ECO, trim priced    +9.7        +7.1        release run
-   by early delay on the stream inputs' chains alone
-=====================================================  ==========  ==========  =============
+=======================================================  ==========  ==========  ==============
+Attempt on the stream inputs                             Flat setup  Flat hold   Sign-off setup
+=======================================================  ==========  ==========  ==============
+1: repair aims of 10 ps throughout                       +5.5        +6.7        -2.6 (run 48)
+2: 30 ps from placement on, every hold chain trimmed by  -14.1       -5.6        not run
+early delay (5,991 buffers; the ECO's hold repair then
+ran out of its share)
+3: 10 ps to the route, 30 ps in the ECO, the stream      +9.7        +7.1        not run
+inputs' chains alone trimmed by early delay
+3 with the port registers' clocks balanced in the ECO    +11.0       +6.5        -7.4 (run 51)
+=======================================================  ==========  ==========  ==============
 
-The third stands in the grade's setup file. Its flat margin of 9.7 ps is
-about the 8 ps by which flat timing read the stream inputs better than the
-sign-off in attempt 1, so its sign-off setup is expected near +1.6 ps.
+The third stands in the grade's setup file, with the port registers'
+clock balance that the first sign-off asked for (run 48 found three of the
+merge's registers up to 45.3 ps ahead of the port registers' mean, against
+41.7 ps). Its sign-off in release run 51 read -7.4 ps on 61 stream inputs:
+the flow read them 40.4 ps better than the sign-off, beyond the ECO's 30 ps
+aim, and where the trim took a chain's flow hold below its floor the ECO's
+hold repair padded it again. The best figure stays attempt 1's -2.6 ps, and
+the miss is listed open with its cause.
 
 Not done
 --------

@@ -80,15 +80,15 @@ floorplan DEF from the changed script is the same to the byte as release
 name and master, or the master's mean, scaled to 20.23 mW, and the
 partitions release 1.4's current map at 69 mW):
 
-========================================  ============  ===================  ============
+========================================  ============  ====================  ============
 Worst of each rail, grade's placed top    release grid  release, edge straps  chosen grid
-========================================  ============  ===================  ============
-pin landings, VDD                         1.776% (0)    1.775% (0)           1.465% (0)
-pin landings, VSS                         1.568% (0)    1.568% (0)           1.350% (6)
-with the partition's own, VDD             2.352%        2.352%               2.042%
-top cells, VDD                            1.394%        0.865%               0.787%
-top cells, VSS                            0.953%        0.953%               0.901%
-========================================  ============  ===================  ============
+========================================  ============  ====================  ============
+pin landings, VDD                         1.776% (0)    1.775% (0)            1.465% (0)
+pin landings, VSS                         1.568% (0)    1.568% (0)            1.350% (6)
+with the partition's own, VDD             2.352%        2.352%                2.042%
+top cells, VDD                            1.394%        0.865%                0.787%
+top cells, VSS                            0.953%        0.953%                0.901%
+========================================  ============  ====================  ============
 
 Over the partitions a third of the M7 track length stays free for signals
 (22.8% of the column halo to halo, from 56.3%); the spine and merge columns

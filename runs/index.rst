@@ -530,3 +530,14 @@ router's own marker count.
      - 0
      - 66.0%
      - g12-closure
+   * - 51
+     - both
+     - release 2.0: make signoff in a clean checkout, the 1.0 GHz steps at
+       ab1b533 and the 1.2 GHz steps at 7e8b90e
+     - 1.0 GHz as run 41; 1.2 GHz partition +34.7, top -7.4 (flat +11.0)
+     - -245.8 (1.2 GHz top)
+     - 1.2 GHz partition +8.1, top +8.8 (flat +6.5)
+     - 0
+     - 0
+     - 51.0% partition, 66.0% top
+     - release-2.0

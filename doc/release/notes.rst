@@ -1,5 +1,139 @@
-Tarazona-MC release 1.4
-=======================
+Tarazona-MC release notes
+=========================
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.2 GHz grade of Tarazona-MC, core_clk at 833 ps for
+7680 x 4320 at 144 Hz (4.80 Gpix/s against 4.78), as a second implementation
+of both levels from release 1.4's sources. The 1.0 GHz grade is release 1.4
+unchanged: its DEFs, netlists and SPEF files rebuild to the bytes of release
+run 41. Release 2.0's figures come from release run 51 (run record "Release 2.0"):
+``make signoff`` in a clean checkout, its 1.0 GHz steps at commit
+``ab1b533`` and its 1.2 GHz steps at ``7e8b90e``. Neither grade is signed
+off as a whole. The 1.2 GHz partition signs off (SIGNOFF PASS), and the
+1.2 GHz top is open on two items: setup misses by 7.4 ps on 61 of the stream
+inputs, and the static IR drop at the sign-off's lumped nodes stays a
+``tool:`` row, as in release 1.4.
+
+What changed
+~~~~~~~~~~~~
+
+* The 1.2 GHz grade (``make GRADE=g12``, ``build/g12``): both levels from the
+  floorplan at 833 ps, with the constraints' period and the partition's port
+  budget (450 ps) from the grade, every crossing bound at one core_clk
+  period, sign-off configurations of their own (``tmc_partition-g12``,
+  ``tarazona_mc-g12``) and the goals ``bench_gpix_per_s`` of 4.78 and a period
+  of 0.833 ns.
+* The flow's timing of the grade reads the layout as the sign-off does. On
+  release 1.4's partition it had read about 100 ps pessimistic, from the
+  router's crosstalk term, a share over the tables, a stack term and its
+  timing of a gate's joined inputs (correlation record). The repair margins
+  are no smaller than the most optimistic gaps measured.
+* The grade's top lays its own supply grid: M7 bands of six straps over the
+  partitions, denser landings and V8 arrays, and the strap rule at the
+  column edges, so the worst pin landing reads about 1.4% at 68.5 mW a
+  partition where release 1.4's grid would read 1.77%.
+* The grade's top trims the stream inputs' hold chains by each buffer's early
+  delay and delays the clock of port registers that the routed tree leaves
+  early (closure record).
+* ``make signoff`` builds and signs off both grades, checks release 1.4's
+  layouts against run 41's checksums, and compares the flow's timing with
+  each grade's sign-off. The GDS files carry a fixed date in their headers,
+  so every file of the manifest rebuilds to the byte. The hand-off holds both
+  grades, and the manifest names each file's grade. MBIST of the final
+  netlists runs at the grade's period. CI gains a lane with the grade's flow
+  through global route.
+* The specification's supply section now says that the 1.0 GHz grid's M7
+  bands hold three straps, not five, since the grid generator drops the
+  second and fourth; 59% of the spine's M7 is left to signals.
+
+Grades
+~~~~~~
+
+=====================================  =======================  ==========================
+Figure (release run 51)                1.0 GHz grade            1.2 GHz grade
+=====================================  =======================  ==========================
+core_clk                               1.000 ns                 0.833 ns
+throughput, top bench                  4.00 Gpix/s              4.796 Gpix/s
+partition setup / hold (sign-off)      +152.7 / +11.3 ps        +34.7 / +8.1 ps
+top setup / hold (sign-off)            +140.5 / +8.7 ps         -7.4 / +8.8 ps
+flat setup / hold, every mode          +135.8 / +8.8 ps         +11.0 / +6.5 ps
+partition die                          12,210 um2               12,367 um2
+top die                                157,314 um2              158,097 um2
+SLVT, partition / top                  5.0% / 4.4%              6.6% / 8.7%
+drop at the worst pin landing          1.583%                   1.430%
+drop at the worst top cell             0.895%                   0.979%
+partition's own drop                   0.577%                   0.665%
+=====================================  =======================  ==========================
+
+Power at both counts
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's count adds the locked 3.0 and 1.5 mW to each macro's Liberty
+power and judges the drop. The specification's count, handed to the chip,
+replaces the macros' Liberty power by 3.0 and 1.5 mW at 1.0 GHz and by 3.6
+and 1.8 mW at 1.2 GHz (``checks/power_counts.txt``,
+``checks/power_counts_g12.txt``). Figures at TT on the top bench's
+workload.
+
+=================  ================  ================  ================  ================
+Level              1.0 GHz sign-off  1.0 GHz spec.     1.2 GHz sign-off  1.2 GHz spec.
+=================  ================  ================  ================  ================
+each partition     61.6 mW           33.4 mW           68.5 mW           39.9 mW
+top's own cells    16.9 mW           16.9 mW           20.5 mW           20.5 mW
+whole top          509.6 mW          283.7 mW          568.2 mW          339.9 mW
+=================  ================  ================  ================  ================
+
+Verdicts
+~~~~~~~~
+
+==============================================  ====================================================
+Run (release run 51)                            Verdict
+==============================================  ====================================================
+1.0 GHz partition                               SIGNOFF PASS, 28 checks
+1.0 GHz top (ECO 2)                             SIGNOFF OPEN, 29 checks pass, ir open (``tool:``)
+1.0 GHz layouts against run 41                  DEFs, netlists and SPEF files equal, at ``ab1b533``
+                                                and again at ``7e8b90e``
+1.2 GHz partition                               SIGNOFF PASS, 28 checks
+1.2 GHz top                                     slack and ir fail, both on the open list; every
+                                                other check passes (clocks, crossings, drc, lvs,
+                                                bench at 4.796 Gpix/s among them)
+flow timing against the sign-off                partition within -5.0 to +0.8 ps on registers;
+                                                the top's comparison fails (open)
+project's own checks, both grades' tops         all pass (flat timing, layout, clock, supply drop,
+                                                power counts, scan shift, four-state, MBIST at the
+                                                grade's period, testability)
+==============================================  ====================================================
+
+The release bars (``signoff run --release``) were not run for release 2.0.
+
+Open items
+~~~~~~~~~~
+
+====================================  ==========================================  ==========================================
+Item                                  Figure                                      Cause
+====================================  ==========================================  ==========================================
+1.2 GHz top setup (stream inputs)     -7.4 ps on 61 endpoints; best of three      the spine's first registers are clocked
+                                      attempts -2.6 ps; flat +11.0 ps             about 50 ps after the ports' reference
+                                                                                  register at FF, so the inputs carry hold
+                                                                                  chains, and the flow reads them 40.4 ps
+                                                                                  better than the sign-off
+top static IR drop, both grades       sign-off nodes 3.99% / 2.85% (1.0 GHz),     the analysis lumps each partition at one
+                                      4.07% / 2.17% (1.2 GHz) against 1.6%        node (``tool:``); ``make ir-pins`` stands
+                                                                                  in and passes for both
+flow timing against the 1.2 GHz top   registers up to 21.3 ps apart, stream       as above, and the reference register's
+                                      inputs 40.4 ps optimistic                   arrival treated differently by the timers
+====================================  ==========================================  ==========================================
+
+Weaknesses that stand, besides release 1.4's below: the grade top's port
+registers are balanced in the ECO by one clock delay buffer each, judged by
+the flow's extracted timing rather than the sign-off's; the grade's supply
+prediction took release 1.4's partition current map; the 1.0 GHz grade's
+timing flow keeps its 100 ps pessimism, since its layouts must not change.
+
+Release 1.4
+-----------
 
 Release 1.4 is built from commit ``06786ab`` by ``make signoff`` in a clean
 checkout (run 41 of the run table), followed by the release bars of both
@@ -12,7 +146,7 @@ but the static IR drop, which stays open on a ``tool:`` row. Every step of
 ``make signoff`` passes, the project's supply-drop check included.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 ECO 2 repairs the spine's VDD rails in metal alone. In release 1.3 the
 floorplan's VDD strap of M5 at x = 35.022 um was laid only in the north
@@ -39,7 +173,7 @@ The specification states the strap rule for the next full build of the top
 (Straps beside the partitions).
 
 Registers
----------
+~~~~~~~~~
 
 ======  ===========  ======  =====  ===============================================================
 Offset  Name         Access  Reset  Fields
@@ -55,7 +189,7 @@ Offset  Name         Access  Reset  Fields
 ======  ===========  ======  =====  ===============================================================
 
 Power and supply
-----------------
+~~~~~~~~~~~~~~~~
 
 The sign-off adds the specification's count (3.0 mW a 256 x 32 macro,
 1.5 mW the 64 x 64) to each macro's Liberty power, which already holds its
@@ -80,7 +214,7 @@ specification's count the top's cells read 0.72% and 0.67% and the worst
 pin landing 0.86%, as information.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` gathers these from the final databases into
 ``build/handoff/``, and ``doc/release/MANIFEST.txt`` gives the size and
@@ -108,7 +242,7 @@ MBIST simulation of the final netlists     ``test/mbist_netlist/*.log``, 7 runs,
 =========================================  ================================================
 
 Verdicts
---------
+~~~~~~~~
 
 ==========================================  ====================================================
 Run                                         Verdict
@@ -129,7 +263,7 @@ project's own checks on ECO 2's top         all pass (flat timing, layout, clock
 ==========================================  ====================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ==========================  ==========================================  ==========================================
 Item                        Figure                                      Reason
