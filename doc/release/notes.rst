@@ -107,6 +107,9 @@ project's own checks, both grades' tops         all pass (flat timing, layout, c
 ==============================================  ====================================================
 
 The release bars (``signoff run --release``) were not run for release 2.0.
+``doc/release/MANIFEST.txt`` lists the 60 files of both grades' hand-off
+(``make handoff-release`` at commit ``cfbc306``, a clean tree), each with its
+grade.
 
 Open items
 ~~~~~~~~~~
