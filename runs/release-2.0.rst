@@ -10,7 +10,10 @@ then ran at commit ``7e8b90e``, which changes only what the grade's top takes.
 At ``7e8b90e`` the 1.0 GHz layouts were built again and matched release run
 41's checksums (``make release-layouts``, 12 files). The grade top's
 sign-off was run once more at ``eb3cfe5``, whose open list names its setup
-miss, on the same layout.
+miss, on the same layout. It read ``SIGNOFF FAIL tarazona_mc-g12: 27 passed;
+failed: ir; open: slack``, because the open row for the lumped-node ir
+reading named the 1.0 GHz top (``tarazona_mc``) and does not cover the
+grade's run name. The grade's own ``tool:`` row was added after that run.
 
 1.0 GHz grade
 -------------

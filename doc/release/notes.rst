@@ -96,9 +96,11 @@ Run (release run 51)                            Verdict
 1.0 GHz layouts against run 41                  DEFs, netlists and SPEF files equal, at ``ab1b533``
                                                 and again at ``7e8b90e``
 1.2 GHz partition                               SIGNOFF PASS, 28 checks
-1.2 GHz top                                     slack and ir fail, both on the open list; every
-                                                other check passes (clocks, crossings, drc, lvs,
-                                                bench at 4.796 Gpix/s among them)
+1.2 GHz top                                     SIGNOFF FAIL, 27 checks pass (clocks, crossings,
+                                                drc, lvs, bench at 4.796 Gpix/s among them);
+                                                run again on the same layout: slack open, ir
+                                                failed, since its ``tool:`` row named the 1.0 GHz
+                                                top alone (the grade's row came after)
 flow timing against the sign-off                partition within -5.0 to +0.8 ps on registers;
                                                 the top's comparison fails (open)
 project's own checks, both grades' tops         all pass (flat timing, layout, clock, supply drop,
