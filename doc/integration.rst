@@ -117,7 +117,8 @@ registers at the east edge. The partition's abstract obstructs M1 to M6 over
 the whole die.
 
 The top stacks the partitions in one column at x = 36.126 um, partition p at
-y = 1.08 + 86.4 p um, so the channels between them are 9.72 um. The spine's
+y = 9.72 + 86.4 p um, one pin grid (8.64 um) above the core's south edge for
+partition 0, so the channels between them are 7.56 um. The spine's
 west column is 35 um wide, the merge's east column 25 um, and the north strip
 of 30 um holds the AHB-Lite registers, the crossings, the TAP and test
 control.
@@ -181,7 +182,7 @@ Clocks
 =========  ============  =============================  ===========================
 Clock      Port          Period                         Edge
 =========  ============  =============================  ===========================
-core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   west, 341.84 um
+core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   west, 351.57 um
 hclk       ``hclk``      3.0 ns (10 ns in scan shift)   north, 2.17 um
 tck        ``tck``       20 ns                          north, 193.26 um
 =========  ============  =============================  ===========================
@@ -234,8 +235,8 @@ trst_n      1 tck cycle         asynchronous
 After ``core_rst_n`` falls, ``pix_valid`` is low at the pins from the second
 core_clk edge on. The four-state simulation of both routed netlists (``make
 four-state``) shows no unknown on a control output after these minimum
-resets. The release of ``core_rst_n`` is bounded to 1 ns from the pin and
-that of ``trst_n`` to 10 ns. Hold is not checked on either.
+resets. The release of ``core_rst_n`` is bounded to one core period from the
+pin and that of ``trst_n`` to 10 ns. Hold is not checked on either.
 
 Registers
 ---------
@@ -254,7 +255,7 @@ Offset  Name         Access  Reset  Fields
 0x010   BLOCKS       RO      0      15:0 count of START beats received while enabled
 0x014   IDENT        RO      const  31:16 part 0x7AC0, 15:8 revision, 7:0 PARTITIONS (8):
                                     0x7AC0_02_08 in release 1.3, 0x7AC0_01_08 in release 1.2
-0x018   STATUS       RO      0      0 a configuration write not yet acknowledged
+0x018   STATUS       RO      0      0 a write to CTRL, OUTMODE or ERROR_CLEAR not yet in force
 ======  ===========  ======  =====  ===============================================================
 
 In release 1.2 a read of BLOCKS while a core reset alone clears the count
@@ -330,8 +331,8 @@ partition, every port       core_clk     0.0 / 0.50   0.0 / 0.50
 
 Outside shift, ``scan_in`` reaches only scan inputs that ``scan_en``
 deselects, so its setup is timed in shift alone and its hold in every mode.
-The clock crossings inside the block are bounded to 1 ns and need nothing
-from the SoC.
+The clock crossings inside the block are bounded to one core period and need
+nothing from the SoC.
 
 Streams
 -------

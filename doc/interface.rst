@@ -100,13 +100,25 @@ Offset   Name         Access  Reset    Fields
 0x00C    ERROR_CLEAR  WO      0        a 1 clears the same bit of ERROR; reads 0
 0x010    BLOCKS       RO      0        15:0 count of START beats received while enabled
 0x014    IDENT        RO      const    31:16 part 0x7AC0, 15:8 revision 0x02, 7:0 PARTITIONS
-0x018    STATUS       RO      0        0 pending: a configuration write not yet acknowledged by core_clk
+0x018    STATUS       RO      0        0 pending: 1 from a write to CTRL, OUTMODE or ERROR_CLEAR (any
+                                       value) until its values are in force in the core. Writes to other
+                                       offsets and the sends after hresetn or a core reset do not set it.
 =======  ===========  ======  =======  =================================================================
 
 Unused bits and other offsets read 0, and writes to them are ignored. CTRL
-and OUTMODE read back the last value written over AHB, which reaches the core
-a few hclk cycles later. ERROR lags core_clk by two to three hclk cycles and
-BLOCKS by three to four. ERROR of a core in reset reads 0 once its reset has
+and OUTMODE read back the last value written over AHB, which is in force for
+STARTs sampled at the top's pins 12 hclk cycles or more after the write's
+data phase ends, and before STATUS.pending reads 0. The bound holds with a
+word in flight and with every synchronizer resolving one cycle late; with the
+handshake idle the value is in force after at most three hclk cycles.
+
+An error whose beat or START is sampled at the top's pins at core_clk edge n
+is in ERROR in every read whose data phase ends three hclk cycles or more
+after edge n + 7, and in none that ends less than two hclk cycles after it. A
+START sampled at edge n is in BLOCKS in every read whose data phase ends four
+hclk cycles or more after edge n + 4, and in none that ends less than three
+hclk cycles after it. A synchronizer that resolves a cycle late adds one hclk
+cycle to the first bound of each. ERROR of a core in reset reads 0 once its reset has
 crossed. While a core reset alone clears the count, BLOCKS reads the count
 before the reset or 0, and 0 once the reset has crossed, until 8 core cycles
 after the reset ends and that has crossed too. hresetn alone leaves BLOCKS

@@ -88,8 +88,9 @@ step with the streams, so a partition receives it as a synchronous input and
 registers it at its west edge. If e0 is the first core_clk edge at which the
 top's ``core_rst_n`` pin is high, the first stream beat that is accepted is
 the one sampled at the top's pins at edge e0 + 2. At a partition's pins,
-beats and STARTs are accepted from the first cycle in which the partition's
-``core_rst_n`` is high.
+beats are accepted from the first cycle in which the partition's
+``core_rst_n`` is high, and STARTs once the configuration sent again after
+the reset is in force (table below).
 
 Registers of the top that lie away from the control strip take the reset
 from a register beside them, so that no reset net spans the die within one
@@ -112,13 +113,20 @@ core_rst_n     4 core_clk cycles, core_clk running   Blocks in flight are droppe
                                                      configuration and MBIST state return to their reset values.
                                                      Both window sets and both side buffers are free, and no START
                                                      counts as recent. The configuration is then sent again from
-                                                     the hclk registers. BLOCKS reads the count before the reset
-                                                     or 0 while the reset crosses, then 0 until 8 core cycles
-                                                     after the reset ends and that has crossed.
+                                                     the hclk registers. STARTs are ignored, without an error or a
+                                                     count, until the configuration sent again is in force, at
+                                                     most 5 hclk cycles after e0. BLOCKS reads the count before
+                                                     the reset or 0 while the reset crosses, then 0 until 8 core
+                                                     cycles after the reset ends and that has crossed. Window,
+                                                     matte, vertex and order contents are undefined after it, as
+                                                     after an MBIST run.
 hresetn        2 hclk cycles, hclk running           AHB registers return to their reset values (CTRL 0, OUTMODE 0,
                                                      no clear pending). These values are then sent to the core,
-                                                     which stops starting blocks until CTRL.enable is written.
-                                                     Sticky errors and the block count are kept.
+                                                     and are in force for STARTs sampled at the top's pins 12
+                                                     hclk cycles or more after the first hclk edge at which
+                                                     hresetn is high, so the core stops starting blocks until
+                                                     CTRL.enable is written. Sticky errors and the block count
+                                                     are kept.
 trst_n         1 tck cycle                           TAP goes to Test-Logic-Reset with IDCODE selected and the MBIST
                                                      request low. A running MBIST run completes.
 =============  ====================================  =============================================================
@@ -184,7 +192,8 @@ START      any     none; the header names the window set and the side buffer
 Vertex components are 12-bit two's complement in 1/16 pixel. V00 is the
 block's top-left corner, V10 top-right, V01 bottom-left and V11 bottom-right.
 A VERTEX beat with an index above 1, a FLAGS beat with an index other than 0
-and a MATTE beat with an index above 31 are ignored.
+and a MATTE beat with an index above 31 are ignored, without an error, also
+for a side buffer in use.
 
 Partition
 ---------
@@ -573,29 +582,29 @@ and adds three things inside the crossing unit:
   delayed sample while the synchronized mark is 1, and 0 while it is 0.
 
 The scheme rests on two bounds. The constraints limit every core_clk to hclk
-crossing to 1,000 ps from the launching register, one core period, so a
-first stage can sample a changing input only at the hclk edge that falls
-within 1 ns after the core edge that launched the change. The hclk period
-(3 ns) is longer than that window, so at most one sample is affected. While
+crossing to one core period from the launching register, so a first stage
+can sample a changing input only at the hclk edge that falls within one core
+period after the core edge that launched the change. The hclk period (3 ns)
+is longer than that window, so at most one sample is affected. While
 the count runs, each core edge changes one Gray bit and only the latest step
 can be in flight at a sample, so a sample holds one of two neighbouring
 counts, even when the count steps in successive cycles.
 
 Let t be the core edge at which the reset clears the count and the mark, and
 h0, h1, h2 the hclk edges that follow it. Only the first stage sample at h0
-can be torn, and only if h0 falls within 1 ns of t. At h1 (at most 4 ns after
-t) every first stage holds the new values: Gray 0 and mark 0, because the
-mark stays low for the reset's minimum length (4 cycles) plus 8 cycles, at
-least 12 ns. The torn sample reaches the second stage at h1 and the delayed
+can be torn, and only if h0 falls within one core period of t. At h1 (at most
+one hclk period and one core period after t) every first stage holds the new
+values: Gray 0 and mark 0, because the mark stays low for the reset's minimum
+length (4 cycles) plus 8 cycles, at least 12 core periods. The torn sample reaches the second stage at h1 and the delayed
 register at h2, and the synchronized mark, which takes the same two edges,
 is 0 at h2 at the latest. BLOCKS in the hclk cycle after h2 is therefore 0,
 and the torn value is never decoded onto the bus. Before h2, BLOCKS shows
 samples taken before t, that is the count before the reset, or 0 if the mark
 has already fallen. From h2 on it reads 0 until the mark's rise has crossed,
-about 8 ns plus two to three hclk cycles after the reset ends; by then the
-delayed register holds samples taken after h1, which are 0 or counts made
-after the reset. The mark's own low time of at least 12 ns spans four hclk
-periods, so it is never missed.
+about 8 core periods plus two to three hclk cycles after the reset ends; by
+then the delayed register holds samples taken after h1, which are 0 or counts
+made after the reset. The mark's own low time of at least 12 core periods
+spans more than three hclk periods, so it is never missed.
 
 No hclk register of this path has a reset, so hresetn alone leaves BLOCKS
 reading the core's count as in release 1.2. With both resets together no
@@ -612,8 +621,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
 0101). TDO and ``tdo_en`` change on the falling edge of tck: ``tdo_en`` rises
 on the falling edge within the first Shift-IR or Shift-DR cycle and falls on
 the falling edge within the first cycle after the shift state is left.
-Test-Logic-Reset, reached through ``trst_n`` or through TMS, selects IDCODE
-and lowers the MBIST request.
+``trst_n`` low sets ``tdo`` and ``tdo_en`` low at once, also while tck is
+stopped in a shift state. Test-Logic-Reset, reached through ``trst_n`` or
+through TMS, selects IDCODE and lowers the MBIST request.
 
 ============  ======  =====  ==========================================================
 Instruction   Code    DR     Function

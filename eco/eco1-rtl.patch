@@ -30,7 +30,7 @@ diff --git a/rtl/top/tmc_cdc.sv b/rtl/top/tmc_cdc.sv
  
 +  // A core reset clears every bit of the gray count in one edge, so one hclk
 +  // sample can be torn. The count is marked live again only 8 cycles after
-+  // the reset ends, which keeps the mark low for at least four hclk periods,
++  // the reset ends, which keeps the mark low for more than three hclk periods,
 +  // and the gray sample is delayed by one hclk cycle, so a torn sample reaches
 +  // the decoder no earlier than the mark's fall and reads 0.
 +  always_ff @(posedge core_clk) begin
