@@ -26,6 +26,12 @@ LEVEL_SETUP_tarazona_mc := flow/tarazona_mc/setup.tcl $(if $(GRADE),flow/tarazon
 
 include tools/tools.mk
 
+# Release 1.4's layouts were built while MBIST select was held by case
+# analysis in func and mbist. The 1.0 GHz grade's build passes
+# MBIST_SELECT_HELD to the constraints so that it rebuilds them to the byte;
+# the 1.2 GHz grade's build, every sign-off and the project's checks time it.
+HELD := $(if $(GRADE),,MBIST_SELECT_HELD=1)
+
 .DEFAULT_GOAL := help
 .PHONY: help place groute cts route final images synth-$(PARTITION) synth-$(TOP) floorplan-$(PARTITION) \
   floorplan-$(TOP) place-$(PARTITION) place-$(TOP) groute-$(PARTITION) groute-$(TOP) cts-$(PARTITION) cts-$(TOP) \
@@ -195,7 +201,7 @@ $$(S_synth_$(1)): | $$(SYNTH_NEEDS_$(1))
 	SYNTH_RC=$$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_SDC_DIR=$$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v \
 	SYNTH_STAGES=$(BUILD)/$(1)/synth_stages SYNTH_REPORTS=$(BUILD)/$(1)/reports \
-	$$(SYNTHESIZE) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
+	$$(HELD) $$(SYNTHESIZE) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/1_synth.log
 	@$$(call stamp,synth)
 endef
@@ -212,7 +218,7 @@ place-$(1): $$(S_place_$(1))
 $$(S_floorplan_$(1)): | $$(S_synth_$(1)) $(2)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/2_floorplan.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/2_floorplan.log
 	$(3) $$(call image,$(1),2_floorplan,$(4))
@@ -222,7 +228,7 @@ $$(S_floorplan_$(1)): | $$(S_synth_$(1)) $(2)
 $$(S_place_$(1)): | $$(S_floorplan_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/3_place.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/3_place.log
 	$(3) $$(call image,$(1),3_place,$(4))
@@ -234,7 +240,7 @@ groute-$(1): $$(S_groute_$(1))
 $$(S_groute_$(1)): | $$(S_place_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/groute.tcl > $(BUILD)/$(1)/logs/3_groute.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/groute.tcl > $(BUILD)/$(1)/logs/3_groute.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/3_groute.log | tail -20; \
 	    python3 flow/congestion_image.py $(BUILD)/$(1)/3_groute_congestion.txt \
 	      $(BUILD)/$(1)/images/3_groute_congestion.png; exit 1; }
@@ -268,7 +274,7 @@ final-$(1): $$(S_final_$(1))
 $$(S_cts_$(1)): | $$(S_groute_$(1)) $(2)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/cts.tcl > $(BUILD)/$(1)/logs/4_cts.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/cts.tcl > $(BUILD)/$(1)/logs/4_cts.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/4_cts.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/4_cts.log
 	$(3) $$(call image,$(1),4_cts,$(4))
@@ -278,7 +284,7 @@ $$(S_cts_$(1)): | $$(S_groute_$(1)) $(2)
 $$(S_route_$(1)): | $$(S_cts_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/route.tcl > $(BUILD)/$(1)/logs/5_route.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/5_route.log | tail -20; \
 	    python3 flow/congestion_image.py $(BUILD)/$(1)/5_route_congestion.txt \
 	      $(BUILD)/$(1)/images/5_route_congestion.png; exit 1; }
@@ -292,7 +298,7 @@ $$(S_route_$(1)): | $$(S_cts_$(1))
 $$(S_eco_$(1)): | $$(S_route_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/eco.tcl > $(BUILD)/$(1)/logs/5_eco.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/eco.tcl > $(BUILD)/$(1)/logs/5_eco.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/5_eco.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/5_eco.log
 	@$$(call summary,$(1))
@@ -301,7 +307,7 @@ $$(S_eco_$(1)): | $$(S_route_$(1))
 $$(S_final_$(1)): | $$(S_eco_$(1))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/images
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_DIR=constraints/$(1) $(3) \
-	$$(PLACE_AND_ROUTE) flow/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
+	$$(HELD) $$(PLACE_AND_ROUTE) flow/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(BUILD)/$(1)/logs/6_final.log | tail -20; exit 1; }
 	$$(LOG_CHECK) $(BUILD)/$(1)/logs/6_final.log
 	python3 flow/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --tech $$(KLAYOUT_TECH) \
@@ -512,7 +518,7 @@ $(S_eco1_synth): | $(S_eco1_source)
 	SYNTH_KEEP_NETS="$(KEEP_NETS_$(TOP))" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(LEF_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=constraints/$(TOP)/func.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_NETLIST=$(ECO1)/1_synth.v SYNTH_STAGES=$(ECO1)/synth_stages \
-	SYNTH_REPORTS=$(ECO1)/reports $(SYNTHESIZE) > $(ECO1)/1_synth.log 2>&1 \
+	SYNTH_REPORTS=$(ECO1)/reports $(HELD) $(SYNTHESIZE) > $(ECO1)/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO1)/1_synth.log; exit 1; }
 	$(LOG_CHECK) $(ECO1)/1_synth.log
 	@$(call stamp,synth)
@@ -540,7 +546,7 @@ $(S_eco1): | $(S_eco1_synth) $(S_final_$(TOP))
 	  --lef $(LEF_FILES) $(ROUTED_LEF) --ports $(ECO1_PORTS) --prefix eco1_ --out $(ECO1)/eco1_cones.tcl
 	DESIGN=$(TOP) BUILD_DIR=$(ECO1) SDC_DIR=constraints/$(TOP) ECO_START=$(BUILD)/$(TOP)/6_final.odb \
 	ECO_CONES=$(ECO1)/eco1_cones.tcl ECO_SETTINGS=flow/$(TOP)/eco1.tcl $(ECO1_VIEWS) \
-	$(PLACE_AND_ROUTE) flow/functional_eco.tcl > $(ECO1)/logs/eco1.log 2>&1 \
+	$(HELD) $(PLACE_AND_ROUTE) flow/functional_eco.tcl > $(ECO1)/logs/eco1.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(ECO1)/logs/eco1.log | tail -20; exit 1; }
 	$(LOG_CHECK) $(ECO1)/logs/eco1.log
 	python3 flow/gds.py --def $(ECO1)/6_final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
@@ -625,7 +631,7 @@ $(S_eco2): | $(S_eco2_plan)
 	@mkdir -p $(@D) $(ECO2)/reports $(ECO2)/logs $(ECO2)/images
 	DESIGN=$(TOP) BUILD_DIR=$(ECO2) SDC_DIR=constraints/$(TOP) ECO_START=$(ECO1)/6_final.odb \
 	ECO_PLAN=$(ECO2_PLAN) ECO_SETTINGS=flow/$(TOP)/eco2.tcl $(ECO1_VIEWS) \
-	$(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO2)/logs/eco2.log 2>&1 \
+	$(HELD) $(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(ECO2)/logs/eco2.log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|Error' $(ECO2)/logs/eco2.log | tail -20; exit 1; }
 	$(LOG_CHECK) $(ECO2)/logs/eco2.log
 	python3 flow/gds.py --def $(ECO2)/6_final.def --top $(TOP) --tech $(KLAYOUT_TECH) \

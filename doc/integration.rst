@@ -507,12 +507,18 @@ c = 0 to 3), which follows the test controller's run flag.
 =======  =============  ===========  ============  ====================  ====================================
 Mode     ``test_mode``  ``scan_en``  MBIST select  ``core_rst_n``        Clocks
 =======  =============  ===========  ============  ====================  ====================================
-func     0              0            0             system reset          core_clk 1.0 ns, hclk 3.0 ns,
-                                                                         tck 20 ns
+func     0              0            0, rises to   system reset          core_clk 1.0 ns, hclk 3.0 ns,
+                                     start a run                         tck 20 ns
 shift    1              1            scan data     scan data             core_clk and hclk 10 ns, in phase
 capture  1              0            0             1                     core_clk 1.0 ns, hclk 3.0 ns
-mbist    0              0            1             1                     as in func
+mbist    0              0            1, falls at   1                     as in func
+                                     the end
 =======  =============  ===========  ============  ====================  ====================================
+
+The constraints hold ``test_mode`` and ``scan_en`` by case analysis in every
+mode, and MBIST select in capture alone. In func and mbist MBIST select is
+timed at the core period at both levels and in flat timing, because it
+changes while core_clk runs.
 
 Scan
 ^^^^

@@ -80,9 +80,11 @@ Port                        Dir   Function
 ==========================  ====  ===============================================================
 
 ``cfg_enable``, ``cfg_out_mode`` and ``stat_error`` are registered at the
-partition's edges like the streams. ``mbist_run`` drives the macro
-multiplexers without a register, so that MBIST select can be held by case
-analysis. Scan ports are tied off in the RTL (``scan_out`` low) and connected
+partition's edges like the streams. ``mbist_run`` has no register at the
+partition's edge: it drives the macro multiplexers, the stage valids and the
+MBIST controller directly, and every register behind it takes its rise and
+fall in the cycle after the spine's register changes. Its paths are timed at
+the core period from the port budget like the streams'. Scan ports are tied off in the RTL (``scan_out`` low) and connected
 when the chains are stitched.
 
 Registers

@@ -63,16 +63,20 @@ clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 =========  ========================================================  ========================================
 Mode       Case analysis                                             Clocks
 =========  ========================================================  ========================================
-func       test_mode 0, scan_en 0, MBIST select 0                    functional
+func       test_mode 0, scan_en 0                                    functional
 shift      test_mode 1, scan_en 1                                    core_clk and hclk at 10 ns
 capture    test_mode 1, scan_en 0, MBIST select 0, core_rst_n 1      functional, launch and capture at speed
-mbist      test_mode 0, scan_en 0, MBIST select 1                    functional
+mbist      test_mode 0, scan_en 0                                    functional
 =========  ========================================================  ========================================
 
 MBIST select is the partition's ``mbist_run`` input. At the top it is the
-output of the spine register that drives the partitions' ``mbist_run``. Scan
-patterns load that register with 0, because a memory test is never started
-from a capture, so MBIST select is a static signal in every mode. Capture
+output of the spine register that drives the partitions' ``mbist_run``. It
+rises when a run starts and falls when the run ends or a core reset aborts
+it, while core_clk runs at speed, and every register behind it in the
+partition must take each change in the same cycle. It is therefore timed at
+the core period in func and mbist at both levels, which then time the same
+paths. Scan patterns load the spine register with 0, because a memory test is
+never started from a capture, so capture holds MBIST select at 0. Capture
 patterns also hold ``core_rst_n`` released at the top, whose synchronizer
 test_mode bypasses; the reset is exercised by patterns at shift speed.
 

@@ -28,17 +28,41 @@ proc eco_cells {} {
 # Nets held by case analysis (scan_en, test_mode, MBIST select) switch between
 # the modes, but the timer gives them no slew while they are held. Limits are
 # therefore checked and repaired with that case analysis lifted, and it is
-# set again from each mode's constraints afterwards.
+# set again from each mode's constraints afterwards. The constraints are run
+# in a scratch interpreter that records only the case analysis, so that a
+# setting under a condition counts only where the condition holds.
 proc eco_case_values {} {
   set values {}
   foreach mode $::tree_modes {
     set channel [open [file join $::env(SDC_DIR) $mode.sdc]]
     set text [read $channel]
     close $channel
-    foreach {line value kind pattern} [regexp -all -inline -line \
-        {^\s*set_case_analysis\s+(\S+)\s+\[(get_ports|get_pins)\s+(\{[^\}]*\}|\S+)\]} $text] {
-      lappend values $mode $value [list $kind [string trim $pattern "{}"]]
+    set reader [interp create]
+    $reader eval {
+      rename source {}
+      proc unknown {args} {
+        return ""
+      }
+      proc get_ports {args} {
+        return [list get_ports [lindex $args end]]
+      }
+      proc get_pins {args} {
+        return [list get_pins [lindex $args end]]
+      }
+      proc set_case_analysis {value objects} {
+        lappend ::case_values $value $objects
+      }
+      set ::case_values {}
     }
+    if {[catch {$reader eval $text} message]} {
+      interp delete $reader
+      flow::fail "the case analysis of $mode.sdc can't be read: $message"
+      continue
+    }
+    foreach {value objects} [$reader eval {set ::case_values}] {
+      lappend values $mode $value $objects
+    }
+    interp delete $reader
   }
   return $values
 }

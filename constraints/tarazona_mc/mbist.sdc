@@ -14,8 +14,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# mbist_run reaches the partitions from the spine's stage 2 flops, whose inverted output is held low to select the memory test
-set_case_analysis 0 [get_pins {u_spine.g_copy[*].mbist_run_s2$_DFF_P_/QN}]
+# mbist_run reaches the partitions from the spine's stage 2 flops and starts
+# and ends the test at speed, so it is timed in this mode. Release 1.4's
+# layouts were built with their inverted output held low, and only their
+# rebuild sets MBIST_SELECT_HELD.
+if {[info exists ::env(MBIST_SELECT_HELD)]} {
+  set_case_analysis 0 [get_pins {u_spine.g_copy[*].mbist_run_s2$_DFF_P_/QN}]
+}
 
 # each partition gates its scan outputs with scan_en, so they are held low wherever scan_en is
 set_case_analysis 0 [get_pins {g_partition[*].u_partition/scan_out[*]}]

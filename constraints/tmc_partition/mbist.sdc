@@ -8,10 +8,16 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# memory test mode selects the controller, with test_mode and scan_en low
+# memory test mode holds test_mode and scan_en low
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports mbist_run]
+
+# mbist_run starts and ends the test at speed, so its rise and fall are timed
+# here as in the functional mode. Release 1.4's layouts were built with it held
+# high, and only their rebuild sets MBIST_SELECT_HELD.
+if {[info exists ::env(MBIST_SELECT_HELD)]} {
+  set_case_analysis 1 [get_ports mbist_run]
+}
 
 # variation
 set_timing_derate -early -cell_delay 0.95
