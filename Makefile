@@ -424,6 +424,31 @@ correlation-release:
 	  build/g12/correlation/release_$(PARTITION),env -u CORE_PERIOD_PS -u PORT_BUDGET_PS GRADE=g12) \
 	  || $(call correlation_failures,build/g12/correlation/release_$(PARTITION))
 
+# paths through MBIST select in every mode and corner, on the final
+# databases of both levels; func and mbist must time them. The 1.0 GHz
+# grade's top is ECO 2's. The bad case holds MBIST select as release 1.4's
+# build does and must be refused.
+SELECT_TIMED_MODES := func mbist
+SELECT_PINS_$(PARTITION) := mbist_run
+SELECT_PINS_$(TOP) := u_spine.g_copy[*].mbist_run_s2$$_DFF_P_/QN
+SELECT_TOP_DIR := $(if $(GRADE),$(BUILD)/$(TOP),$(ECO2))
+select_timing = DESIGN=$(1) BUILD_DIR=$(2) SDC_DIR=constraints/$(1) SELECT_PINS='$(SELECT_PINS_$(1))' \
+  SELECT_TIMED_MODES="$(SELECT_TIMED_MODES)" SELECT_REPORT=$(3).txt $(4) \
+  $(PLACE_AND_ROUTE) flow/select_timing.tcl > $(3).log 2>&1
+.PHONY: select-timing select-timing-bad
+
+select-timing:
+	$(call select_timing,$(PARTITION),$(BUILD)/$(PARTITION),$(BUILD)/$(PARTITION)/reports/select_timing) \
+	  || { grep FLOW-FAIL $(BUILD)/$(PARTITION)/reports/select_timing.log; exit 1; }
+	$(call select_timing,$(TOP),$(SELECT_TOP_DIR),$(SELECT_TOP_DIR)/reports/select_timing,$(TOP_ROUTED_VIEWS)) \
+	  || { grep FLOW-FAIL $(SELECT_TOP_DIR)/reports/select_timing.log; exit 1; }
+
+select-timing-bad:
+	@if $(call select_timing,$(PARTITION),$(BUILD)/$(PARTITION),$(BUILD)/$(PARTITION)/reports/select_timing_held,\
+	  MBIST_SELECT_HELD=1); then echo "select-timing-bad: held MBIST select passed"; exit 1; fi
+	@grep '^FLOW-FAIL: no setup path through mbist_run in func at SS' $(BUILD)/$(PARTITION)/reports/select_timing_held.log
+	@echo "select-timing-bad: refused as expected"
+
 # floorplan and scan targets of both placed levels, and bad cases that must
 # be refused
 
@@ -767,17 +792,18 @@ release-layouts-bad:
 # Both grades from the checkout. The 1.0 GHz grade is release 1.4: release
 # 1.2's levels to GDS, ECO 1 and ECO 2 on its top, its layouts against release
 # run 41's, the whole sign-off of the partition and then of ECO 2's top (whose
-# levels check reads the partition's run), then the project's own checks on
-# ECO 2's databases. The 1.2 GHz grade follows: both levels to GDS, the
-# sign-off of its partition and then its top, the comparison of the flow's
-# timing with each sign-off's, and the same checks on its databases. Each step
+# levels check reads the partition's run), the paths through MBIST select,
+# then the project's own checks on ECO 2's databases. The 1.2 GHz grade
+# follows: both levels to GDS, the sign-off of its partition and then its top,
+# the comparison of the flow's timing with each sign-off's, the paths through
+# MBIST select, and the same checks on its databases. Each step
 # runs even when one before it fails, and the target fails if any did. ECO 1's
 # top keeps signoff-eco1 and the eco1- check targets, and release 1.2's top
 # signoff-$(TOP) and the plain ones.
 SIGNOFF_STEPS_g10 := final eco1 eco1-frozen eco2 eco2-frozen release-layouts bench-enables signoff-$(PARTITION) \
-  signoff-eco2 $(addprefix eco2-,$(SIGNOFF_CHECKS))
+  signoff-eco2 select-timing $(addprefix eco2-,$(SIGNOFF_CHECKS))
 SIGNOFF_STEPS_g12 := g12-final g12-signoff-$(PARTITION) g12-correlation-$(PARTITION) g12-signoff-$(TOP) \
-  g12-correlation-$(TOP) $(addprefix g12-,$(SIGNOFF_CHECKS))
+  g12-correlation-$(TOP) g12-select-timing $(addprefix g12-,$(SIGNOFF_CHECKS))
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 .PHONY: signoff-g10 signoff-g12
 
@@ -807,7 +833,7 @@ signoff-g12:
 # checks the other, and the two lanes run side by side.
 CI_FUNCTION_STEPS := function-$(PARTITION) function-$(TOP) function-eco1
 CI_STEPS := ci-flow early-$(PARTITION) early-$(TOP) \
-  final-$(PARTITION) layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
+  final-$(PARTITION) select-timing-bad layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
   scan-shift bench-enables bench-enables-bad
 

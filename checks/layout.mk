@@ -24,7 +24,8 @@ flat_session = BUILD_DIR=$(1) FLAT_RESULT=$(1).txt FLAT_PARTITION=$(PARTITION) \
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_settings = FLAT_MODE=$(flat_mode) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
   FLAT_SDC=constraints/$(TOP)/$(flat_mode).sdc FLAT_TOP=$(TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_SELECT_PIN=mbist_run FLAT_SELECT_MODES="func mbist"
 
 .PHONY: $(FLAT_STATUS)
 $(FLAT_STATUS): THREADS = $(FLAT_THREADS)

@@ -8,7 +8,7 @@ set result $::env(FLAT_RESULT)
 set rows [file rootname $result].rows
 set paths [file rootname $result]_paths.txt
 set notes {}
-file delete $result $rows $paths
+file delete $result $rows $paths [file rootname $result]_select.txt
 file mkdir $flow::reports
 
 proc flat_finish {} {
@@ -259,5 +259,44 @@ foreach check $checks {
 }
 close $channel
 lappend notes "boundary paths: $boundary"
+
+# the worst path through one input pin of every copy, MBIST select, which a
+# mode named in FLAT_SELECT_MODES must time
+if {[info exists ::env(FLAT_SELECT_PIN)] && $::env(FLAT_SELECT_PIN) ne ""} {
+  set select_pins {}
+  foreach copy $copies {
+    lappend select_pins {*}[get_pins -quiet [get_full_name $copy]/$::env(FLAT_SELECT_PIN)]
+  }
+  if {[llength $select_pins] != [llength $copies]} {
+    flow::fail "[llength $select_pins] of [llength $copies] copies have a pin $::env(FLAT_SELECT_PIN)"
+  }
+  set timed [expr {[lsearch -exact $::env(FLAT_SELECT_MODES) $mode] >= 0}]
+  set select [file rootname $result]_select.txt
+  set channel [open $select w]
+  puts $channel [format "%-8s %-6s %-6s %9s %10s  %s" mode corner check endpoints slack_ps endpoint]
+  foreach check $checks {
+    set delay [dict get {setup max hold min} $check]
+    set ends [find_timing_paths -path_delay $delay -through $select_pins -group_path_count 1000000 \
+      -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $channel [format "%-8s %-6s %-6s %9d %10s" $mode $corner $check 0 untimed]
+      if {$timed} {
+        flow::fail "no $check path through $::env(FLAT_SELECT_PIN) of the copies"
+      }
+      continue
+    }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    puts $channel [format "%-8s %-6s %-6s %9d %10.1f  %s" $mode $corner $check [llength $ends] \
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    report_checks -path_delay $delay -through $select_pins -group_path_count 1 -digits 1 >> $paths
+  }
+  close $channel
+  lappend notes "paths through $::env(FLAT_SELECT_PIN): $select"
+}
 
 flat_finish
