@@ -4,11 +4,13 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 PARTITION := tmc_partition
 TOP := tarazona_mc
 
-# The 1.0 GHz grade builds in build/. The 1.2 GHz grade (GRADE=g12, core_clk
-# at 833 ps) is a second implementation of both levels from the same sources,
-# the top from ECO 1's patched copy, in a build folder of its own. Its flow
-# takes the levels' setup_g12.tcl files, and its constraints and sign-off the
-# period and the partition's port budget below.
+# The two grades, 1.0 GHz (GRADE=g10, core_clk at 1.000 ns) and 1.2 GHz
+# (GRADE=g12, 833 ps), are implementations of both levels from the same
+# sources, the top from ECO 1's patched copy, each in a build folder of its
+# own. Their flow takes the levels' setup_GRADE.tcl files, and their
+# constraints and sign-off the period and the partition's port budget below.
+# Without a grade, build/ takes release 1.4's layouts: release 1.2's levels,
+# then ECO 1 and ECO 2 on its top.
 GRADE ?=
 GRADE_BUILD ?= build/$(GRADE)
 BUILD := $(if $(GRADE),$(GRADE_BUILD),build)
@@ -16,13 +18,20 @@ ifeq ($(GRADE),g12)
 export GRADE
 export CORE_PERIOD_PS := 833
 export PORT_BUDGET_PS := 450
+else ifeq ($(GRADE),g10)
+export GRADE
+export CORE_PERIOD_PS := 1000
+export PORT_BUDGET_PS := 500
 else ifneq ($(GRADE),)
 $(error unknown grade $(GRADE))
 endif
 GRADE_SETTINGS := $(GRADE) $(CORE_PERIOD_PS) $(PORT_BUDGET_PS)
 CONFIG_SUFFIX := $(if $(GRADE),_$(GRADE))
-LEVEL_SETUP_tmc_partition := flow/tmc_partition/setup.tcl $(if $(GRADE),flow/tmc_partition/setup_$(GRADE).tcl)
-LEVEL_SETUP_tarazona_mc := flow/tarazona_mc/setup.tcl $(if $(GRADE),flow/tarazona_mc/setup_$(GRADE).tcl)
+# the 1.0 GHz grade's setup files take the 1.2 GHz grade's settings
+LEVEL_SETUP_tmc_partition := flow/tmc_partition/setup.tcl \
+  $(if $(GRADE),$(sort flow/tmc_partition/setup_g12.tcl flow/tmc_partition/setup_$(GRADE).tcl))
+LEVEL_SETUP_tarazona_mc := flow/tarazona_mc/setup.tcl \
+  $(if $(GRADE),$(sort flow/tarazona_mc/setup_g12.tcl flow/tarazona_mc/setup_$(GRADE).tcl))
 
 include tools/tools.mk
 
@@ -431,7 +440,7 @@ correlation-release:
 SELECT_TIMED_MODES := func mbist
 SELECT_PINS_$(PARTITION) := mbist_run
 SELECT_PINS_$(TOP) := u_spine.g_copy[*].mbist_run_s2$$_DFF_P_/QN
-SELECT_TOP_DIR := $(if $(GRADE),$(BUILD)/$(TOP),$(ECO2))
+SELECT_TOP_DIR = $(if $(GRADE),$(BUILD)/$(TOP),$(ECO2))
 select_timing = DESIGN=$(1) BUILD_DIR=$(2) SDC_DIR=constraints/$(1) SELECT_PINS='$(SELECT_PINS_$(1))' \
   SELECT_TIMED_MODES="$(SELECT_TIMED_MODES)" SELECT_REPORT=$(3).txt $(4) \
   $(PLACE_AND_ROUTE) flow/select_timing.tcl > $(3).log 2>&1
@@ -789,23 +798,25 @@ release-layouts-bad:
 	@grep -q '^build/eco1/6_final.def: FAILED$$' $(BUILD)/release_layouts_bad.log
 	@echo "release-layouts-bad: refused as expected"
 
-# Both grades from the checkout. The 1.0 GHz grade is release 1.4: release
-# 1.2's levels to GDS, ECO 1 and ECO 2 on its top, its layouts against release
-# run 41's, the whole sign-off of the partition and then of ECO 2's top (whose
-# levels check reads the partition's run), the paths through MBIST select,
-# then the project's own checks on ECO 2's databases. The 1.2 GHz grade
-# follows: both levels to GDS, the sign-off of its partition and then its top,
-# the comparison of the flow's timing with each sign-off's, the paths through
-# MBIST select, and the same checks on its databases. Each step
-# runs even when one before it fails, and the target fails if any did. ECO 1's
-# top keeps signoff-eco1 and the eco1- check targets, and release 1.2's top
-# signoff-$(TOP) and the plain ones.
-SIGNOFF_STEPS_g10 := final eco1 eco1-frozen eco2 eco2-frozen release-layouts bench-enables signoff-$(PARTITION) \
-  signoff-eco2 select-timing $(addprefix eco2-,$(SIGNOFF_CHECKS))
+# Both grades from the checkout, each as the other: both levels to GDS, the
+# sign-off of the partition and then of the top (whose levels check reads the
+# partition's run), the paths through MBIST select, and the project's own
+# checks on the grade's databases; the 1.2 GHz grade also compares the flow's
+# timing with each sign-off's. The partition bench's enable check runs first.
+# Each step runs even when one before it fails, and the target fails if any
+# did.
+SIGNOFF_STEPS_g10 := bench-enables g10-final g10-signoff-$(PARTITION) g10-signoff-$(TOP) g10-select-timing \
+  $(addprefix g10-,$(SIGNOFF_CHECKS))
 SIGNOFF_STEPS_g12 := g12-final g12-signoff-$(PARTITION) g12-correlation-$(PARTITION) g12-signoff-$(TOP) \
   g12-correlation-$(TOP) g12-select-timing $(addprefix g12-,$(SIGNOFF_CHECKS))
+
+# Release 1.4's layouts, built while MBIST select was held by case analysis:
+# release 1.2's levels to GDS, ECO 1 and ECO 2 on its top, and its layouts
+# against release run 41's. With MBIST select timed, their sign-off
+# (signoff-$(PARTITION), signoff-eco2 and the eco2- checks) misses setup.
+RELEASE14_STEPS := final eco1 eco1-frozen eco2 eco2-frozen release-layouts
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
-.PHONY: signoff-g10 signoff-g12
+.PHONY: signoff-g10 signoff-g12 release14
 
 define signoff_steps
 	@mkdir -p $(BUILD)/signoff
@@ -828,6 +839,9 @@ signoff-g10:
 signoff-g12:
 	$(call signoff_steps,$(SIGNOFF_STEPS_g12))
 
+release14:
+	$(call signoff_steps,$(RELEASE14_STEPS))
+
 # continuous integration: each step passes only on exit status 0. The
 # function checks and ECO 1's bench runs form one lane and the flow with its
 # checks the other, and the two lanes run side by side.
@@ -845,7 +859,10 @@ CI_GRADE_STEPS := $(addprefix g12-,place groute check-floorplan check-netlist eq
 ci:
 	checks/ci.sh $(CI_FUNCTION_STEPS) :: $(CI_STEPS) :: $(CI_GRADE_STEPS)
 
-# g12-TARGET makes TARGET in the 1.2 GHz grade
+# g10-TARGET and g12-TARGET make TARGET in the 1.0 and the 1.2 GHz grade
+g10-%:
+	$(MAKE) --no-print-directory GRADE=g10 $*
+
 g12-%:
 	$(MAKE) --no-print-directory GRADE=g12 $*
 

@@ -4,7 +4,7 @@ HANDOFF_LEVELS := $(PARTITION) $(TOP)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture mbist
 
-.PHONY: handoff handoff-inputs handoff-g12 handoff-sdc handoff-release manifest-bad views-top
+.PHONY: handoff handoff-inputs handoff-g10 handoff-g12 handoff-sdc handoff-release manifest-bad views-top
 
 # the hand-off holds every grade, so it is gathered from the plain build
 ifneq ($(GRADE),)
@@ -71,30 +71,28 @@ handoff-sdc:
 
 # Each grade gives the final layouts of both levels with their routed views
 # and constraints, then the chain definition and MBIST simulation of its
-# top's final netlists. The plain build hands over ECO 2's top as the
-# 1.0 GHz grade. The netlist simulations read the final netlists, so the
-# prerequisites are made one after the other even under -j. GNU make before
-# 4.4 ignores the prerequisites of .NOTPARALLEL and runs the whole call
+# top's final netlists. The netlist simulations read the final netlists, so
+# the prerequisites are made one after the other even under -j. GNU make
+# before 4.4 ignores the prerequisites of .NOTPARALLEL and runs the whole call
 # serially.
-HANDOFF_INPUTS := $(S_final_$(PARTITION)) $(S_routed_views) \
-  $(if $(GRADE),$(S_final_$(TOP)) $(S_top_views) handoff-sdc,$(S_eco2))
+HANDOFF_INPUTS := $(S_final_$(PARTITION)) $(S_routed_views) $(S_final_$(TOP)) $(S_top_views) handoff-sdc
+HANDOFF_BUILD_g10 ?= build/g10
 HANDOFF_BUILD_g12 ?= build/g12
 .NOTPARALLEL: handoff handoff-inputs
 
 handoff-inputs: $(HANDOFF_INPUTS)
 
-handoff-g12:
-	$(MAKE) --no-print-directory GRADE=g12 GRADE_BUILD=$(HANDOFF_BUILD_g12) handoff-inputs
-	$(MAKE) --no-print-directory GRADE=g12 GRADE_BUILD=$(HANDOFF_BUILD_g12) chain-definition mbist-netlist
+handoff-g10 handoff-g12: handoff-%:
+	$(MAKE) --no-print-directory GRADE=$* GRADE_BUILD=$(HANDOFF_BUILD_$*) handoff-inputs
+	$(MAKE) --no-print-directory GRADE=$* GRADE_BUILD=$(HANDOFF_BUILD_$*) chain-definition mbist-netlist
 
 # grade folders
 
-HANDOFF_BUILD_g10 := $(BUILD)
-HANDOFF_TOP_g10 := $(ECO2)
+HANDOFF_TOP_g10 := $(HANDOFF_BUILD_g10)/$(TOP)
 HANDOFF_TOP_g12 := $(HANDOFF_BUILD_g12)/$(TOP)
-HANDOFF_CHECKS_g10 := $(ECO2)
+HANDOFF_CHECKS_g10 := $(HANDOFF_BUILD_g10)
 HANDOFF_CHECKS_g12 := $(HANDOFF_BUILD_g12)
-HANDOFF_SDC_g10 := constraints
+HANDOFF_SDC_g10 := $(call handoff_sdc_dir,$(HANDOFF_BUILD_g10))
 HANDOFF_SDC_g12 := $(call handoff_sdc_dir,$(HANDOFF_BUILD_g12))
 
 # source:destination pairs, the destination relative to the hand-off folder.
@@ -121,7 +119,7 @@ HANDOFF_MBIST := $(foreach grade,$(HANDOFF_GRADES),\
 
 # hand-off
 
-handoff: handoff-inputs eco2-chain-definition eco2-mbist-netlist handoff-g12
+handoff: handoff-g10 handoff-g12
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=0; for pair in $(HANDOFF_FILES); do \

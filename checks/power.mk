@@ -3,7 +3,7 @@ POWER_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 POWER_COUNT_CONFIG ?= signoff/$(PARTITION).limits.toml
 POWER_COUNTS_OUT ?= checks/power_counts$(if $(GRADE),_$(GRADE)).txt
 # the specification's count scales with the clock: 1.2 times at the 1.2 GHz grade
-POWER_COUNT_SCALE ?= $(if $(GRADE),1.2,1)
+POWER_COUNT_SCALE ?= $(if $(filter g12,$(GRADE)),1.2,1)
 POWER_DIR := $(BUILD)/power_counts
 POWER_BAD_CASE := tests/cases/power_counts_bad
 

@@ -83,10 +83,44 @@ proc eco_set_case {values} {
   set_mode [lindex $::tree_modes 0]
 }
 
+# Setup paths from input ports held to their own floor, and every other path
+# to the level's. The worst of each kind is read from the paths of the scene
+# in order of slack.
+proc eco_input_setup_misses {scene floor input_floor} {
+  set misses {}
+  set input_worst ""
+  set other_worst ""
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+      -sort_by_slack] {
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    if {[get_ports -quiet $start] ne ""} {
+      if {$input_worst eq ""} {
+        set input_worst $slack
+      }
+    } elseif {$other_worst eq ""} {
+      set other_worst $slack
+    }
+    if {$input_worst ne "" && $other_worst ne ""} {
+      break
+    }
+  }
+  if {$input_worst ne "" && $input_worst < $input_floor} {
+    lappend misses [format "%s setup %.1f ps from an input port, below the margin of %.1f ps" \
+      $scene $input_worst $input_floor]
+  }
+  if {$other_worst eq ""} {
+    lappend misses "$scene setup: no path but from input ports among the 1000 worst endpoints"
+  } elseif {$other_worst < $floor} {
+    lappend misses [format "%s setup %.1f ps, below the margin of %.1f ps" $scene $other_worst $floor]
+  }
+  return $misses
+}
+
 # what is left to repair: setup and hold below the level's ECO margins in any
 # scene, and every slew, capacitance or fanout violation. The last reading
 # may instead take floors below the margins, where a level sets them.
-proc eco_misses {stage {setup_margin ""} {hold_margin ""}} {
+proc eco_misses {stage {setup_margin ""} {hold_margin ""} {input_setup_floor ""}} {
   global eco_setup_margin eco_hold_margin
   if {$setup_margin eq ""} {
     set setup_margin $eco_setup_margin
@@ -100,7 +134,9 @@ proc eco_misses {stage {setup_margin ""} {hold_margin ""}} {
     foreach check $checks {
       set worst [lindex [flow::scene_slacks $scene [dict get {setup max hold min} $check]] 0]
       set margin [expr {$check eq "setup" ? $setup_margin : $hold_margin}]
-      if {$worst ne "" && $worst < $margin} {
+      if {$worst ne "" && $worst < $margin && $check eq "setup" && $input_setup_floor ne ""} {
+        set misses [concat $misses [eco_input_setup_misses $scene $margin $input_setup_floor]]
+      } elseif {$worst ne "" && $worst < $margin} {
         lappend misses [format "%s %s %.1f ps, below the margin of %.1f ps" $scene $check $worst $margin]
       }
     }
@@ -416,11 +452,15 @@ if {[llength $misses] > 0 || [llength $limit_margins] > 0} {
 flow::report_timing 5_eco
 # A level that sets eco_setup_floor and eco_hold_floor, the most optimistic
 # gaps measured between the flow's timing and the sign-off's, fails the round
-# only below them. Its repair aims at the margins and lands up to 1 ps short
+# only below them, and setup paths from input ports below
+# eco_input_setup_floor where it sets that too. Its repair aims at the margins and lands up to 1 ps short
 # once the repaired nets are routed again.
 set floors {}
 if {[info exists eco_setup_floor]} {
   set floors [list $eco_setup_floor $eco_hold_floor]
+  if {[info exists eco_input_setup_floor]} {
+    lappend floors $eco_input_setup_floor
+  }
 }
 foreach miss [eco_misses 5_eco {*}$floors] {
   puts $changes "after: $miss"

@@ -34,9 +34,16 @@ set clock_trunk_layers M4-M5
 set setup_margin 10
 set hold_margin 6
 set eco_setup_margin 15
-set eco_hold_margin 10
+set eco_hold_margin 11
 set eco_setup_floor 13.1
 set eco_hold_floor 10.0
+
+# Release run 57's comparison read the flow at most 7.0 ps better than the
+# sign-off on the stream inputs, whose setup and hold windows are the
+# narrowest of the top, so setup paths from input ports fail the round only
+# below that. The hold aim stands 1 ps over its floor, because the repaired
+# nets are routed again after the repair (10.0 ps aimed, 9.9 ps landed).
+set eco_input_setup_floor 7.0
 
 # The stream inputs' hold chains, laid on global-route estimates, are
 # trimmed by the early delay of each buffer, since its late one at SS is about
