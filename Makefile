@@ -839,6 +839,7 @@ signoff-g10:
 signoff-g12:
 	$(call signoff_steps,$(SIGNOFF_STEPS_g12))
 
+release14: SIGNOFF_LOG = $(BUILD)/signoff/release14_steps.txt
 release14:
 	$(call signoff_steps,$(RELEASE14_STEPS))
 

@@ -907,9 +907,13 @@ eight partitions at one pixel every two cycles reach at 1.195 GHz. The grade
 runs core_clk at 833 ps (4.80 Gpix/s) and is a second implementation of both
 levels from the same sources: the frozen RTL with ECO 1's patch (IDENT
 0x7AC0_02_08) and the bench that judged release 1.4. It is built by
-``make GRADE=g12`` in a folder of its own (``build/g12``), and the 1.0 GHz
-grade stays as released. Every cycle of behaviour, including the 13-cycle
-partition latency and 18 cycles at the pins, is the same in both grades.
+``make GRADE=g12`` in a folder of its own (``build/g12``). The 1.0 GHz grade
+is built the same way at 1.000 ns (``make GRADE=g10``, ``build/g10``), with
+the same flow settings and supply grid, because release 1.4's layouts were
+laid out while MBIST select was held by case analysis and miss its paths at
+the core period (Clocks and modes). Every cycle of behaviour, including the
+13-cycle partition latency and 18 cycles at the pins, is the same in both
+grades.
 
 =================================  =========================  =========================
 Item                               1.0 GHz grade              1.2 GHz grade
