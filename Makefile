@@ -844,13 +844,13 @@ release14:
 	$(call signoff_steps,$(RELEASE14_STEPS))
 
 # continuous integration: each step passes only on exit status 0. The
-# function checks and ECO 1's bench runs form one lane and the flow with its
-# checks the other, and the two lanes run side by side.
+# function checks and ECO 1's bench runs form one lane, the 1.0 GHz grade's
+# flow with its checks a second, and the lanes run side by side.
 CI_FUNCTION_STEPS := function-$(PARTITION) function-$(TOP) function-eco1
-CI_STEPS := ci-flow early-$(PARTITION) early-$(TOP) \
+CI_STEPS := $(addprefix g10-,ci-flow early-$(PARTITION) early-$(TOP) \
   final-$(PARTITION) select-timing-bad layout-check-$(PARTITION) clock-check-$(PARTITION) flat-timing-bad clock-check-bad \
   layout-check-bad testability-bad manifest-bad chain-definition-bad power-counts-bad four-state mbist-netlist \
-  scan-shift bench-enables bench-enables-bad
+  scan-shift bench-enables bench-enables-bad)
 
 # the 1.2 GHz grade's flow through global route of both levels, with the
 # floorplan, netlist, equivalence and early checks, in a lane of its own
