@@ -32,6 +32,10 @@ set ::clock_tree_built 1
 flow::read_constraints $modes
 flow::hook after_constraints
 source flow/$::env(DESIGN)/clock.tcl
+
+# the clock script reads a grade's settings again, so the setup under check
+# is read once more to keep the last word on the limits
+source $setup
 foreach mode $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
