@@ -43,7 +43,7 @@ from = ["u_cdc.count_live"]
 reason = "block count live mark, a core_clk level that rises 8 cycles after a core reset ends and falls with the next, into u_cdc.u_live_sync"
 
 [power]
-workload = "test=workload,period_ns=1.0"
+workload = "test=workload,period_ns=1"
 
 # the grade's throughput and period
 [[goal]]
