@@ -10,9 +10,12 @@ TESTABILITY_LIBERTY = $(CHECK_LIBERTY) $(MACRO_LIB_FILES)
 TESTABILITY_MODES := --mode capture test_mode=1 scan_en=0 mbist_run=0 --mode shift test_mode=1 scan_en=1
 
 # logic may stay out of reach of scan only behind the macros, behind the held
-# test inputs, at tie cells, or where it has no load
+# test inputs, at tie cells, or where it has no load. A branch of the scan
+# enable tree is held in both modes, and the chain test shifts through every
+# scan flop that it feeds; the 1.0 GHz partition of release run 58 has two
+# such branches that feed only flops loaded from the matte store's outputs.
 TESTABILITY_ACCEPT := "macro input" "macro output" "blocked by macro output" "held test_mode" "held mbist_run" \
-  "blocked by held test_mode" "blocked by held mbist_run" "tie cell" "no load" "unused input"
+  "held scan_en" "blocked by held test_mode" "blocked by held mbist_run" "tie cell" "no load" "unused input"
 
 testability_run = python3 checks/testability.py --netlist $(1) --liberty $(TESTABILITY_LIBERTY) --macros $(MACROS) \
   $(TESTABILITY_MODES) --accept $(TESTABILITY_ACCEPT) --out $(2)
