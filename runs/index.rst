@@ -607,3 +607,51 @@ router's own marker count.
      - 0
      - 51.0% partition, 66.0% top
      - release-2.0
+   * - 58
+     - both
+     - release 2.1: make signoff in a clean checkout of 339ba1b, both grades
+       laid out again with MBIST select timed; the 1.0 GHz steps again at
+       5dd691a
+     - 1.0 GHz partition +42.8, top +148.2 (flat +36.9); 1.2 GHz partition
+       +37.8, top +12.2 (flat -2.4 at 13 stream inputs)
+     - 0 at sign-off (flat -14.6 at 1.2 GHz)
+     - 1.0 GHz partition +7.2, top +11.2 (flat +7.5); 1.2 GHz partition
+       +10.5, top +10.5 (flat +10.5)
+     - 0
+     - 0
+     - 50.2% and 50.6% partition, 65.7% and 65.9% top
+     - release-2.1
+   * - 59
+     - partition
+     - release 1.4's partition signed off under the repaired constraints
+       (e886dac), before run 58
+     - -229.5 (mbist_run), flat -122.8
+     - -46010
+     - +11.3
+     - 0
+     - 0
+     - 52.3%
+     - mbist-select
+   * - 60
+     - partition
+     - 1.0 GHz, release 1.2's flow with MBIST select timed, scratch checkout,
+       before run 58: stopped at the tree (matte store's clock tap 21.1 ps
+       ahead of its registers, against 50 +/- 15)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - mbist-select
+   * - 61
+     - top
+     - 1.2 GHz, MBIST select timed, ECO floors of 13.1 and 10.0 ps, before
+       run 58: the round stopped at +11.6 ps (stream inputs) and +9.9 ps
+     - +11.6 flow
+     - 0
+     - +9.9 flow
+     - 0
+     - 0
+     - 65.9%
+     - mbist-select
