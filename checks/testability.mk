@@ -12,8 +12,9 @@ TESTABILITY_MODES := --mode capture test_mode=1 scan_en=0 mbist_run=0 --mode shi
 # logic may stay out of reach of scan only behind the macros, behind the held
 # test inputs, at tie cells, or where it has no load. A branch of the scan
 # enable tree is held in both modes, and the chain test shifts through every
-# scan flop that it feeds; the 1.0 GHz partition of release run 58 has two
-# such branches that feed only flops loaded from the matte store's outputs.
+# scan flop that it feeds. The partitions of release run 58 have two and
+# three such branches, which feed only flops loaded from the matte store's
+# outputs.
 TESTABILITY_ACCEPT := "macro input" "macro output" "blocked by macro output" "held test_mode" "held mbist_run" \
   "held scan_en" "blocked by held test_mode" "blocked by held mbist_run" "tie cell" "no load" "unused input"
 

@@ -9,34 +9,31 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). Release
-2.0's run (run 57, commit ``8c0690d``) built the 1.2 GHz grade and rebuilt
-the 1.0 GHz grade's layouts to the bytes of release 1.4's run (run 41), which built both levels of release
-1.2, applied ECO 1 and then ECO 2 to the top and signed the partition and
-ECO 2's top off from a clean checkout of commit ``06786ab``. The partition
-is the same as in release 1.2 (run 34), and the top's cells and netlist are
-those of release 1.3 (run 36).
+2.1's run (release run 58, commit ``339ba1b``, with the 1.0 GHz top's
+sign-off run again at commit ``8935378``) built and signed off both grades
+from a clean checkout. Both grades are laid out from the same sources and
+scripts with MBIST select timed at the core period. Release 1.4's layouts,
+which the 1.0 GHz grade of release 2.0 handed over, were laid out while
+MBIST select was held by case analysis and are no longer handed over.
 
-The 1.2 GHz grade
------------------
+Grades
+------
 
-Release 2.0 adds a second grade of the same block, with core_clk at 833 ps
-(specification, The 1.2 GHz grade). Its ports, registers, stream timing,
-latency in cycles, scan chains and MBIST are those of the 1.0 GHz grade, and
-so are the top's port budgets (0.45 ns on the streams, 0.40 ns on the
-pixels, 1.5 ns on AHB-Lite, 8 ns on the TAP). What differs for the chip:
+The block comes in two grades, 1.0 GHz and 1.2 GHz (core_clk at 833 ps;
+specification, The 1.2 GHz grade). Their ports, registers, stream timing,
+latency in cycles, scan chains, MBIST, floorplan scripts and supply grid are
+the same, and so are the top's port budgets (0.45 ns on the streams,
+0.40 ns on the pixels, 1.5 ns on AHB-Lite, 8 ns on the TAP). What differs
+for the chip:
 
-* core_clk runs at 833 ps in func, capture and mbist. The grade's
-  constraints are written into the hand-off with that period as their
-  default, and the crossings inside the block are bounded to one core_clk
-  period (833 ps).
-* The partition is 155.79 x 79.38 um (1.0 GHz: 154.87 x 78.84 um) and the top
-  218.00 x 725.22 um (1.0 GHz: 217.08 x 724.68 um), with the same pin sides
-  and order.
-* The top's supply grid adds M7 over the partitions, denser landings on the
-  partitions' pins and between M8 and M9, and M5 straps at the column
-  edges (specification, Supply grid at the grade). The bump array is the
-  same.
-* Power is higher, as given under Power below.
+* core_clk runs at 1.000 or 0.833 ns in func, capture and mbist. Each
+  grade's constraints are written into the hand-off with its period as
+  their default, and the crossings inside the block are bounded to one
+  core_clk period.
+* The partition is 154.76 x 78.84 um at 1.0 GHz and 155.90 x 79.38 um at
+  1.2 GHz, and the top 216.97 x 724.68 um and 218.11 x 725.22 um, with the
+  same pin sides and order.
+* Power is higher at 1.2 GHz, as given under Power below.
 
 Hand-off
 --------
@@ -45,7 +42,7 @@ Hand-off
 at both levels of both grades, the routed views, the chain definitions and
 the MBIST simulations of the final netlists) and gathers the views into
 ``build/handoff/``, each grade in a folder of its own: ``g10`` holds the
-1.0 GHz grade (the partition and ECO 2's top) and ``g12`` the 1.2 GHz grade.
+1.0 GHz grade and ``g12`` the 1.2 GHz grade.
 The paths below are relative to a grade's folder. A missing or empty input
 stops the target with its name, and the manifest refuses a file that one
 grade holds and the other lacks.
@@ -58,11 +55,11 @@ File                                             Contents
 ``LEVEL/LEVEL.v``                                final netlist, with taps and fill cells
 ``LEVEL/LEVEL.spef``                             parasitics of the final layout, from the kit's one
                                                  extraction rule file, so they serve every corner
-``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist;
-                                                 the 1.2 GHz grade's carry its period and budget as defaults
+``LEVEL/sdc/MODE.sdc``                           constraints of the modes func, shift, capture and mbist,
+                                                 with the grade's period and budget as defaults
 ``tmc_partition/tmc_partition.lef``              abstract of the routed partition
 ``tmc_partition/tmc_partition_ss.lib`` (tt, ff)  timing view of the routed partition at each corner
-``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top (ECO 2's at 1.0 GHz)
+``tarazona_mc/tarazona_mc.lef``                  abstract of the routed top
 ``tarazona_mc/tarazona_mc_ss.lib`` (tt, ff)      timing view of the routed top at each corner
 ``test/tarazona_mc_chains.txt``                  scan chain definition of the top
 ``test/mbist_netlist/*.log``                     MBIST through the TAP on the final netlists, clean and with
@@ -94,23 +91,24 @@ Outline
 
 Both levels are rectangles at R0 with the origin at the south-west corner.
 The core stands 1.08 um inside the die on every side. Figures are those of
-run 34.
+release run 58.
 
-========================  =======================  ====================
-Item                      ``tmc_partition``        ``tarazona_mc``
-========================  =======================  ====================
-die                       154.872 x 78.840 um      217.080 x 724.680 um
-core                      152.71 x 76.68 um        214.92 x 722.52 um
-die aspect                1.96:1 landscape         1:3.34 portrait
-utilization (routed)      52.3%                    65.4%
-macros                    8 ``fakeram7_256x32``,   8 ``tmc_partition``
-                          1 ``fakeregfile_64x64``
-signal layers             M1 to M6                 M1 to M7
-supply pins               M6                       M9
-layers free over the die  M7 to M9                 none
-========================  =======================  ====================
+========================  =====================  =====================  =====================  =====================
+Item                      ``tmc_partition``,     ``tmc_partition``,     ``tarazona_mc``,       ``tarazona_mc``,
+                          1.0 GHz                1.2 GHz                1.0 GHz                1.2 GHz
+========================  =====================  =====================  =====================  =====================
+die                       154.764 x 78.840 um    155.898 x 79.380 um    216.972 x 724.680 um   218.106 x 725.220 um
+core                      152.60 x 76.68 um      153.74 x 77.22 um      214.81 x 722.52 um     215.95 x 723.06 um
+die aspect                1.96:1 landscape       1.96:1 landscape       1:3.34 portrait        1:3.33 portrait
+utilization (routed)      50.2%                  50.6%                  65.7%                  65.9%
+macros                    9 SRAM macros          9 SRAM macros          8 ``tmc_partition``    8 ``tmc_partition``
+signal layers             M1 to M6               M1 to M6               M1 to M7               M1 to M7
+supply pins               M6                     M6                     M9                     M9
+layers free over the die  M7 to M9               M7 to M9               none                   none
+========================  =====================  =====================  =====================  =====================
 
-The partition's nine macros form one row on the south core edge, the window
+The partition's nine macros (eight ``fakeram7_256x32`` and one
+``fakeregfile_64x64``) form one row on the south core edge, the window
 banks in pairs facing a 6 um channel and the matte store at the east end.
 Its logic runs from the input registers at the west edge to the output
 registers at the east edge. The partition's abstract obstructs M1 to M6 over
@@ -118,7 +116,8 @@ the whole die.
 
 The top stacks the partitions in one column at x = 36.126 um, partition p at
 y = 9.72 + 86.4 p um, one pin grid (8.64 um) above the core's south edge for
-partition 0, so the channels between them are 7.56 um. The spine's
+partition 0, so the channels between them are 7.56 um (7.02 um at
+1.2 GHz, whose partition is 0.54 um taller). The spine's
 west column is 35 um wide, the merge's east column 25 um, and the north strip
 of 30 um holds the AHB-Lite registers, the crossings, the TAP and test
 control.
@@ -128,11 +127,14 @@ Pins
 
 Every signal pin lies on the die edge, on the layers named below. The tables
 summarize the output of ``checks/pin_map.py`` on the final DEF of each level
-(run 34), which lists each bus by edge and layer::
+of the 1.0 GHz grade (release run 58), which lists each bus by edge and
+layer::
 
-   python3 checks/pin_map.py build/tmc_partition/6_final.def build/tarazona_mc/6_final.def
+   python3 checks/pin_map.py build/g10/tmc_partition/6_final.def build/g10/tarazona_mc/6_final.def
 
-Positions are in um along the edge from the south-west corner.
+Positions are in um along the edge from the south-west corner. The 1.2 GHz
+grade has the same pins on the same edges and layers in the same order, up
+to 0.53 um further along the partition's west and east edges.
 
 ====  ======================================================  ===  ===  ==============
 Edge  Partition ports                                         M4   M6   Position
@@ -159,10 +161,10 @@ west   ``scan_in[4p+3:4p]``, beside partition p              16        16       
 west   ``scan_in[33:32]``                                    1         1         701.10 and 716.11
 east   ``pix_data[239:0]``, ``pix_valid[7:0]``               124       124       271.88 to 431.25
 east   ``scan_out[33:0]``, each beside its ``scan_in``       17        17        27.47 to 716.11
-north  AHB-Lite, ``hclk`` to ``hresp``                       44        44        2.17 to 191.12
-north  TAP, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,  3         3         193.26 to 204.11
+north  AHB-Lite, ``hclk`` to ``hresp``                       44        44        2.17 to 194.83
+north  TAP, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,  3         3         197.20 to 207.82
        ``tdo_en``
-north  ``core_rst_n``, ``test_mode``, ``scan_en``            2         1         206.32 to 210.64
+north  ``core_rst_n``, ``test_mode``, ``scan_en``            2         1         210.35 to 214.76
 =====  ====================================================  ========  ========  =================
 
 The top has 1,056 signal pins (west 677, east 282, north 97). The supply pins
@@ -182,37 +184,42 @@ Clocks
 =========  ============  =============================  ===========================
 Clock      Port          Period                         Edge
 =========  ============  =============================  ===========================
-core_clk   ``core_clk``  1.0 ns (10 ns in scan shift)   west, 351.57 um
+core_clk   ``core_clk``  1.0 or 0.833 ns by grade (10   west, 351.57 um
+                         ns in scan shift)
 hclk       ``hclk``      3.0 ns (10 ns in scan shift)   north, 2.17 um
-tck        ``tck``       20 ns                          north, 193.26 um
+tck        ``tck``       20 ns                          north, 197.20 um
 =========  ============  =============================  ===========================
 
 core_clk, hclk and tck are asynchronous to each other except in scan shift,
 where the tester drives core_clk and hclk in phase at 100 MHz. The insertion
 delay from each clock pin to the registers of the routed levels was measured
-by ``make clock-check`` on the layouts of run 34, as the mean of early and
-late arrival. It is the same in func and shift.
+by ``make clock-check`` on the layouts of release run 58, as the mean of
+early and late arrival. It is the same in func and shift.
 
-=========  ========  ======  =========  =========  ==========  =========
-Level      Clock     Corner  Registers  Min (ps)   Max (ps)    Mean (ps)
-=========  ========  ======  =========  =========  ==========  =========
-partition  core_clk  SS      4,200      261.5      292.0       275.7
-partition  core_clk  FF      4,200      137.3      153.0       143.9
-top        core_clk  SS      3,811      536.8      604.9       575.6
-top        core_clk  FF      3,811      300.9      348.4       320.4
-top        hclk      SS      180        508.6      522.5       521.2
-top        hclk      FF      180        267.5      276.4       275.0
-top        tck       SS      66         346.8      359.7       355.7
-top        tck       FF      66         195.3      210.2       204.0
-=========  ========  ======  =========  =========  ==========  =========
+=========  ========  ======  ======  =========  ========  ========  =========
+Level      Clock     Grade   Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
+=========  ========  ======  ======  =========  ========  ========  =========
+partition  core_clk  1.0     SS      4,200      263.5     306.7     287.1
+partition  core_clk  1.0     FF      4,200      140.3     159.7     150.3
+partition  core_clk  1.2     SS      4,200      258.5     282.9     272.1
+partition  core_clk  1.2     FF      4,200      137.0     147.3     141.9
+top        core_clk  1.0     SS      3,815      515.3     611.5     570.2
+top        core_clk  1.0     FF      3,815      291.1     365.2     328.7
+top        core_clk  1.2     SS      3,815      674.4     742.8     704.6
+top        core_clk  1.2     FF      3,815      345.8     410.6     381.6
+top        hclk      1.0     SS      198        516.4     529.6     528.4
+top        hclk      1.2     SS      198        644.5     658.2     657.4
+top        tck       1.0     SS      66         386.0     424.9     421.6
+top        tck       1.2     SS      66         397.6     439.5     434.6
+=========  ========  ======  ======  =========  ========  ========  =========
 
-The top's tree delivers core_clk to the partitions' clock pins at 290.7 to
-334.4 ps at SS (172.0 to 195.0 ps at FF), early by the partition's own
-insertion, so that the partitions' registers end level with the top's. hclk
-is delayed at its root by a chain of buffers until its registers' mean
-meets core_clk's, because the two are timed together in shift. The SoC's tree
-should take each clock pin as one sink with the insertion above, since the
-port budgets count from the mean arrival at the port registers.
+The top's tree delivers core_clk to the partitions' clock pins at 286.9 to
+340.6 ps at SS at 1.0 GHz and 432.0 to 501.2 ps at 1.2 GHz, early by the
+partition's own insertion, so that the partitions' registers end level with
+the top's. hclk is delayed at its root by a chain of buffers toward
+core_clk's mean, because the two are timed together in shift. The SoC's tree should take each clock pin as one sink with the
+insertion above, since the port budgets count from the mean arrival at the
+port registers.
 
 Resets
 ------
@@ -348,46 +355,46 @@ Power
 -----
 
 Power is given at TT for the benches' sustained workload (``test=workload``)
-of the sign-off runs of release 1.4 (run 41), the same as release 1.3's. Two counts of the macros are
-in use. The sign-off adds the specification's count (Tarazona-MC
-specification, Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for
-the ``fakeregfile_64x64`` to each macro's Liberty power, which already holds
-the macro's access energy (2.69 pJ a cycle for a bank and 5.38 pJ for the
-matte store) and its leakage. The workload power at the specification's count
+of each grade's sign-off runs (release run 58; the 1.0 GHz top's from
+``make signoff-g10`` at ``5dd691a``). Two counts of the macros are in use.
+The sign-off adds the specification's count (Tarazona-MC specification,
+Power) of 3.0 mW for each ``fakeram7_256x32`` and 1.5 mW for the
+``fakeregfile_64x64`` to each macro's Liberty power, which already holds the
+macro's access energy (2.69 pJ a cycle for a bank and 5.38 pJ for the matte
+store) and its leakage. The workload power at the specification's count
 replaces each macro's Liberty power by the count, so that the macros are
 counted once. A chip budget should take the second figure. Taken from the
-sign-off's figure, it would be about 226 mW high for the top.
+sign-off's figure, it would be about 226 mW high for the 1.0 GHz top.
 
 ================  =========  ==============  ===============  =========  ============
-Level             Logic      Macros,         Specification's  Sign-off   Workload at
+Level, 1.0 GHz    Logic      Macros,         Specification's  Sign-off   Workload at
                              Liberty power   count                       the count
 ================  =========  ==============  ===============  =========  ============
-each partition    7.86 mW    28.24 mW        25.50 mW         61.60 mW   33.36 mW
-top's own cells   16.86 mW   none            none             16.86 mW   16.86 mW
-top in all        79.74 mW   225.89 mW       204.00 mW        509.6 mW   283.7 mW
+each partition    7.32 mW    28.24 mW        25.50 mW         61.06 mW   32.82 mW
+top's own cells   17.88 mW   none            none             17.88 mW   17.88 mW
+top in all        76.44 mW   225.94 mW       204.00 mW        506.4 mW   280.4 mW
 ================  =========  ==============  ===============  =========  ============
 
 The sign-off's figure is logic, Liberty power and count added, and the
 workload at the count is logic and count. The top in all holds eight
-partitions and the top's own cells. The table is written by ``make
-power-counts`` from each level's power file and report of its sign-off run,
-and it fails when a level's sum differs from the report's power by more than
-0.5%. At 0.70 V a partition draws 88.0 mA as signed off and 47.7 mA at the
-count, and the top 728 mA and 405 mA. Over the top's die that is 3.2 W/mm2 as
-signed off and 1.8 W/mm2 at the count.
+partitions and the top's own cells. The tables are written by ``make
+power-counts`` (``checks/power_counts_g10.txt`` and
+``checks/power_counts_g12.txt``) from each level's power file and report of
+its sign-off run, and it fails when a level's sum differs from the report's
+power by more than 0.5%. At 0.70 V a 1.0 GHz partition draws 87.2 mA as
+signed off and 46.9 mA at the count.
 
 At the 1.2 GHz grade the specification's count scales with the clock to
 3.6 mW a bank and 1.8 mW the matte store, and the sign-off adds the locked
-3.0 and 1.5 mW to Liberty power that also scales (release run 57,
-``checks/power_counts_g12.txt``):
+3.0 and 1.5 mW to Liberty power that also scales:
 
 ================  =========  ==============  ===============  =========  ============
 Level, 1.2 GHz    Logic      Macros,         Specification's  Sign-off   Workload at
                              Liberty power   count                       the count
 ================  =========  ==============  ===============  =========  ============
-each partition    9.32 mW    33.63 mW        30.60 mW         68.46 mW   39.92 mW
-top's own cells   20.53 mW   none            none             20.53 mW   20.53 mW
-top in all        95.11 mW   269.06 mW       244.80 mW        568.2 mW   339.9 mW
+each partition    9.22 mW    33.62 mW        30.60 mW         68.34 mW   39.82 mW
+top's own cells   19.60 mW   none            none             19.60 mW   19.60 mW
+top in all        93.36 mW   268.97 mW       244.80 mW        566.3 mW   338.2 mW
 ================  =========  ==============  ===============  =========  ============
 
 The static drop is judged at the sign-off's count, the higher of the two, by
@@ -401,32 +408,35 @@ columns of 15. The columns stand at x = 26.08, 76.08, 126.08 and 176.08 um and
 the rows at y = 11.08 um and every 50 um above, and the rails alternate by row
 and by column (VDD at the south-west corner). The floorplan writes the
 positions, with the M9 straps of its rail that each pad covers, to
-``build/tarazona_mc/bumps.csv``. Above M6 every layer alternates the two
-rails at 1 um spacing: M7 in bands of five 608 nm straps at a 10.8 um pitch,
-landing on the partitions' M6 pin straps, and M8 and M9 in 2 um straps over
-the whole core. The supply
-analysis feeds each bump as five points along each of the three straps of its
-rail under its pad of about 20 um. Below M6 the top's own cells sit on M1 and
-M2 followpins, which reach M5 through via stacks at every M5 strap of their
-rail (5.4 um pitch).
+``build/GRADE/tarazona_mc/bumps.csv``. Above M6 every layer alternates the
+two rails at 1 um spacing: M7 in bands of six straps a rail over the
+partitions, landing on the partitions' M6 pin straps, and M8 and M9 in 2 um
+straps over the whole core, with M5 straps at the edges of the partition
+column (specification, Supply grid at the grade). Both grades have this
+grid. The supply analysis feeds each bump as five points along each of the
+three straps of its rail under its pad of about 20 um. Below M6 the top's
+own cells sit on M1 and M2 followpins, which reach M5 through via stacks at
+every M5 strap of their rail (5.4 um pitch).
 
 The static drop budget of 2.4% at the workload is shared as 1.6% for the
 top (bumps to the partitions' pins and to the top's own cells) and 0.8% for
-the partition (pins to cells).
+the partition (pins to cells). Figures are those of release run 58, the
+1.0 GHz top's from ``make signoff-g10`` at ``5dd691a``, at the sign-off's
+count.
 
-============================  ===============  ===============  ==========  ===============
-Where                         VDD              VSS              Limit       Run
-============================  ===============  ===============  ==========  ===============
-partition cells               0.577% (4.0 mV)  0.553% (3.9 mV)  0.8%        release, run 41
-top, partitions' pin          1.58% (11.1 mV)  1.40% (9.8 mV)   1.6%        release, run 41
+============================  ===============  ===============  ==========
+Where, 1.0 GHz / 1.2 GHz      VDD              VSS              Limit
+============================  ===============  ===============  ==========
+partition cells               0.577% / 0.665%  0.553% / 0.637%  0.8%
+top, partitions' pin          1.304% / 1.429%  1.202% / 1.320%  1.6%
 landings (``make ir-pins``)
-the same with the             2.16%            1.95%            2.4%        release, run 41
+the same with the             1.881% / 2.093%  1.755% / 1.957%  2.4%
 partition's own
-top's own cells, M1 rails     0.90% (6.3 mV)   0.86% (6.1 mV)   1.6%        release, run 41
+top's own cells, M1 rails     0.827% / 0.825%  0.843% / 0.945%  1.6%
 (``make ir-pins``)
-top's own M4-to-M5 vias       1.38%            1.21%            none        release, run 41
-top, sign-off's lumped node   3.99% (27.9 mV)  2.85% (19.9 mV)  1.6%        release, run 41
-============================  ===============  ===============  ==========  ===============
+top's own M4-to-M5 vias       1.093% / 1.197%  1.017% / 1.135%  none
+top, sign-off's lumped node   3.64% / 4.06%    2.04% / 2.17%    1.6%
+============================  ===============  ===============  ==========
 
 The sign-off's analysis puts each partition's whole current at one node on
 M1 at the centre of its pin straps and judges that node, whose figure does
@@ -435,28 +445,19 @@ top's IR drop). ``make ir-pins`` stands in for it. It draws each partition's
 current through its own M6 pin landings, in the shape of the partition's own
 analysis, and each of the top's cells at its place on its rails, with the
 power of the top's sign-off. It meets both limits at every partition's pins
-and at every top cell. In release 1.3 the spine's VDD rails ran 5.4 um past
-their last M5 strap (x = 29.622 um), because the floorplan's VDD strap at
-x = 35.022 um is laid only in the north strip and below partition 0, and
-13 cells at the spine's east edge read up to 1.88%. ECO 2 adds a VDD strap
-at x = 34.638 um beside the partition rows, with a stack on every VDD
-followpin that it crosses, and the worst top cell on VDD now reads 0.90%
-(``clkbuf_2_3_0_core_clk`` at x = 32.994 um, y = 481.410 um, beside the
-strap's break around a clock via).
-
-At the specification's count (33.4 mW a partition, the top's cells as
-above) the check reads the worst pin landing at 0.86% and the top's cells at
-0.72% on VDD and 0.67% on VSS (``make eco2-ir-pins
-IR_OPTIONS="--block-power-mw 33.4"`` on ECO 2's supply metal, development
-build). This is given as information only.
+and at every top cell in both grades. The M5 straps at the column's edges
+keep every followpin of the spine and the merge within one strap pitch of a
+stack (specification, Straps beside the partitions), which release 1.3's
+grid had missed at the spine's east edge and ECO 2 had mended in metal on
+release 1.4's layout.
 
 Test
 ----
 
 Scan uses 34 chains: four in every partition and two at the top, on
 ``scan_in`` and ``scan_out`` as the interface description numbers them. The
-partition chains hold 1,049 flops each and the top chains 1,942 and 1,962
-(ECO 1 added 20 flops to the second).
+partition chains hold 1,049 flops each and the top chains 1,952 each, in
+both grades.
 ``test_mode`` must be 1 and ``scan_en`` 1 while shifting at 100 MHz, and
 ``test_mode`` 1 with ``scan_en`` 0 for an at-speed capture, in which
 ``core_rst_n`` is held high. The chains invert at every scan flop in the
@@ -507,10 +508,10 @@ c = 0 to 3), which follows the test controller's run flag.
 =======  =============  ===========  ============  ====================  ====================================
 Mode     ``test_mode``  ``scan_en``  MBIST select  ``core_rst_n``        Clocks
 =======  =============  ===========  ============  ====================  ====================================
-func     0              0            0, rises to   system reset          core_clk 1.0 ns, hclk 3.0 ns,
+func     0              0            0, rises to   system reset          core_clk of the grade, hclk 3.0 ns,
                                      start a run                         tck 20 ns
 shift    1              1            scan data     scan data             core_clk and hclk 10 ns, in phase
-capture  1              0            0             1                     core_clk 1.0 ns, hclk 3.0 ns
+capture  1              0            0             1                     core_clk of the grade, hclk 3.0 ns
 mbist    0              0            1, falls at   1                     as in func
                                      the end
 =======  =============  ===========  ============  ====================  ====================================
@@ -545,7 +546,7 @@ the hclk flops and crosses to core_clk through a lockup latch clocked by hclk.
 Outside shift every ``scan_out`` is low.
 
 Capture runs at speed, with launch and capture pulses at the functional
-periods (core_clk 1.0 ns, hclk 3.0 ns). Every pattern must load
+periods (core_clk 1.0 or 0.833 ns by grade, hclk 3.0 ns). Every pattern must load
 ``u_spine.mbist_run_s1`` and the four ``mbist_run_s2`` copies with 0, because
 the capture constraints hold MBIST select low and the launch pulse copies the
 first stage into the second. ``core_rst_n`` is held at 1 in capture,
@@ -575,8 +576,8 @@ MBIST_STATUS  1001    49        Capture-DR loads the MBIST status
 BYPASS        1111    1         bypass, also selected by every other code
 ============  ======  ========  ==========================================================
 
-A run needs ``test_mode`` and ``scan_en`` low, core_clk running at 1.0 GHz
-and ``core_rst_n`` released, because a core reset aborts a run and a request
+A run needs ``test_mode`` and ``scan_en`` low, core_clk running at the
+grade's frequency and ``core_rst_n`` released, because a core reset aborts a run and a request
 raised during the reset starts nothing.
 
 #. Hold ``trst_n`` low for at least one tck cycle, or clock five tck cycles
@@ -633,14 +634,16 @@ These figures change with each run, and the table is kept in step with
 ===========================================  ===========================  ==============  ====================
 Item                                         Figure                       Limit           Run
 ===========================================  ===========================  ==============  ====================
-top static IR drop at the partitions' nodes  VDD 3.99%, VSS 2.85%         1.6%            release run 57
-(sign-off's model, ``tool:`` row), 1.0 GHz
-the same, 1.2 GHz                            VDD 4.07%, VSS 2.17%         1.6%            release run 57
-drop at the partitions' M6 pin landings      1.0 GHz 1.58% and 1.40%,     1.6%, 2.4%      release run 57
-(``make ir-pins``, stands in, passes)        2.16% in all; 1.2 GHz 1.43%  in all
-                                             and 1.32%, 2.10% in all
-drop at the top's own cells                  1.0 GHz 0.90% and 0.86%;     1.6%            release run 57
-(``make ir-pins``, stands in, passes)        1.2 GHz 0.87% and 1.04%
-flow timing against the 1.2 GHz top's        registers -25.2 to +12.3 ps  8 ps            release run 57
+top static IR drop at the partitions' nodes  VDD 3.64%, VSS 2.04%         1.6%            signoff-g10 at
+(sign-off's model, ``tool:`` row), 1.0 GHz                                                ``5dd691a``
+the same, 1.2 GHz                            VDD 4.06%, VSS 2.17%         1.6%            release run 58
+drop at the partitions' M6 pin landings      1.0 GHz 1.30% and 1.20%,     1.6%, 2.4%      both
+(``make ir-pins``, stands in, passes)        1.88% in all; 1.2 GHz 1.43%  in all
+                                             and 1.32%, 2.09% in all
+drop at the top's own cells                  1.0 GHz 0.83% and 0.84%;     1.6%            both
+(``make ir-pins``, stands in, passes)        1.2 GHz 0.83% and 0.95%
+flat timing of the 1.2 GHz grade             -2.4 ps of setup at 13       0 ps            release run 58
+                                             stream inputs
+flow timing against the 1.2 GHz top's        registers -28.4 and +8.6 ps  8 ps            release run 58
 sign-off
 ===========================================  ===========================  ==============  ====================

@@ -993,8 +993,9 @@ the partition's part takes 193 ps. At 833 ps, 803 ps remain after the
 uncertainty. An input budget of 450 ps leaves the partition 353 ps against
 the 305 ps it needs, and the top 450 ps for its register, wire and the spine
 copies. An output budget of 450 ps leaves the partition 353 ps against
-193 ps. The minimum input delays stay as derived above (25 ps for the spine
-inputs, 0 for the test pins). The top's own sign-off keeps at least the
+193 ps. MBIST select, timed from release 2.1 on, leaves 39.6 ps of its
+353 ps in the 1.2 GHz partition (release run 58). The minimum input delays
+stay as derived above (25 ps for the spine inputs, 0 for the test pins). The top's own sign-off keeps at least the
 level-to-flat gap measured at 1.0 ns (4.7 ps) as margin.
 
 Stream inputs and port registers

@@ -1,6 +1,121 @@
 Tarazona-MC release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 lays both grades out again with MBIST select timed at the core
+period. Every earlier release held MBIST select (the partitions'
+``mbist_run``) by case analysis in func and mbist, as a static signal,
+although it rises when a run starts and falls when it ends or a core reset
+aborts it, while core_clk runs at speed. Its 467 endpoints a partition were
+timed only in shift, at 10 ns. Release 1.4's partition misses them by
+229.5 ps at SS under the repaired constraints, so the 1.0 GHz grade is no
+longer release 1.4: it is laid out like the 1.2 GHz grade, at 1.000 ns.
+Release 2.1's figures come from release run 58 (run record "Release 2.1"),
+``make signoff`` in a clean checkout of commit ``339ba1b``, with the 1.0 GHz
+grade's steps run again at commit ``5dd691a``. Both partitions sign off (SIGNOFF PASS). Both tops read SIGNOFF OPEN on the static IR drop at the sign-off's lumped nodes alone, a ``tool:`` row, while ``make ir-pins`` stands in and passes. The 1.2 GHz grade's flat timing misses setup by 2.4 ps on 13 stream inputs, and the comparison of the flow's timing with the 1.2 GHz top's sign-off stays open on register endpoints.
+
+What changed
+~~~~~~~~~~~~
+
+* The func and mbist constraints of both levels time MBIST select at the
+  core period. Capture still holds it at 0, which its patterns load. The
+  specification's Clocks and modes, the interface's partition ports and the
+  integration notes' Test conditions say so.
+* The 1.0 GHz grade (``make GRADE=g10``, ``build/g10``) is built from ECO 1's
+  patched copy with the 1.2 GHz grade's flow settings and supply grid, and
+  its own clock limits, and signed off with configurations of its own
+  (``tmc_partition-g10``, ``tarazona_mc-g10``). Release 1.4's layouts still
+  rebuild with ``make release14``.
+* ``make select-timing`` reports the paths through MBIST select on both
+  levels' final databases, and flat timing through every partition's pin;
+  both fail where func or mbist leaves them untimed.
+* The ECO round reads each mode's case analysis by running its constraints,
+  and the 1.2 GHz top's round holds setup paths from input ports to the
+  7.0 ps that release run 57 measured as the flow's most optimistic gap on
+  them.
+* The specification, interface and integration notes close nine smaller
+  gaps: side beats with an unused index, what sets STATUS.pending, the lags
+  of ERROR and BLOCKS counted from named edges, the time for a
+  configuration write or a reset's values to be in force, STARTs and
+  contents after a core reset alone, the TAP reset with tck stopped, bounds
+  written in core periods, and the outline and pin figures of the built
+  layout.
+* CI's flow lane builds the 1.0 GHz grade. The clock check's bad case and
+  the testability check were corrected for the grades (run record
+  "Release 2.1").
+
+Grades
+~~~~~~
+
+=====================================  =======================  ==========================
+Figure (release run 58)                1.0 GHz grade            1.2 GHz grade
+=====================================  =======================  ==========================
+core_clk                               1.000 ns                 0.833 ns
+throughput, top bench                  4.00 Gpix/s              4.796 Gpix/s
+partition setup / hold (sign-off)      +42.8 / +7.2 ps          +37.8 / +10.5 ps
+top setup / hold (sign-off)            +148.2 / +11.2 ps        +12.2 / +10.5 ps
+flat setup / hold, every mode          +36.9 / +7.5 ps          -2.4 / +10.5 ps (open)
+MBIST select, flat setup / hold at FF  +249.0 / +85.5 ps        +147.4 / +46.8 ps
+partition die                          12,202 um2               12,375 um2
+top die                                157,235 um2              158,174 um2
+SLVT, partition / top                  2.9% / 2.3%              9.8% / 9.6%
+drop at the worst pin landing          1.304%                   1.429%
+drop at the worst top cell             0.843%                   0.945%
+partition's own drop                   0.577%                   0.665%
+power, sign-off's / specification's    506.4 / 280.4 mW         566.3 / 338.2 mW
+=====================================  =======================  ==========================
+
+Verdicts
+~~~~~~~~
+
+==============================================  ====================================================
+Run                                             Verdict
+==============================================  ====================================================
+1.0 GHz partition (release run 58)              SIGNOFF PASS, 28 checks
+1.0 GHz top (make signoff-g10 at ``5dd691a``)   SIGNOFF OPEN, 28 checks pass, ir open (``tool:``)
+1.2 GHz partition (release run 58)              SIGNOFF PASS, 28 checks
+1.2 GHz top (release run 58)                    SIGNOFF OPEN, 28 checks pass, ir open (``tool:``)
+                                                bench 4.796 Gpix/s
+paths through MBIST select                      timed in func and mbist at both levels and in flat
+                                                timing, and met in both grades
+flow timing against the sign-off, 1.2 GHz       partition within -5.3 to +1.3 ps on registers;
+                                                the top's comparison fails on registers (open)
+project's own checks, 1.0 GHz top               all pass (flat timing, layout, clock, supply drop,
+                                                power counts, scan shift, four-state, MBIST at
+                                                1.0 ns, testability)
+project's own checks, 1.2 GHz top               all pass but flat timing (-2.4 ps, open): layout,
+                                                clock, supply drop, power counts, scan shift,
+                                                four-state, MBIST at 833 ps, testability
+release 1.4's layouts (``make release14``)      rebuilt at ``a3e7dfc`` to run 41's bytes (12 files)
+==============================================  ====================================================
+
+The release bars (``signoff run --release``) were not run in this release.
+@@MANIFEST
+
+Open items
+~~~~~~~~~~
+
+====================================  ==========================================  ==========================================
+Item                                  Figure                                      Cause
+====================================  ==========================================  ==========================================
+top static IR drop, both grades       sign-off nodes 3.64% / 2.04% (1.0 GHz),     the analysis lumps each partition at one
+                                      4.06% / 2.17% (1.2 GHz) against 1.6%        node (``tool:``); ``make ir-pins`` stands
+                                                                                  in and passes for both
+flat timing, 1.2 GHz                  -2.4 ps of setup at 13 stream inputs        flat timing counts the input budget from
+                                      (the top's own sign-off +12.2 ps)           the mean of every register, the
+                                                                                  partitions' included; the inputs' hold
+                                                                                  leaves no room for less delay
+flow timing against the 1.2 GHz top   spine stage-2 registers -28.4 and +8.6 ps   not traced
+                                      against 8 ps
+====================================  ==========================================  ==========================================
+
+Weaknesses that stand, besides release 2.0's below: the 1.0 GHz grade's
+flow timing is not compared with its sign-off; the MBIST netlist
+simulations run without delays; release 1.4's layouts, still rebuilt by
+``make release14``, miss MBIST select under the present constraints.
+
 Release 2.0
 -----------
 
@@ -107,7 +222,7 @@ Run (release run 57, commit ``8c0690d``)        Verdict
 1.0 GHz top (ECO 2)                             SIGNOFF OPEN, 29 checks pass, ir open (``tool:``)
 1.0 GHz layouts against run 41                  DEFs, netlists and SPEF files equal
 1.2 GHz partition                               SIGNOFF PASS, 28 checks
-1.2 GHz top                                     SIGNOFF OPEN, 28 checks pass, ir open (``tool:``);
+1.2 GHz top                                     SIGNOFF OPEN, 28 checks pass, ir open (``tool:``)
                                                 bench 4.796 Gpix/s
 flow timing against the sign-off                partition within -5.0 to +0.8 ps on registers;
                                                 the top's comparison fails on registers (open)
