@@ -92,7 +92,10 @@ release 1.4's layouts (``make release14``)      rebuilt at ``a3e7dfc`` to run 41
 ==============================================  ====================================================
 
 The release bars (``signoff run --release``) were not run in this release.
-@@MANIFEST
+``doc/release/MANIFEST.txt`` lists the 60 files of both grades' hand-off,
+each with its grade (``make handoff-release`` on the release run's build, in
+a clean tree of commit ``1ea325d``). Gathered a second time from the same
+commit, every file came out with the same checksum.
 
 Open items
 ~~~~~~~~~~
