@@ -121,7 +121,9 @@ the 1.2 GHz top's sign-off fails on two spine registers (-28.4 and +8.6 ps
 against 8 ps) and on the path into ``u_spine.mbist_run_s1`` in shift
 (22.9 ps optimistic at 10 ns), and its stream inputs agree within -0.9 to
 +3.8 ps. The pictures in ``doc/images/`` (``*_g10_route.png``,
-``*_g12_route.png``) are drawn from these layouts.
+``*_g12_route.png``) are drawn from these layouts. The hand-off was gathered on the
+same build in a clean tree of ``1ea325d`` (``make handoff-release``, 60
+files) and gathered again: every file came out with the same checksum.
 
 Not done
 --------
