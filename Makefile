@@ -35,10 +35,10 @@ LEVEL_SETUP_tarazona_mc := flow/tarazona_mc/setup.tcl \
 
 include tools/tools.mk
 
-# Release 1.4's layouts were built while MBIST select was held by case
-# analysis in func and mbist. The 1.0 GHz grade's build passes
-# MBIST_SELECT_HELD to the constraints so that it rebuilds them to the byte;
-# the 1.2 GHz grade's build, every sign-off and the project's checks time it.
+# The build without a grade rebuilds release 1.4's layouts, which were laid
+# out while MBIST select was held by case analysis in func and mbist, so it
+# passes MBIST_SELECT_HELD to the constraints. Both grades, every sign-off
+# and the project's checks time it.
 HELD := $(if $(GRADE),,MBIST_SELECT_HELD=1)
 
 .DEFAULT_GOAL := help

@@ -9,9 +9,10 @@ specification (Tarazona-MC specification) and the interface description
 timing.
 
 Figures name the run that made them (see the run table, Runs). Release
-2.1's run (release run 58, commit ``339ba1b``, with the 1.0 GHz top's
-sign-off run again at commit ``8935378``) built and signed off both grades
-from a clean checkout. Both grades are laid out from the same sources and
+2.1's run (release run 58, commit ``339ba1b``, with the 1.0 GHz grade's
+steps run again at commit ``5dd691a``) built both grades from a clean
+checkout and ran their sign-off. Both partitions pass, and both tops are
+open (Open items). Both grades are laid out from the same sources and
 scripts with MBIST select timed at the core period. Release 1.4's layouts,
 which the 1.0 GHz grade of release 2.0 handed over, were laid out while
 MBIST select was held by case analysis and are no longer handed over.
